@@ -1,0 +1,12 @@
+# Ugento-LSYNC build
+
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+
+.PHONY: all
+all: signoff
+
+include tools/tools.mk
+-include tb/tb.mk
+-include flow/flow.mk
+-include scripts/checks.mk
