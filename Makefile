@@ -6,7 +6,7 @@ BUILD ?= build
 .PHONY: all
 all: signoff
 
-include tools/tools.mk
+-include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
