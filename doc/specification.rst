@@ -1,0 +1,732 @@
+Ugento-LSYNC specification
+==========================
+
+Ugento-LSYNC receives four JESD204B subclass 1 lanes, each carrying one 8-bit
+converter at 360 MS/s, and lines them up on a common multiframe boundary. It
+removes the fractional delay that remains on each lane with a short FIR filter
+and corner-turns the result into 2,048-sample blocks, which leave lane by lane
+on a 64-bit beamformer port. The block is one of four in the digitizer ASIC of
+a radio-astronomy phased array.
+
+The block is built in IHP SG13G2 at 180 MHz as one hardened lane partition,
+``lsync_lane``, which is placed four times (``u_lane0`` to ``u_lane3``, west to
+east) under the top level ``lsync_top``. As placed it contains about 78,000
+cells and 12 SRAMs. The names of levels, instances, clocks, modes and ports in
+this document are used unchanged in the RTL, the constraints, the flow and the
+sign-off configuration.
+
+What you see at the ports and registers, edge by edge, is specified in
+*Ugento-LSYNC interface*. Where the two documents differ, the interface
+document is right. This document gives the structure behind it, with the
+derived sizes, budgets and margins.
+
+Link parameters
+---------------
+
+Each lane carries one converter with one octet a frame and 32 frames a
+multiframe (L=1, M=1, F=1, K=32, N=N'=8, S=1), scrambled, subclass 1. The PHY
+sits outside the block and delivers two 8b/10b-decoded octets per clk_dev
+cycle, with a K flag and a code-error flag for each octet. A multiframe is
+therefore 32 octets, 16 clk_dev cycles or 88.9 ns, and every lane carries two
+samples per clk_dev cycle.
+
+Code-group sync, the four ILAS multiframes, character replacement and the
+local multiframe counter work as described in "JESD204 interface in theory and
+practice" (sections on the CGS phase, the ILAS phase and the data phase with
+character replacement).
+
+Clocks, modes and resets
+------------------------
+
+=========  ==============================  ===========  =======  ==============================================
+Clock      Source                          Period (ns)  MHz      Sinks
+=========  ==============================  ===========  =======  ==============================================
+clk_dev    port, southwest corner          5.555        180      all logic not listed below
+clk_half   clock gate at the root of       11.11        90       the lane's delay-buffer SRAM and the registers
+           each lane's tree                                      on its pins
+clk_qtr    clock gate in the middle of     22.22        45       corner-turn SRAMs, landing, rotation, bank and
+           the top's clock channel                               read registers
+clk_mgmt   port, southwest corner          20.0         50       clk_mgmt side of the register port
+scan_clk   port, southwest corner          40.0         25       every flip-flop, in shift mode only
+=========  ==============================  ===========  =======  ==============================================
+
+clk_dev, clk_half and clk_qtr make up the clk_dev family. They are
+synchronous with aligned rising edges, and every path between them is timed as
+an ordinary single-cycle path with no resynchronizing stage. clk_mgmt is
+asynchronous to the family.
+
+Divider and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider is a two-bit phase counter at the top, clocked by clk_dev. Each
+divided clock is clk_dev with pulses removed by a clock gate whose enable
+comes from the phase. Its rising edges coincide with clk_dev edges, its high
+time is half a clk_dev period, and it leaves the gate on the clk_dev tree. In
+the constraints each divided clock is a generated clock on the output of its
+gate (``-edges {1 2 5}`` for clk_half, ``-edges {1 2 9}`` for clk_qtr).
+
+Lanes receive the phase as ``div_phase`` and never a divided clock. Every port
+of ``lsync_lane`` is timed on clk_dev, so the lane's timing views have one
+clock pin.
+
+The divider and the clock gates follow these rules:
+
+- The first SYSREF edge after reset sets the phase, so that the phase of every
+  divided clock against the multiframe is the same on every bring-up.
+- Both gates stay closed from reset until that first alignment.
+- A later load of the phase may lengthen a divided period but must never
+  shorten it. The gates stay closed from the load until a whole divided period
+  has passed since the last pulse, so no divided clock has two rising edges
+  closer than its own period. The edges are listed in *Ugento-LSYNC
+  interface*, section SYSREF.
+- Clock gates in the RTL are instances of the ``clock_gate`` wrapper
+  (sg13g2_slgcp_1), and gates added by synthesis use the same cell. In shift
+  mode the test enable holds every gate open.
+- No logic other than the two root multiplexers and the clock gates stands in
+  a clock path.
+
+Modes
+~~~~~
+
+There are two modes. In ``func``, scan_mode and scan_en are 0. In ``shift``,
+both are 1. The two root multiplexers (``clock_mux``) at the southwest corner
+then put scan_clk on the clk_dev and clk_mgmt trees, every clock gate is held
+open so that the dividers are bypassed, and both resets are held inactive.
+No capture mode is signed off.
+
+Resets
+~~~~~~
+
+There are two resets. Each is asserted asynchronously and released through a
+two-stage synchronizer (``reset_sync``) in its own domain.
+
+- rst_dev_n resets the clk_dev family. It reaches each lane as the registered
+  input ``rst_n``.
+- rst_mgmt_n resets only the clk_mgmt side of the register port. The data
+  path keeps running.
+
+The outcome of each reset alone, also in the middle of a register access, is
+tabulated in *Ugento-LSYNC interface*, section Resets. The register port meets
+it in three ways. The held address, data, direction and read data have no
+reset and load only while the port is idle. After either reset no request is
+taken until the handshake is idle on both sides. The reset state of clk_dev is
+synchronized into clk_mgmt, and while it is active the internal request is
+withdrawn and the held access kept, to be issued again once the reset ends.
+
+The SYSREF edge detector takes a rising edge only after it has sampled SYSREF
+low since reset. A SYSREF that is already high when reset ends is therefore
+not taken for an edge.
+
+Link start and multiframe labels
+--------------------------------
+
+The link carries no multiframe number, so each lane must infer which transmit
+multiframe its data belongs to. The block does this with the rule that a
+JESD204B transmitter starts ILAS at the first of its own multiframe boundaries
+after it sees SYNC~ high.
+
+``sync_out`` holds SYNC~ low while the clk_dev family is in reset, until the
+first SYSREF has aligned the divider and every lane's multiframe counter, and
+while any enabled lane requests sync. When all three have cleared, SYNC~ rises
+just after a receive multiframe boundary n. A transmitter that sees SYNC~
+within 15 cycles starts ILAS at transmit boundary n+1, and every lane labels
+the first /R/ that it then receives as the start of multiframe n+1, whatever
+its link delay. Each lane receives the block's SYNC~ as ``link_sync_n``, so it
+knows n, and it returns to code-group sync whenever SYNC~ falls, also when
+another lane caused the fall.
+
+Each lane's multiframe counter loads the fixed depth of the SYSREF capture
+pipeline on ``sysref_pulse``. The receive boundaries therefore coincide with
+the transmit boundaries that the same SYSREF edge sets.
+
+Three further rules keep the labels unambiguous:
+
+- SYNC~ stays low for at least 32 cycles after each fall, and every lane
+  ignores its input for 40 cycles after it sees the fall. The 40 cycles cover
+  the transmitter's 15-cycle response and the 22-cycle link delay, so no
+  character sent before the transmitter saw the fall is counted.
+- A failed ILAS check, or two misplaced /A/ or /F/ characters with no correct
+  /A/ between them, returns the lane to code-group sync. SYNC~ falls, and the
+  whole link starts again.
+- Every aligning SYSREF edge takes the link down, whether or not the phase
+  moves, because it restarts the receive count. ``out_valid`` stays low until
+  data of the new ILAS is released.
+
+The total link delay from a transmit boundary to the lane's input register,
+PHY included, must stay within 22 cycles (44 octets). This window covers a
+lane skew of up to one multiframe. A sample that reaches the delay buffer
+after its read time is marked late and invalid instead of returning data
+1,024 samples old.
+
+Lane partition
+--------------
+
+================  ================  ==========================================================
+Unit              Clock             Function
+================  ================  ==========================================================
+``lane_rx``       clk_dev           input registers, code-group sync with its sync request,
+                                    octet alignment from the /R/ position
+``lane_ilas``     clk_dev           checks of the four ILAS multiframes and their 14
+                                    configuration octets, capture of the octets for the
+                                    registers
+``lane_deframe``  clk_dev           restores /A/ (0x7C) and /F/ (0xFC), descrambles
+                                    1 + x^14 + x^15 on two octets a cycle, checks /A/
+                                    positions in the data phase
+``lane_lmfc``     clk_dev           local multiframe counter (16 cycles) loaded on
+                                    ``sysref_pulse``, 48-bit sample-time counter
+``lane_dbuf``     clk_dev,          2:1 write gearbox, SRAM, read pointer, 2:1 read gearbox
+                  clk_half          with sample select for the cable delay
+``lane_fir``      clk_dev           TAPS-tap FIR on two samples a cycle, double-buffered
+                                    coefficients
+``lane_pack``     clk_dev           rounds and saturates to 8 bits, packs eight samples into
+                                    a 64-bit word every fourth cycle
+``lane_regs``     clk_dev           lane configuration and status on the configuration bus
+================  ================  ==========================================================
+
+Delay buffer
+~~~~~~~~~~~~
+
+The delay buffer is a circular buffer of 1,024 samples (256 words of four
+samples) in one ``sram_2p_256x32`` on clk_half. A sample is written at the
+address that its transmit sample time gives, which is known from its
+multiframe and its place in it after ILAS. It is read when the lane's receive
+multiframe counter says so. Every lane reads multiframe m at receive boundary
+m+2 plus its programmed cable delay, so the lanes line up and the latency does
+not depend on link delay or reset phase.
+
+The cable delay d ranges from 0 to 959 samples. A sample must still be in the
+buffer when it is read, which is 64 + d samples after its multiframe starts,
+and 64 + 959 is the largest value below the buffer's 1,024 samples.
+
+The write gearbox (clk_dev to clk_half) and the read gearbox (clk_half to
+clk_dev) are the lane's 2:1 transfers. The sample select for a cable delay that
+is not a multiple of four stands before the clk_dev capture register and is at
+most four gates deep.
+
+Filter and packer
+~~~~~~~~~~~~~~~~~
+
+TAPS, the number of taps per phase, is a constant of ``lsync_pkg`` because the
+top instantiates the lane with no parameter override. It is 8, and values from
+6 to 10 are accepted. The filter runs 2 x TAPS multiply-accumulates per cycle.
+Coefficients are 10-bit signed and samples 8-bit signed. The accumulator keeps
+full precision (21 bits at TAPS = 8) before it rounds half away from zero and
+saturates. A commit copies the shadow coefficients into the active set at a
+receive multiframe boundary, so a released multiframe never mixes two sets.
+An output sample carries the sample time of its newest input.
+
+The lane's 4:1 transfer is its output word. ``lane_pack`` updates ``out_data``
+on the clk_dev cycle that the divider phase marks, and the top captures it on
+the next clk_qtr edge, one clk_dev period later.
+
+The sample time of a sample is its count since the aligning SYSREF, in
+transmit time. ``out_time`` carries the sample time of the first sample of the
+word on which ``out_first`` is set, which is the first word of each released
+multiframe. It stays exact for any cable delay, and the top records it for
+each block. The 48-bit count wraps after about 9 days, and every alignment
+restarts it.
+
+Top level
+---------
+
+==================  ==================  ==================================================
+Unit                Clock               Function
+==================  ==================  ==================================================
+``top_clocks``      clk_dev             scan clock multiplexers, reset synchronizers, divider
+                                        phase counter, clk_qtr clock gate, phase pipeline to
+                                        the lanes
+``sysref_capture``  clk_dev             SYSREF input register, edge detection, alignment of
+                                        the divider and of every multiframe counter, check
+                                        of later edges, ``sysref_pulse`` pipeline to the
+                                        lanes
+``reg_port``        clk_mgmt, clk_dev   request/acknowledge port, four-phase handshake
+                                        synchronized each way, held address and data
+``reg_bank``        clk_dev             global registers, pipelined lane configuration bus,
+                                        read multiplexer
+``sync_out``        clk_dev             SYNC~ and its copy ``link_sync_n`` to every lane
+``ct_write``        clk_qtr             landing registers under each lane, lane rotation,
+                                        bank write registers, ping-pong set control, block
+                                        counter, block sample times, valid bits
+``ct_read``         clk_qtr, clk_dev    four bank reads per clk_qtr cycle, de-rotation into
+                                        a 256-bit read register, 4:1 serializer to the
+                                        64-bit beamformer register
+==================  ==================  ==================================================
+
+Corner turn
+~~~~~~~~~~~
+
+The corner turn holds two sets (A and B) of four banks, each an
+``sram_1p_256x64``. One set fills while the other drains, and they swap every
+256 clk_qtr cycles, which is one block of 256 words per lane. A set starts to
+drain only after its last write has reached the macros, so the drain lags the
+fill by the depth of the write pipeline.
+
+In fill cycle w (0 to 255), lane l writes its word w to bank (l + w) mod 4 at
+address 64 l + floor(w / 4). The four lanes therefore write four different
+banks in every cycle. In the drain, the words 4q to 4q+3 of lane l lie in four
+different banks at the same address, so lane l is read four words per clk_qtr
+cycle. They are de-rotated into the 256-bit read register and sent as four
+64-bit words on four clk_dev cycles, with ``bf_start`` on the first word of
+the lane's part and ``bf_lane`` naming the lane. The 4:1 transfer from the
+read register (clk_qtr) to ``bf_data`` (clk_dev) has one clk_dev period and a
+two-bit word select.
+
+One valid bit per lane and block is set at the start of the fill and cleared by
+any word of that lane without ``out_valid``. It drives ``bf_valid`` for the
+lane's part, and ``bf_data`` is 0 while ``bf_valid`` is low.
+
+Memories
+--------
+
+====================  ===============================  =====  =================  ========  ===========================
+Wrapper               Macro                            Count  Size (um)          Clock     Use
+====================  ===============================  =====  =================  ========  ===========================
+``sram_2p_256x32``    RM_IHPSG13_2P_256x32_c2_bm_bist  4      702.83 x 136.97    clk_half  delay buffer, one per lane,
+                                                                                           port A writes, port B reads
+``sram_1p_256x64``    RM_IHPSG13_1P_256x64_c2_bm_bist  8      784.48 x 118.78    clk_qtr   corner turn, two sets of
+                                                                                           four banks at the top
+====================  ===============================  =====  =================  ========  ===========================
+
+The wrappers tie A_DLY and B_DLY to 1, the BIST inputs to 0 and the bit masks
+to all ones. Every macro pin is on the bottom edge, on Metal2. The data bits
+of both ports are interleaved over the whole width, and address, clock and
+enables stand in the middle.
+
+At the slow corner the kit gives read data 5.25 to 5.57 ns after the clock for
+the delay-buffer macro and 5.15 to 5.46 ns for the corner-turn macro. The
+inputs need up to 1.38 ns of hold at slow clock slews (0.64 ns at the fast
+corner). For this reason read data goes straight into a register at the pins,
+the clock slew at the macro pins is kept low, and the inputs get hold padding.
+
+The kit has no SRAM view at fast_1p32V_m40C. The fast corner pairs the cells'
+fast_1p32V_m40C view with the SRAMs' fast_1p32V_m55C view.
+
+Ports
+-----
+
+Top level
+~~~~~~~~~
+
+==================  ==================================================  ================  =======================================
+Interface           Ports                                               Edge              Timing in ``func``
+==================  ==================================================  ================  =======================================
+clocks              clk_dev, clk_mgmt, scan_clk                         southwest corner
+resets              rst_dev_n, rst_mgmt_n                               southwest corner  asynchronous
+lane N (0 to 3)     laneN_data[15:0], laneN_k[1:0], laneN_err[1:0]      north, above      clk_dev, input 2.5 ns max, 0.3 ns min
+                                                                        ``u_laneN``
+SYSREF              sysref                                              southwest corner  clk_dev, input 3.0 ns max, 0.4 ns min
+SYNC~               sync_n                                              southwest corner  clk_dev, output 2.8 ns
+beamformer          bf_data[63:0], bf_start, bf_lane[1:0], bf_valid     south, middle     clk_dev, output 2.5 ns
+register port       reg_req, reg_write, reg_addr[15:0],                 west, below the   clk_mgmt, input and output 10 ns
+                    reg_wdata[31:0], reg_ack, reg_rdata[31:0]           lane row
+test                scan_en, scan_mode, scan_in[19:0], scan_out[19:0]   southwest corner  constant in ``func``
+==================  ==================================================  ================  =======================================
+
+In ``shift`` every port is timed against scan_clk with 10 ns of input and
+output delay. Data ports are driven by sg13g2_buf_4 and clock ports by
+sg13g2_buf_8, and every output sees 20 fF. Port budgets count from the mean
+clock arrival at the registers. ``scan_out`` is gated by scan_mode, so it is
+constant in ``func``.
+
+The top has 280 pins: 80 on the north edge (20 above each lane), 68 on the
+south edge, 83 on the west edge and 49 in the southwest corner.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+Every input of ``lsync_lane`` other than the lane input comes from a register
+of the top placed just south of the lane, and every output goes to such a
+register. The lane's budgets are therefore set by short top-level wires.
+
+==================  ================================================  =============  ===========  ===========
+Interface           Ports                                             Edge           Max (ns)     Min (ns)
+==================  ================================================  =============  ===========  ===========
+lane input          rx_data[15:0], rx_k[1:0], rx_err[1:0]             north          2.8 input    0.3 input
+clock and control   clk_dev, rst_n, div_phase[1:0], sysref_pulse,     south, middle  1.5 input    0.0 input
+                    link_sync_n
+configuration bus   cfg_valid, cfg_write, cfg_addr[7:0],              south          1.5 input    0.0 input
+                    cfg_wdata[31:0]
+configuration bus   cfg_rvalid, cfg_rdata[31:0]                       south          2.0 output   0.0 output
+output              out_valid, out_first, out_data[63:0],             south          2.0 output   0.0 output
+                    out_time[47:0], sync_req
+test                scan_en, scan_mode, scan_in[3:0], scan_out[3:0]   south          10 in shift  0.0
+==================  ================================================  =============  ===========  ===========
+
+All budgets are against clk_dev, except that in ``shift`` every port is timed
+with 10 ns against scan_clk, which then arrives on the clk_dev pin. The budgets
+are made up as follows (slow corner):
+
+=====================  =====  ===================================================================
+Budget                 ns     Derivation
+=====================  =====  ===================================================================
+rx inputs, max         2.8    the top's 2.5 ns input delay plus 0.3 ns for the buffer and wire from
+                              the top's north pin to the lane pin just below it
+rx inputs, min         0.3    the top's own minimum, with no credit for the wire
+control inputs, max    1.5    about 0.6 ns clock to output of the top register, about 0.5 ns of
+                              buffer and wire, and 0.4 ns for the top register clocked late
+control inputs, min    0.0    no credit for clock to output or wire, so the lane meets its own hold
+outputs, max           2.0    about 1.2 ns of wire and buffering to the top registers, about 0.4 ns
+                              of setup, and 0.4 ns for the top register clocked early
+outputs, min           0.0    the top register's hold is met by the lane's own clock to output
+=====================  =====  ===================================================================
+
+The 0.4 ns skew allowance is the 0.1 ns spread between lane clock pins plus
+the 0.3 ns skew inside a lane.
+
+The lane has 226 pins: 20 on the north edge and 206 on the south edge (6 of
+clock and control, 75 of the configuration bus, 115 of output and 10 of test).
+On Metal2 and Metal4, at a 0.48 um pitch, the south pins take about 100 um of
+the 725 um edge.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline follows from 52% utilization, with the SRAM counted as
+placed area, and a 2:3 (width to height) outline:
+
+===================================================  ==============
+Item                                                 Value
+===================================================  ==============
+standard cells, 17,000 at about 18.5 um2             314,500 um2
+delay-buffer SRAM, 702.83 x 136.97 um                96,267 um2
+placed area                                          410,767 um2
+core at 52% utilization                              about 0.79 mm2
+width, from w x 1.5 w = 0.79 mm2                     725 um
+height                                               1,090 um
+===================================================  ==============
+
+The average cell area of 18.5 um2 allows for scan flip-flops
+(sg13g2_sdfrbp_1, 18.24 x 3.78 um, 69 um2) making up about one cell in seven,
+with the other cells at about 10 um2.
+
+The SRAM stands turned along the west edge in R90, 136.97 um wide and
+702.83 um high, with its pins facing east, starting near the north edge. It
+cannot lie across the north edge, because the lane's input nets would then
+have to cross it. Over the macro Metal1 to Metal4 are blocked, and Metal5
+carries the straps that reach its supply pins.
+
+The north edge holds the lane input pins, with ``lane_rx``, ``lane_ilas`` and
+``lane_deframe`` below them in the north-west, east of the SRAM. Both
+gearboxes run along the SRAM's pin edge, because the data bits of both ports
+are spread over its whole length. ``lane_fir`` fills the middle and the east,
+and ``lane_pack`` with the output registers lines the south edge.
+
+Top
+~~~
+
+The four lanes stand in a row along the north edge with 20 um channels
+between them (30 um at most). A clock channel 40 um wide runs east-west under
+the lane row and holds the landing registers under each lane. Below it the
+eight corner-turn SRAMs stand in four columns of two, one column per bank.
+Set A is placed in R0 with its pins facing down into a bank channel, and set B
+below that channel is placed in MX with its pins facing up, so each bank's
+logic serves both of its SRAMs from one channel.
+
+The serializer and the beamformer registers sit at the south edge in the
+middle. ``reg_port`` and ``reg_bank`` sit on the west edge below the lane row,
+and ``top_clocks``, ``sysref_capture`` and ``sync_out`` in the southwest
+corner.
+
+=================================================================  ================
+Width                                                              um
+=================================================================  ================
+lane row, 4 x 725 + 3 x 20                                         2,960
+SRAM row, 4 x 784.48 + 3 channels of 20                            3,198
+west strip and edge margins (plan)                                 about 100
+die width, set by the SRAM row                                     about 3,300
+=================================================================  ================
+
+=================================================================  ================
+Height, north to south                                             um
+=================================================================  ================
+lane row                                                           1,090
+clock channel                                                      40
+corner-turn set A                                                  118.78
+bank channel (plan)                                                about 70
+corner-turn set B                                                  118.78
+south strip for the serializer and the southwest cluster (plan)    about 120
+north and south edge margins (plan)                                about 40
+die height                                                         about 1,600
+=================================================================  ================
+
+The die is about 5.3 mm2. The lanes take 3.16 mm2 and the corner-turn SRAMs
+0.75 mm2, which leaves about 1.37 mm2. The top's own 10,000 cells need about
+0.19 mm2 of it, so the strips and channels are sized by their pins and wires
+rather than by cell area.
+
+Clock distribution
+------------------
+
+All clocks enter at the southwest corner, and the far lane is about 3 mm away.
+clk_dev goes from the root multiplexer through one trunk with double width and
+spacing (Metal5 east-west, TopMetal1 or Metal4 north-south) to the middle of
+the clock channel. From there a balanced H-tree with equal wire lengths feeds
+the four lane clock pins, which stand in the middle of each lane's south edge,
+and the top's own clusters. Clusters near the root, in the southwest corner
+and on the west edge, take their clock from the far end of the tree or
+through matched delay, so that their insertion equals the lanes'.
+
+clk_half is made by a clock gate at the root of each lane's tree. clk_qtr is
+made by one clock gate in the middle of the clock channel, which belongs
+logically to ``top_clocks``. It feeds the landing registers, the rotation and
+bank registers, the corner-turn SRAMs and the 256-bit read register.
+
+============================================================  ===========================================
+Budget, slow corner                                           Target
+============================================================  ===========================================
+root to lane clock pin                                        2.5 ns at most, pins within 0.1 ns of each
+                                                              other at both corners
+lane clock pin to sink                                        2.2 ns at most, skew within the lane 0.3 ns
+                                                              at most
+insertion, every functional sink                              4.7 ns planned, 5.1 ns required
+skew within each domain                                       0.6 ns at most, at both corners
+skew between clk_dev and divided-clock sinks, per crossing    0.6 ns at most, at both corners
+============================================================  ===========================================
+
+The route from the root to the far lane pin is about 3.2 mm (2.1 mm to the
+middle of the clock channel and 1.1 mm on to lane 0 or lane 3). The 2.5 ns
+budget allows about 0.75 ns per millimetre, root multiplexer and repeaters
+included. Sinks in two different lanes are then at most 0.4 ns apart, and the
+top's clusters, clk_qtr included, are matched to the lanes. The planned
+4.7 ns insertion leaves 0.4 ns of margin on the 5.1 ns limit, which matches
+the PHY's clock arrival.
+
+Insertion and skew are measured on the routed, extracted database of the
+whole design, flat and at both corners, by the project's own script, because
+the sign-off figures count the registers of one level only.
+
+Timing
+------
+
+The critical paths are planned as follows.
+
+=========================================  ===================  ================================================
+Path                                       Clocks               Plan
+=========================================  ===================  ================================================
+FIR multiply, 8 x 10 bits                  clk_dev              two pipeline stages
+FIR adder tree                             clk_dev              one stage for every two adder levels
+delay-buffer SRAM read data                clk_half             into a register at the pins
+corner-turn SRAM read data                 clk_qtr              into a register at the pins
+lane write and read gearboxes (2:1)        clk_dev, clk_half    one clk_dev period, at most four gates of
+                                                                word select
+lane output to landing register (4:1)      clk_dev to clk_qtr   one clk_dev period
+read register to ``bf_data`` (4:1)         clk_qtr to clk_dev   one clk_dev period, two-bit word select
+long top-level wires on clk_dev            clk_dev              a register at least every millimetre, with
+                                                                equal depth to every lane
+=========================================  ===================  ================================================
+
+The long top-level wires are the configuration bus, ``sysref_pulse``,
+``div_phase``, ``link_sync_n``, ``rst_n`` and ``sync_req``.
+
+Setup uncertainty is 3% of each period (0.167 ns on clk_dev) and hold
+uncertainty is 50 ps. OCV is 5%. Placed timing at the slow corner must be
+within 5% of the period before routing starts.
+
+No path inside a clock is a multicycle or false path. clk_mgmt is
+asynchronous to the clk_dev family, and the only paths between them are the
+register port's handshake, its held address, data and read data, and the
+reset synchronizers. The handshake passes through two-stage synchronizers
+(``sync_2ff``). The held values are stable for at least two cycles of the
+capturing clock before they are used, so those paths get a maximum delay of
+one clk_dev period (5.555 ns) instead of being left untimed.
+
+Power
+-----
+
+The block has one supply (VDD, 1.2 V nominal) and one ground (VSS). The
+SRAMs' VDD! and VDDARRAY! pins connect to VDD and their VSS! pins to VSS.
+
+Each lane has Metal1 rails, Metal5 straps and TopMetal1 straps. The TopMetal1
+straps are the lane's supply pins. After the SRAM is turned, its Metal4 supply
+pins run east-west, and the TopMetal1 straps reach them through stacked vias
+where they cross. The top adds TopMetal2 straps over everything, and its own
+Metal5 and TopMetal1 grid over the corner-turn SRAMs and the top's logic.
+
+The static IR-drop limit of 3% per rail is shared equally between the levels,
+because their drops add. A lane may drop 1.5% (18 mV at 1.2 V) from its
+TopMetal1 pins, and the top grid 1.5% up to those pins. The activity for the
+power analysis comes from the workload run.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbp_1). The chains are stitched
+by location after global placement. Each chain stays within one clock tree,
+and a lockup latch (sg13g2_dllrq_1) is inserted where a chain must change
+trees. The clk_mgmt flip-flops form a chain of their own. No chain ends on the
+first stage of a synchronizer.
+
+===================================  ======  =======================================
+Chains                               Count   Bits of scan_in and scan_out at the top
+===================================  ======  =======================================
+each lane (``scan_in[3:0]``)         4       4 l to 4 l + 3 for lane l
+all four lanes                       16      0 to 15
+top level, including clk_mgmt        4       16 to 19
+total                                20      0 to 19
+===================================  ======  =======================================
+
+Shifting leaves arbitrary state in the divider, the alignment flag and the
+ping-pong control. Leaving shift mode therefore requires both resets.
+
+Deterministic latency
+---------------------
+
+Latency runs from the transmit multiframe boundary B_j, which starts the
+multiframe j in which a sample is sent, to the clk_qtr edge at which the
+corner-turn SRAM writes that sample. It is counted at zero cable delay for the
+last sample of the multiframe, which lies in word 3. Because each lane's
+multiframe counter is preloaded with the SYSREF pipeline depth, receive and
+transmit boundaries coincide. The edges below are those of *Ugento-LSYNC
+interface*, section Corner turn and beamformer port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Cycles
+     - Edge after B_j
+   * - delay buffer, to the release boundary B_(j+2)
+     - 32
+     - 32
+   * - read gearbox, SRAM read and sample select
+     - to be confirmed from the RTL
+     -
+   * - filter
+     - to be confirmed from the RTL
+     -
+   * - packer, word 0 on ``out_*``
+     - to be confirmed from the RTL
+     -
+   * - lane total, B_(j+2) to word 0 on ``out_*``
+     - 19
+     - 51
+   * - landing register (clk_qtr)
+     - 1
+     - 52
+   * - bank write register (clk_qtr)
+     - 4
+     - 56
+   * - SRAM write of word 0 (clk_qtr)
+     - 4
+     - 60
+   * - words 1 to 3 of the multiframe, 4 cycles each
+     - 12
+     - 72
+   * - total, against the limit of 80
+     - 72
+     - margin 8
+
+The filter output that counts for a sample is the one whose newest input is
+that sample. The latency is the same on every bring-up because none of its
+terms depends on the reset phase, the lane skew or the link delay within its
+window. The first SYSREF fixes the divider and the multiframe counters, SYNC~
+fixes the labels, and the release waits for boundary B_(j+2) whenever the
+data arrived.
+
+Note that ``out_*`` changes only every fourth edge. Each extra filter stage,
+for example at TAPS = 10, can therefore add up to four cycles, and the margin
+of 8 cycles covers two such steps.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the specification and
+checks the block against a reference model. Its runs are these:
+
+=================  ================================================================
+Run                Checks
+=================  ================================================================
+bringup runs       16 bring-ups with random lane skew within one multiframe and
+                   random reset-to-SYSREF phase, at RTL and gate level, each giving
+                   the same ``latency_cycles`` with ``latency_spread_cycles`` of 0,
+                   together with the SYSREF and SYNC~ cases of the design review
+workload           sustained traffic, ``samples_per_lane_cycle`` and the activity
+                   for power
+resets             each reset alone, in mid-traffic and during register accesses,
+                   and an access in the first cycle after each reset ends
+registers          every register's reset value, access type and side effect
+delays             cable delays across the range, including values that are not a
+                   multiple of four or eight
+coefficients       coefficient commits in traffic
+errors             code, ILAS, alignment, late-sample and unexpected-control errors
+=================  ================================================================
+
+The project's own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after
+reset, flat timing across the hierarchy, and the insertion and crossing-skew
+report.
+
+Targets
+-------
+
+The plan column holds planned values, not measured results. Measured figures
+are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 14 26
+
+   * - Target
+     - Limit
+     - Plan
+     - Checked by
+   * - setup at slow_1p08V_125C with 5% OCV, ``func`` and ``shift``
+     - slack 0 or more
+     -
+     - sign-off, both levels
+   * - hold at slow and fast, both modes
+     - slack 0 or more
+     -
+     - sign-off, both levels
+   * - setup uncertainty
+     - 3% of each period
+     -
+     - sign-off
+   * - hold uncertainty
+     - 50 ps
+     -
+     - sign-off
+   * - skew within each domain
+     - 0.6 ns at both corners
+     - 0.4 ns
+     - flat skew report
+   * - skew between clk_dev and divided-clock sinks on every crossing
+     - 0.6 ns at both corners
+     - 0.4 ns
+     - crossing-skew report
+   * - insertion delay, every functional sink
+     - 5.1 ns
+     - 4.7 ns
+     - flat skew report
+   * - lane utilization and outline
+     - 52%, 2:3 (tall)
+     - 725 x 1,090 um
+     - floorplan check
+   * - top channels between lanes
+     - 30 um
+     - 20 um
+     - floorplan check
+   * - routing layers, lane
+     - Metal1 to Metal5, TopMetal1 for the grid
+     -
+     - floorplan check, sign-off
+   * - routing layers, top
+     - every layer through TopMetal2
+     -
+     - sign-off
+   * - static IR drop
+     - 3% per rail
+     - 1.5% per level
+     - sign-off
+   * - latency at zero cable delay
+     - 80 cycles, identical on every bring-up
+     - 72 cycles
+     - bringup runs
+   * - throughput
+     - 2 samples per lane per clk_dev cycle
+     - 2
+     - workload
