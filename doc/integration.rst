@@ -51,9 +51,8 @@ southwest corner           clk_dev, clk_mgmt, scan_clk, rst_dev_n, rst_mgmt_n, s
                            sync_n, scan_en, scan_mode, scan_in and scan_out
 =========================  =============================================================
 
-Place the PHY north of the block and the clock source near its southwest
-corner, so that the short lane wires and the clock entry that the budgets
-assume hold in the chip.
+The budgets assume short lane wires and a clock entry at the southwest corner.
+Place the PHY north of the block and the clock source near that corner.
 
 Clocks and insertion
 --------------------
@@ -76,9 +75,9 @@ from the mean arrival of clk_dev at the block's registers, which is the arrival
 at the clk_dev pin plus the block's insertion. The insertion limit of 5.1 ns
 matches the PHY's clock arrival. You must balance the chip's clk_dev tree so
 that the PHY's launching registers and the block's registers see the same
-clock edge, because the lane inputs have only 0.3 ns of minimum
-input delay. The Liberty views carry the block's insertion, so chip timing
-sees it directly.
+clock edge, because the lane inputs have only 0.3 ns of minimum input delay.
+The Liberty views carry the block's insertion, so chip timing sees it
+directly.
 
 Power hook-up
 -------------
@@ -134,9 +133,9 @@ Resets in operation
 A reset of clk_mgmt alone leaves the data path running. A reset of the clk_dev
 family stops the link and returns every register to its reset value, so you
 must configure the block again, and it needs a new SYSREF edge before SYNC~
-can rise. If your SYSREF is a single pulse, you
-must issue it again after every rst_dev_n. What each reset does to a register
-access in flight is given in *Ugento-LSYNC interface*, section Resets.
+can rise. If your SYSREF is a single pulse, you must issue it again after
+every rst_dev_n. What each reset does to a register access in flight is given
+in *Ugento-LSYNC interface*, section Resets.
 
 Transmitter requirements
 ------------------------

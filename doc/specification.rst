@@ -52,7 +52,7 @@ scan_clk   port, southwest corner          40.0         25       every flip-flop
 
 clk_dev, clk_half and clk_qtr make up the clk_dev family. They are
 synchronous with aligned rising edges, and every path between them is timed as
-an ordinary single-cycle path with no resynchronizing stage. clk_mgmt is
+an ordinary synchronous path, with no exception and no resynchronizing stage. clk_mgmt is
 asynchronous to the family.
 
 Divider and clock gates
@@ -106,8 +106,8 @@ two-stage synchronizer (``reset_sync``) in its own domain.
   path keeps running.
 
 The outcome of each reset alone, also in the middle of a register access, is
-tabulated in *Ugento-LSYNC interface*, section Resets. The register port meets
-it in three ways. The held address, data, direction and read data have no
+tabulated in *Ugento-LSYNC interface*, section Resets. Three rules in the
+register port give that outcome. The held address, data, direction and read data have no
 reset and load only while the port is idle. After either reset no request is
 taken until the handshake is idle on both sides. The reset state of clk_dev is
 synchronized into clk_mgmt, and while it is active the internal request is
@@ -194,9 +194,9 @@ multiframe counter says so. Every lane reads multiframe m at receive boundary
 m+2 plus its programmed cable delay, so the lanes line up and the latency does
 not depend on link delay or reset phase.
 
-The cable delay d ranges from 0 to 959 samples. A sample must still be in the
-buffer when it is read, which is 64 + d samples after its multiframe starts,
-and 64 + 959 is the largest value below the buffer's 1,024 samples.
+The cable delay d ranges from 0 to 959 samples. A sample is read 64 + d
+samples after its own sample time and is overwritten 1,024 samples after it,
+so d can be at most 1,024 - 64 - 1 = 959.
 
 The write gearbox (clk_dev to clk_half) and the read gearbox (clk_half to
 clk_dev) are the lane's 2:1 transfers. The sample select for a cable delay that
