@@ -288,9 +288,10 @@ Wrapper               Macro                            Count  Size (um)         
 ====================  ===============================  =====  =================  ========  ===========================
 
 The wrappers tie A_DLY and B_DLY to 1, the BIST inputs to 0 and the bit masks
-to all ones. Every macro pin is on the bottom edge, on Metal2. The data bits
-of both ports are interleaved over the whole width, and address, clock and
-enables stand in the middle.
+to all ones. Every signal pin of a macro is on its bottom edge, on Metal2, and
+the supply pins are Metal4 stripes across the macro. The data bits of both
+ports are interleaved over the whole width, and address, clock and enables
+stand in the middle.
 
 At the slow corner the kit gives read data 5.25 to 5.57 ns after the clock for
 the delay-buffer macro and 5.15 to 5.46 ns for the corner-turn macro. The
