@@ -22,9 +22,9 @@ been made yet.
        /R/ of lane 1 lands in the next receive multiframe, so lane 1 is
        released one multiframe late with a latency of 89 cycles.
      - serious
-     - SYNC~ rises only just after a receive boundary n, every lane sees it
-       as ``link_sync_n``, and ILAS then starts at transmit boundary n+1 for
-       every lane.
+     - SYNC~ rises only just after a receive boundary n, each lane sees it
+       as ``link_sync_n``, and ILAS then starts at transmit boundary n+1 on
+       all lanes.
      - bringup runs with code-group sync ending at every multiframe count,
        skews of 0 and 15.5 cycles and transmitter SYNC~ delays of 1 and 12
        cycles (planned)
@@ -35,7 +35,7 @@ been made yet.
        cycles for shifts of 8 or more.
      - serious
      - SYNC~ stays low until the first SYSREF has aligned the divider and
-       every lane's counter.
+       the counters of all lanes.
      - bringup runs with the first SYSREF at cycle 5 and at cycle 600
        (planned)
    * - R3
@@ -59,7 +59,7 @@ been made yet.
        only while the port is idle. No request is taken after either reset
        until both sides are idle.
      - resets run, each reset 0 to 8 cycles after ``reg_req`` for writes and
-       for reads of lane 3, then every register against the model (planned)
+       for reads of lane 3, then all registers compared with the model (planned)
    * - R5
      - Every flip-flop resets to 0, so a SYSREF already high at reset release
        was taken for a rising edge. The block aligned to the reset release,
@@ -127,12 +127,12 @@ been made yet.
        the drain.
      - minor
      - A set drains only after its last write has reached the macros.
-     - workload run, every word of consecutive blocks (planned)
+     - workload run, all words of consecutive blocks (planned)
    * - R15
      - A lane that kept its link while another lane dropped SYNC~ would take
        /K/ for data.
      - minor
-     - Every lane sees the block's SYNC~ and returns to code-group sync when it
+     - Each lane sees the block's SYNC~ and returns to code-group sync when it
        falls.
      - errors run, one lane losing code-group sync in the data phase (planned)
    * - R16
@@ -180,7 +180,7 @@ been made yet.
      - SYNC~ could rise again before the transmitter had answered its fall,
        so a lane labelled an old ILAS.
      - serious
-     - SYNC~ stays low at least 32 cycles after each fall, and every lane
+     - SYNC~ stays low at least 32 cycles after each fall, and each lane
        ignores its input for 40 cycles after it sees the fall.
      - bringup runs with a 15-cycle SYNC~ response and a 22-cycle link delay
        (planned)

@@ -16,7 +16,7 @@ specification*.
 Views
 -----
 
-The Makefile builds every view from a clean checkout of the project.
+The Makefile builds all views from a clean checkout of the project.
 
 ===============  ====================================================================
 View             Contents
@@ -37,7 +37,7 @@ the delivered views are signed off.
 Placement and pins
 ------------------
 
-The block uses every routing layer through TopMetal2, so chip nets cannot
+The block uses all routing layers through TopMetal2, so chip nets cannot
 cross it. Route to each pin from the edge on which it stands.
 
 =========================  =============================================================
@@ -66,8 +66,8 @@ clk_mgmt    50 MHz     asynchronous to clk_dev      no requirement
 scan_clk    25 MHz     shift mode only              no requirement
 ==========  =========  ===========================  ======================================
 
-The block makes clk_half (90 MHz) and clk_qtr (45 MHz) from clk_dev with its
-own clock gates, and no divided clock leaves it. The dividers are aligned by
+The block makes clk_half (90 MHz) and clk_qtr (45 MHz) from clk_dev with
+clock gates inside it, and no divided clock leaves it. The dividers are aligned by
 the first SYSREF edge after reset.
 
 The budgets of the lane inputs, SYSREF, SYNC~ and the beamformer port count
@@ -87,8 +87,8 @@ no power domains and no switches. The SRAM array supply is tied to VDD inside
 the block.
 
 Connect the chip grid to the block's TopMetal2 straps. The static IR-drop limit
-of 3% per rail is counted inside the block from those straps down to every
-cell and SRAM. The chip's own drop up to the straps is outside that budget, and
+of 3% per rail is counted inside the block from those straps down to the
+cells and SRAMs. The chip's drop up to the straps is outside that budget, and
 you must count it in the chip's analysis.
 
 Reset and bring-up
@@ -104,10 +104,10 @@ Bring the block up in this order:
    for each lane its CABLE_DELAY, its TIME_PRESET and its coefficients in
    COEF_SHADOWk followed by a write to COEF_COMMIT. The new set is active once
    COEF_COMMIT reads 0 again.
-4. Have the transmitter send /K/ on every lane and start SYSREF. The first
+4. Have the transmitter send /K/ on all lanes and start SYSREF. The first
    rising edge of SYSREF that follows a low sample aligns the divider and the
    multiframe counters, and STATUS shows ALIGNED.
-5. When every enabled lane has finished code-group sync, SYNC~ rises just
+5. When all enabled lanes have finished code-group sync, SYNC~ rises just
    after a receive multiframe boundary. The transmitter starts ILAS at its
    next multiframe boundary, and data follows four multiframes later.
 6. Confirm that STATUS shows SYNC, that each enabled lane's STATUS shows DATA,
@@ -131,10 +131,10 @@ Resets in operation
 ~~~~~~~~~~~~~~~~~~~
 
 A reset of clk_mgmt alone leaves the data path running. A reset of the clk_dev
-family stops the link and returns every register to its reset value, so you
+family stops the link and returns all registers to their reset values, so you
 must configure the block again, and it needs a new SYSREF edge before SYNC~
 can rise. If your SYSREF is a single pulse, you must issue it again after
-every rst_dev_n. What each reset does to a register access in flight is given
+each rst_dev_n. What each reset does to a register access in flight is given
 in *Ugento-LSYNC interface*, section Resets.
 
 Transmitter requirements
@@ -170,10 +170,10 @@ Scan
 ----
 
 The block is full scan with 20 chains on scan_in[19:0] and scan_out[19:0].
-Bits 4 l to 4 l + 3 belong to lane l, and bits 16 to 19 to the top's own
-logic. To shift, drive scan_mode and scan_en high and clock scan_clk at
+Bits 4 l to 4 l + 3 belong to lane l, and bits 16 to 19 to the top
+level. To shift, drive scan_mode and scan_en high and clock scan_clk at
 25 MHz or less. The block then puts scan_clk on its clk_dev and clk_mgmt
-trees, holds every clock gate open and keeps both resets inactive. Scan inputs
+trees, holds all clock gates open and keeps both resets inactive. Scan inputs
 and outputs are timed with 10 ns of input and output delay against scan_clk.
 
 ``scan_out`` is gated by scan_mode and stays constant in ``func``. Capture

@@ -27,7 +27,7 @@ Each lane carries one converter with one octet a frame and 32 frames a
 multiframe (L=1, M=1, F=1, K=32, N=N'=8, S=1), scrambled, subclass 1. The PHY
 sits outside the block and delivers two 8b/10b-decoded octets per clk_dev
 cycle, with a K flag and a code-error flag for each octet. A multiframe is
-therefore 32 octets, 16 clk_dev cycles or 88.9 ns, and every lane carries two
+therefore 32 octets, 16 clk_dev cycles or 88.9 ns, and each lane carries two
 samples per clk_dev cycle.
 
 Code-group sync, the four ILAS multiframes, character replacement and the
@@ -51,8 +51,8 @@ scan_clk   port, southwest corner          40.0         25       every flip-flop
 =========  ==============================  ===========  =======  ==============================================
 
 clk_dev, clk_half and clk_qtr make up the clk_dev family. They are
-synchronous with aligned rising edges, and every path between them is timed as
-an ordinary synchronous path, with no exception and no resynchronizing stage. clk_mgmt is
+synchronous with aligned rising edges, and the paths between them are timed as
+ordinary synchronous paths, with no exception and no resynchronizing stage. clk_mgmt is
 asynchronous to the family.
 
 Divider and clock gates
@@ -71,8 +71,8 @@ clock pin.
 
 The divider and the clock gates follow these rules:
 
-- The first SYSREF edge after reset sets the phase, so that the phase of every
-  divided clock against the multiframe is the same on every bring-up.
+- The first SYSREF edge after reset sets the phase, so that the phase of both
+  divided clocks against the multiframe is the same at each bring-up.
 - Both gates stay closed from reset until that first alignment.
 - A later load of the phase may lengthen a divided period but must never
   shorten it. The gates stay closed from the load until a whole divided period
@@ -81,7 +81,7 @@ The divider and the clock gates follow these rules:
   interface*, section SYSREF.
 - Clock gates in the RTL are instances of the ``clock_gate`` wrapper
   (sg13g2_slgcp_1), and gates added by synthesis use the same cell. In shift
-  mode the test enable holds every gate open.
+  mode the test enable holds each gate open.
 - No logic other than the two root multiplexers and the clock gates stands in
   a clock path.
 
@@ -90,7 +90,7 @@ Modes
 
 There are two modes. In ``func``, scan_mode and scan_en are 0. In ``shift``,
 both are 1. The two root multiplexers (``clock_mux``) at the southwest corner
-then put scan_clk on the clk_dev and clk_mgmt trees, every clock gate is held
+then put scan_clk on the clk_dev and clk_mgmt trees, all clock gates are held
 open so that the dividers are bypassed, and both resets are held inactive.
 No capture mode is signed off.
 
@@ -122,14 +122,15 @@ Link start and multiframe labels
 
 The link carries no multiframe number, so each lane must infer which transmit
 multiframe its data belongs to. The block does this with the rule that a
-JESD204B transmitter starts ILAS at the first of its own multiframe boundaries
+JESD204B transmitter starts ILAS at the first of its multiframe boundaries
 after it sees SYNC~ high.
 
 ``sync_out`` holds SYNC~ low while the clk_dev family is in reset, until the
-first SYSREF has aligned the divider and every lane's multiframe counter, and
+first SYSREF has aligned the divider and the multiframe counters of all lanes,
+and
 while any enabled lane requests sync. When all three have cleared, SYNC~ rises
 just after a receive multiframe boundary n. A transmitter that sees SYNC~
-within 15 cycles starts ILAS at transmit boundary n+1, and every lane labels
+within 15 cycles starts ILAS at transmit boundary n+1, and each lane labels
 the first /R/ that it then receives as the start of multiframe n+1, whatever
 its link delay. Each lane receives the block's SYNC~ as ``link_sync_n``, so it
 knows n, and it returns to code-group sync whenever SYNC~ falls, also when
@@ -141,7 +142,7 @@ the transmit boundaries that the same SYSREF edge sets.
 
 Three further rules keep the labels unambiguous:
 
-- SYNC~ stays low for at least 32 cycles after each fall, and every lane
+- SYNC~ stays low for at least 32 cycles after each fall, and each lane
   ignores its input for 40 cycles after it sees the fall. The 40 cycles cover
   the transmitter's 15-cycle response and the 22-cycle link delay, so no
   character sent before the transmitter saw the fall is counted.
@@ -190,12 +191,12 @@ The delay buffer is a circular buffer of 1,024 samples (256 words of four
 samples) in one ``sram_2p_256x32`` on clk_half. A sample is written at the
 address that its transmit sample time gives, which is known from its
 multiframe and its place in it after ILAS. It is read when the lane's receive
-multiframe counter says so. Every lane reads multiframe m at receive boundary
+multiframe counter says so. Each lane reads multiframe m at receive boundary
 m+2 plus its programmed cable delay, so the lanes line up and the latency does
 not depend on link delay or reset phase.
 
 The cable delay d ranges from 0 to 959 samples. A sample is read 64 + d
-samples after its own sample time and is overwritten 1,024 samples after it,
+samples after its sample time and is overwritten 1,024 samples after it,
 so d can be at most 1,024 - 64 - 1 = 959.
 
 The write gearbox (clk_dev to clk_half) and the read gearbox (clk_half to
@@ -223,7 +224,7 @@ The sample time of a sample is its count since the aligning SYSREF, in
 transmit time. ``out_time`` carries the sample time of the first sample of the
 word on which ``out_first`` is set, which is the first word of each released
 multiframe. It stays exact for any cable delay, and the top records it for
-each block. The 48-bit count wraps after about 9 days, and every alignment
+each block. The 48-bit count wraps after about 9 days, and each alignment
 restarts it.
 
 Top level
@@ -236,14 +237,14 @@ Unit                Clock               Function
                                         phase counter, clk_qtr clock gate, phase pipeline to
                                         the lanes
 ``sysref_capture``  clk_dev             SYSREF input register, edge detection, alignment of
-                                        the divider and of every multiframe counter, check
-                                        of later edges, ``sysref_pulse`` pipeline to the
-                                        lanes
+                                        the divider and of the lanes' multiframe counters,
+                                        check of later edges, ``sysref_pulse`` pipeline to
+                                        the lanes
 ``reg_port``        clk_mgmt, clk_dev   request/acknowledge port, four-phase handshake
                                         synchronized each way, held address and data
 ``reg_bank``        clk_dev             global registers, pipelined lane configuration bus,
                                         read multiplexer
-``sync_out``        clk_dev             SYNC~ and its copy ``link_sync_n`` to every lane
+``sync_out``        clk_dev             SYNC~ and its copy ``link_sync_n`` to the lanes
 ``ct_write``        clk_qtr             landing registers under each lane, lane rotation,
                                         bank write registers, ping-pong set control, block
                                         counter, block sample times, valid bits
@@ -263,7 +264,7 @@ fill by the depth of the write pipeline.
 
 In fill cycle w (0 to 255), lane l writes its word w to bank (l + w) mod 4 at
 address 64 l + floor(w / 4). The four lanes therefore write four different
-banks in every cycle. In the drain, the words 4q to 4q+3 of lane l lie in four
+banks in each cycle. In the drain, the words 4q to 4q+3 of lane l lie in four
 different banks at the same address, so lane l is read four words per clk_qtr
 cycle. They are de-rotated into the 256-bit read register and sent as four
 64-bit words on four clk_dev cycles, with ``bf_start`` on the first word of
@@ -323,9 +324,9 @@ register port       reg_req, reg_write, reg_addr[15:0],                 west, be
 test                scan_en, scan_mode, scan_in[19:0], scan_out[19:0]   southwest corner  constant in ``func``
 ==================  ==================================================  ================  =======================================
 
-In ``shift`` every port is timed against scan_clk with 10 ns of input and
+In ``shift`` all ports are timed against scan_clk with 10 ns of input and
 output delay. Data ports are driven by sg13g2_buf_4 and clock ports by
-sg13g2_buf_8, and every output sees 20 fF. Port budgets count from the mean
+sg13g2_buf_8, and outputs see 20 fF. Port budgets count from the mean
 clock arrival at the registers. ``scan_out`` is gated by scan_mode, so it is
 constant in ``func``.
 
@@ -335,9 +336,8 @@ south edge, 83 on the west edge and 49 in the southwest corner.
 Lane partition
 ~~~~~~~~~~~~~~
 
-Every input of ``lsync_lane`` other than the lane input comes from a register
-of the top placed just south of the lane, and every output goes to such a
-register. The lane's budgets are therefore set by short top-level wires.
+All inputs of ``lsync_lane`` other than the lane input come from registers of
+the top placed just south of the lane, and all outputs go to such registers. The lane's budgets are therefore set by short top-level wires.
 
 ==================  ================================================  =============  ===========  ===========
 Interface           Ports                                             Edge           Max (ns)     Min (ns)
@@ -353,7 +353,7 @@ output              out_valid, out_first, out_data[63:0],             south     
 test                scan_en, scan_mode, scan_in[3:0], scan_out[3:0]   south          10 in shift  0.0
 ==================  ================================================  =============  ===========  ===========
 
-All budgets are against clk_dev, except that in ``shift`` every port is timed
+All budgets are against clk_dev, except that in ``shift`` all ports are timed
 with 10 ns against scan_clk, which then arrives on the clk_dev pin. The budgets
 are made up as follows (slow corner):
 
@@ -362,13 +362,13 @@ Budget                 ns     Derivation
 =====================  =====  ===================================================================
 rx inputs, max         2.8    the top's 2.5 ns input delay plus 0.3 ns for the buffer and wire from
                               the top's north pin to the lane pin just below it
-rx inputs, min         0.3    the top's own minimum, with no credit for the wire
+rx inputs, min         0.3    the top's minimum, with     no credit for the wire
 control inputs, max    1.5    about 0.6 ns clock to output of the top register, about 0.5 ns of
                               buffer and wire, and 0.4 ns for the top register clocked late
-control inputs, min    0.0    no credit for clock to output or wire, so the lane meets its own hold
+control inputs, min    0.0    no credit for clock to output or wire, so hold is met inside the lane
 outputs, max           2.0    about 1.2 ns of wire and buffering to the top registers, about 0.4 ns
                               of setup, and 0.4 ns for the top register clocked early
-outputs, min           0.0    the top register's hold is met by the lane's own clock to output
+outputs, min           0.0    the top register's hold is met by the lane's clock to output    
 =====================  =====  ===================================================================
 
 The 0.4 ns skew allowance is the 0.1 ns spread between lane clock pins plus
@@ -454,7 +454,7 @@ die height                                                         about 1,600
 =================================================================  ================
 
 The die is about 5.3 mm2. The lanes take 3.16 mm2 and the corner-turn SRAMs
-0.75 mm2, which leaves about 1.37 mm2. The top's own 10,000 cells need about
+0.75 mm2, which leaves about 1.37 mm2. The 10,000 cells of the top need about
 0.19 mm2 of it, so the strips and channels are sized by their pins and wires
 rather than by cell area.
 
@@ -466,7 +466,7 @@ clk_dev goes from the root multiplexer through one trunk with double width and
 spacing (Metal5 east-west, TopMetal1 or Metal4 north-south) to the middle of
 the clock channel. From there a balanced H-tree with equal wire lengths feeds
 the four lane clock pins, which stand in the middle of each lane's south edge,
-and the top's own clusters. Clusters near the root, in the southwest corner
+and the clusters of the top. Clusters near the root, in the southwest corner
 and on the west edge, take their clock from the far end of the tree or
 through matched delay, so that their insertion equals the lanes'.
 
@@ -496,7 +496,7 @@ top's clusters, clk_qtr included, are matched to the lanes. The planned
 the PHY's clock arrival.
 
 Insertion and skew are measured on the routed, extracted database of the
-whole design, flat and at both corners, by the project's own script, because
+whole design, flat and at both corners, by a script of the project, because
 the sign-off figures count the registers of one level only.
 
 Timing
@@ -516,7 +516,7 @@ lane write and read gearboxes (2:1)        clk_dev, clk_half    one clk_dev peri
 lane output to landing register (4:1)      clk_dev to clk_qtr   one clk_dev period
 read register to ``bf_data`` (4:1)         clk_qtr to clk_dev   one clk_dev period, two-bit word select
 long top-level wires on clk_dev            clk_dev              a register at least every millimetre, with
-                                                                equal depth to every lane
+                                                                equal depth to all lanes 
 =========================================  ===================  ================================================
 
 The long top-level wires are the configuration bus, ``sysref_pulse``,
@@ -543,7 +543,7 @@ SRAMs' VDD! and VDDARRAY! pins connect to VDD and their VSS! pins to VSS.
 Each lane has Metal1 rails, Metal5 straps and TopMetal1 straps. The TopMetal1
 straps are the lane's supply pins. After the SRAM is turned, its Metal4 supply
 pins run east-west, and the TopMetal1 straps reach them through stacked vias
-where they cross. The top adds TopMetal2 straps over everything, and its own
+where they cross. The top adds TopMetal2 straps over everything, and a
 Metal5 and TopMetal1 grid over the corner-turn SRAMs and the top's logic.
 
 The static IR-drop limit of 3% per rail is shared equally between the levels,
@@ -557,7 +557,7 @@ Test
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbp_1). The chains are stitched
 by location after global placement. Each chain stays within one clock tree,
 and a lockup latch (sg13g2_dllrq_1) is inserted where a chain must change
-trees. The clk_mgmt flip-flops form a chain of their own. No chain ends on the
+trees. The clk_mgmt flip-flops form a separate chain. No chain ends on the
 first stage of a synchronizer.
 
 ===================================  ======  =======================================
@@ -649,14 +649,14 @@ workload           sustained traffic, ``samples_per_lane_cycle`` and the activit
                    for power
 resets             each reset alone, in mid-traffic and during register accesses,
                    and an access in the first cycle after each reset ends
-registers          every register's reset value, access type and side effect
+registers          reset value, access type and side effect of each register
 delays             cable delays across the range, including values that are not a
                    multiple of four or eight
 coefficients       coefficient commits in traffic
 errors             code, ILAS, alignment, late-sample and unexpected-control errors
 =================  ================================================================
 
-The project's own scripts add a scan shift simulation through every chain, a
+Scripts of the project add a scan shift simulation through all chains, a
 short four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, and the insertion and crossing-skew
 report.
