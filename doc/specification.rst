@@ -362,13 +362,13 @@ Budget                 ns     Derivation
 =====================  =====  ===================================================================
 rx inputs, max         2.8    the top's 2.5 ns input delay plus 0.3 ns for the buffer and wire from
                               the top's north pin to the lane pin just below it
-rx inputs, min         0.3    the top's minimum, with     no credit for the wire
+rx inputs, min         0.3    the top's minimum, with no credit for the wire
 control inputs, max    1.5    about 0.6 ns clock to output of the top register, about 0.5 ns of
                               buffer and wire, and 0.4 ns for the top register clocked late
 control inputs, min    0.0    no credit for clock to output or wire, so hold is met inside the lane
 outputs, max           2.0    about 1.2 ns of wire and buffering to the top registers, about 0.4 ns
                               of setup, and 0.4 ns for the top register clocked early
-outputs, min           0.0    the top register's hold is met by the lane's clock to output    
+outputs, min           0.0    the top register's hold is met by the lane's clock to output
 =====================  =====  ===================================================================
 
 The 0.4 ns skew allowance is the 0.1 ns spread between lane clock pins plus
@@ -516,7 +516,7 @@ lane write and read gearboxes (2:1)        clk_dev, clk_half    one clk_dev peri
 lane output to landing register (4:1)      clk_dev to clk_qtr   one clk_dev period
 read register to ``bf_data`` (4:1)         clk_qtr to clk_dev   one clk_dev period, two-bit word select
 long top-level wires on clk_dev            clk_dev              a register at least every millimetre, with
-                                                                equal depth to all lanes 
+                                                                equal depth to all lanes
 =========================================  ===================  ================================================
 
 The long top-level wires are the configuration bus, ``sysref_pulse``,
