@@ -206,7 +206,7 @@ on every bring-up.
 
 A block is drained after its last write. With W_k = E_s + 1024 k + 60, the write
 edge of word 0 of block k, lane l's word w of block k is driven on ``bf_data``
-after edge W_k + 1029 + 256 l + 4 floor(w / 4) + (w mod 4), so each block leaves
+after edge W_k + 1029 + 256 l + w, so each block leaves
 as 1,024 consecutive words, lane 0 first and each lane's words in order.
 ``bf_start`` is high with word 0 of each lane's part, and ``bf_lane`` names the
 lane on every drained word. ``bf_valid`` is high on a lane's part only when all
@@ -267,22 +267,27 @@ turn and every register). ``rst_mgmt_n`` resets only the clk_mgmt side of the
 register port. Each is asserted asynchronously and released through a
 two-stage synchronizer in its own domain.
 
-================================  ============================================
-Situation                         Outcome
-================================  ============================================
-``rst_dev_n`` asserted            ``sync_n`` low, no lane accepts data, ``bf_*``
-                                  0, registers at their reset values
-access while ``rst_dev_n`` is     not acknowledged until the reset has ended,
-asserted                          then performed once
-access in flight when             either acknowledged before the reset (and then
-``rst_dev_n`` asserts             undone by it), or performed again wholly after
-                                  the reset ends and acknowledged then
-``rst_mgmt_n`` asserted           ``reg_ack`` low at once; the data path runs on
-access in flight when             performed wholly or not at all, never
-``rst_mgmt_n`` asserts            acknowledged; issue it again
-access in the first cycle after   held until both sides of the port are idle,
-either reset ends                 then performed and acknowledged
-================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - ``rst_dev_n`` asserted
+     - ``sync_n`` low, no lane accepts data, ``bf_*`` 0, registers at their
+       reset values
+   * - access while ``rst_dev_n`` is asserted
+     - not acknowledged until the reset has ended, then performed once
+   * - access in flight when ``rst_dev_n`` asserts
+     - either acknowledged before the reset (and then undone by it), or
+       performed again wholly after the reset ends and acknowledged then
+   * - ``rst_mgmt_n`` asserted
+     - ``reg_ack`` low at once, the data path runs on
+   * - access in flight when ``rst_mgmt_n`` asserts
+     - performed wholly or not at all, never acknowledged, so issue it again
+   * - access in the first cycle after either reset ends
+     - held until both sides of the port are idle, then performed and
+       acknowledged
 
 The held address, data, direction and read data have no reset and load only
 while the port is idle.
@@ -292,25 +297,28 @@ Registers
 
 Global registers:
 
-=======  =============  ====  ===========  =======================================
-Address  Name           Type  Reset        Fields
-=======  =============  ====  ===========  =======================================
-0x0000   ID             RO    0x4C530100   identification
-0x0004   CONTROL        RW    0x0000000F   [3:0] LANE_ENABLE
-0x0008   SYSREF_ARM     RW1   0            [0] write 1 to arm; reads 1 until the
+=======  ==============  ====  ==========  ========================================
+Address  Name            Type  Reset       Fields
+=======  ==============  ====  ==========  ========================================
+0x0000   ID              RO    0x4C530100  identification
+0x0004   CONTROL         RW    0x0000000F  [3:0] LANE_ENABLE
+0x0008   SYSREF_ARM      RW1   0           [0] write 1 to arm; reads 1 until the
                                            next SYSREF edge has aligned the block
-0x000C   STATUS         RO    0            [0] ALIGNED, [1] SYNC (``sync_n``),
+0x000C   STATUS          RO    0           [0] ALIGNED, [1] SYNC (``sync_n``),
                                            [7:4] SYNC_REQ of lanes 0 to 3
-0x0010   ERRORS         W1C   0            [0] SYSREF_PHASE, [7:4] BLOCK_INVALID
-                                           of lanes 0 to 3
-0x0014   BLOCK_COUNT    RO    0            blocks filled since the last alignment
-0x0018   SCRATCH        RW    0            no function
-0x0020   BLOCK_TIME0_LO RO    0            see below
-0x0024   BLOCK_TIME0_HI RO    0            [15:0]
-...      ...
-0x0038   BLOCK_TIME3_LO RO    0
-0x003C   BLOCK_TIME3_HI RO    0            [15:0]
-=======  =============  ====  ===========  =======================================
+0x0010   ERRORS          W1C   0           [0] SYSREF_PHASE, [7:4] BLOCK_INVALID of
+                                           lanes 0 to 3
+0x0014   BLOCK_COUNT     RO    0           blocks filled since the last alignment
+0x0018   SCRATCH         RW    0           no function
+0x0020   BLOCK_TIME0_LO  RO    0           lane 0 block time [31:0]
+0x0024   BLOCK_TIME0_HI  RO    0           lane 0 block time [47:32] in [15:0]
+0x0028   BLOCK_TIME1_LO  RO    0           lane 1 block time [31:0]
+0x002C   BLOCK_TIME1_HI  RO    0           lane 1 block time [47:32] in [15:0]
+0x0030   BLOCK_TIME2_LO  RO    0           lane 2 block time [31:0]
+0x0034   BLOCK_TIME2_HI  RO    0           lane 2 block time [47:32] in [15:0]
+0x0038   BLOCK_TIME3_LO  RO    0           lane 3 block time [31:0]
+0x003C   BLOCK_TIME3_HI  RO    0           lane 3 block time [47:32] in [15:0]
+=======  ==============  ====  ==========  ========================================
 
 BLOCK_TIMEl holds the sample time of the first sample of lane l's part of the
 last block whose fill has completed (``out_time`` of its word 0). A read of
@@ -363,7 +371,10 @@ output goes to such a register. The top delivers them so that, sampled by the
 lane at edge E:
 
 - ``div_phase`` is (E - E_s) mod 4 while the divided clocks run and 0 while
-  they are stopped (the lane's clk_half rises at edge E+1 when bit 0 is 1);
+  they are stopped. The lane's clk_half rises at edge E+1 when bit 0 of the
+  value sampled at E is 1, so after an aligning edge the lane samples the old
+  sequence up to E_s + 6, 0 from E_s + 7 to E_s + 10 and (E - E_s) mod 4 from
+  E_s + 11 on;
 - ``sysref_pulse`` is 1 for one cycle at E = E_s + 7 for each aligning edge;
 - ``link_sync_n`` and ``rst_n`` are the values of the top's ``sync_n`` register
   and reset register after edge E - 5.
