@@ -197,6 +197,7 @@ def test_first_octet_not_r_is_ilas_error():
 
 @pytest.mark.parametrize("j, o, value, k", [
     (3, 0, 0x1C, 0),
+    (4, 0, 0x1C, 0),
     (5, 31, 0x7C, 0),
     (4, 1, 0x9D, 1),
     (4, 7, 0x01, 0),
@@ -383,7 +384,7 @@ def test_data_phase_ends_with_link():
 
 @pytest.mark.parametrize("total, rounded", [
     (128, 1), (-128, -1), (384, 2), (-384, -2), (640, 3), (-640, -3),
-    (127, 0), (-127, 0), (129, 1), (-129, -1), (256, 1), (-256, -1), (0, 0),
+    (127, 0), (-127, 0), (129, 1), (-129, -1), (256, 1), (-256, -1), (-1, 0),
 ])
 def test_round_half_away(total, rounded):
     assert model.round_half_away(total) == rounded
