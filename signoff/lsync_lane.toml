@@ -1,0 +1,67 @@
+# Lane partition sign-off
+
+include = "signoff/lsync_lane.limits.toml"
+design = "designs/lsync_lane.json"
+
+[vars]
+sram_views = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+
+# Layout results
+[files]
+synth = "build/lsync_lane/synth.v"
+def = "build/lsync_lane/final.def"
+gds = "build/lsync_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lsync_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsync_lane.shift.sdc"]
+
+# Port budgets, from the specification's lane budget table
+[[timing.port]]
+name = ["rx_data", "rx_k", "rx_err"]
+modes = ["func"]
+input_ns = [0.3, 2.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads in every mode
+[[timing.port]]
+name = ["clk_dev"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Delay-buffer SRAM
+# The kit has no SRAM view at fast_1p32V_m40C, so the fast corner pairs the cells' fast_1p32V_m40C view with
+# the SRAM's fast_1p32V_m55C view.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+[macro.lib]
+slow_1p08V_125C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typ_1p20V_25C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast_1p32V_m40C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so the scan ports are tied off in the RTL"
