@@ -443,6 +443,13 @@ def test_commit_copies_at_next_boundary():
     assert bank.for_release(9)[:2] == [256, -1]
 
 
+def test_commit_before_alignment_covers_every_release():
+    bank = model.CoefficientBank(e_s=600)
+    bank.write(0, 0x200)
+    assert bank.commit(35) == 0
+    assert bank.for_release(0)[0] == -512
+
+
 def test_each_released_multiframe_uses_one_set():
     samples = random_samples(32 * 6, seed=21)
     octets = model.transmit_lane(samples, sync_boundary=2)
@@ -643,8 +650,9 @@ def test_latency_of_last_sample():
         for j in (0, 5, 64):
             assert model.latency(j, 31, 0, e_s) == 72
     table = model.latency_table()
-    assert [row[1] for row in table] == [0, 32, 63, 64, 68, 72]
-    assert [row[2] for row in table] == [0, 32, 31, 1, 4, 4]
+    assert [row[1] for row in table] == [32, 19, 1, 4, 4, 12]
+    assert [row[2] for row in table] == [32, 51, 52, 56, 60, 72]
+    assert len(model.latency_table(0, 7)) == 5
 
 
 def test_latency_other_samples():
