@@ -176,7 +176,9 @@ input x[t]. TAPS is 8. After reset c[0] is 256 and every other coefficient is
 Coefficients are written to a shadow set. A commit copies the shadow set into
 the active set at the next receive multiframe boundary. Every output of a
 released multiframe is computed wholly with one set: multiframes released
-before the copy use the old set, those released after it the new set.
+before the copy use the old set, those released after it the new set. Before
+the first alignment there is no boundary, so a commit stays pending until the
+first boundary after it.
 
 Lane output
 ~~~~~~~~~~~
