@@ -9,4 +9,5 @@ all: signoff
 -include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include model/model.mk
 -include scripts/checks.mk
