@@ -42,7 +42,9 @@ captured by the lane's input register at edge B_j.
 The link delay D of a lane is counted in octets. Octet o (0 to 31) of transmit
 multiframe j is captured at edge B_j + floor((o + D) / 2), in slot
 (o + D) mod 2. With D of 44 octets (22 cycles) or less every sample reaches the
-delay buffer in time. With D of 64 octets or more every sample is late.
+delay buffer in time. A sample is late when it is read before it is written,
+which at zero cable delay happens for every sample from D = 55 octets. A cable
+delay d moves that threshold up to 55 + 4 ceil(d / 4) octets.
 
 The sample time of octet o of multiframe j is P + 32 j + o, where P is the
 lane's time preset (``TIME_PRESET``, a multiple of 32, 0 after reset). It is a
@@ -157,6 +159,9 @@ time, and reads multiframe j at receive boundary B_(j+2) plus the lane's cable
 delay d (``CABLE_DELAY``, 0 to 959 samples). The lanes are read in step, so the
 sample released by every lane at a given edge has the same sample time when
 their cable delays are equal.
+
+A write to CABLE_DELAY takes effect at once. Words in flight at that moment
+are released as invalid, and the filter history restarts from zeros.
 
 A sample is valid when the lane is in DATA at its read time, the sample belongs
 to the current data phase (its sample time is not before the first sample of
