@@ -1,0 +1,30 @@
+# Four-state simulation in Poppy
+
+ifndef SIM_MK_INCLUDED
+SIM_MK_INCLUDED := 1
+
+POPPY_BUILD ?= $(BUILD)/bench/poppy
+POPPY_THREADS ?= 4
+POPPY_RUN = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) --cache $(POPPY_BUILD)/cache \
+  -DFUNCTIONAL +incdir+tb -f rtl/rtl.f $(BENCH_MODELS) $(BENCH_SOURCES) --top lsync_tb \
+  +test=fourstate +seed=1 +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: sim-poppy sim-poppy-noreset
+
+# Short bring-up in which every control output must be known once reset has acted
+sim-poppy:
+	@mkdir -p $(POPPY_BUILD)
+	@echo "four-state bring-up, log in $(POPPY_BUILD)/fourstate.log"
+	@$(POPPY_RUN) > $(POPPY_BUILD)/fourstate.log 2>&1; status=$$?; \
+	grep -v ': warning: ' $(POPPY_BUILD)/fourstate.log | tail -4; \
+	test $$status -eq 0 && test "$$(tail -1 $(POPPY_BUILD)/fourstate.log)" = "BENCH PASS"
+
+# The same run with both resets held inactive must report unknown outputs
+sim-poppy-noreset:
+	@mkdir -p $(POPPY_BUILD)
+	@echo "four-state run without reset, expected to fail, log in $(POPPY_BUILD)/noreset.log"
+	@$(POPPY_RUN) +no_reset > $(POPPY_BUILD)/noreset.log 2>&1; status=$$?; \
+	grep -m 2 'unknown after reset' $(POPPY_BUILD)/noreset.log; \
+	test $$status -ne 0 && grep -q 'control output unknown after reset' $(POPPY_BUILD)/noreset.log
+
+endif
