@@ -1,0 +1,28 @@
+# Tool commands
+
+TOOL_THREADS ?= 8
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_TOOL = gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+
+# Layout
+PNR_TOOL = laypnr
+PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit
+PNR_VERSION = $(shell $(PNR_TOOL) -version)
+
+# Equivalence
+EQUIV_TOOL = eqcheck
+EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
+EQUIV_WALL_S ?= 3600
+
+# Lane equivalence
+# The netlist of the last CI stage, with its chains stitched, is proved against the RTL with scan held off.
+.PHONY: eqcheck-lane
+eqcheck-lane: ci-lane
+	EQUIV_TOP=lsync_lane EQUIV_NETLIST=$(LANE_DIR)/scan_stitch.v EQUIV_STAGES=$(LANE_DIR)/stages \
+	EQUIV_WORK=$(LANE_DIR)/eqcheck EQUIV_RTL="$(RTL_FILES)" EQUIV_LIBS="$(FLOW_SLOW_LIBS)" \
+	EQUIV_CLOCKS=clk_dev EQUIV_CONSTANTS="scan_en: 0" EQUIV_REMOVE=scan_out \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh
