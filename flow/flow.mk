@@ -1,0 +1,106 @@
+# Layout stages
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_TECH_LEF := $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+FLOW_CELL_LEF := $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+FLOW_MACRO_LEFS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lef/$(sram).lef)
+FLOW_SLOW_LIBS := $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Scan flops, lockup latches and delay cells are added by the layout stages, never by synthesis.
+FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+FLOW_CLOCK_GATE := sg13g2_slgcp_1
+
+# Missing RTL files are dropped here, so a level fails only on the modules that it really lacks.
+RTL_FILES := $(wildcard $(shell cat rtl/rtl.f))
+
+.PHONY: FORCE
+FORCE:
+
+# Write a stamp that changes only with the content of its inputs
+# $(1): input files, $(2): settings that the stage also depends on
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.files || { rm -f $@.files; exit 1; }
+	@{ echo '$(2)'; cat $@.files; } | sha256sum > $@.next
+	@rm -f $@.files
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Lane
+LANE_DIR := $(BUILD)/lsync_lane
+LANE_SDC ?= constraints/lsync_lane.func.sdc
+LANE_SCRIPTS := flow/lane/common.tcl flow/lane/settings.tcl
+
+LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
+  SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
+
+LANE_ENV = FLOW_TOP=lsync_lane FLOW_DIR=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
+  FLOW_NETLIST=$(LANE_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
+  TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
+  MACRO_LEFS="$(FLOW_MACRO_LEFS)" SLOW_LIBS="$(FLOW_SLOW_LIBS)"
+
+$(LANE_DIR)/stamps/synth.hash: FORCE
+	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
+	@mkdir -p $(LANE_DIR)/logs
+	@echo "flow: lane synthesis"
+	@start=$$(date +%s); \
+	if $(LANE_SYNTH_ENV) $(SYNTH_RUN) > $(LANE_DIR)/logs/synth.log 2>&1; then \
+	  echo $$(( $$(date +%s) - start )) > $(LANE_DIR)/logs/synth.seconds; \
+	  grep '^synthesis:' $(LANE_DIR)/logs/synth.log; \
+	  echo "flow: lane synthesis took $$(cat $(LANE_DIR)/logs/synth.seconds) s"; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/synth.log; rm -f $@; exit 1; \
+	fi
+
+# $(1): stage, $(2): its input, $(3): its result
+define lane_stage
+$(LANE_DIR)/stamps/$(1).hash: $(2) FORCE
+	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC),$(LANE_ENV) $$(PNR_VERSION))
+
+$(3): $(LANE_DIR)/stamps/$(1).hash
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@echo "flow: lane $(1)"
+	@start=$$$$(date +%s); \
+	if $(LANE_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(2) $$(PNR_RUN) flow/lane/$(1).tcl > $(LANE_DIR)/logs/$(1).log 2>&1; then \
+	  echo $$$$(( $$$$(date +%s) - start )) > $(LANE_DIR)/logs/$(1).seconds; \
+	  grep '^flow:' $(LANE_DIR)/logs/$(1).log; \
+	  echo "flow: lane $(1) took $$$$(cat $(LANE_DIR)/logs/$(1).seconds) s"; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/$(1).log; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(eval $(call lane_stage,floorplan,$(LANE_DIR)/synth.v,$(LANE_DIR)/floorplan.odb))
+$(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb))
+$(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb))
+$(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb))
+$(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb))
+$(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb))
+$(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb))
+$(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt))
+
+# Picture of the placed lane
+OPENROAD_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit
+
+$(LANE_DIR)/place.png: $(LANE_DIR)/detail_place.odb flow/lane/picture.tcl
+	@echo "flow: lane picture"
+	@if $(LANE_ENV) FLOW_INPUT=$(LANE_DIR)/detail_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lane/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1; then \
+	  echo "flow: wrote $@"; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/picture.log; rm -f $@; exit 1; \
+	fi
+
+.PHONY: lane-synth lane-floorplan lane-place ci-lane
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/grid.odb
+lane-place: $(LANE_DIR)/reports/timing.rpt $(LANE_DIR)/place.png
+ci-lane: $(LANE_DIR)/scan_stitch.odb

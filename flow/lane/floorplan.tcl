@@ -1,0 +1,128 @@
+# Lane floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_kit
+read_verilog [flow::env FLOW_NETLIST]
+link_design [flow::env FLOW_TOP]
+read_constraints [flow::env FLOW_SDC]
+require_constrained
+load_parasitic_model
+set_dont_use $place_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure the netlist
+# Flops are counted at the size of the scan flop that replaces them after the floorplan.
+set scan_master [$db findMaster $scan_flop]
+set scan_area [expr {[flow::microns [$scan_master getWidth]] * [flow::microns [$scan_master getHeight]]}]
+set logic_area 0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getName] in $scan_flop_sources} {
+    set area $scan_area
+    incr flop_count
+  }
+  set logic_area [expr {$logic_area + $area}]
+  incr cell_count
+}
+flow::say [format "%d cells with %d flops, cell area %.0f um2 with scan flops, macro area %.0f um2" \
+  $cell_count $flop_count $logic_area $macro_area]
+
+# Size the core
+set site_name CoreSite
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
+set core_width [flow::dbu [expr {sqrt($core_area / $core_aspect)}]]
+set core_width [expr {int(ceil(double($core_width) / $site_width)) * $site_width}]
+set core_height [flow::dbu [expr {$core_aspect * [flow::microns $core_width]}]]
+set core_height [expr {int(ceil(double($core_height) / $row_height)) * $row_height}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set margin_x [expr {int(ceil(double($margin_y) / $site_width)) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [flow::microns $die_width] [flow::microns $die_height]] \
+  -core_area [list [flow::microns $margin_x] [flow::microns $margin_y] \
+                   [flow::microns [expr {$margin_x + $core_width}]] [flow::microns [expr {$margin_y + $core_height}]]]
+flow::say [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  [flow::microns $core_width] [flow::microns $core_height] \
+  [flow::microns $die_width] [flow::microns $die_height] \
+  [expr {100.0 * ($logic_area + $macro_area) / ([flow::microns $core_width] * [flow::microns $core_height])}]]
+
+# Make routing tracks
+# Every signal layer gets the cell grid in both directions: the site width across and the Metal1 pitch along
+# the rows. The kit's own pitches miss the cell pins and slow the router.
+set tech [$db getTech]
+set track_x [flow::microns $site_width]
+set track_y [flow::microns [[$tech findLayer Metal1] getPitch]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getRoutingLevel] <= [[$tech findLayer $route_layer_top] getRoutingLevel]} {
+    make_tracks [$layer getName] -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+  } else {
+    make_tracks [$layer getName]
+  }
+}
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+
+# Gather pins by edge
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set north [port_names $pins_north]
+set middle [port_names $pins_south_middle]
+set west [port_names $pins_south_west]
+set east [port_names $pins_south_east]
+set placed [concat $north $middle $west $east]
+set missing {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $placed} {
+    lappend missing [get_full_name $port]
+  }
+}
+if {[llength $missing]} {
+  error "ports without an edge: $missing"
+}
+
+# Constrain pins to their edges
+# Control pins take a window at the middle of the south edge, where the top delivers the lane clock.
+set pin_pitch [flow::microns [[$tech findLayer [lindex $pin_layer_vertical 0]] getPitch]]
+set die_x [flow::microns $die_width]
+set window [expr {[llength $middle] * $control_pin_tracks * $pin_pitch}]
+set window_west [expr {($die_x - $window) / 2}]
+set window_east [expr {($die_x + $window) / 2}]
+set edge_clearance [flow::microns $margin_x]
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $middle -region bottom:$window_west-$window_east
+set_io_pin_constraint -pin_names $west -region bottom:$edge_clearance-$window_west
+set_io_pin_constraint -pin_names $east -region bottom:$window_east-[expr {$die_x - $edge_clearance}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance $edge_clearance -min_distance 2 -min_distance_in_tracks
+flow::say [format "pins: %d north, %d south in a %.1f um middle window, %d south-west, %d south-east" \
+  [llength $north] [llength $middle] $window [llength $west] [llength $east]]
+
+save_stage

@@ -1,0 +1,25 @@
+# Lane global placement
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+
+# Buffer the ports
+# Ports under case analysis (scan_en, scan_mode) are left alone here and get their trees at scan stitching.
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Legalize
+# The stitching orders flops by where they stand, and the cells that placement added last may still
+# overlap the SRAM halo.
+detailed_placement
+
+# Report placement timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage

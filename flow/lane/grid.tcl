@@ -1,0 +1,73 @@
+# Lane power grid
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+
+# Connect supplies
+add_global_connection -net $supply_power -pin_pattern {^VDD$} -power
+add_global_connection -net $supply_power -pin_pattern {^VDD!$}
+add_global_connection -net $supply_power -pin_pattern {^VDDARRAY!$}
+add_global_connection -net $supply_ground -pin_pattern {^VSS$} -ground
+add_global_connection -net $supply_ground -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
+
+# Size the rails from the cells
+# A rail is as wide as the supply bar that runs along the whole width of a cell.
+set cell [$db findMaster $scan_flop]
+foreach mpin [[$cell findMTerm VSS] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    if {[$shape getDX] == [$cell getWidth]} {
+      set rail_width [flow::microns [$shape getDY]]
+    }
+  }
+}
+
+# Space the top straps over the SRAM
+# The turned SRAM's Metal4 supply pins run east-west, so only the vertical top straps cross them. The pitch
+# puts the wanted number of straps of each net across its width, on whole top-metal tracks, and the first
+# strap stands a quarter pitch inside the SRAM so that both nets cross it at even spacing.
+set sram [lindex [instances_of $sram_master] 0]
+set sram_width [flow::microns [[$sram getBBox] getDX]]
+set top_pitch [flow::microns [[$tech findLayer $strap_layer_top] getPitch]]
+set strap_pitch_top [expr {floor($sram_width / $straps_per_net_over_sram / $top_pitch) * $top_pitch}]
+set strap_offset_top [expr {[flow::microns [[$sram getBBox] xMin]] - [flow::microns [[$block getCoreArea] xMin]] + $strap_pitch_top / 4}]
+
+# Keep the low straps between rails
+# Straps of the same direction as the rails lie mid-row, so the via stacks from the rails to the top straps
+# never have to pass through them.
+set row_height [flow::microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set strap_pitch_low [expr {$strap_pitch_low_rows * $row_height}]
+flow::say [format "rails %.2f um, %s straps %.1f um at %.2f um, %s straps %.1f um at %.2f um" $rail_width \
+  $strap_layer_low $strap_width_low $strap_pitch_low $strap_layer_top $strap_width_top $strap_pitch_top]
+
+# Build the core grid
+define_pdn_grid -name lane -voltage_domains CORE -pins $strap_layer_top
+add_pdn_stripe -grid lane -layer $rail_layer -width $rail_width -followpins
+add_pdn_stripe -grid lane -layer $strap_layer_low -width $strap_width_low -pitch $strap_pitch_low \
+  -offset [expr {($strap_pitch_low + $row_height) / 2}]
+add_pdn_stripe -grid lane -layer $strap_layer_top -width $strap_width_top -pitch $strap_pitch_top \
+  -offset $strap_offset_top
+add_pdn_connect -grid lane -layers [list $rail_layer $strap_layer_top]
+add_pdn_connect -grid lane -layers [list $strap_layer_low $strap_layer_top]
+
+# Reach the SRAM pins
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
+add_pdn_connect -grid sram -layers [list Metal4 $strap_layer_top]
+
+pdngen
+
+# Check supplies
+require_supplies
+foreach net [list $supply_power $supply_ground] {
+  check_power_grid -net $net
+}
+flow::say "the grid reaches every instance"
+
+save_stage

@@ -1,0 +1,63 @@
+# Lane settings
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin_rows 2
+set route_layer_bottom Metal1
+set route_layer_top Metal5
+
+# Pins by interface edge
+set pin_layer_vertical {Metal2 Metal4}
+set pin_layer_horizontal Metal3
+set pins_north {rx_data* rx_k* rx_err*}
+set pins_south_middle {clk_dev rst_n div_phase* sysref_pulse link_sync_n}
+set pins_south_west {cfg_* scan_*}
+set pins_south_east {out_* sync_req}
+
+# The middle window of the south edge gives each control pin this many vertical tracks, which keeps the clock
+# pin clear of the bus pins on either side.
+set control_pin_tracks 8
+
+# Delay-buffer SRAM
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_orientation R90
+set sram_north_gap 30.0
+set sram_halo 5.0
+set sram_pin_halo 12.0
+
+# Scan
+set clock_gate_cell sg13g2_slgcp_1
+set scan_flop sg13g2_sdfrbp_1
+set scan_flop_sources {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set scan_chains 4
+set scan_lockup_latch sg13g2_dllrq_1
+set scan_tie_high sg13g2_tiehi
+set scan_out_gate sg13g2_and2_1
+set scan_enable_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# The first stage of every synchronizer wrapper is the register stage1. A chain must not end there, because
+# the scan output would then be a second reader of a metastable node.
+set scan_synchronizer_inputs {*stage1 *stage1$*}
+
+# Power grid
+set supply_power VDD
+set supply_ground VSS
+set rail_layer Metal1
+set strap_layer_low Metal5
+set strap_layer_top TopMetal1
+set strap_width_low 1.8
+set strap_width_top 2.2
+set strap_pitch_low_rows 20
+set straps_per_net_over_sram 2
+
+# Placement
+set place_density 0.60
+set place_setup_margin 0.0
+
+# Repairs may size cells, but every flop stays the one scan flop and no latch or clock gate is added.
+set place_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# Timing report
+set report_path_count 10
