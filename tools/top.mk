@@ -1,0 +1,3 @@
+# Top-level tool commands
+
+TOP_PNR_RUN = $(PNR_TOOL) -threads $(TOP_THREADS) -no_splash -exit
