@@ -11,3 +11,4 @@ all: signoff
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include flow/top.mk

@@ -1,0 +1,120 @@
+# Top-level layout stages
+
+-include tools/top.mk
+
+TOP_THREADS ?= 4
+TOP_DIR := $(BUILD)/lsync_top
+TOP_SDC ?= constraints/lsync_top.func.sdc
+TOP_SCRIPTS := flow/lane/common.tcl flow/top/settings.tcl
+
+# The top reads the lane as a block, so its RTL leaves out the lane's own modules.
+TOP_RTL := $(filter-out rtl/lsync_lane.sv rtl/lane_%.sv rtl/sram_2p_256x32.sv,$(RTL_FILES))
+
+# Lane views
+# They are written from the lane's latest database, the placed one until the lane is routed.
+LANE_VIEW_SOURCE ?= $(LANE_DIR)/detail_place.odb
+LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_LEF := $(LANE_DIR)/lsync_lane.lef
+LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lsync_lane_$(corner).lib)
+LANE_SLOW_LIB := $(LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
+
+# Each corner takes the same files as the slow libraries, with the corner's name. The kit has no SRAM view
+# at -40 C, so the SRAMs' fast view is the -55 C one.
+corner_libs = $(foreach lib,$(FLOW_SLOW_LIBS),$(if $(findstring RM_IHPSG13,$(notdir $(lib))), \
+  $(subst slow_1p08V_125C,$(subst m40C,m55C,$(1)),$(lib)),$(subst slow_1p08V_125C,$(1),$(lib))))
+
+VIEW_ENV = FLOW_TOP=lsync_lane FLOW_SDC=$(LANE_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) ABSTRACT_DIR=$(LANE_DIR) \
+  PLATFORM_DIR=$(FLOW_PLATFORM) TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) MACRO_LEFS="$(FLOW_MACRO_LEFS)"
+
+# $(1): view (lef or a corner), $(2): its file, $(3): its libraries
+define lane_view
+$(LANE_DIR)/stamps/view_$(1).hash: $(LANE_VIEW_SOURCE) FORCE
+	$$(call flow_stamp,$(LANE_VIEW_SOURCE) flow/top/abstract.tcl flow/lane/common.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
+
+$(2): $(LANE_DIR)/stamps/view_$(1).hash
+	@mkdir -p $(LANE_DIR)/logs
+	@echo "flow: lane $(1) view"
+	@if $(VIEW_ENV) ABSTRACT_VIEW=$(1) ABSTRACT_LIBS="$(3)" $$(TOP_PNR_RUN) flow/top/abstract.tcl > $(LANE_DIR)/logs/view_$(1).log 2>&1; then \
+	  grep '^flow:' $(LANE_DIR)/logs/view_$(1).log; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/view_$(1).log; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(eval $(call lane_view,lef,$(LANE_LEF),))
+$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner),$(LANE_DIR)/lsync_lane_$(corner).lib,$(call corner_libs,$(corner)))))
+
+# Top synthesis
+# The settings are the lane's, with the lane's slow view as one more library.
+TOP_SYNTH_ENV = SYNTH_TOP=lsync_top SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(TOP_THREADS) \
+  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_LIBS="$(FLOW_SLOW_LIBS) $(LANE_SLOW_LIB)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
+  SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
+
+$(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) FORCE
+	$(call flow_stamp,rtl/rtl.f $(TOP_RTL) $(TOP_SDC) constraints/lsync_common.sdc $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(TOP_SYNTH_ENV) $(SYNTH_VERSION))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.hash
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "flow: top synthesis"
+	@start=$$(date +%s); \
+	if $(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_DIR)/logs/synth.log 2>&1; then \
+	  echo $$(( $$(date +%s) - start )) > $(TOP_DIR)/logs/synth.seconds; \
+	  grep '^synthesis:' $(TOP_DIR)/logs/synth.log; \
+	  echo "flow: top synthesis took $$(cat $(TOP_DIR)/logs/synth.seconds) s"; \
+	else \
+	  tail -30 $(TOP_DIR)/logs/synth.log; rm -f $@; exit 1; \
+	fi
+
+# Top stages
+TOP_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
+  FLOW_NETLIST=$(TOP_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
+  TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
+  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(FLOW_SLOW_LIBS) $(LANE_SLOW_LIB)"
+TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(TOP_SCRIPTS) $(TOP_SDC) constraints/lsync_common.sdc
+
+# $(1): stage, $(2): its input, $(3): its result
+define top_stage
+$(TOP_DIR)/stamps/$(1).hash: $(2) $(LANE_LEF) $(LANE_SLOW_LIB) FORCE
+	$$(call flow_stamp,$(2) flow/top/$(1).tcl $(TOP_STAGE_INPUTS),$(TOP_ENV) $$(PNR_VERSION))
+
+$(3): $(TOP_DIR)/stamps/$(1).hash
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "flow: top $(1)"
+	@start=$$$$(date +%s); \
+	if $(TOP_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(2) $$(TOP_PNR_RUN) flow/top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1; then \
+	  echo $$$$(( $$$$(date +%s) - start )) > $(TOP_DIR)/logs/$(1).seconds; \
+	  grep '^flow:' $(TOP_DIR)/logs/$(1).log; \
+	  echo "flow: top $(1) took $$$$(cat $(TOP_DIR)/logs/$(1).seconds) s"; \
+	else \
+	  tail -30 $(TOP_DIR)/logs/$(1).log; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb))
+$(eval $(call top_stage,macro,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/macro.odb))
+$(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb))
+$(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb))
+$(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb))
+$(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/scan_stitch.odb))
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb))
+$(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt))
+
+# Picture of the placed top
+TOP_OPENROAD_RUN = openroad -threads $(TOP_THREADS) -no_splash -exit
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/detail_place.odb flow/top/picture.tcl
+	@echo "flow: top picture"
+	@if $(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/detail_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD_RUN) flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1; then \
+	  echo "flow: wrote $@"; \
+	else \
+	  tail -30 $(TOP_DIR)/logs/picture.log; rm -f $@; exit 1; \
+	fi
+
+.PHONY: lane-views top-synth top-floorplan top-place
+lane-views: $(LANE_LEF) $(LANE_LIBS)
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/grid.odb
+top-place: $(TOP_DIR)/reports/timing.rpt $(TOP_DIR)/place.png $(LANE_LIBS)
