@@ -96,6 +96,26 @@ foreach lane [instances_of $lane_master] {
   flow::say "$landing landing registers of $name fenced in the clock channel"
 }
 
+# Keep the clock, SYSREF and SYNC~ units in the south-west corner
+# The clock plan treats them as one cluster beside the clock, SYSREF and SYNC~ pins, matched to the lanes
+# from the far end of the tree. Their per-lane pipeline copies stay free to spread towards their lanes.
+set bank_foot [$core yMax]
+foreach inst [instances_of $bank_master] {
+  set bank_foot [expr {min($bank_foot, [[$inst getBBox] yMin])}]
+}
+set region [odb::dbRegion_create $block corner_cluster]
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + [flow::dbu $corner_cluster_span]}] \
+  [expr {$bank_foot - [flow::dbu $macro_halo]}]
+set group [odb::dbGroup_create $region corner_cluster]
+set clustered 0
+foreach register [get_cells -filter "ref_name == $scan_flop" $corner_units] {
+  if {![string match *_pipe* [get_full_name $register]]} {
+    $group addInst [$block findInst [get_full_name $register]]
+    incr clustered
+  }
+}
+flow::say "$clustered registers of [join $corner_units {, }] fenced in the south-west corner"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Report placement timing

@@ -34,6 +34,10 @@ set cell_grid_layer_top Metal5
 set bank_orientation_a R0
 set bank_orientation_b MX
 
+# Placement regions
+set corner_units {u_clocks/* u_sysref/* u_sync_out/*}
+set corner_cluster_span 250.0
+
 # Pins by interface edge
 set pin_layer_vertical {Metal2 Metal4}
 set pin_layer_horizontal Metal3
