@@ -16,6 +16,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Connect the supplies of added cells
+# The scan stages make cells outside the repair commands, which leaves their supply pins open.
+global_connect
+require_supplies
+foreach net [list $supply_power $supply_ground] {
+  check_power_grid -net $net
+}
+
 # Report utilization
 # Blocks count as placed area, as in the floorplan.
 set block [ord::get_db_block]
