@@ -309,13 +309,17 @@ def main():
                     break
                 frontier = next_frontier
             if not followers:
-                ends_ok = any(instance == "PIN" and pin == "scan_out[%d]" % index for instance, pin in loads.get(net, []))
-                gated = [instance for instance, pin in loads.get(net, [])
-                         if instance != "PIN" and design["components"].get(instance, {}).get("master") == settings.get("scan_out_gate")]
-                if gated:
-                    gate_net = net_of.get((gated[0], "X"))
-                    ends_ok = any(instance == "PIN" and pin == "scan_out[%d]" % index
-                                  for instance, pin in loads.get(gate_net, []))
+                reachable = [net]
+                for candidate in reachable:
+                    for instance, pin in loads.get(candidate, []):
+                        master = design["components"].get(instance, {}).get("master", "")
+                        passes = master.startswith("sg13g2_buf_") and pin == "A"
+                        gates = master == settings.get("scan_out_gate") and pin in ("A", "B")
+                        output = net_of.get((instance, "X"))
+                        if (passes or gates) and output not in reachable and len(reachable) < 64:
+                            reachable.append(output)
+                ends_ok = any(instance == "PIN" and pin == "scan_out[%d]" % index
+                              for candidate in reachable for instance, pin in loads.get(candidate, []))
                 break
             instance, pin = followers[0]
             if instance in seen:
