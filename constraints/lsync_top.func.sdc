@@ -73,3 +73,10 @@ set_max_delay -ignore_clock_latency 5.555 -from [get_clocks clk_dev] -to [get_cl
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_dev]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_dev] -to [get_clocks clk_mgmt]
+
+# Scan outputs
+# Every chain end is gated by scan_mode, inside the lanes too, but a lane's timing view cannot carry that
+# constant. Hold the lanes' scan outputs at 0 in this mode, which is what the gate inside gives.
+set_case_analysis 0 [get_pins {u_lane*/scan_out*}]
+set_output_delay {*}$dev_arrival -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$dev_arrival -min 0.0 [get_ports scan_out*]
