@@ -4,11 +4,15 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-FLOW_TECH_LEF := $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-FLOW_CELL_LEF := $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-FLOW_MACRO_LEFS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lef/$(sram).lef)
-FLOW_SLOW_LIBS := $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Views are the ones that sign-off reads: the platform's technology, cells and SRAMs where it has them,
+# and the kit's SRAMs where it has none.
+flow_view = $(firstword $(wildcard $(FLOW_PLATFORM)/$(1) $(FLOW_KIT)/sg13g2_sram/$(1)) $(FLOW_PLATFORM)/$(1))
+FLOW_TECH_LEF := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
+FLOW_CELL_LEF := $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+FLOW_MACRO_LEFS := $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lef/$(sram).lef))
+FLOW_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lib/$(sram)_slow_1p08V_125C.lib))
 
 # Scan flops, lockup latches and delay cells are added by the layout stages, never by synthesis.
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
