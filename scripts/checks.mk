@@ -1,0 +1,40 @@
+# Project checks and continuous integration
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LANE_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CI_DIR := $(BUILD)/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early
+
+# Sign-off's function checks on the sources, both levels
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/lsync_lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function
+	$(SIGNOFF) run signoff/lsync_top.toml --only lock,design,bench --out $(CI_DIR)/top_function
+
+# Hold the placed lane to its floorplan and scan targets
+ci-floorplan: ci-lane
+	python3 scripts/check_floorplan.py --def $(BUILD)/lsync_lane/scan_stitch.def \
+	  --lef $(CHECK_LANE_LEFS) --settings flow/lane/settings.tcl
+
+# Show that the floorplan check fails on a lane whose SRAM is not turned
+ci-floorplan-bad: ci-lane
+	@mkdir -p $(CI_DIR)
+	sed 's/\(RM_IHPSG13_2P_256x32_c2_bm_bist + \(PLACED\|FIXED\) ( [0-9]* [0-9]* )\) W/\1 N/' \
+	  $(BUILD)/lsync_lane/scan_stitch.def > $(CI_DIR)/unturned_sram.def
+	@if python3 scripts/check_floorplan.py --def $(CI_DIR)/unturned_sram.def \
+	  --lef $(CHECK_LANE_LEFS) --settings flow/lane/settings.tcl > $(CI_DIR)/unturned_sram.log; then \
+	  echo "ci: the floorplan check passed a lane with an unturned SRAM"; exit 1; \
+	else \
+	  grep FAIL $(CI_DIR)/unturned_sram.log; echo "ci: the floorplan check rejects an unturned SRAM, as it must"; \
+	fi
+
+# Constraints and taps of every level before routing
+ci-early: ci-lane top-synth
+	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
+	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
+
+ci: ci-function model-test fir-cases ci-lane ci-floorplan ci-floorplan-bad eqcheck-lane ci-early
+	@echo "ci: every check passed"
