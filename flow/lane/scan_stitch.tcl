@@ -34,7 +34,6 @@ proc output_net {inst} {
 
 # Add scan cells and nets
 set added_cells {}
-set added_nets {}
 proc add_cell {master_name name location} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
   $inst setLocation {*}$location
@@ -44,9 +43,7 @@ proc add_cell {master_name name location} {
 }
 
 proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  lappend ::added_nets $net
-  return $net
+  return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
 # Trace a clock pin to its tree
@@ -341,12 +338,10 @@ if {[dict size $seen] != [llength $flops]} {
 flow::say "[llength $flops] flops on $scan_chains chains"
 
 # Protect the scan cells
-# Repairs may not touch them, or they remove the scan input buffers and rebuild the scan_en tree.
+# Repairs may not remove or resize them, or the scan inputs lose their buffers and the scan_en tree is
+# rebuilt. Their nets stay free, so that hold repair can still pad the shift paths.
 foreach inst $added_cells {
   $inst setDoNotTouch 1
-}
-foreach net $added_nets {
-  $net setDoNotTouch 1
 }
 flow::say "[llength $added_cells] scan cells kept from repair"
 
