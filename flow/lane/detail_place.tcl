@@ -15,6 +15,8 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+require_supplies
 
 # Report utilization
 set core [[ord::get_db_block] getCoreArea]

@@ -349,5 +349,10 @@ flow::say "[llength $added_cells] scan cells kept from repair"
 detailed_placement
 check_placement
 
+# Connect their supplies
+# Cells made in the database after the grid get no supply until the global connections run again.
+global_connect
+require_supplies
+
 require_constrained
 save_stage -netlist
