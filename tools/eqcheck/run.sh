@@ -32,7 +32,7 @@ sources=()
 for file in $EQUIV_RTL; do
   sources+=("$root/$file")
 done
-gatesyn ref --top "$EQUIV_TOP" "${options[@]}" \
+gatesyn ref --top "$EQUIV_TOP" --threads "$EQUIV_THREADS" "${options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 
 # Copy the netlist without the scan outputs
