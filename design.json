@@ -28,29 +28,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dev", "period_ns": 5.555, "target_ns": 5.555},
-    {"port": "clk_mgmt", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_dev",
+      "period_ns": 5.555,
+      "target_ns": 5.555
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_dev_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_dev_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_mgmt_n", "active": "low", "sync": false}
+    {
+      "port": "rst_mgmt_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lsync_tb",
-    "files": [],
-    "inc": [],
-    "data": [],
-    "plusargs": []
+    "files": [
+      "tb/lsync_tb_pkg.sv",
+      "tb/jesd_tx.sv",
+      "tb/lsync_scoreboard.sv",
+      "tb/reg_driver.sv",
+      "tb/lsync_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/fir_cases.memh"
+    ],
+    "plusargs": [
+      "+test=bringup +seed=1",
+      "+test=bringup +seed=2",
+      "+test=bringup +seed=3",
+      "+test=bringup +seed=4",
+      "+test=bringup_rearm +seed=5",
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=registers +seed=1",
+      "+test=delays +seed=1",
+      "+test=coefficients +seed=1",
+      "+test=errors_link +seed=1",
+      "+test=errors_align +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsync_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "lsync_lane",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/top/settings.tcl",
-    "sdc": ["constraints/lsync_top.func.sdc"]
+    "sdc": [
+      "constraints/lsync_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dev", "period_ns": 5.555, "target_ns": 5.555}
+    {
+      "port": "clk_dev",
+      "period_ns": 5.555,
+      "target_ns": 5.555
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lsync_tb",
     "instance": "dut.u_lane0",
@@ -34,20 +42,52 @@
       "rtl/sync_out.sv",
       "rtl/ct_write.sv",
       "rtl/ct_read.sv",
-      "rtl/lsync_top.sv"
+      "rtl/lsync_top.sv",
+      "tb/lsync_tb_pkg.sv",
+      "tb/jesd_tx.sv",
+      "tb/lsync_scoreboard.sv",
+      "tb/reg_driver.sv",
+      "tb/lsync_tb.sv"
     ],
-    "inc": [],
-    "data": [],
-    "plusargs": []
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/fir_cases.memh"
+    ],
+    "plusargs": [
+      "+test=bringup +seed=1",
+      "+test=bringup +seed=2",
+      "+test=bringup +seed=3",
+      "+test=bringup +seed=4",
+      "+test=bringup_rearm +seed=5",
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=registers +seed=1",
+      "+test=delays +seed=1",
+      "+test=coefficients +seed=1",
+      "+test=errors_link +seed=1",
+      "+test=errors_align +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsync_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/lane/settings.tcl",
-    "sdc": ["constraints/lsync_lane.func.sdc"]
+    "sdc": [
+      "constraints/lsync_lane.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
