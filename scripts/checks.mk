@@ -38,3 +38,10 @@ ci-early: ci-lane top-synth
 
 ci: ci-function model-test fir-cases ci-lane ci-floorplan ci-floorplan-bad eqcheck-lane ci-early
 	@echo "ci: every check passed"
+
+# Small layout picture for a run record: make picture PICTURE_DEF=... PICTURE_OUT=... PICTURE_LEFS="..."
+PICTURE_WIDTH ?= 600
+.PHONY: picture
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(PICTURE_OUT) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl

@@ -1,0 +1,24 @@
+Runs
+====
+
+Every layout run that decided something is listed here, with a record of its
+own. Figures are at the slow corner (1.08 V, 125 C) unless a column says
+otherwise. WNS and TNS are for clk_dev, in ns. Hold is the worst hold slack in
+ns where the run measured it. Overflow is global-route overflow in tracks, and
+DRC the router's violation count. Area is the standard-cell area in um2,
+SRAMs excluded.
+
+====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
+Run   Commit       Level      Stage reached        WNS     TNS    Hold   Overflow  DRC  Area
+====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
+001   a432892      lsync_lane detailed placement   +0.586  0.0    n/m    n/m       n/m  284,594
+002   2f4a93f      lsync_top  detailed placement   +1.539  0.0    -0.70  n/m       n/m  n/m
+====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
+
+n/m: not measured in that run.
+
+Records
+-------
+
+- `001 <001_lane_trial_placement.rst>`_: the lane's first synthesis and placement, and the choice of TAPS
+- `002 <002_top_trial_placement.rst>`_: the top's first synthesis and placement with the lanes as blocks
