@@ -12,3 +12,4 @@ all: signoff
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/top.mk
+-include scripts/own_checks.mk

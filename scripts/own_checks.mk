@@ -1,0 +1,117 @@
+# Project sign-off scripts
+
+include tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LANE := $(BUILD)/lsync_lane
+CHECK_TOP := $(BUILD)/lsync_top
+CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CHECK_MODES := func shift
+
+# Views of one corner
+# The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
+check_libs = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+  $(CHECK_KIT)/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
+
+# Routed or placed data
+# Sign-off writes each level's final netlist and its extracted parasitics per corner. Until both levels have
+# them, the placed netlists are timed with parasitics estimated from the placed DEFs.
+CHECK_ROUTED_FILES := $(foreach level,$(CHECK_LANE) $(CHECK_TOP),$(level)/signoff/layout/final.v \
+  $(foreach corner,$(CHECK_CORNERS),$(level)/signoff/parasitics/$(corner).spef))
+CHECK_DATA ?= $(if $(filter-out $(wildcard $(CHECK_ROUTED_FILES)),$(CHECK_ROUTED_FILES)),placed,routed)
+
+ifeq ($(CHECK_DATA),routed)
+CHECK_PARASITICS := extracted
+CHECK_LANE_NETLIST := $(CHECK_LANE)/signoff/layout/final.v
+CHECK_TOP_NETLIST := $(CHECK_TOP)/signoff/layout/final.v
+check_spef = $(1)/signoff/parasitics/$(2).spef
+else
+CHECK_PARASITICS := estimated
+CHECK_LANE_NETLIST := $(CHECK_LANE)/detail_place.v
+CHECK_TOP_NETLIST := $(CHECK_TOP)/detail_place.v
+check_spef = $(CHECKS_DIR)/estimated/$(notdir $(1)).spef
+endif
+
+# $(1): corner, $(2): SDC
+check_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))" \
+  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF=$(call check_spef,$(CHECK_LANE),$(1)) \
+  CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(1))
+
+.PHONY: own-checks check-data check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad \
+  check-ir check-ir-bad check-scan check-scan-bad check-channels check-channels-bad
+
+# Say which data the checks read
+check-data:
+	@mkdir -p $(CHECKS_DIR)
+	@if [ $(CHECK_DATA) = routed ]; then \
+	  echo "checks: routed data, final netlists and extracted parasitics from sign-off"; \
+	else \
+	  echo "checks: placed data, placement netlists and estimated parasitics, no clock tree"; \
+	  for file in $(CHECK_ROUTED_FILES); do test -f $$file || echo "checks: missing $$file"; done; \
+	fi
+
+# Estimated parasitics of each placed level
+# The placed files are not prerequisites, so that a check never starts a layout stage. The estimate is
+# made again whenever its DEF is newer.
+# $(1): level folder, $(2): LEFs, $(3): extra libraries, $(4): routing layers
+define estimate_level
+	@mkdir -p $(CHECKS_DIR)/estimated
+	@def=$(1)/detail_place.def; spef=$(CHECKS_DIR)/estimated/$(notdir $(1)).spef; \
+	log=$(CHECKS_DIR)/estimated/$(notdir $(1)).log; \
+	test -f $$def || { echo "checks: $$def does not exist"; exit 1; }; \
+	if [ ! -f $$spef ] || [ $$def -nt $$spef ]; then \
+	  echo "checks: estimating parasitics from $$def"; \
+	  CHECK_LEFS="$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(2)" \
+	  CHECK_LIBS="$(call check_libs,slow_1p08V_125C) $(3)" CHECK_DEF=$$def CHECK_PLATFORM=$(CHECK_PLATFORM) \
+	  CHECK_LAYERS=$(4) CHECK_SPEF=$$spef $(CHECK_TIMER_RUN) scripts/flat_timing.parasitics.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	fi; \
+	echo "checks: estimated parasitics in $$spef from $$def"
+endef
+
+.PHONY: check-estimates
+check-estimates: check-data
+ifeq ($(CHECK_DATA),placed)
+	$(call estimate_level,$(CHECK_LANE),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,,Metal1-Metal5)
+	$(call estimate_level,$(CHECK_TOP),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(CHECK_LANE)/lsync_lane.lef,$(CHECK_LANE)/lsync_lane_slow_1p08V_125C.lib,Metal1-TopMetal2)
+endif
+
+# Flat timing
+# Every mode is timed at both corners, each in a session of its own, and all four run before the verdict.
+# $(1): mode, $(2): corner
+define flat_timing_run
+	log=$(CHECKS_DIR)/flat_timing/$(1).$(2).log; \
+	echo "flat_timing: timing $(1) at $(2), log in $$log"; \
+	$(call check_env,$(2),constraints/lsync_top.$(1).sdc) CHECK_MODE=$(1) \
+	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	grep -E '^flat_timing: (mode=|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; };
+endef
+
+check-flat-timing: check-estimates
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@rm -f $(CHECKS_DIR)/flat_timing/*.log
+	@failed=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
+	grep -h '^flat_timing: mode=' $(CHECKS_DIR)/flat_timing/*.log > $(CHECKS_DIR)/flat_timing.txt; \
+	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
+	echo "flat_timing: PASS on $(CHECK_DATA) data"
+
+# A lane SPEF whose net names match nothing must fail as unmatched parasitics
+check-flat-timing-bad: check-estimates
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed '/^\*NAME_MAP/,/^\*PORTS/ s/^\(\*[0-9][0-9]* \)/\1lost_/' \
+	  $(call check_spef,$(CHECK_LANE),slow_1p08V_125C) > $(CHECKS_DIR)/bad/lane_renamed.spef
+	@echo "flat_timing: timing with a lane SPEF whose names match nothing, expected to fail"
+	@if $(call check_env,slow_1p08V_125C,constraints/lsync_top.func.sdc) CHECK_MODE=func \
+	  CHECK_LANE_SPEF=$(CHECKS_DIR)/bad/lane_renamed.spef \
+	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/bad/flat_timing.log 2>&1; then \
+	  echo "flat_timing: a lane without parasitics passed"; exit 1; \
+	fi
+	@grep -m 1 'do not match its netlist' $(CHECKS_DIR)/bad/flat_timing.log
+	@echo "flat_timing: the renamed SPEF is rejected, as it must be"
