@@ -115,3 +115,59 @@ check-flat-timing-bad: check-estimates
 	fi
 	@grep -m 1 'do not match its netlist' $(CHECKS_DIR)/bad/flat_timing.log
 	@echo "flat_timing: the renamed SPEF is rejected, as it must be"
+
+# Clock report
+# Each corner writes its section, and the report begins with the data that made it.
+CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
+CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
+
+# $(1): corner, $(2): SDC, $(3): section
+define clock_report_run
+	log=$(CHECKS_DIR)/clock_report/$(1).log; \
+	echo "clock_report: measuring $(1), log in $$log"; \
+	$(call check_env,$(1),$(2)) CHECK_REPORT=$(3) \
+	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	grep -E '^clock_report: (corner=|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; }; \
+	test -f $(3) || failed=1;
+endef
+
+check-clocks: check-estimates
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@rm -f $(CHECKS_DIR)/clock_report/*
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call clock_report_run,$(corner),constraints/lsync_top.func.sdc,$(CHECKS_DIR)/clock_report/$(corner).txt)) \
+	{ \
+	  echo "Clock insertion and crossing skew of lsync_top, flat, in mode func"; \
+	  echo ""; \
+	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC') from $(CHECK_DATA) data with $(CHECK_PARASITICS) parasitics."; \
+	  if [ $(CHECK_DATA) = placed ]; then echo "The placed data has no clock tree, so its figures are not a result."; fi; \
+	  echo "Limits: insertion 5.1 ns to every functional sink, skew 0.6 ns within each domain and on every crossing."; \
+	  echo "Sinks are flops and SRAM clock pins. Insertion is the arrival at the sink from its clock port without derates."; \
+	  echo "Skew in a domain is its largest minus its smallest insertion, and on a crossing the capture minus the launch."; \
+	  echo ""; \
+	  echo "Databases:"; \
+	  for file in $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner)) $(call check_spef,$(CHECK_LANE),$(corner))); do \
+	    echo "  $$file  $$(date -u -r $$file '+%Y-%m-%d %H:%M UTC')"; \
+	  done | sort -u; \
+	  echo ""; \
+	  cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_report/$(corner).txt); \
+	} > $(CLOCK_REPORT); \
+	grep -h '^clock_report: \(corner=\|PASS\|FAIL\)' $(CHECKS_DIR)/clock_report/*.log > $(CLOCK_SUMMARY); \
+	echo "clock_report: wrote $(CLOCK_REPORT) and $(CLOCK_SUMMARY)"; \
+	if [ $$failed -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; \
+	echo "clock_report: PASS on $(CHECK_DATA) data"
+
+# Constraints without clk_qtr must fail for the missing domain and crossings
+check-clocks-bad: check-estimates
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed '/-name clk_qtr\|get_clocks clk_qtr/d' constraints/lsync_top.func.sdc > $(CHECKS_DIR)/bad/lsync_top.func.sdc
+	@cp constraints/lsync_common.sdc $(CHECKS_DIR)/bad/
+	@echo "clock_report: measuring with constraints that lack clk_qtr, expected to fail"
+	@if $(call check_env,slow_1p08V_125C,$(CHECKS_DIR)/bad/lsync_top.func.sdc) \
+	  CHECK_REPORT=$(CHECKS_DIR)/bad/clock_report.txt \
+	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/bad/clock_report.log 2>&1; then \
+	  echo "clock_report: a design without clk_qtr passed"; exit 1; \
+	fi
+	@grep -m 1 'domain clk_qtr has no sinks' $(CHECKS_DIR)/bad/clock_report.log
+	@grep -m 1 'no clk_dev to clk_qtr crossing' $(CHECKS_DIR)/bad/clock_report.log
+	@echo "clock_report: the missing clock domain is reported, as it must be"
