@@ -171,3 +171,23 @@ check-clocks-bad: check-estimates
 	@grep -m 1 'domain clk_qtr has no sinks' $(CHECKS_DIR)/bad/clock_report.log
 	@grep -m 1 'no clk_dev to clk_qtr crossing' $(CHECKS_DIR)/bad/clock_report.log
 	@echo "clock_report: the missing clock domain is reported, as it must be"
+
+# Top channel widths
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/final.def) $(CHECK_TOP)/detail_place.def)
+CHECK_CHANNEL_LEFS := $(CHECK_LANE)/lsync_lane.lef $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+check-channels:
+	@echo "channels: measuring $(CHECK_TOP_DEF)"
+	@python3 scripts/channels.py --def $(CHECK_TOP_DEF) --lef $(CHECK_CHANNEL_LEFS)
+
+# A top with u_lane1 moved 15 um east must fail on its 35 um channel
+check-channels-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@awk '$$2 == "u_lane1" && $$3 == "lsync_lane" { $$7 += 15000 } { print }' $(CHECK_TOP_DEF) > $(CHECKS_DIR)/bad/lane_moved.def
+	@echo "channels: measuring a top with u_lane1 moved 15 um east, expected to fail"
+	@if python3 scripts/channels.py --def $(CHECKS_DIR)/bad/lane_moved.def --lef $(CHECK_CHANNEL_LEFS) \
+	  > $(CHECKS_DIR)/bad/channels.log 2>&1; then \
+	  echo "channels: a 35 um channel passed"; exit 1; \
+	fi
+	@grep 'FAIL' $(CHECKS_DIR)/bad/channels.log
+	@echo "channels: the wide channel is rejected, as it must be"
