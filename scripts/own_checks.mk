@@ -191,3 +191,19 @@ check-channels-bad:
 	fi
 	@grep 'FAIL' $(CHECKS_DIR)/bad/channels.log
 	@echo "channels: the wide channel is rejected, as it must be"
+
+# IR drop over both levels
+check-ir:
+	@echo "ir_sum: adding the lane and top drops from their sign-off reports"
+	@python3 scripts/ir_sum.py --lane $(CHECK_LANE)/signoff/report.json --top $(CHECK_TOP)/signoff/report.json
+
+# Reports with 1.42% and 1.65% on VDD must fail on that rail
+check-ir-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@echo "ir_sum: adding reports whose VDD drops sum to 3.07%, expected to fail"
+	@if python3 scripts/ir_sum.py --lane tests/cases/ir_over/lsync_lane.json --top tests/cases/ir_over/lsync_top.json \
+	  > $(CHECKS_DIR)/bad/ir_sum.log 2>&1; then \
+	  echo "ir_sum: a rail over 3% passed"; exit 1; \
+	fi
+	@grep 'rail=VDD.*FAIL' $(CHECKS_DIR)/bad/ir_sum.log
+	@echo "ir_sum: the VDD rail is rejected, as it must be"
