@@ -207,3 +207,58 @@ check-ir-bad:
 	fi
 	@grep 'rail=VDD.*FAIL' $(CHECKS_DIR)/bad/ir_sum.log
 	@echo "ir_sum: the VDD rail is rejected, as it must be"
+
+# Scan shift simulation
+# Each level runs from its latest stitched netlist, and the top takes the same lane netlist in all four
+# lane instances.
+CHECK_SCAN_LANE ?= $(firstword $(wildcard $(CHECK_LANE)/final.v) $(CHECK_LANE)/detail_place.v)
+CHECK_SCAN_TOP ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/detail_place.v)
+CHECK_SIM_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(1): level, $(2): chains, $(3): netlists, $(4): defines, $(5): work folder
+define scan_run
+	@mkdir -p $(5)
+	@echo "scan_shift: tracing the chains of $(1) in $(3)"
+	@python3 scripts/scan_shift.py --netlist $(3) --top $(1) --chains $(2) --include $(5)/chains.svh \
+	  > $(5)/trace.log 2>&1; status=$$?; cut -c1-160 $(5)/trace.log; exit $$status
+	@echo "scan_shift: shifting through $(1), log in $(5)/shift.log"
+	@$(call check_simulate,$(5),$(4),$(CHECK_SIM_MODELS) $(3) tb/scan/scan_shift_tb.sv) \
+	  > $(5)/shift.log 2>&1; status=$$?; \
+	grep -v ': warning: ' $(5)/shift.log | grep -i '^scan_shift: \(chain=\|[0-9]* passed\)\|SCAN\|error'; \
+	test $$status -eq 0 && test "$$(grep -v ': warning: ' $(5)/shift.log | tail -1)" = "SCAN PASS"
+endef
+
+check-scan:
+	$(call scan_run,lsync_lane,4,$(CHECK_SCAN_LANE),,$(CHECKS_DIR)/scan/lsync_lane)
+	$(call scan_run,lsync_top,20,$(CHECK_SCAN_LANE) $(CHECK_SCAN_TOP),SCAN_TOP,$(CHECKS_DIR)/scan/lsync_top)
+	@echo "scan_shift: PASS, every chain of both levels"
+
+# A lane whose first scan flop has its scan enable tied low must lose the marker on that chain
+check-scan-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed "0,/\.SCE(scan_en_tree_[0-9_]*)/s//.SCE(1'b0)/" $(CHECK_SCAN_LANE) > $(CHECKS_DIR)/bad/lane_scan_enable.v
+	@echo "scan_shift: shifting through a lane with one scan enable tied low, expected to fail"
+	@if $(MAKE) --no-print-directory check-scan-lane-bad > $(CHECKS_DIR)/bad/scan_shift.log 2>&1; then \
+	  echo "scan_shift: a broken chain passed"; exit 1; \
+	fi
+	@grep 'chain=.* of 24 bits ok\|SCAN FAIL' $(CHECKS_DIR)/bad/scan_shift.log
+	@echo "scan_shift: the broken chain is found, as it must be"
+
+.PHONY: check-scan-lane-bad
+check-scan-lane-bad:
+	$(call scan_run,lsync_lane,4,$(CHECKS_DIR)/bad/lane_scan_enable.v,,$(CHECKS_DIR)/bad/scan)
+
+# All five checks
+# Every check runs even after a failure, and the misses are listed at the end.
+own-checks:
+	@failed=""; \
+	for target in check-flat-timing check-clocks check-ir check-scan check-channels; do \
+	  echo "own checks: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
