@@ -8,11 +8,17 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early
 
-# Sign-off's function checks on the sources, both levels
+# Sign-off's function checks on the sources, both levels side by side
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/lsync_lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function
-	$(SIGNOFF) run signoff/lsync_top.toml --only lock,design,bench --out $(CI_DIR)/top_function
+	@$(SIGNOFF) run signoff/lsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_function \
+	  > $(CI_DIR)/lane_function.log 2>&1 & lane=$$!; \
+	$(SIGNOFF) run signoff/lsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function \
+	  > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0
 
 # Hold the placed lane to its floorplan and scan targets
 ci-floorplan: ci-lane
