@@ -13,6 +13,8 @@ set divided {clk_half clk_qtr}
 set lanes [load_flat_netlist]
 load_flat_parasitics $lanes
 load_flat_constraints func
+set sources [join [list [setting CHECK_TOP_NETLIST] [setting CHECK_LANE_NETLIST] [setting CHECK_TOP_SPEF] \
+  [setting CHECK_LANE_SPEF]] ,]
 
 # Propagate every clock without derates
 # The figures are the corner's own arrivals. On-chip variation is left to sign-off's timing.
@@ -77,8 +79,8 @@ foreach domain $domains {
   set high [tcl::mathfunc::max {*}$times]
   set skew [expr {$high - $low}]
   lappend rows [list $domain [llength $times] [format %.3f $low] [format %.3f $high] [format %.3f $skew]]
-  say [format "corner=%s domain=%s sinks=%d min_insertion_ns=%.3f max_insertion_ns=%.3f skew_ns=%.3f" \
-    $corner $domain [llength $times] $low $high $skew]
+  say [format "corner=%s domain=%s sinks=%d min_insertion_ns=%.3f max_insertion_ns=%.3f skew_ns=%.3f from=%s" \
+    $corner $domain [llength $times] $low $high $skew $sources]
   if {$skew > $skew_limit} {
     say [format "FAIL %s skew %.3f ns is over %.1f ns" $domain $skew $skew_limit]
     incr failed
@@ -93,7 +95,7 @@ foreach domain $domains {
     }
   }
 }
-say [format "corner=%s max_insertion_ns=%.3f sink=%s" $corner $worst_insertion $worst_sink]
+say [format "corner=%s max_insertion_ns=%.3f sink=%s from=%s" $corner $worst_insertion $worst_sink $sources]
 if {$worst_insertion > $insertion_limit} {
   say [format "FAIL insertion %.3f ns at %s is over %.1f ns" $worst_insertion $worst_sink $insertion_limit]
   incr failed
@@ -199,8 +201,8 @@ foreach class {"clk_dev to clk_half" "clk_half to clk_dev" "clk_dev to clk_qtr" 
   }
   set count [dict size [dict get $pairs $class]]
   lappend crossing_rows [list $class $count [format %.3f $worst_skew] {*}$worst_pair]
-  say [format "corner=%s crossing=\"%s\" pairs=%d worst_skew_ns=%.3f launch=%s capture=%s" \
-    $corner $class $count $worst_skew {*}$worst_pair]
+  say [format "corner=%s crossing=\"%s\" pairs=%d worst_skew_ns=%.3f launch=%s capture=%s from=%s" \
+    $corner $class $count $worst_skew {*}$worst_pair $sources]
   if {abs($worst_skew) > $skew_limit} {
     say [format "FAIL %s skew %.3f ns is over %.1f ns" $class $worst_skew $skew_limit]
     incr failed
