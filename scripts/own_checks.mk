@@ -120,6 +120,10 @@ check-flat-timing-bad: check-estimates
 # Each corner writes its section, and the report begins with the data that made it.
 CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
 CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
+CLOCK_REPORT_DATA = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) \
+  $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner)) $(call check_spef,$(CHECK_LANE),$(corner))) \
+  $(if $(filter routed,$(CHECK_DATA)),$(foreach level,$(CHECK_LANE) $(CHECK_TOP),$(level)/signoff/layout/final.def \
+  $(level)/signoff/report.json),$(CHECK_LANE)/detail_place.def $(CHECK_TOP)/detail_place.def)
 
 # $(1): corner, $(2): SDC, $(3): section
 define clock_report_run
@@ -146,8 +150,8 @@ check-clocks: check-estimates
 	  echo "Skew in a domain is its largest minus its smallest insertion, and on a crossing the capture minus the launch."; \
 	  echo ""; \
 	  echo "Databases:"; \
-	  for file in $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner)) $(call check_spef,$(CHECK_LANE),$(corner))); do \
-	    echo "  $$file  $$(date -u -r $$file '+%Y-%m-%d %H:%M UTC')"; \
+	  for file in $(CLOCK_REPORT_DATA); do \
+	    test -f $$file && echo "  $$file  $$(date -u -r $$file '+%Y-%m-%d %H:%M UTC')"; \
 	  done | sort -u; \
 	  echo ""; \
 	  cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_report/$(corner).txt); \
