@@ -61,7 +61,7 @@ def main():
     source = args.def_path
     failed = 0
 
-    # Gaps between neighbouring lanes
+    # Measure the gaps between neighbouring lanes
     lanes = sorted(placed.get(LANE_MASTER, []), key=lambda box: box[1])
     if len(lanes) != LANE_COUNT:
         raise SystemExit(f"channels: FAIL {source} places {len(lanes)} lanes, not {LANE_COUNT}")
@@ -75,7 +75,7 @@ def main():
         if verdict == "FAIL":
             failed += 1
 
-    # Clock and bank channels
+    # Measure the clock and bank channels
     # Set A is the SRAM row right under the lanes, set B the row under set A.
     banks = placed.get(BANK_MASTER, [])
     rows = sorted({round(box[2], 3) for box in banks}, reverse=True)

@@ -35,7 +35,7 @@ def rail_drops(path):
     if not drops:
         raise SystemExit(f"ir_sum: FAIL {path} lists no drop per supply net (ir status {check.get('status')!r})")
 
-    # Hold the rails to the level's own figure, so a report cut short is caught
+    # Compare the worst rail with the level's own figure to catch a report cut short
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
     if isinstance(figure, dict):
         figure = figure.get("value")
