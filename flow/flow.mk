@@ -14,6 +14,10 @@ FLOW_MACRO_LEFS := $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lef/$(sram).lef
 FLOW_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lib/$(sram)_slow_1p08V_125C.lib))
 
+# The kit has no SRAM view at fast_1p32V_m40C, so the SRAMs' m55C view stands in.
+FLOW_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lib/$(sram)_fast_1p32V_m55C.lib))
+
 # Scan flops, lockup latches and delay cells are added by the layout stages, never by synthesis.
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
 FLOW_CLOCK_GATE := sg13g2_slgcp_1
@@ -37,6 +41,7 @@ endef
 # Lane
 LANE_DIR := $(BUILD)/lsync_lane
 LANE_SDC ?= constraints/lsync_lane.func.sdc
+LANE_SHIFT_SDC ?= constraints/lsync_lane.shift.sdc
 LANE_SCRIPTS := flow/lane/common.tcl flow/lane/settings.tcl
 
 LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
@@ -47,7 +52,8 @@ LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(
 LANE_ENV = FLOW_TOP=lsync_lane FLOW_DIR=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
   FLOW_NETLIST=$(LANE_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
-  MACRO_LEFS="$(FLOW_MACRO_LEFS)" SLOW_LIBS="$(FLOW_SLOW_LIBS)"
+  MACRO_LEFS="$(FLOW_MACRO_LEFS)" SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
+  SHIFT_SDC=$(LANE_SHIFT_SDC)
 
 $(LANE_DIR)/stamps/synth.hash: FORCE
 	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
@@ -64,10 +70,10 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
 	  tail -30 $(LANE_DIR)/logs/synth.log; rm -f $@; exit 1; \
 	fi
 
-# $(1): stage, $(2): its input, $(3): its result
+# $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
 define lane_stage
 $(LANE_DIR)/stamps/$(1).hash: $(2) FORCE
-	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC),$(LANE_ENV) $$(PNR_VERSION))
+	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC) $(4),$(LANE_ENV) $$(PNR_VERSION))
 
 $(3): $(LANE_DIR)/stamps/$(1).hash
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
@@ -90,8 +96,29 @@ $(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_pl
 $(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb))
 $(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb))
 $(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt))
+$(eval $(call lane_stage,clock_tree,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/clock_tree.odb,flow/lane/corners.tcl))
+$(eval $(call lane_stage,shift_hold,$(LANE_DIR)/clock_tree.odb,$(LANE_DIR)/shift_hold.odb,flow/lane/corners.tcl $(LANE_SHIFT_SDC)))
+$(eval $(call lane_stage,global_route,$(LANE_DIR)/shift_hold.odb,$(LANE_DIR)/global_route.odb,flow/lane/corners.tcl))
+$(eval $(call lane_stage,detail_route,$(LANE_DIR)/global_route.odb,$(LANE_DIR)/detail_route.odb,flow/lane/corners.tcl))
 
-# Picture of the placed lane
+$(eval $(call lane_stage,final,$(LANE_DIR)/detail_route.odb,$(LANE_DIR)/final.odb,flow/lane/corners.tcl))
+
+# Lane GDS
+# KLayout streams the routed DEF with the cells' and the SRAM's own layouts.
+LANE_CELL_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+KLAYOUT_RUN = klayout -zz -r
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/lane/stream.py
+	@echo "flow: lane GDS"
+	@if $(LANE_ENV) STREAM_DEF=$(LANE_DIR)/final.def STREAM_GDS=$(LANE_DIR)/final.part.gds STREAM_CELL_GDS="$(LANE_CELL_GDS)" \
+	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(LANE_DIR)/final.def) \
+	  $(KLAYOUT_RUN) flow/lane/stream.py > $(LANE_DIR)/logs/stream.log 2>&1; then \
+	  mv -f $(LANE_DIR)/final.part.gds $@; grep '^stream:' $(LANE_DIR)/logs/stream.log; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/stream.log; rm -f $(LANE_DIR)/final.part.gds; exit 1; \
+	fi
+
+# Pictures of the lane
 OPENROAD_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit
 
 $(LANE_DIR)/place.png: $(LANE_DIR)/detail_place.odb flow/lane/picture.tcl
@@ -103,8 +130,23 @@ $(LANE_DIR)/place.png: $(LANE_DIR)/detail_place.odb flow/lane/picture.tcl
 	  tail -30 $(LANE_DIR)/logs/picture.log; rm -f $@; exit 1; \
 	fi
 
-.PHONY: lane-synth lane-floorplan lane-place ci-lane
+$(LANE_DIR)/final.png: $(LANE_DIR)/final.odb flow/lane/picture.tcl
+	@echo "flow: lane routed picture"
+	@if $(LANE_ENV) FLOW_INPUT=$(LANE_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lane/picture.tcl > $(LANE_DIR)/logs/final_picture.log 2>&1; then \
+	  echo "flow: wrote $@"; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/final_picture.log; rm -f $@; exit 1; \
+	fi
+
+# Lane sign-off
+LANE_SIGNOFF_DIR := $(LANE_DIR)/signoff
+
+.PHONY: lane-synth lane-floorplan lane-place lane-route lane-signoff ci-lane
 lane-synth: $(LANE_DIR)/synth.v
 lane-floorplan: $(LANE_DIR)/grid.odb
 lane-place: $(LANE_DIR)/reports/timing.rpt $(LANE_DIR)/place.png
+lane-route: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
+lane-signoff: lane-route
+	$(SIGNOFF) run signoff/lsync_lane.toml --out $(LANE_SIGNOFF_DIR)
 ci-lane: $(LANE_DIR)/scan_stitch.odb

@@ -69,3 +69,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, so the scan ports are tied off in the RTL"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that passes from the clk_dev tree to the clk_half tree gets a lockup latch, which is transparent while the launching clock is low and holds the shifted bit for the later tree"

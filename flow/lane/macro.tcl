@@ -44,6 +44,16 @@ odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - [flow::dbu 
   [expr {max([$core yMin], [$box yMin] - [flow::dbu $sram_halo])}] [expr {[$box xMax] + [flow::dbu $sram_pin_halo]}] \
   [expr {min([$core yMax], [$box yMax] + [flow::dbu $sram_halo])}]
 
+# Thin out the cells at the SRAM's south end
+# Nets from the south strip pass the SRAM's south-east corner on their way north, and only Metal2 and
+# Metal4 run that way. A partial blockage there leaves room for their wires.
+set screen [odb::dbBlockage_create $block [expr {[$box xMax] + [flow::dbu $sram_pin_halo]}] \
+  [expr {[$box yMin] - [flow::dbu $sram_corner_screen_below]}] \
+  [expr {[$box xMax] + [flow::dbu $sram_corner_screen_width]}] \
+  [expr {[$box yMin] + [flow::dbu $sram_corner_screen_above]}]]
+$screen setMaxDensity $sram_corner_screen_density
+flow::say [format "cells held to %d%% over %.0f um east of the SRAM's south end" $sram_corner_screen_density $sram_corner_screen_width]
+
 # Check macro placement
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set faults 0

@@ -25,6 +25,10 @@ set sram_orientation R90
 set sram_north_gap 30.0
 set sram_halo 5.0
 set sram_pin_halo 12.0
+set sram_corner_screen_width 350.0
+set sram_corner_screen_below 40.0
+set sram_corner_screen_above 200.0
+set sram_corner_screen_density 45
 
 # Scan
 set clock_gate_cell sg13g2_slgcp_1
@@ -57,7 +61,39 @@ set place_density 0.60
 set place_setup_margin 0.0
 
 # Repairs may size cells, but every flop stays the one scan flop and no latch or clock gate is added.
-set place_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+set place_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
 
 # Timing report
 set report_path_count 10
+
+# Clock tree
+set clock_half_gate *u_clk_half_gate*u_cell
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.2
+set cts_max_slew 0.2
+set cts_setup_margin 0.05
+
+# SRAM inputs need up to 1.38 ns of hold at slow clock slews, and a 0.1 ns margin is what they took to pass.
+set cts_hold_margin 0.1
+
+# Shift paths run from flop to flop on one tree, so they keep only the plain hold margin.
+set shift_hold_margin 0.03
+
+# Global route
+set clock_layer_bottom Metal2
+set route_layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.15}
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_rounds 3
+
+# Clock budgets at the lane clock pin
+set clock_insertion_limit 2.2
+set clock_skew_limit 0.3
+set clock_crossing_limit 0.6

@@ -1,0 +1,47 @@
+# Lane clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_stage_corners 0
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+estimate_parasitics -placement
+
+# Check the clock gate
+# The clk_half gate stands at the root of the tree, beside the clock pin, so both branches share the trunk.
+set gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell" $clock_half_gate]
+if {[llength $gate] != 1} {
+  error "expected one clk_half gate, found [llength $gate]"
+}
+flow::say "clk_half gate [get_full_name $gate]"
+
+# Build the tree
+# IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+
+# Take the port budgets from the tree
+set ::clock_tree_built 1
+read_constraints [flow::env FLOW_SDC]
+estimate_parasitics -placement
+report_clock_budget [report_path clock_tree_built.rpt]
+
+# Repair both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+require_supplies
+
+estimate_parasitics -placement
+set failures [report_clock_budget [report_path clock_tree.rpt]]
+report_corner_slack [report_path clock_tree_slack.rpt]
+report_design_area
+
+save_stage

@@ -1,0 +1,36 @@
+# Lane final views
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_stage_corners
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+set out [flow::env FLOW_DIR]
+
+# Check the database
+check_placement -verbose
+global_connect
+require_supplies
+require_constrained
+
+# Write the views
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $out/final.odb.part
+file rename -force $out/final.odb.part $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $fill_cells $out/final.v
+write_sdc $out/final.sdc
+flow::say "wrote $out/final.odb, final.def, final.v and final.sdc"
+
+# Extract the wires
+extract_parasitics -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
+write_spef $out/final.spef
+flow::say "wrote $out/final.spef"
+
+# Report timing at both corners
+report_clock_budget [report_path final_clock.rpt]
+report_corner_slack [report_path final_slack.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path final_electrical.rpt]
+report_design_area
+flow::say "[llength [[ord::get_db_block] getInsts]] instances with fill"
