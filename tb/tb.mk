@@ -35,29 +35,29 @@ BENCH_RUNS := \
   test=errors_align,seed=1
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlsync_tb
+BENCH_RANDOM_BINARY := $(BENCH_BUILD)/random/Vlsync_tb
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_DEPENDS := $(BENCH_SOURCES) tb/lsync_tests.svh $(wildcard $(shell cat rtl/rtl.f)) rtl/rtl.f
 bench_comma := ,
 
-.PHONY: sim-bench sim-bench-build
-
-sim-bench-build: $(BENCH_BINARY)
-
-$(BENCH_BINARY): $(BENCH_SOURCES) tb/lsync_tests.svh $(wildcard $(shell cat rtl/rtl.f)) rtl/rtl.f
-	@mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module lsync_tb \
+# $(1) build folder, $(2) extra options
+define bench_build
+	@mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module lsync_tb $(2) \
 	  -DFUNCTIONAL +incdir+tb -f rtl/rtl.f $(BENCH_MODELS) $(BENCH_SOURCES) \
-	  --Mdir $(BENCH_BUILD)/obj -o Vlsync_tb > $(BENCH_BUILD)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+	  --Mdir $(1) -o Vlsync_tb > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
 
-# Run every entry, each from the project root as sign-off does, and pass only
-# when every log ends in BENCH PASS with no failure line
-sim-bench: $(BENCH_BINARY)
-	@mkdir -p $(BENCH_BUILD)/runs
+# Run every entry from the project root, and pass only when every log ends in
+# BENCH PASS with no failure line. $(1) binary, $(2) log folder, $(3) extra plusargs
+define bench_runs
+	@mkdir -p $(2)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
-	  log=$(BENCH_BUILD)/runs/$$run.log; \
+	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') $(3) +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(2)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args > $$log 2>&1; \
+	  $(1) $$args > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
@@ -67,8 +67,36 @@ sim-bench: $(BENCH_BINARY)
 	  fi; \
 	  printf '%-28s %-5s %6.1f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
-	echo "$$failed failing runs, logs in $(BENCH_BUILD)/runs"; \
+	echo "$$failed failing runs, logs in $(2)"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: sim-bench sim-bench-build sim-bench-random
+
+sim-bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_DEPENDS)
+	$(call bench_build,$(BENCH_BUILD)/obj,)
+
+$(BENCH_RANDOM_BINARY): $(BENCH_DEPENDS)
+	$(call bench_build,$(BENCH_BUILD)/random,--x-initial unique --x-assign unique)
+
+sim-bench: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_BINARY),$(BENCH_BUILD)/runs,)
+
+# The same runs from random register and memory contents, as gate-level
+# simulation starts, once for each seed of the simulator's random fill
+sim-bench-random: $(BENCH_RANDOM_BINARY)
+	@status=0; \
+	for fill in $(BENCH_RANDOM_SEEDS); do \
+	  echo "random fill $$fill"; \
+	  $(MAKE) --no-print-directory bench-random-fill FILL=$$fill || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: bench-random-fill
+bench-random-fill:
+	$(call bench_runs,$(BENCH_RANDOM_BINARY),$(BENCH_BUILD)/random/runs-$(FILL),+verilator+rand+reset+2 +verilator+seed+$(FILL))
 
 # four-state targets
 -include tools/sim.mk
