@@ -12,11 +12,12 @@ TOP_RTL := $(filter-out rtl/lsync_lane.sv rtl/lane_%.sv rtl/sram_2p_256x32.sv,$(
 
 # Lane views
 # They are written from the lane's latest database, the placed one until the lane is routed.
-LANE_VIEW_SOURCE ?= $(LANE_DIR)/detail_place.odb
+LANE_VIEW_SOURCE ?= $(firstword $(wildcard $(LANE_DIR)/final.odb) $(LANE_DIR)/detail_place.odb)
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_LEF := $(LANE_DIR)/lsync_lane.lef
 LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lsync_lane_$(corner).lib)
 LANE_SLOW_LIB := $(LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
+LANE_FAST_LIB := $(LANE_DIR)/lsync_lane_fast_1p32V_m40C.lib
 
 # Each corner takes the same files as the slow libraries, with the corner's name. The kit has no SRAM view
 # at -40 C, so the SRAMs' fast view is the -55 C one.
@@ -41,6 +42,11 @@ $(2): $(LANE_DIR)/stamps/view_$(1).hash
 	fi
 endef
 
+# The top reads its SRAMs by the kit's own views at every corner, as sign-off does.
+TOP_SRAM_LIBS = $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
+TOP_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call TOP_SRAM_LIBS,slow_1p08V_125C)
+TOP_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call TOP_SRAM_LIBS,fast_1p32V_m40C)
+
 $(eval $(call lane_view,lef,$(LANE_LEF),))
 $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner),$(LANE_DIR)/lsync_lane_$(corner).lib,$(call corner_libs,$(corner)))))
 
@@ -48,7 +54,7 @@ $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner),$(LANE_DIR)/l
 # The settings are the lane's, with the lane's slow view as one more library.
 TOP_SYNTH_ENV = SYNTH_TOP=lsync_top SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(TOP_THREADS) \
   SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
-  SYNTH_LIBS="$(FLOW_SLOW_LIBS) $(LANE_SLOW_LIB)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
+  SYNTH_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
   SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
 
 $(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) FORCE
@@ -70,12 +76,14 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.hash
 TOP_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_NETLIST=$(TOP_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
-  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(FLOW_SLOW_LIBS) $(LANE_SLOW_LIB)"
-TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(TOP_SCRIPTS) $(TOP_SDC) constraints/lsync_common.sdc
+  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" \
+  FAST_LIBS="$(TOP_FAST_LIBS) $(LANE_FAST_LIB)" SHIFT_SDC=constraints/lsync_top.shift.sdc
+TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SCRIPTS) $(TOP_SDC) \
+  constraints/lsync_top.shift.sdc constraints/lsync_common.sdc
 
 # $(1): stage, $(2): its input, $(3): its result
 define top_stage
-$(TOP_DIR)/stamps/$(1).hash: $(2) $(LANE_LEF) $(LANE_SLOW_LIB) FORCE
+$(TOP_DIR)/stamps/$(1).hash: $(2) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) FORCE
 	$$(call flow_stamp,$(2) flow/top/$(1).tcl $(TOP_STAGE_INPUTS),$(TOP_ENV) $$(PNR_VERSION))
 
 $(3): $(TOP_DIR)/stamps/$(1).hash
@@ -97,7 +105,8 @@ $(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb))
 $(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/scan_stitch.odb))
+$(eval $(call top_stage,pipelines,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/pipelines.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb))
 $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb))
 $(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt))
 

@@ -116,6 +116,29 @@ foreach register [get_cells -filter "ref_name == $scan_flop" $corner_units] {
 }
 flow::say "$clustered registers of [join $corner_units {, }] fenced in the south-west corner"
 
+# Keep the register bank west of lane 0
+# The west strip beside the SRAMs is only 70 um wide and holds the register port under its pins. The bank
+# needs several times that area, so it stands in the free area west of lane 0, just north of the port,
+# where the configuration bus turns into the clock channel. Its lane stages stay free and are placed along
+# their routes after this stage.
+set lane_west_edge [$core xMax]
+foreach inst [instances_of $lane_master] {
+  set lane_west_edge [expr {min($lane_west_edge, [[$inst getBBox] xMin])}]
+}
+set region [odb::dbRegion_create $block register_bank]
+odb::dbBox_create $region [$core xMin] $lane_foot [expr {$lane_west_edge - [flow::dbu $macro_halo]}] \
+  [expr {$lane_foot + [flow::dbu $register_bank_height]}]
+set group [odb::dbGroup_create $region register_bank]
+set banked 0
+foreach register [get_cells -filter "ref_name == $scan_flop" $register_bank_units] {
+  if {![string match $pipeline_shared_pattern [get_full_name $register]] && \
+      ![string match $pipeline_lane_stages [get_full_name $register]]} {
+    $group addInst [$block findInst [get_full_name $register]]
+    incr banked
+  }
+}
+flow::say [format "%d registers of %s fenced west of lane 0, %.0f um high" $banked $register_bank_units $register_bank_height]
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Report placement timing

@@ -37,6 +37,8 @@ set bank_orientation_b MX
 # Placement regions
 set corner_units {u_clocks/* u_sysref/* u_sync_out/*}
 set corner_cluster_span 250.0
+set register_bank_units {u_reg_bank/*}
+set register_bank_height 400.0
 
 # Pins by interface edge
 set pin_layer_vertical {Metal2 Metal4}
@@ -96,3 +98,12 @@ set place_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrb
 
 # Timing report
 set report_path_count 10
+
+# Lane pipelines
+# Control and configuration pins of each lane, whose registers are placed along their routes, the names of
+# the stages that serve all lanes, and the rule of a register at least every millimetre.
+set pipeline_lane_pins {rst_n div_phase* sysref_pulse link_sync_n cfg_valid cfg_write cfg_addr* cfg_wdata* sync_req cfg_rvalid cfg_rdata*}
+set pipeline_shared_pattern {*_shared*}
+set pipeline_lane_stages {*_lane*}
+set pipeline_lane_offset 15.0
+set pipeline_hop_limit 1000.0
