@@ -148,5 +148,5 @@ lane-floorplan: $(LANE_DIR)/grid.odb
 lane-place: $(LANE_DIR)/reports/timing.rpt $(LANE_DIR)/place.png
 lane-route: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
 lane-signoff: lane-route
-	$(SIGNOFF) run signoff/lsync_lane.toml --out $(LANE_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/lsync_lane.toml -j $(TOOL_THREADS) --out $(LANE_SIGNOFF_DIR)
 ci-lane: $(LANE_DIR)/scan_stitch.odb

@@ -75,3 +75,9 @@ reason = "the chains are stitched by location after global placement, so the sca
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that passes from the clk_dev tree to the clk_half tree gets a lockup latch, which is transparent while the launching clock is low and holds the shifted bit for the later tree"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "div_phase[1]"]
+reason = "the configuration bus carries byte addresses of 32-bit registers, so bits 1:0 are not decoded, and the lane takes only bit 0 of the divider phase, which marks the clk_half edge"

@@ -14,6 +14,25 @@ global_connect
 require_supplies
 require_constrained
 
+# Check names
+# A Verilog reader refuses a net and an instance of the same name, so the netlist would not load.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    puts "flow: net and instance share the name [$net getName]"
+    incr clashes
+  }
+}
+if {$clashes} {
+  error "$clashes nets share their names with instances"
+}
+flow::say "no net shares its name with an instance"
+
 # Write the views
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $out/final.odb.part
@@ -24,9 +43,11 @@ write_sdc $out/final.sdc
 flow::say "wrote $out/final.odb, final.def, final.v and final.sdc"
 
 # Extract the wires
+# Timing sees the extracted wires only once the SPEF is read back.
 extract_parasitics -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
 write_spef $out/final.spef
-flow::say "wrote $out/final.spef"
+read_spef $out/final.spef
+flow::say "wrote and read $out/final.spef"
 
 # Report timing at both corners
 report_clock_budget [report_path final_clock.rpt]

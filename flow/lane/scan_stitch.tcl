@@ -42,6 +42,7 @@ proc add_cell {master_name name location} {
   return $inst
 }
 
+# Nets get names of their own, because a Verilog reader refuses a net and an instance of the same name.
 proc add_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -110,7 +111,7 @@ proc buffer_tree {port_name buffer limit} {
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       set inst [add_cell $buffer ${stem}_tree_${level}_$index [list $x $y]]
-      set out [add_net ${stem}_tree_${level}_$index]
+      set out [add_net ${stem}_tree_${level}_${index}_out]
       [$inst findITerm X] connect $out
       foreach item $group {
         [lindex $item 2] connect $out
@@ -216,7 +217,7 @@ set tie_index 0
 proc tie_high_net {near} {
   global tie_index scan_tie_high
   set inst [add_cell $scan_tie_high scan_tie_$tie_index $near]
-  set net [add_net scan_tie_$tie_index]
+  set net [add_net scan_tie_${tie_index}_high]
   [$inst findITerm L_HI] connect $net
   incr tie_index
   return $net
@@ -255,7 +256,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm D] connect $data
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect [tie_high_net [center $flop]]
-      set data [add_net scan_lockup_$lockups]
+      set data [add_net scan_lockup_${lockups}_q]
       [$latch findITerm Q] connect $data
       incr lockups
     }
@@ -276,7 +277,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set gate [add_cell $scan_out_gate scan_out_gate_$chain [list [$box xMin] [$core yMin]]]
   [$gate findITerm A] connect [[$block findBTerm scan_mode] getNet]
   [$gate findITerm B] connect [chain_output [lindex $members end]]
-  [$gate findITerm X] connect $port_net
+
+  # Buffer the port
+  # The gate is logic, and a switching port needs a buffer of its own in front of it.
+  set gated [add_net scan_out_gate_${chain}_out]
+  [$gate findITerm X] connect $gated
+  set buffer [add_cell $scan_port_buffer scan_out_buffer_$chain [list [$box xMin] [$core yMin]]]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
   flow::say "chain $chain: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 flow::say "$lockups lockup latches"
@@ -317,6 +325,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       } elseif {$master eq $scan_enable_buffer && $pin eq "A" && [string match scan_in* $name]} {
         lappend next [[$inst findITerm X] getNet]
       } elseif {$master eq $scan_out_gate && $pin eq "B" && [string match scan_out_gate_* $name]} {
+        lappend next [[$inst findITerm X] getNet]
+      } elseif {$master eq $scan_port_buffer && $pin eq "A" && [string match scan_out_buffer_* $name]} {
         lappend next [[$inst findITerm X] getNet]
       }
     }

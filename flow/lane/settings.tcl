@@ -24,7 +24,7 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_orientation R90
 set sram_north_gap 30.0
 set sram_halo 5.0
-set sram_pin_halo 12.0
+set sram_pin_halo 16.0
 set sram_corner_screen_width 350.0
 set sram_corner_screen_below 40.0
 set sram_corner_screen_above 200.0
@@ -39,6 +39,7 @@ set scan_lockup_latch sg13g2_dllrq_1
 set scan_tie_high sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
 set scan_enable_buffer sg13g2_buf_4
+set scan_port_buffer sg13g2_buf_2
 set scan_fanout 8
 
 # The first stage of every synchronizer wrapper is the register stage1. A chain must not end there, because
@@ -58,6 +59,8 @@ set straps_per_net_over_sram 2
 
 # Placement
 set place_density 0.60
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_separation 1.0
 set place_setup_margin 0.0
 
 # Repairs may size cells, but every flop stays the one scan flop and no latch or clock gate is added.

@@ -41,16 +41,25 @@ if top is None:
 print(f"stream: read {def_file}, {top.child_instances()} instances")
 
 # Replace the cell abstracts by their layouts
-masters = {layout.cell(index).name for index in top.each_child_cell()}
+# Only the cells that the kit's files hold are emptied. The others are the vias of the DEF, which must keep
+# their shapes.
+kit_cells = set()
+for gds in gds_files:
+    library = pya.Layout()
+    library.read(gds)
+    kit_cells.update(cell.name for cell in library.each_cell())
+children = {layout.cell(index).name for index in top.each_child_cell()}
+masters = children & kit_cells
 for name in masters:
-    cell = layout.cell(name)
-    cell.clear()
+    layout.cell(name).clear()
 for gds in gds_files:
     layout.read(gds)
     print(f"stream: merged {gds}")
-missing = sorted(name for name in masters if layout.cell(name).is_empty() and not name.startswith("VIA_"))
-if missing:
-    sys.exit(f"stream: no layout for {', '.join(missing)}")
+vias = children - kit_cells
+empty = sorted(name for name in children if layout.cell(name).is_empty())
+if empty:
+    sys.exit(f"stream: no layout for {', '.join(empty[:20])}")
+print(f"stream: {len(masters)} cells from the kit's layouts, {len(vias)} vias from the DEF")
 
 # Drop the cells that the kit's files bring but the lane does not use
 for cell in list(layout.top_cells()):
