@@ -13,3 +13,4 @@ all: signoff
 -include scripts/checks.mk
 -include flow/top.mk
 -include scripts/own_checks.mk
+-include tests/clock_spacing/clock_spacing.mk
