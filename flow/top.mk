@@ -110,6 +110,46 @@ $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_sti
 $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb))
 $(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt))
 
+# Clock tree, repair, routing and final views
+TOP_STAGE_INPUTS += flow/top/corners.tcl
+$(eval $(call top_stage,clock_tree,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/clock_tree.odb))
+$(eval $(call top_stage,shift_hold,$(TOP_DIR)/clock_tree.odb,$(TOP_DIR)/shift_hold.odb))
+$(eval $(call top_stage,global_route,$(TOP_DIR)/shift_hold.odb,$(TOP_DIR)/global_route.odb))
+$(eval $(call top_stage,detail_route,$(TOP_DIR)/global_route.odb,$(TOP_DIR)/detail_route.odb))
+$(eval $(call top_stage,final,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/final.odb))
+
+# GDS merge
+# The kit's cells, the SRAMs and the routed lanes are merged into the routed top by KLayout.
+TOP_CELL_GDS := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/gds/$(sram).gds) $(LANE_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_CELL_GDS) flow/top/stream.py
+	@echo "flow: top GDS"
+	@if $(TOP_ENV) STREAM_DEF=$(TOP_DIR)/final.def STREAM_GDS=$(TOP_DIR)/final.part.gds STREAM_CELL_GDS="$(TOP_CELL_GDS)" \
+	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(TOP_DIR)/final.def) \
+	  klayout -zz -r flow/top/stream.py > $(TOP_DIR)/logs/stream.log 2>&1; then \
+	  mv -f $(TOP_DIR)/final.part.gds $@; grep '^stream:' $(TOP_DIR)/logs/stream.log; \
+	else \
+	  tail -30 $(TOP_DIR)/logs/stream.log; rm -f $(TOP_DIR)/final.part.gds; exit 1; \
+	fi
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top/picture.tcl
+	@echo "flow: top final picture"
+	@if $(TOP_ENV) FLOW_INPUT=$(TOP_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD_RUN) flow/top/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1; then \
+	  echo "flow: wrote $@"; \
+	else \
+	  tail -30 $(TOP_DIR)/logs/final_picture.log; rm -f $@; exit 1; \
+	fi
+
+# Sign-off
+# The lane must have had its own whole run first, because the top's levels check reads it.
+TOP_SIGNOFF_ONLY ?=
+.PHONY: top-route top-signoff
+top-route: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+top-signoff: top-route
+	signoff run signoff/lsync_top.toml --out $(TOP_DIR)/signoff $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY))
+
 # Picture of the placed top
 TOP_OPENROAD_RUN = openroad -threads $(TOP_THREADS) -no_splash -exit
 

@@ -87,10 +87,23 @@ foreach lane [instances_of $lane_master] {
   odb::dbBox_create $region [$box xMin] $bank_top [$box xMax] [$box yMin]
   set group [odb::dbGroup_create $region landing_$name]
   set landing 0
+  set landed {}
   foreach register [get_fanout -from [get_pins $name/out_*] -endpoints_only -only_cells] {
     if {[get_full_name $register] ne "" && [get_property $register ref_name] eq $scan_flop} {
       $group addInst [$block findInst [get_full_name $register]]
+      lappend landed $register
       incr landing
+    }
+  }
+
+  # Keep the block times with the lane's landing registers, from which they load
+  foreach register [get_fanout -from [get_pins -of_objects $landed -filter "direction == output"] -endpoints_only -only_cells] {
+    if {[string match $landing_followers [get_full_name $register]]} {
+      set inst [$block findInst [get_full_name $register]]
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr landing
+      }
     }
   }
   flow::say "$landing landing registers of $name fenced in the clock channel"
@@ -139,7 +152,97 @@ foreach register [get_cells -filter "ref_name == $scan_flop" $register_bank_unit
 }
 flow::say [format "%d registers of %s fenced west of lane 0, %.0f um high" $banked $register_bank_units $register_bank_height]
 
+# Keep the corner turn in the bank channel
+# Above and below the SRAM rows only TopMetal1 crosses the macros, which carries a few hundred wires per
+# column. The rotation, bank write and read registers and the serializer therefore all stand in the bank
+# channel between the SRAM pins, so that only the landing data crosses set A and only the beamformer port
+# crosses set B. The block times stay out: they come from the landing registers and go to the register
+# bank, both north of set A.
+set bank_boxes [lmap inst [instances_of $bank_master] {$inst getBBox}]
+set set_a_foot [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMin}]]
+set set_b_top [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMax}]]
+set region [odb::dbRegion_create $block bank_channel]
+odb::dbBox_create $region [$core xMin] [expr {$set_b_top + [flow::dbu $macro_halo]}] [$core xMax] \
+  [expr {$set_a_foot - [flow::dbu $macro_halo]}]
+set group [odb::dbGroup_create $region bank_channel]
+set channel_area 0.0
+foreach cell [get_cells $bank_channel_units] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [string match $bank_channel_exclude [$inst getName]]} {
+    continue
+  }
+  $group addInst $inst
+  set channel_area [expr {$channel_area + [flow::microns [[$inst getMaster] getWidth]] * [flow::microns [[$inst getMaster] getHeight]]}]
+}
+
+# Take in the corner turn's unnamed logic
+# Synthesis leaves most gates without their module's name. A free gate joins the bank channel when more
+# of its neighbours on small nets are in the bank channel or are SRAMs than are fenced elsewhere or named
+# after another unit, and the rounds repeat while gates join.
+proc fenced_elsewhere {inst group} {
+  set fence [$inst getGroup]
+  if {$fence ne "NULL"} {
+    return [expr {$fence ne $group}]
+  }
+  return [expr {[[$inst getMaster] isBlock] || [string match u_* [$inst getName]]}]
+}
+for {set round 0} {$round < $bank_channel_rounds} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [string match u_* [$inst getName]]} {
+      continue
+    }
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $bank_channel_net_limit} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[$neighbour getGroup] eq $group || [[$neighbour getMaster] getName] eq $bank_master} {
+          incr inside
+        } elseif {[fenced_elsewhere $neighbour $group]} {
+          incr outside
+        }
+      }
+    }
+    if {$inside > $outside} {
+      lappend joined $inst
+    }
+  }
+  foreach inst $joined {
+    $group addInst $inst
+    set channel_area [expr {$channel_area + [flow::microns [[$inst getMaster] getWidth]] * [flow::microns [[$inst getMaster] getHeight]]}]
+  }
+  if {![llength $joined]} {
+    break
+  }
+}
+flow::say [format "%d cells of %s and their logic fenced in the bank channel, %.0f um2 in %.0f um2" [llength [$group getInsts]] \
+  $bank_channel_units $channel_area [expr {[flow::microns [$core dx]] * [flow::microns [expr {$set_a_foot - $set_b_top - 2 * [flow::dbu $macro_halo]}]]}]]
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Lift the fences
+# A fence keeps every other cell out, so cells that repair, the clock tree and the pipeline stages add
+# later would be pushed out of the channels and across the SRAM rows. The fences only steer global
+# placement, and legalization keeps the cells near where it put them.
+set fences [lmap region [$block getRegions] {$region getName}]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+flow::say "fences lifted after global placement: [join $fences {, }]"
 
 # Report placement timing
 estimate_parasitics -placement

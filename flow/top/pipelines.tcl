@@ -298,8 +298,11 @@ proc best_route {from to count} {
 }
 
 # Place the shared stages
-# A stage shared by all lanes stands at its share of the route to the farthest lane.
+# A stage shared by all lanes stands at its share of the route to one of its lanes. Of these spots, the one
+# that keeps the longest hop of every chain through it shortest is taken.
 set shared_spots [dict create]
+set candidates [dict create]
+set users [dict create]
 foreach chain $chains {
   lassign $chain registers root destination
   set count [llength $registers]
@@ -308,14 +311,28 @@ foreach chain $chains {
   set index 0
   foreach register $registers {
     incr index
-    if {![string match $pipeline_shared_pattern [$register getName]]} {
+    set name [$register getName]
+    if {![string match $pipeline_shared_pattern $name]} {
       continue
     }
-    set name [$register getName]
-    if {![dict exists $shared_spots $name] || [lindex [dict get $shared_spots $name] 0] < $length} {
-      dict set shared_spots $name [list $length [settle $points [expr {$length * $index / $count}]]]
+    dict lappend candidates $name [settle $points [expr {$length * $index / $count}]]
+    dict lappend users $name [list $root $destination $index $count]
+  }
+}
+dict for {name spots} $candidates {
+  set best ""
+  foreach spot $spots {
+    set worst 0
+    foreach user [dict get $users $name] {
+      lassign $user root destination index count
+      set worst [expr {max($worst, double([route_length [list $root $spot]]) / $index, \
+        double([route_length [list $spot $destination]]) / max(1, $count - $index))}]
+    }
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $spot]
     }
   }
+  dict set shared_spots $name [list 0 [lindex $best 1]]
 }
 
 # Place each lane's own stages

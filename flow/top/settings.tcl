@@ -5,13 +5,28 @@ set lane_master lsync_lane
 set lane_count 4
 set lane_channel 20.0
 set lane_channel_limit 30.0
-set clock_channel 40.0
+
+# The clock channel holds the landing registers, the lane ends of every pipeline and the clock trunk, taps
+# and lane buffers, about 110,000 um2 after repair. At the plan's 40 um (113,000 um2) it was full, and the
+# legalizer pushed the buffers of lane outputs across both SRAM rows into the south strip.
+set clock_channel 80.0
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set bank_column_channel 20.0
-set bank_channel 70.0
-set west_strip 70.0
+
+# Wires cross the SRAM rows only on TopMetal1 over the macros and on every layer in the column channels,
+# which are made 40 um wide for that.
+set bank_column_channel 40.0
+
+# The bank channel holds the whole corner turn, whose rotation and read multiplexers take about 4,000
+# repair buffers on top of its 930 cells, about 180,000 um2 in all. At the plan's 70 um it overflowed into
+# the south strip, and its wires to the SRAM pins crossed set B. The south strip keeps only the
+# south-west cluster and the beamformer pins.
+set bank_channel 140.0
+
+# The west strip is the one way north for the clock trunk, the pipelines from the south-west corner and the
+# register port beside its pins. At 70 um the wires there and over the west end of set A overflowed.
+set west_strip 140.0
 set east_strip 10.0
-set south_strip 120.0
+set south_strip 80.0
 set core_margin 10.0
 set macro_halo 5.0
 
@@ -38,6 +53,11 @@ set bank_orientation_b MX
 set corner_units {u_clocks/* u_sysref/* u_sync_out/*}
 set corner_cluster_span 250.0
 set register_bank_units {u_reg_bank/*}
+set bank_channel_units {u_ct_write/* u_ct_read/* u_bank_*}
+set bank_channel_exclude {*block_time*}
+set landing_followers {}
+set bank_channel_rounds 6
+set bank_channel_net_limit 16
 set register_bank_height 400.0
 
 # Pins by interface edge
@@ -66,11 +86,12 @@ set strap_pitch_mid 75.0
 set strap_pitch_top 40.0
 
 # Straps over a corner-turn SRAM are closer than in the core, so that each macro, 118.78 um high, gets about
-# six Metal5 straps of each net across its Metal4 supply pins instead of one or two.
+# six Metal5 straps of each net across its Metal4 supply pins instead of one or two. TopMetal1 is the only
+# layer on which wires cross the SRAM rows north to south, so its straps there stay at the core's pitch.
 set bank_strap_width_low 1.8
 set bank_strap_pitch_low 20.0
 set bank_strap_width_mid 2.2
-set bank_strap_pitch_mid 40.0
+set bank_strap_pitch_mid 75.0
 
 # Scan
 set clock_gate_cell sg13g2_slgcp_1
@@ -107,3 +128,38 @@ set pipeline_shared_pattern {*_shared*}
 set pipeline_lane_stages {*_lane*}
 set pipeline_lane_offset 15.0
 set pipeline_hop_limit 1000.0
+
+# Clock tree
+# The trunk and H-tree are placed buffers, and the tree builder works below their taps. Delay cells for
+# matching are listed with their rough slow-corner delay, largest first.
+set clock_mgmt_mux {*u_clk_mgmt_mux*}
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 350.0
+set trunk_layers Metal4-TopMetal1
+set leaf_buffer sg13g2_buf_8
+set leaf_offset 12.0
+set match_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_buf_2 0.1}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.1
+set cts_max_slew 0.2
+set cts_setup_margin 0.05
+
+# SRAM inputs need up to 1.38 ns of hold at slow clock slews, and a 0.1 ns margin covers what the estimate
+# misses before routing.
+set cts_hold_margin 0.1
+
+# Shift paths run between matched trees, so they keep only the plain hold margin.
+set shift_hold_margin 0.03
+
+# Global route
+# Metal2 loses most capacity, because the cell pins and the SRAMs' pin edges crowd it.
+set route_layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0}
+set antenna_cell sg13g2_antennanp
+
+# Detailed route and fill
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 2400

@@ -1,0 +1,350 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners [flow::env FLOW_SDC] 0
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place a fixed clock cell on the nearest row
+proc place_clock_cell {master_name name point} {
+  global block db
+  lassign $point x y
+  set master [$db findMaster $master_name]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    error "no row takes $name at [flow::microns $x] [flow::microns $y]"
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+
+  # Step east past fixed cells already on the spot
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] ni {FIRM LOCKED} || [[$other getMaster] isBlock]} {
+        continue
+      }
+      set near [$other getBBox]
+      if {[$near yMin] < [$box yMax] && [$box yMin] < [$near yMax] && [$near xMin] < $x + [$master getWidth] && $x < [$near xMax]} {
+        set x [expr {[$box xMin] + (([$near xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc clock_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Find the clock roots
+# The clk_dev root multiplexer drives every lane clock pin, the top's clk_dev registers and the clk_qtr gate.
+set lanes [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} [instances_of $lane_master]]
+set lane_pins [lmap lane $lanes {$lane findITerm clk_dev}]
+set root_net [[lindex $lane_pins 0] getNet]
+set root_driver [net_driver $root_net]
+foreach pin $lane_pins {
+  if {[$pin getNet] ne $root_net} {
+    error "[[$pin getInst] getName] takes its clock from [[$pin getNet] getName], not [$root_net getName]"
+  }
+}
+set gate [lindex [instances_of $clock_gate_cell] 0]
+set mgmt_mux [lsearch -inline -all [lmap inst [$block getInsts] {$inst getName}] $clock_mgmt_mux]
+if {[llength $mgmt_mux] != 1} {
+  error "expected one clk_mgmt root multiplexer, found [llength $mgmt_mux]"
+}
+set mgmt_net [[[[$block findInst [lindex $mgmt_mux 0]] findITerm X] getNet] getName]
+flow::say "clk_dev root [[$root_driver getInst] getName], [llength [$root_net getITerms]] pins on [$root_net getName]"
+
+# Measure the floorplan
+set lane_foot [tcl::mathfunc::min {*}[lmap lane $lanes {[$lane getBBox] yMin}]]
+set bank_top [tcl::mathfunc::max {*}[lmap inst [instances_of $bank_master] {[$inst getBBox] yMax}]]
+set channel_y [expr {($lane_foot + $bank_top) / 2}]
+set middle_x [expr {([[[lindex $lanes 0] getBBox] xMin] + [[[lindex $lanes end] getBBox] xMax]) / 2}]
+set west_x [expr {[$core xMin] + [flow::dbu [expr {$west_strip / 2}]]}]
+set pin_xs [lmap pin $lane_pins {lindex [center $pin] 0}]
+
+# Free the root net
+# Every sink leaves the root net, which then drives the trunk alone.
+set top_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {$iterm ne $root_driver} {
+    if {[$iterm getInst] ne $gate && [lsearch -exact $lane_pins $iterm] < 0} {
+      lappend top_sinks $iterm
+    }
+    $iterm disconnect
+  }
+}
+[$gate findITerm CLK] disconnect
+
+# Build the trunk
+# The trunk runs north up the west strip and east along the clock channel to its middle, with a repeater
+# at every equal share of its length, the last of them at the middle.
+set start [center [$root_driver getInst]]
+set path [list $start [list $west_x [lindex $start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
+set length 0
+foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+  incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+}
+set repeaters [expr {int(ceil(double($length) / [flow::dbu $trunk_spacing]))}]
+proc point_on {path arc} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$arc <= $step} {
+      set share [expr {$step ? double($arc) / $step : 0.0}]
+      return [list [expr {round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0]))}] \
+                   [expr {round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1]))}]]
+    }
+    set arc [expr {$arc - $step}]
+  }
+  return [lindex $path end]
+}
+
+set clock_cells {}
+set clock_nets [list $root_net]
+set net $root_net
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set inst [place_clock_cell $trunk_buffer clock_trunk_$index [point_on $path [expr {$length * $index / $repeaters}]]]
+  [$inst findITerm A] connect $net
+  set net [clock_net clock_trunk_$index]
+  [$inst findITerm X] connect $net
+  lappend clock_cells $inst
+  lappend clock_nets $net
+}
+set h_root_net $net
+flow::say [format "trunk of %.0f um with %d repeaters of %s" [flow::microns $length] $repeaters $trunk_buffer]
+
+# Build the H-tree
+# Each half of the row gets a branch buffer midway between its two lanes, and each lane a leaf buffer under
+# its clock pin, so every lane pin sits behind equal wire lengths. Beside each leaf buffer a tap buffer feeds
+# the top's own registers nearest to it.
+set branch_nets {}
+foreach side {west east} pair {{0 1} {2 3}} {
+  set x [expr {([lindex $pin_xs [lindex $pair 0]] + [lindex $pin_xs [lindex $pair 1]]) / 2}]
+  set inst [place_clock_cell $trunk_buffer clock_branch_$side [list $x $channel_y]]
+  [$inst findITerm A] connect $h_root_net
+  set net [clock_net clock_branch_$side]
+  [$inst findITerm X] connect $net
+  lappend clock_cells $inst
+  lappend clock_nets $net
+  foreach index $pair {
+    set x [lindex $pin_xs $index]
+    set leaf [place_clock_cell $leaf_buffer clock_lane_$index [list [expr {$x - [flow::dbu $leaf_offset]}] $channel_y]]
+    [$leaf findITerm A] connect $net
+    set leaf_net [clock_net clock_lane_$index]
+    [$leaf findITerm X] connect $leaf_net
+    [lindex $lane_pins $index] connect $leaf_net
+    set tap [place_clock_cell $leaf_buffer clock_tap_$index [list [expr {$x + [flow::dbu $leaf_offset]}] $channel_y]]
+    [$tap findITerm A] connect $net
+    set tap_net [clock_net clock_tap_$index]
+    [$tap findITerm X] connect $tap_net
+    lappend clock_cells $leaf $tap
+    lappend clock_nets $leaf_net
+    set tap_nets($index) $tap_net
+    set tap_cells($index) $tap
+    set leaf_cells($index) $leaf
+  }
+}
+
+# Hang the top's registers on the taps
+# Each register takes the tap of the nearest lane, so the near clusters in the south-west corner and on the
+# west edge are clocked from the far end of the tree like lane 0.
+foreach iterm $top_sinks {
+  set x [lindex [center [$iterm getInst]] 0]
+  set nearest 0
+  for {set index 1} {$index < [llength $pin_xs]} {incr index} {
+    if {abs($x - [lindex $pin_xs $index]) < abs($x - [lindex $pin_xs $nearest])} {
+      set nearest $index
+    }
+  }
+  $iterm connect $tap_nets($nearest)
+}
+foreach index [lsort -integer [array names tap_nets]] {
+  flow::say "tap $index drives [expr {[llength [$tap_nets($index) getITerms]] - 1}] registers of the top"
+}
+
+# Feed the clk_qtr gate
+# The gate stands at the middle of the channel and takes its clock from the H-tree root through its own tap.
+lassign [center $gate] gate_x gate_y
+set gate_tap [place_clock_cell $leaf_buffer clock_tap_gate [list [expr {$gate_x - [flow::dbu $leaf_offset]}] $gate_y]]
+[$gate_tap findITerm A] connect $h_root_net
+set gate_net [clock_net clock_tap_gate]
+[$gate_tap findITerm X] connect $gate_net
+[$gate findITerm CLK] connect $gate_net
+set gate_output [[[$gate findITerm GCLK] getNet] getName]
+
+# Route the trunk and H-tree wide
+# Their nets get double width and spacing on Metal4 to TopMetal1, so east-west runs take Metal5.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [lrange $clock_nets 1 end] {
+  if {![string match clock_lane_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+  }
+}
+
+# Build the trees below the taps
+# The tree builder works only on the tap nets, the clk_qtr gate output and the clk_mgmt root, so the
+# trunk and H-tree above them stay as placed.
+set tree_nets [concat [lmap index [lsort -integer [array names tap_nets]] {$tap_nets($index) getName}] [list $gate_output $mgmt_net]]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+
+# Time with the tree
+set ::clock_tree_built 1
+read_constraints [flow::env FLOW_SDC]
+estimate_parasitics -placement
+
+# Find the sinks behind a clock net
+proc sinks_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master] || $master eq $::clock_gate_cell} {
+      set output [expr {$master eq $::clock_gate_cell ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+      lappend found {*}[sinks_behind [$output getNet]]
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {net scene} {
+  return [mean [lmap pin [sinks_behind $net] {clock_arrival [get_pins $pin] $scene}]]
+}
+
+# Match the top's insertion to the lanes'
+# A lane register sees the arrival at its lane pin plus the lane's own latency. Each tap of the top and the
+# clk_qtr gate get delay cells ahead of them until their registers' mean arrival at the slow corner meets
+# that, and clk_mgmt is matched to clk_dev in the same way, so that in shift mode, where scan_clk drives
+# both trees, the register port's paths between them need no hold padding.
+set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] slow}]] + [lane_latency slow]}]
+flow::say [format "lane registers at %.3f ns at the slow corner, %.3f ns of it inside the lane" $lane_target [lane_latency slow]]
+
+set delay_index 0
+proc match_delay {pins measured_net target label} {
+  global delay_index match_cells
+  set before [mean_arrival $measured_net slow]
+  set now $before
+  set added 0
+  set place [lmap value [center [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]] {flow::microns $value}]
+  while {$added < 40} {
+    set chosen ""
+    foreach {master delay} $match_cells {
+      if {$target - $now > 0.9 * $delay} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set name clock_match_$delay_index
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $pins] -location $place -buffer_name $name -net_name $name
+    set_dont_touch [get_cells $name]
+    incr delay_index
+    incr added
+    estimate_parasitics -placement
+    set now [mean_arrival $measured_net slow]
+  }
+  flow::say [format "%s: %d delay cells, mean arrival %.3f ns to %.3f ns against %.3f ns" $label $added $before $now $target]
+  return $now
+}
+
+# Bring the lanes level with clk_qtr
+# The clk_qtr tree spans the whole bank channel from the middle of the clock channel and can end later than
+# the lanes. Each lane leaf then gets the same delay ahead of it, and the target moves with it.
+set qtr_mean [mean_arrival [[$gate findITerm GCLK] getNet] slow]
+if {$qtr_mean > $lane_target} {
+  foreach index [lsort -integer [array names leaf_cells]] {
+    match_delay [list "[$leaf_cells($index) getName]/A"] [[$leaf_cells($index) findITerm X] getNet] \
+      [expr {$qtr_mean - [lane_latency slow]}] "lane $index leaf"
+  }
+  set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] slow}]] + [lane_latency slow]}]
+}
+
+foreach index [lsort -integer [array names tap_nets]] {
+  match_delay [list "[$tap_cells($index) getName]/A"] [[$tap_cells($index) findITerm X] getNet] $lane_target "tap $index"
+}
+match_delay [list "[$gate getName]/CLK"] [[$gate findITerm GCLK] getNet] $lane_target "clk_qtr gate"
+set dev_mean [mean [lmap index [array names tap_nets] {mean_arrival $tap_nets($index) slow}]]
+set mgmt_root [$block findNet $mgmt_net]
+set mgmt_loads [lmap iterm [$mgmt_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+match_delay $mgmt_loads $mgmt_root $dev_mean "clk_mgmt"
+
+# Keep the trunk, H-tree and taps as built
+foreach inst $clock_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net [lrange $clock_nets 1 end] {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+report_clock_budget [report_path clock_tree_built.rpt]
+
+# Repair at both corners
+# SRAM inputs need up to 1.38 ns of hold at slow clock slews, so hold is repaired with a margin.
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+require_supplies
+
+estimate_parasitics -placement
+report_clock_budget [report_path clock_tree.rpt]
+report_corner_slack [report_path clock_tree_slack.rpt]
+report_design_area
+
+save_stage

@@ -1,0 +1,22 @@
+# Top detailed route
+
+source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners [flow::env FLOW_SDC] 1
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+
+detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_time_limit $route_time_limit
+
+# Count what the router left
+set violations [detailed_route -check_only]
+flow::say "router violations after detailed routing: $violations"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+require_supplies
+check_placement -verbose
+
+save_stage

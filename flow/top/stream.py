@@ -1,0 +1,74 @@
+# Top GDS merge
+
+import os
+import sys
+
+import pya
+
+
+def setting(name):
+    value = os.environ.get(name, "").strip()
+    if not value:
+        sys.exit(f"stream: {name} is not set")
+    return value
+
+
+top_name = setting("FLOW_TOP")
+def_file = setting("STREAM_DEF")
+out_file = setting("STREAM_GDS")
+lef_files = [os.path.abspath(path) for path in
+             setting("TECH_LEF").split() + setting("CELL_LEF").split() + setting("MACRO_LEFS").split()]
+gds_files = setting("STREAM_CELL_GDS").split()
+
+# Read the routed DEF
+options = pya.LoadLayoutOptions()
+options.lefdef_config.map_file = setting("STREAM_MAP")
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = False
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+options.lefdef_config.dbu = 0.001
+layout = pya.Layout()
+layout.dbu = 0.001
+layout.read(def_file, options)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"stream: {def_file} has no cell {top_name}")
+print(f"stream: read {def_file}")
+
+# Put the layouts of the cells, SRAMs and lanes in place of their abstracts
+# A cell that the layout files hold is emptied first. The others are the DEF's own vias and keep their shapes.
+drawn = set()
+for gds in gds_files:
+    library = pya.Layout()
+    library.read(gds)
+    drawn.update(cell.name for cell in library.each_cell())
+used = {layout.cell(index).name for index in top.each_child_cell()}
+for name in used & drawn:
+    layout.cell(name).clear()
+for gds in gds_files:
+    layout.read(gds)
+    print(f"stream: merged {gds}")
+missing = sorted(name for name in used if layout.cell(name).is_empty())
+if missing:
+    sys.exit(f"stream: no layout for {', '.join(missing[:20])}")
+print(f"stream: {len(used & drawn)} cells from layout files, {len(used - drawn)} vias from the DEF")
+
+# Drop what the layout files bring but the top does not use
+for cell in list(layout.top_cells()):
+    if cell.name != top_name:
+        cell.prune_cell()
+
+# Check the pin labels
+labels = 0
+for info in layout.layer_infos():
+    if info.datatype == 25:
+        labels += sum(1 for shape in top.shapes(layout.layer(info)).each() if shape.is_text())
+ports = int(setting("STREAM_PORTS"))
+if labels < ports:
+    sys.exit(f"stream: {labels} pin labels for {ports} ports")
+print(f"stream: {labels} pin labels for {ports} ports")
+
+layout.write(out_file)
+print(f"stream: wrote {out_file}")
