@@ -87,25 +87,14 @@ foreach lane [instances_of $lane_master] {
   odb::dbBox_create $region [$box xMin] $bank_top [$box xMax] [$box yMin]
   set group [odb::dbGroup_create $region landing_$name]
   set landing 0
-  set landed {}
   foreach register [get_fanout -from [get_pins $name/out_*] -endpoints_only -only_cells] {
     if {[get_full_name $register] ne "" && [get_property $register ref_name] eq $scan_flop} {
       $group addInst [$block findInst [get_full_name $register]]
-      lappend landed $register
       incr landing
     }
   }
 
-  # Keep the block times with the lane's landing registers, from which they load
-  foreach register [get_fanout -from [get_pins -of_objects $landed -filter "direction == output"] -endpoints_only -only_cells] {
-    if {[string match $landing_followers [get_full_name $register]]} {
-      set inst [$block findInst [get_full_name $register]]
-      if {[$inst getGroup] eq "NULL"} {
-        $group addInst $inst
-        incr landing
-      }
-    }
-  }
+
   flow::say "$landing landing registers of $name fenced in the clock channel"
 }
 
@@ -130,10 +119,11 @@ foreach register [get_cells -filter "ref_name == $scan_flop" $corner_units] {
 flow::say "$clustered registers of [join $corner_units {, }] fenced in the south-west corner"
 
 # Keep the register bank west of lane 0
-# The west strip beside the SRAMs is only 70 um wide and holds the register port under its pins. The bank
-# needs several times that area, so it stands in the free area west of lane 0, just north of the port,
-# where the configuration bus turns into the clock channel. Its lane stages stay free and are placed along
-# their routes after this stage.
+# The west strip beside the SRAMs holds the register port under its pins, and the bank needs several times
+# its area, so it stands in the free area west of lane 0, just north of the port, where the configuration
+# bus turns into the clock channel. The corner turn's block times, which only the bank reads, stand with it
+# rather than in the bank channel. The bank's lane stages stay free and are placed along their routes after
+# this stage.
 set lane_west_edge [$core xMax]
 foreach inst [instances_of $lane_master] {
   set lane_west_edge [expr {min($lane_west_edge, [[$inst getBBox] xMin])}]

@@ -55,9 +55,8 @@ foreach {layer share} $route_layer_adjustments {
 }
 
 # Route
-# The rows of SRAMs leave fewer north-south tracks than the corner turn asks for, and the router is left
-# to settle the last overflow, which the log reports.
-global_route -congestion_report_file [report_path congestion.rpt] -verbose -allow_congestion
+# Overflow stops the stage, because the detailed router cannot settle it over the SRAM rows.
+global_route -congestion_report_file [report_path congestion.rpt] -verbose
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
   foreach delay {max min} {

@@ -13,8 +13,8 @@ set clock_channel 80.0
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Wires cross the SRAM rows only on TopMetal1 over the macros and on every layer in the column channels,
-# which are made 40 um wide for that.
-set bank_column_channel 40.0
+# which are made 80 um wide for that.
+set bank_column_channel 80.0
 
 # The bank channel holds the whole corner turn, whose rotation and read multiplexers take about 4,000
 # repair buffers on top of its 930 cells, about 180,000 um2 in all. At the plan's 70 um it overflowed into
@@ -52,10 +52,9 @@ set bank_orientation_b MX
 # Placement regions
 set corner_units {u_clocks/* u_sysref/* u_sync_out/*}
 set corner_cluster_span 250.0
-set register_bank_units {u_reg_bank/*}
+set register_bank_units {u_reg_bank/* u_ct_write/block_time*}
 set bank_channel_units {u_ct_write/* u_ct_read/* u_bank_*}
 set bank_channel_exclude {*block_time*}
-set landing_followers {}
 set bank_channel_rounds 6
 set bank_channel_net_limit 16
 set register_bank_height 400.0
