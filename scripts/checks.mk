@@ -38,7 +38,7 @@ ci-floorplan-bad: ci-lane
 	fi
 
 # Constraints and taps of every level before routing
-ci-early: ci-lane top-synth
+ci-early: ci-lane lane-views top-synth
 	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
 	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
 
