@@ -44,6 +44,7 @@ ci-early: ci-lane lane-views top-synth
 
 ci: ci-function model-test fir-cases ci-lane ci-floorplan ci-floorplan-bad eqcheck-lane ci-early
 	@echo "ci: every check passed"
+	@echo "$(words $^) passed, 0 failed"
 
 # Small layout picture for a run record: make picture PICTURE_DEF=... PICTURE_OUT=... PICTURE_LEFS="..."
 PICTURE_WIDTH ?= 600
