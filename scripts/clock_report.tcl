@@ -20,8 +20,8 @@ set sources [join [list [setting CHECK_TOP_NETLIST] [setting CHECK_LANE_NETLIST]
 # The figures are the corner's own arrivals. On-chip variation is left to sign-off's timing.
 set_propagated_clock [all_clocks]
 unset_timing_derate
-if {[setting CHECK_PARASITICS] ne "extracted"} {
-  say "placed data: the clock nets have no tree, so these figures only test the report"
+if {![setting CHECK_PROPAGATED]} {
+  say "a level has no clock tree yet, so these figures only test the report"
 }
 
 # Collect the functional sinks

@@ -71,9 +71,9 @@ proc load_flat_parasitics {lanes} {
 }
 
 # Read a mode's constraints
-# Clocks are propagated only once the tree exists, which is the case for extracted parasitics.
+# Clocks are propagated only once both levels have a clock tree.
 proc load_flat_constraints {mode} {
-  set ::clock_tree_built [expr {[setting CHECK_PARASITICS] eq "extracted"}]
+  set ::clock_tree_built [expr {[setting CHECK_PROPAGATED] == 1}]
   read_sdc [setting CHECK_SDC]
   if {$mode ne "func"} {
     return

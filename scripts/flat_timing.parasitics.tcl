@@ -1,4 +1,4 @@
-# Placement parasitics of one level
+# Netlist and placement parasitics of one level
 
 proc setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -19,6 +19,13 @@ foreach lib [setting CHECK_LIBS] {
 set placed [setting CHECK_DEF]
 read_def $placed
 puts "flat_timing: read $placed"
+
+# Write the netlist that matches the estimate
+set netlist [setting CHECK_NETLIST]
+file mkdir [file dirname $netlist]
+write_verilog $netlist.part
+file rename -force $netlist.part $netlist
+puts "flat_timing: wrote $netlist"
 
 # Estimate the wires
 source [file join [setting CHECK_PLATFORM] setRC.tcl]

@@ -10,6 +10,8 @@ CHECK_LANE := $(BUILD)/lsync_lane
 CHECK_TOP := $(BUILD)/lsync_top
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_MODES := func shift
+comma := ,
+space := $(subst x, ,x)
 
 # Views of one corner
 # The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
@@ -17,30 +19,38 @@ check_libs = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
   $(CHECK_KIT)/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
 
-# Routed or placed data
-# Sign-off writes each level's final netlist and its extracted parasitics per corner. Until both levels have
-# them, the placed netlists are timed with parasitics estimated from the placed DEFs.
-CHECK_ROUTED_FILES := $(foreach level,$(CHECK_LANE) $(CHECK_TOP),$(level)/signoff/layout/final.v \
-  $(foreach corner,$(CHECK_CORNERS),$(level)/signoff/parasitics/$(corner).spef))
-CHECK_DATA ?= $(if $(filter-out $(wildcard $(CHECK_ROUTED_FILES)),$(CHECK_ROUTED_FILES)),placed,routed)
+# Data of each level
+# Sign-off writes a level's final netlist and its extracted parasitics for each corner. A level without them
+# is read from its latest layout stage, with a netlist written from that stage's DEF and parasitics
+# estimated from its placement. Clocks are propagated once both levels have a clock tree.
+CHECK_STAGES := final detail_route global_route shift_hold clock_tree detail_place
+CHECK_TREE_STAGES := signoff final detail_route global_route shift_hold clock_tree
+check_signoff_files = $(1)/signoff/layout/final.v $(foreach corner,$(CHECK_CORNERS),$(1)/signoff/parasitics/$(corner).spef)
+check_routed = $(if $(filter-out $(wildcard $(call check_signoff_files,$(1))),$(call check_signoff_files,$(1))),,yes)
+check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).def),$(stage))) detail_place)
+check_source = $(if $(call check_routed,$(1)),signoff,$(call check_latest,$(1)))
 
-ifeq ($(CHECK_DATA),routed)
-CHECK_PARASITICS := extracted
-CHECK_LANE_NETLIST := $(CHECK_LANE)/signoff/layout/final.v
-CHECK_TOP_NETLIST := $(CHECK_TOP)/signoff/layout/final.v
-check_spef = $(1)/signoff/parasitics/$(2).spef
-else
-CHECK_PARASITICS := estimated
-CHECK_LANE_NETLIST := $(CHECK_LANE)/detail_place.v
-CHECK_TOP_NETLIST := $(CHECK_TOP)/detail_place.v
-check_spef = $(CHECKS_DIR)/estimated/$(notdir $(1)).spef
-endif
+CHECK_LANE_SOURCE ?= $(call check_source,$(CHECK_LANE))
+CHECK_TOP_SOURCE ?= $(call check_source,$(CHECK_TOP))
+CHECK_DATA := lane:$(CHECK_LANE_SOURCE),top:$(CHECK_TOP_SOURCE)
+CHECK_PARASITICS := lane:$(if $(filter signoff,$(CHECK_LANE_SOURCE)),extracted,estimated),top:$(if \
+  $(filter signoff,$(CHECK_TOP_SOURCE)),extracted,estimated)
+CHECK_PROPAGATED := $(if $(filter-out $(CHECK_TREE_STAGES),$(CHECK_LANE_SOURCE) $(CHECK_TOP_SOURCE)),0,1)
+
+# $(1): level folder, $(2): its source
+check_netlist = $(if $(filter signoff,$(2)),$(1)/signoff/layout/final.v,$(CHECKS_DIR)/estimated/$(notdir $(1)).v)
+CHECK_LANE_NETLIST := $(call check_netlist,$(CHECK_LANE),$(CHECK_LANE_SOURCE))
+CHECK_TOP_NETLIST := $(call check_netlist,$(CHECK_TOP),$(CHECK_TOP_SOURCE))
+
+# $(1): level folder, $(2): corner, $(3): its source
+check_spef = $(if $(filter signoff,$(3)),$(1)/signoff/parasitics/$(2).spef,$(CHECKS_DIR)/estimated/$(notdir $(1)).spef)
 
 # $(1): corner, $(2): SDC
 check_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))" \
-  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
-  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF=$(call check_spef,$(CHECK_LANE),$(1)) \
-  CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(1))
+  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
+  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  CHECK_LANE_SPEF=$(call check_spef,$(CHECK_LANE),$(1),$(CHECK_LANE_SOURCE)) \
+  CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(1),$(CHECK_TOP_SOURCE))
 
 .PHONY: own-checks check-data check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad \
   check-ir check-ir-bad check-scan check-scan-bad check-channels check-channels-bad
@@ -48,37 +58,39 @@ check_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))
 # Say which data the checks read
 check-data:
 	@mkdir -p $(CHECKS_DIR)
-	@if [ $(CHECK_DATA) = routed ]; then \
-	  echo "checks: routed data, final netlists and extracted parasitics from sign-off"; \
-	else \
-	  echo "checks: placed data, placement netlists and estimated parasitics, no clock tree"; \
-	  for file in $(CHECK_ROUTED_FILES); do test -f $$file || echo "checks: missing $$file"; done; \
-	fi
+	@echo "checks: lane from $(CHECK_LANE_SOURCE), top from $(CHECK_TOP_SOURCE), parasitics $(CHECK_PARASITICS)"
+	@if [ $(CHECK_PROPAGATED) = 0 ]; then echo "checks: a level has no clock tree yet, so clocks stay ideal"; fi
+	@for file in $(call check_signoff_files,$(CHECK_LANE)) $(call check_signoff_files,$(CHECK_TOP)); do \
+	  test -f $$file || echo "checks: no sign-off file $$file"; \
+	done
 
-# Estimated parasitics of each placed level
-# The placed files are not prerequisites, so that a check never starts a layout stage. The estimate is
-# made again whenever its DEF is newer.
-# $(1): level folder, $(2): LEFs, $(3): extra libraries, $(4): routing layers
+# Estimated parasitics of a level without sign-off data
+# The layout files are not prerequisites, so that a check never starts a layout stage. The netlist and the
+# estimate are written again whenever the stage or its DEF changes.
+# $(1): level folder, $(2): its source, $(3): LEFs, $(4): extra libraries, $(5): routing layers
 define estimate_level
 	@mkdir -p $(CHECKS_DIR)/estimated
-	@def=$(1)/detail_place.def; spef=$(CHECKS_DIR)/estimated/$(notdir $(1)).spef; \
-	log=$(CHECKS_DIR)/estimated/$(notdir $(1)).log; \
+	@def=$(1)/$(2).def; stem=$(CHECKS_DIR)/estimated/$(notdir $(1)); \
 	test -f $$def || { echo "checks: $$def does not exist"; exit 1; }; \
-	if [ ! -f $$spef ] || [ $$def -nt $$spef ]; then \
-	  echo "checks: estimating parasitics from $$def"; \
-	  CHECK_LEFS="$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(2)" \
-	  CHECK_LIBS="$(call check_libs,slow_1p08V_125C) $(3)" CHECK_DEF=$$def CHECK_PLATFORM=$(CHECK_PLATFORM) \
-	  CHECK_LAYERS=$(4) CHECK_SPEF=$$spef $(CHECK_TIMER_RUN) scripts/flat_timing.parasitics.tcl > $$log 2>&1 \
-	  || { tail -20 $$log; exit 1; }; \
+	if [ ! -f $$stem.spef ] || [ ! -f $$stem.v ] || [ $$def -nt $$stem.spef ] || \
+	   [ "$$(cat $$stem.source 2>/dev/null)" != "$$def" ]; then \
+	  echo "checks: writing the netlist and estimating parasitics from $$def"; \
+	  CHECK_LEFS="$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(3)" \
+	  CHECK_LIBS="$(call check_libs,slow_1p08V_125C) $(4)" CHECK_DEF=$$def CHECK_PLATFORM=$(CHECK_PLATFORM) \
+	  CHECK_LAYERS=$(5) CHECK_SPEF=$$stem.spef CHECK_NETLIST=$$stem.v \
+	  $(CHECK_TIMER_RUN) scripts/flat_timing.parasitics.tcl > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
+	  echo $$def > $$stem.source; \
 	fi; \
-	echo "checks: estimated parasitics in $$spef from $$def"
+	echo "checks: $$stem.v and $$stem.spef from $$def"
 endef
 
 .PHONY: check-estimates
 check-estimates: check-data
-ifeq ($(CHECK_DATA),placed)
-	$(call estimate_level,$(CHECK_LANE),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,,Metal1-Metal5)
-	$(call estimate_level,$(CHECK_TOP),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+ifneq ($(CHECK_LANE_SOURCE),signoff)
+	$(call estimate_level,$(CHECK_LANE),$(CHECK_LANE_SOURCE),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,,Metal1-Metal5)
+endif
+ifneq ($(CHECK_TOP_SOURCE),signoff)
+	$(call estimate_level,$(CHECK_TOP),$(CHECK_TOP_SOURCE),$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  $(CHECK_LANE)/lsync_lane.lef,$(CHECK_LANE)/lsync_lane_slow_1p08V_125C.lib,Metal1-TopMetal2)
 endif
 
@@ -106,7 +118,7 @@ check-flat-timing: check-estimates
 check-flat-timing-bad: check-estimates
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed '/^\*NAME_MAP/,/^\*PORTS/ s/^\(\*[0-9][0-9]* \)/\1lost_/' \
-	  $(call check_spef,$(CHECK_LANE),slow_1p08V_125C) > $(CHECKS_DIR)/bad/lane_renamed.spef
+	  $(call check_spef,$(CHECK_LANE),slow_1p08V_125C,$(CHECK_LANE_SOURCE)) > $(CHECKS_DIR)/bad/lane_renamed.spef
 	@echo "flat_timing: timing with a lane SPEF whose names match nothing, expected to fail"
 	@if $(call check_env,slow_1p08V_125C,constraints/lsync_top.func.sdc) CHECK_MODE=func \
 	  CHECK_LANE_SPEF=$(CHECKS_DIR)/bad/lane_renamed.spef \
@@ -121,9 +133,10 @@ check-flat-timing-bad: check-estimates
 CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
 CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
 CLOCK_REPORT_DATA = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) \
-  $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner)) $(call check_spef,$(CHECK_LANE),$(corner))) \
-  $(if $(filter routed,$(CHECK_DATA)),$(foreach level,$(CHECK_LANE) $(CHECK_TOP),$(level)/signoff/layout/final.def \
-  $(level)/signoff/report.json),$(CHECK_LANE)/detail_place.def $(CHECK_TOP)/detail_place.def)
+  $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner),$(CHECK_TOP_SOURCE)) \
+  $(call check_spef,$(CHECK_LANE),$(corner),$(CHECK_LANE_SOURCE))) \
+  $(foreach level,LANE TOP,$(if $(filter signoff,$(CHECK_$(level)_SOURCE)),$(CHECK_$(level))/signoff/layout/final.def \
+  $(CHECK_$(level))/signoff/report.json,$(CHECK_$(level))/$(CHECK_$(level)_SOURCE).def))
 
 # $(1): corner, $(2): SDC, $(3): section
 define clock_report_run
@@ -143,8 +156,12 @@ check-clocks: check-estimates
 	{ \
 	  echo "Clock insertion and crossing skew of lsync_top, flat, in mode func"; \
 	  echo ""; \
-	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC') from $(CHECK_DATA) data with $(CHECK_PARASITICS) parasitics."; \
-	  if [ $(CHECK_DATA) = placed ]; then echo "The placed data has no clock tree, so its figures are not a result."; fi; \
+	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC'), lane from $(CHECK_LANE_SOURCE), top from $(CHECK_TOP_SOURCE)."; \
+	  echo "Parasitics are $(subst :, ,$(subst $(comma),$(space)and$(space),$(CHECK_PARASITICS)))."; \
+	  if [ $(CHECK_PROPAGATED) = 0 ]; then echo "A level has no clock tree yet, so these figures are not a result."; fi; \
+	  if [ $(CHECK_PARASITICS) != lane:extracted,top:extracted ]; then \
+	    echo "Only extracted parasitics of both levels give the sign-off figures."; \
+	  fi; \
 	  echo "Limits: insertion 5.1 ns to every functional sink, skew 0.6 ns within each domain and on every crossing."; \
 	  echo "Sinks are flops and SRAM clock pins. Insertion is the arrival at the sink from its clock port without derates."; \
 	  echo "Skew in a domain is its largest minus its smallest insertion, and on a crossing the capture minus the launch."; \
