@@ -261,7 +261,7 @@ check-scan:
 # A lane whose first scan flop has its scan enable tied low must lose the marker on that chain
 check-scan-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed "0,/\.SCE(scan_en_tree_[0-9_]*)/s//.SCE(1'b0)/" $(CHECK_SCAN_LANE) > $(CHECKS_DIR)/bad/lane_scan_enable.v
+	@sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECK_SCAN_LANE) > $(CHECKS_DIR)/bad/lane_scan_enable.v
 	@echo "scan_shift: shifting through a lane with one scan enable tied low, expected to fail"
 	@if $(MAKE) --no-print-directory check-scan-lane-bad > $(CHECKS_DIR)/bad/scan_shift.log 2>&1; then \
 	  echo "scan_shift: a broken chain passed"; exit 1; \

@@ -8,7 +8,8 @@ from collections import defaultdict
 
 LANE = "lsync_lane"
 FLOP_PREFIX = "sg13g2_sdf"
-LATCH_PREFIX = "sg13g2_dl"
+LATCH = re.compile(r"sg13g2_dl[hl]")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 DATA_OUT = {"Q": False, "Q_N": True}
 
 
@@ -181,7 +182,7 @@ def is_output(master, pin):
 
 # Follow the chains
 def buffer_tree(design, port):
-    """Nets reached from a port through buffers only."""
+    """Nets reached from a port through buffers and delay cells only."""
     nets, todo = set(), [design.find(port)]
     while todo:
         net = todo.pop()
@@ -190,13 +191,13 @@ def buffer_tree(design, port):
         nets.add(net)
         for cell, pin in design.loads[net]:
             master, pins = design.cells[cell]
-            if re.match(r"sg13g2_buf_\d", master) and "X" in pins:
+            if BUFFER.match(master) and "X" in pins:
                 todo.append(pins["X"])
     return nets
 
 
 def successors(design, net, scan_mode, scan_outputs):
-    """Chain steps reachable from a net through buffers, inverters and scan_mode gates."""
+    """Chain steps reachable from a net through buffers, delay cells, inverters and scan_mode gates."""
     found, seen, todo = [], set(), [(net, False)]
     while todo:
         net, inverted = todo.pop()
@@ -209,9 +210,9 @@ def successors(design, net, scan_mode, scan_outputs):
             master, pins = design.cells[cell]
             if master.startswith(FLOP_PREFIX) and pin == "SCD":
                 found.append(("flop", cell, inverted))
-            elif master.startswith(LATCH_PREFIX) and pin == "D":
+            elif LATCH.match(master) and pin == "D":
                 found.append(("latch", cell, inverted))
-            elif re.match(r"sg13g2_buf_\d", master) and pin == "A":
+            elif BUFFER.match(master) and pin == "A":
                 todo.append((pins.get("X"), inverted))
             elif re.match(r"sg13g2_inv_\d", master) and pin == "A":
                 todo.append((pins.get("Y"), not inverted))
