@@ -230,10 +230,10 @@ check-ir-bad:
 	@echo "ir_sum: the VDD rail is rejected, as it must be"
 
 # Scan shift simulation
-# Each level runs from its latest stitched netlist, and the top takes the same lane netlist in all four
-# lane instances.
-CHECK_SCAN_LANE ?= $(firstword $(wildcard $(CHECK_LANE)/final.v) $(CHECK_LANE)/detail_place.v)
-CHECK_SCAN_TOP ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/detail_place.v)
+# Each level runs from the netlist that the timing checks read, and the top takes the same lane netlist in
+# all four lane instances.
+CHECK_SCAN_LANE ?= $(CHECK_LANE_NETLIST)
+CHECK_SCAN_TOP ?= $(CHECK_TOP_NETLIST)
 CHECK_SIM_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -253,13 +253,13 @@ define scan_run
 	test $$status -eq 0 && test "$$(grep -v ': warning: ' $(5)/shift.log | tail -1)" = "SCAN PASS"
 endef
 
-check-scan:
+check-scan: check-estimates
 	$(call scan_run,lsync_lane,4,$(CHECK_SCAN_LANE),,$(CHECKS_DIR)/scan/lsync_lane)
 	$(call scan_run,lsync_top,20,$(CHECK_SCAN_LANE) $(CHECK_SCAN_TOP),SCAN_TOP,$(CHECKS_DIR)/scan/lsync_top)
 	@echo "scan_shift: PASS, every chain of both levels"
 
 # A lane whose first scan flop has its scan enable tied low must lose the marker on that chain
-check-scan-bad:
+check-scan-bad: check-estimates
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECK_SCAN_LANE) > $(CHECKS_DIR)/bad/lane_scan_enable.v
 	@echo "scan_shift: shifting through a lane with one scan enable tied low, expected to fail"
