@@ -194,7 +194,7 @@ check-clocks-bad: check-estimates
 	@echo "clock_report: the missing clock domain is reported, as it must be"
 
 # Top channel widths
-CHECK_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/final.def) $(CHECK_TOP)/detail_place.def)
+CHECK_TOP_DEF ?= $(if $(filter signoff,$(CHECK_TOP_SOURCE)),$(CHECK_TOP)/signoff/layout/final.def,$(CHECK_TOP)/$(CHECK_TOP_SOURCE).def)
 CHECK_CHANNEL_LEFS := $(CHECK_LANE)/lsync_lane.lef $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 check-channels:
