@@ -58,7 +58,7 @@ set strap_pitch_low_rows 20
 set straps_per_net_over_sram 2
 
 # Placement
-set place_density 0.60
+set place_density 0.58
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_separation 1.0
 set place_setup_margin 0.0
