@@ -1,0 +1,243 @@
+Ugento-LSYNC verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``lsync_tb``, which is written from *Ugento-LSYNC interface* and reads no
+signal inside the design. It drives the four lanes from a JESD204B
+transmitter model for each lane, runs the register port from a host model on
+clk_mgmt and compares every word on the beamformer port with a reference
+model of the delay buffer, the filter and the corner turn. A register model
+follows every access. The same bench is the lane's bench in sign-off, with
+``dut.u_lane0`` as the lane, so tests that need one lane use lane 0.
+
+A separate monitor checks the spacing of the divided clocks, which cannot be
+seen at the ports. It reaches inside the design and is not part of the
+sign-off bench.
+
+Running the bench
+-----------------
+
+Each run is selected by ``+test`` and ``+seed``, and ends with ``BENCH PASS``
+or ``BENCH FAIL``. You run them all with these targets:
+
+==============================  ===================================================================
+Target                          Runs
+==============================  ===================================================================
+``make sim-bench``              the 12 runs in Verilator, from reset
+``make sim-bench-random``       the same runs from random register and memory contents, with three
+                                seeds of the random fill
+``make check-clock-spacing``    the divided-clock spacing monitor on the re-alignment run
+==============================  ===================================================================
+
+Set ``BENCH_BUILD`` to keep the build and the logs in a folder of your own.
+A short four-state bring-up, in which no control output may be unknown once
+reset has acted, uses the same bench with ``+test=fourstate``. Its target is
+in ``tools/sim.mk``.
+
+Runs
+----
+
+=========================  ==================================================================  ===========
+Run                        Checks                                                              Time (s)
+=========================  ==================================================================  ===========
+``bringup`` seeds 1 to 4   16 bring-ups with random lane skew and reset-to-SYSREF phase, the   0.7 each
+                           cases of findings R1, R2 and R5, and resets at any phase of the
+                           multiframe
+``bringup_rearm`` seed 5   re-armed SYSREF edges at -2 to +2 edges from the grid in traffic,   1.4
+                           then at 4, 8 or 12 edges while the link is down and during ILAS,
+                           with the block times after each
+``workload``               four blocks of sustained traffic with a fractional-delay filter     0.4
+                           on every lane, ``samples_per_lane_cycle``
+``resets``                 each reset alone in traffic, an access in the first cycle after     1.2
+                           each, either reset 0 to 8 cycles into an access (R4), rst_mgmt_n
+                           cutting a write at 0 to 60 ns with the bus changed at once,
+                           rst_dev_n 0 to 12 edges after a SYSREF edge, and the block times
+                           of block 0 after the resets
+``registers``              reset value, access type and side effect of every register,         3.1
+                           block times from block 0 on and across a block boundary, and
+                           sample times that wrap
+``delays``                 cable delays of every residue modulo 4 up to 959, changes in        1.3
+                           traffic, writes of the value already held, and lane parts that
+                           start on the edges of a data phase
+``coefficients``           coefficient commits in traffic and a shadow write while a commit    0.7
+                           is pending
+``errors_link``            code errors, every ILAS check on every lane, every bit of every     1.7
+                           checked configuration field inverted alone on lane 0, the
+                           configuration of a failed ILAS, one lane losing code-group sync,
+                           and late lanes
+``errors_align``           misplaced control characters, each unexpected control character     0.9
+                           alone, an octet slip and SYSREF edges that do not align
+=========================  ==================================================================  ===========
+
+The 12 runs take about 14 s together in Verilator, against the 40 s that
+sign-off allows. Every bring-up run prints ``latency_cycles`` 72 and
+``latency_spread_cycles`` 0, and the workload run prints
+``samples_per_lane_cycle`` 2.000.
+
+Rules the bench applies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document leaves a few outcomes open, and the bench accepts each
+outcome that it allows:
+
+- A write of CABLE_DELAY with the value already held may leave the data valid
+  or release the words in flight as invalid. A write of a new value while a
+  lane part leaves the lane must make that part invalid.
+- Words that leave a lane within 40 edges of a CABLE_DELAY write are not
+  compared, because the document does not say how many words are in flight.
+- BLOCK_TIMEl of a block whose word 0 is invalid may read 0 or the sample
+  time of that word.
+- A failed ILAS is taken as received, so ILAS_CONFIGn must hold its octets.
+- Configuration bits outside the listed fields are neither checked nor summed
+  into FCHK, and must read back as sent.
+
+Divided-clock spacing
+---------------------
+
+No divided clock may have two rising edges closer than its own period (design
+review finding R3). ``make check-clock-spacing`` builds the bench under a
+wrapper, ``clock_spacing_tb``, that watches ``u_clocks.u_clk_qtr_gate`` and the
+``u_clk_half_gate`` of every lane by hierarchical reference, and runs the
+``bringup_rearm`` run. At every rising edge of a divided clock the monitor
+checks that:
+
+- the edge is at least 4 clk_dev periods (clk_qtr) or 2 (clk_half) after the
+  previous one;
+- no edge falls 8 to 11 edges after an aligning SYSREF edge, and every edge
+  from 12 edges on is in the new phase;
+- no edge comes between a reset and the first alignment, apart from the first
+  8 edges, which the lanes need to see their own reset.
+
+The check also fails when a clock pulses fewer than 100 times, or when the run
+lacks a re-alignment at any one of -2, -1, 0, 1 and 2 edges from the grid. It
+runs on the RTL only. Design review finding R3 also asks for a gate-level run,
+which has not been done.
+
+The result of the re-alignment run, with spacings in clk_dev periods:
+
+===========================  ==========  ===============  =======
+Clock                        Pulses      Closest edges    Limit
+===========================  ==========  ===============  =======
+clk_qtr                      7,091       4                4
+clk_half, each of 4 lanes    14,178      2                2
+===========================  ==========  ===============  =======
+
+The run has seven re-alignments, at -2, 2, 1, -1 and 0 edges from the grid in
+traffic and at 4 and 12 edges while the link is down or in ILAS, and passes.
+``make check-clock-spacing-strict`` runs the same build with the limit one
+period too long (``+spacing_extra=1``). The monitor then reports a violation
+at every edge (63,763 in all), and the target passes only because the monitor
+fails.
+
+Mutants
+-------
+
+Sign-off draws mutants at both levels and runs all 12 runs on each. With the
+tests above the bench catches these:
+
+=======  =====================  =====================
+Level    General draw           Control logic draw
+=======  =====================  =====================
+top      26 of 30 (bar 26)      19 of 20 (bar 14)
+lane     29 of 30 (bar 26)      17 of 20 (bar 14)
+=======  =====================  =====================
+
+Mutants that a proof shows to change no output are replaced and not counted.
+Each survivor below was run through the bench again with the tests written for
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 6
+     - ``sysref_sampled`` of a lane's multiframe counter loses its reset
+     - Not observable. The register samples ``sysref_pulse`` on every clk_dev
+       edge, also in reset. ``sysref_pulse`` and the lane's ``rst_n`` come
+       from the top through pipelines of the same depth, so a pulse in flight
+       when rst_dev_n asserts reaches the lane before its reset, and the pulse
+       of an aligning edge after a reset reaches the lane only after its reset
+       has ended. The register therefore holds 0 whenever the lane leaves
+       reset. The ``resets`` run asserts rst_dev_n at 0 to 12 edges after a
+       SYSREF edge, and the mutant survives it.
+   * - top 8
+     - ``first_time`` of the corner-turn writer loses its reset
+     - Not observable. The register is in the clk_qtr domain, which is stopped
+       from reset until the first alignment, and the aligning edge restarts the
+       corner turn at word 0 of block 0. The register is loaded again before
+       its first use, so its value from before the reset never reaches a port.
+       The ``resets`` and ``registers`` runs read the block times after block
+       0, after traffic and after power-up, and the bench checks that the
+       beamformer port is idle before the first drain.
+   * - top 24
+     - ``word_ready`` of a lane's delay buffer loses its reset
+     - Not observable. Its clk_half side is stopped from reset until the first
+       alignment, and the first sample of a data phase arrives at least five
+       multiframes after that alignment, so a stale word is written before any
+       valid data and overwritten before it is read. Resets at every phase of
+       the multiframe in traffic, each followed by a bring-up, leave it alive.
+   * - top 29
+     - the held write data of the register port loads on every clk_mgmt edge
+     - Not observable. The host holds ``reg_wdata`` while ``reg_req`` is high,
+       and after either reset a new request is held until both sides are idle.
+       The clk_dev side uses the held data once it sees the synchronized
+       request, less than one clk_mgmt period after the edge that loaded it,
+       so a load at a later edge cannot change an access. The ``resets`` run cuts writes with
+       rst_mgmt_n at 0 to 60 ns in 2.5 ns steps, changes the bus at once and
+       follows with a read or a write in the first cycle after the release.
+   * - top 109
+     - the clk_dev side reloads the held address while it is busy
+     - Not observable for the same reason. The held address changes only while
+       both sides are idle, so a reload during an access loads the same value.
+   * - lane 4
+     - bit 3 of the saturation value of the delay buffer's written-word count
+     - Not shown to be observable. It survives cable delays up to 959 at the
+       start of a data phase, with lane 0 reading its first samples 959
+       samples late, and link restarts. No reachable read is old enough to tell
+       the two saturation values apart.
+   * - lane 92
+     - the clk_half phase of the delay buffer's tail validity is inverted
+     - Not shown to be observable. It survives cable delays of every residue
+       modulo 4, lane parts that start one to three samples before and after
+       the first data sample, and lane 0 at link delays of 43 and 44 octets. The
+       remaining case in which one word holds samples of different validity is
+       a word that is only partly late, at link delays of 45 to 54 octets, where
+       the specification does not state which samples are late.
+   * - lane 93
+     - ``link_sync_last`` of the lane receiver loses its reset
+     - Not observable. ``link_sync_n`` and ``rst_n`` come from the top through
+       pipelines of the same depth, and SYNC~ is low while the clk_dev family
+       is in reset, so the register samples 0 on every edge of a lane reset and
+       holds its reset value when the reset ends.
+   * - lane 103
+     - the multiframe-end condition of the packer's release count is stuck at 0
+     - Not shown to be observable. It survives re-alignments at -2 to +2 edges
+       with the block times checked after each, cable-delay changes late in a
+       block with the next lane part required valid, and every run that checks
+       ``out_first`` through the block times.
+
+Three survivors are now caught. Lane mutant 0 (bit 6 of configuration octet
+7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed ILAS.
+Lane mutant 95 (the cable-delay change test inverted) is caught by the rule
+that a new cable delay makes its lane part invalid. Lane mutant 24 (/K/ no
+longer counted as an unexpected control character) had been caught only by
+chance, because /R/ and /Q/ set the same flag in the same check, and is now
+caught by the check of each character alone.
+
+Items the bench cannot check
+----------------------------
+
+=====================================  ========================================================
+Item                                   Where it is covered
+=====================================  ========================================================
+divided-clock spacing and phase        ``make check-clock-spacing``
+W1C same-cycle rule (a hardware set    not checked. The register port crosses clocks, so the
+and a software clear in one cycle      bench cannot place a clear in a given clk_dev cycle.
+leave the field set)                   It needs an assertion inside the register bank and the
+                                       lane registers, which the design does not have yet
+timing of the divided-clock crossings  sign-off timing and the flat crossing-skew report
+scan shift                             the scan shift simulation (``make check-scan``)
+=====================================  ========================================================
