@@ -13,6 +13,10 @@ PNR_TOOL = laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit
 PNR_VERSION = $(shell $(PNR_TOOL) -version)
 
+# Hooks turn stage settings into the layout tool's own options and checks.
+PNR_HOOK_DIR := tools/hooks
+PNR_HOOKS := $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+
 # Equivalence
 EQUIV_TOOL = eqcheck
 EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
