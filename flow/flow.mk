@@ -53,7 +53,7 @@ LANE_ENV = FLOW_TOP=lsync_lane FLOW_DIR=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
   FLOW_NETLIST=$(LANE_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
   MACRO_LEFS="$(FLOW_MACRO_LEFS)" SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
-  SHIFT_SDC=$(LANE_SHIFT_SDC)
+  SHIFT_SDC=$(LANE_SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOK_DIR)
 
 $(LANE_DIR)/stamps/synth.hash: FORCE
 	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
@@ -73,7 +73,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
 # $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
 define lane_stage
 $(LANE_DIR)/stamps/$(1).hash: $(2) FORCE
-	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC) $(4),$(LANE_ENV) $$(PNR_VERSION))
+	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC) $(4) $(PNR_HOOKS),$(LANE_ENV) $$(PNR_VERSION))
 
 $(3): $(LANE_DIR)/stamps/$(1).hash
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports

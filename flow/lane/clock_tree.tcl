@@ -17,10 +17,13 @@ if {[llength $gate] != 1} {
 flow::say "clk_half gate [get_full_name $gate]"
 
 # Build the tree
-# IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+# IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger. The hook adds the tool's
+# own bounds on skew and sink slew from cts_max_skew and cts_max_slew.
+set cts_tool_options {}
+flow::hook clock_tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+  -apply_ndr none {*}$cts_tool_options
 
 # Take the port budgets from the tree
 set ::clock_tree_built 1

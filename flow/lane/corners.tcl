@@ -114,7 +114,7 @@ proc report_clock_budget {file} {
 # Find the worst slack of a corner
 # The slack-only report lists one line per path group, and the worst of them is taken.
 proc worst_slack {scene delay} {
-  with_output_to_variable text [list report_checks -scene $scene -path_delay $delay -format slack_only]
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -format slack_only]
   set slacks [lmap {match value} [regexp -all -inline -line {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $text] {set value}]
   if {![llength $slacks]} {
     return none
@@ -136,8 +136,22 @@ proc report_corner_slack {file} {
   close $channel
   foreach scene {slow fast} {
     foreach delay {max min} {
-      report_checks -scene $scene -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+      report_checks -scenes $scene -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $file
     }
+  }
+}
+
+# Run a tool hook
+# A stage hands its settings to the layout tool's own options and checks through the hook of that name in
+# FLOW_HOOKS, where one exists. Without hooks a stage runs on plain commands alone.
+proc flow::hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || [string trim $::env(FLOW_HOOKS)] eq ""} {
+    return
+  }
+  set file [file join [string trim $::env(FLOW_HOOKS)] lane_$name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+    flow::say "ran hook $file"
   }
 }

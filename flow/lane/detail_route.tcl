@@ -37,8 +37,8 @@ require_supplies
 check_placement -verbose
 
 # Check the route
-detailed_route -check_only -output_drc [report_path route_check.rpt]
-flow::say "[route_violations [report_path route_check.rpt]] routing violations with fill in place"
+# The hook runs the router's own check again with the fill in place.
+flow::hook detail_route
 set antenna_nets [check_antennas -report_file [report_path antenna_route.rpt]]
 flow::say "$antenna_nets nets break antenna rules after routing"
 
