@@ -12,5 +12,6 @@ all: signoff
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/own_checks.mk
 -include tests/clock_spacing/clock_spacing.mk
