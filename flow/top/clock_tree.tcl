@@ -72,8 +72,9 @@ proc place_clock_cell {master_name name point} {
   return $inst
 }
 
+# Name each new net after the cell that drives it, since a netlist cannot give a cell and a wire one name
 proc clock_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_out]
 }
 
 # Find the clock roots
@@ -285,7 +286,7 @@ proc match_delay {pins measured_net target label} {
       break
     }
     set name clock_match_$delay_index
-    insert_buffer -buffer_cell $chosen -load_pins [get_pins $pins] -location $place -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $pins] -location $place -buffer_name $name -net_name ${name}_out
     set_dont_touch [get_cells $name]
     incr delay_index
     incr added

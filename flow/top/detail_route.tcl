@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners [flow::env FLOW_SDC] 1
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
-detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_time_limit $route_time_limit
+# Route with a time limit
+# The router stops at the limit, or once the stop file exists, and leaves its last violations in the report.
+file delete [report_path stop_route]
+detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_time_limit $route_time_limit \
+  -droute_stop_file [report_path stop_route]
 
 # Count what the router left
 set violations [detailed_route -check_only]

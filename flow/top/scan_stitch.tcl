@@ -107,7 +107,7 @@ proc buffer_tree {port_name buffer limit} {
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       set inst [add_cell $buffer ${stem}_tree_${level}_$index [list $x $y]]
-      set out [add_net ${stem}_tree_${level}_$index]
+      set out [add_net ${stem}_tree_${level}_${index}_out]
       [$inst findITerm X] connect $out
       foreach item $group {
         [lindex $item 2] connect $out
@@ -241,7 +241,7 @@ set tie_index 0
 proc tie_high_net {near} {
   global tie_index scan_tie_high
   set inst [add_cell $scan_tie_high scan_tie_$tie_index $near]
-  set net [add_net scan_tie_$tie_index]
+  set net [add_net scan_tie_${tie_index}_out]
   [$inst findITerm L_HI] connect $net
   incr tie_index
   return $net
@@ -281,7 +281,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm D] connect $data
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect [tie_high_net [center $flop]]
-      set data [add_net scan_lockup_$lockups]
+      set data [add_net scan_lockup_${lockups}_out]
       [$latch findITerm Q] connect $data
       incr lockups
     }

@@ -155,10 +155,10 @@ set shift_hold_margin 0.03
 
 # Global route
 # Metal2 loses most capacity, because the cell pins and the SRAMs' pin edges crowd it.
-set route_layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0}
+set route_layer_adjustments {Metal1 0.2 Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0}
 set antenna_cell sg13g2_antennanp
 
 # Detailed route and fill
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_time_limit 2400
+set route_time_limit 900

@@ -47,8 +47,13 @@ for gds in gds_files:
 used = {layout.cell(index).name for index in top.each_child_cell()}
 for name in used & drawn:
     layout.cell(name).clear()
+
+# The lanes' GDS holds its own copies of the kit's cells and vias, which are the same drawings, so a cell
+# read again replaces the one already there rather than adding its shapes twice.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in gds_files:
-    layout.read(gds)
+    layout.read(gds, merge)
     print(f"stream: merged {gds}")
 missing = sorted(name for name in used if layout.cell(name).is_empty())
 if missing:
