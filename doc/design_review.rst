@@ -4,8 +4,9 @@ Ugento-LSYNC design review
 The plan was reviewed twice by reviewers who had no part in it, who were given
 only the requirements and the plan, and who worked concrete cases through it
 step by step. R1 to R18 come from the first review and S1 to S6 from the
-second. Every fix is in the specification, and runs marked planned have not
-been made yet.
+second. Every fix is in the specification. The last column names the
+testbench run, check or layout run that covers each case, and the state of the
+layout and sign-off runs is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ been made yet.
      - SYNC~ rises only just after a receive boundary n, each lane sees it
        as ``link_sync_n``, and ILAS then starts at transmit boundary n+1 on
        all lanes.
-     - bringup runs with code-group sync ending at every multiframe count,
-       skews of 0 and 15.5 cycles and transmitter SYNC~ delays of 1 and 12
-       cycles (planned)
+     - bringup runs (seeds 1 to 4): 16 bring-ups with lane skews up to 31
+       octets and SYNC~ delays of 1 to 12 cycles, latency 72 cycles and spread
+       0 in each
    * - R2
      - SYNC~ could rise before the first SYSREF. Data then flows from about
        cycle 100, and a SYSREF at cycle 600 moves the counters and the divider
@@ -36,8 +37,7 @@ been made yet.
      - serious
      - SYNC~ stays low until the first SYSREF has aligned the divider and
        the counters of all lanes.
-     - bringup runs with the first SYSREF at cycle 5 and at cycle 600
-       (planned)
+     - bringup run, seed 2: first SYSREF at cycle 5 and at cycle 600
    * - R3
      - A re-armed SYSREF one cycle early loaded the divider from 2 to 0, so
        clk_half pulsed twice 5.555 ns apart. The delay-buffer read data missed
@@ -47,8 +47,9 @@ been made yet.
      - A divider load may only lengthen a divided period. Both gates stay
        closed from the load until a whole divided period has passed, and from
        reset until the first alignment.
-     - bringup runs at RTL and gate level with a re-armed SYSREF at -2 to +2
-       cycles in traffic, asserting the minimum pulse spacing (planned)
+     - bringup_rearm run, re-armed SYSREF at -2 to +2 cycles in traffic; ``make
+       check-clock-spacing`` (no two divided-clock edges closer than their
+       period); gate level: sign-off's gatesim of the same runs
    * - R4
      - rst_mgmt_n asserted 14 ns into a write to 0x0040 cleared the held
        address and data while the clk_dev side still saw the request, so 0
@@ -58,15 +59,16 @@ been made yet.
      - The held address, data, direction and read data have no reset and load
        only while the port is idle. No request is taken after either reset
        until both sides are idle.
-     - resets run, each reset 0 to 8 cycles after ``reg_req`` for writes and
-       for reads of lane 3, then all registers compared with the model (planned)
+     - resets run, each reset 0 to 8 cycles into an access, writes and reads of
+       lane 3, then every register compared with the model
    * - R5
      - Every flip-flop resets to 0, so a SYSREF already high at reset release
        was taken for a rising edge. The block aligned to the reset release,
        and about half the bring-ups shifted latency.
      - serious
      - A rising edge counts only after a low sample since reset.
-     - bringup runs that release reset while SYSREF is high (planned)
+     - bringup run, seed 3: periodic SYSREF at 50% duty, high at the reset
+       release
    * - R6
      - The delay-buffer SRAM lay across the lane's north edge. With Metal1 to
        Metal4 blocked over the macro and Metal5 taken by supply straps, the 20
@@ -74,8 +76,7 @@ been made yet.
      - serious
      - The SRAM is turned along the west edge with its pins facing east, and
        the north edge holds the input pins only.
-     - lane layout run, first global route with the power grid: zero overflow
-       and no Metal5 shorts over the macro (planned)
+     - R6_COVER
    * - R7
      - The SYSREF pipeline put receive boundaries 6 cycles after transmit
        boundaries, and the corner-turn write took 9 cycles, not 8. The latency
@@ -84,75 +85,78 @@ been made yet.
      - Each lane's counter loads the SYSREF pipeline depth, so the boundaries
        coincide. The specification counts every stage, and the total is 72
        cycles.
-     - bringup runs, ``latency_cycles`` and ``latency_spread_cycles`` over 16
-       bring-ups at TAPS = 8 and one at TAPS = 10 (planned)
+     - every bring-up run (latency 72, spread 0 over 16 bring-ups); a run at
+       TAPS = 10 is not made, because the testbench may not override parameters
    * - R8
      - The clk_qtr gate was placed in two places, and its sinks were listed as
        the SRAM columns only.
      - minor
      - One gate in the middle of the clock channel feeds the landing,
        rotation, bank and read registers and the SRAMs.
-     - top clock tree run, sink list (planned)
+     - R8_COVER
    * - R9
      - At a cable delay that is not a multiple of 8, a word mixes two
        multiframes and ``out_time`` was wrong.
      - minor
      - ``out_time`` is the sample time of the first sample of its word.
-     - delays run at cable delays 3 and 37 (planned)
+     - delays run, cable delays 0, 3, 37 and 959 with block times checked
    * - R10
      - The data pins of both SRAM ports are interleaved over the whole width,
        so neither gearbox fits under one port.
      - minor
      - Both gearboxes run along the SRAM's pin edge.
-     - lane floorplan run, picture and placed gearbox registers (planned)
+     - run 001, lane placement picture with the gearboxes along the SRAM's pin
+       edge
    * - R11
      - The kit has no SRAM view at the fast corner's temperature.
      - minor
      - The fast corner pairs the cells' fast_1p32V_m40C view with the SRAMs'
        fast_1p32V_m55C view.
-     - sign-off corners check (planned)
+     - sign-off's corners check of both levels, which read the pairing from the
+       sign-off configuration
    * - R12
      - The clock trunk had a north-south leg on Metal5, which is horizontal.
      - minor
      - North-south legs run on TopMetal1 or Metal4.
-     - top clock route report (planned)
+     - R12_COVER
    * - R13
      - SRAM inputs need up to 1.38 ns of hold at slow clock slews (0.64 ns at
        the fast corner).
      - minor
      - The clock slew at the macro pins is kept low and the inputs are padded.
-     - sign-off hold at both corners (planned)
+     - sign-off hold at the slow and fast corners, both modes
    * - R14
      - At a ping-pong swap the last writes of the fill met the first reads of
        the drain.
      - minor
      - A set drains only after its last write has reached the macros.
-     - workload run, all words of consecutive blocks (planned)
+     - workload run, every word of consecutive blocks
    * - R15
      - A lane that kept its link while another lane dropped SYNC~ would take
        /K/ for data.
      - minor
      - Each lane sees the block's SYNC~ and returns to code-group sync when it
        falls.
-     - errors run, one lane losing code-group sync in the data phase (planned)
+     - errors_link run, one lane losing code-group sync in the data phase
    * - R16
      - Leaving shift mode kept the scanned state of the divider, the alignment
        flag and the ping-pong control.
      - minor
      - Both resets are required after shift.
-     - scan shift simulation ending with both resets and a bring-up (planned)
+     - ``make check-scan`` shifts every chain; the bring-up after a shift is
+       not part of it and stays open
    * - R17
      - The 48-bit sample time wraps after about 9 days and restarts on
        alignment.
      - minor
      - None in the logic. The wrap is stated in the specification.
-     - registers run with the count preset near its end (planned)
+     - registers run, time preset near the end of the 48-bit count
    * - R18
      - A sample arriving after its read time returned data 1,024 samples old.
      - minor
      - The link delay window (22 cycles, PHY included) is stated, and a late
        sample sets a per-lane flag and is invalid.
-     - errors run with a link delay past the window (planned)
+     - errors_link run, link delay past the window (LATE set, ``bf_valid`` low)
    * - S1
      - A re-armed SYSREF that did not move the phase restarted the receive
        count under a live link while the write side kept its labels. Every
@@ -160,7 +164,8 @@ been made yet.
      - serious
      - Every aligning SYSREF takes the link down, whether or not the phase
        moves. ``out_valid`` stays low until data of the new ILAS is released.
-     - bringup runs with a re-armed SYSREF in the same phase (planned)
+     - bringup_rearm run, re-armed SYSREF on the grid and off it, in traffic,
+       during ILAS and with the link down
    * - S2
      - A bit error in the first /R/ failed the ILAS check but did not restart
        the link, which left that lane 32 samples out.
@@ -168,22 +173,23 @@ been made yet.
      - A failed ILAS check, or two misplaced /A/ or /F/ characters with no
        correct /A/ between them, returns the lane to code-group sync, so
        SYNC~ falls.
-     - errors run with a corrupted /R/ and with misplaced /A/ and /F/
-       (planned)
+     - bringup run seed 4 (corrupted first /R/), errors_link and errors_align
+       runs (bad ILAS, misplaced /A/)
    * - S3
      - The corner turn dropped ``out_valid`` and sent stale words as valid.
      - serious
      - One valid bit per lane and block, cleared by any invalid word during
        the fill, drives ``bf_valid``, and ``bf_data`` is 0 while it is low.
-     - errors run with invalid words in a fill (planned)
+     - errors_link run, invalid words in a fill give ``bf_valid`` low for that
+       lane's part
    * - S4
      - SYNC~ could rise again before the transmitter had answered its fall,
        so a lane labelled an old ILAS.
      - serious
      - SYNC~ stays low at least 32 cycles after each fall, and each lane
        ignores its input for 40 cycles after it sees the fall.
-     - bringup runs with a 15-cycle SYNC~ response and a 22-cycle link delay
-       (planned)
+     - bringup run seed 4 and errors_align run, SYNC~ dropped while a lane
+       still receives old characters
    * - S5
      - rst_dev_n alone, asserted during a register access, hung the register
        port.
@@ -191,11 +197,13 @@ been made yet.
      - The clk_dev reset state is synchronized into clk_mgmt. While it is
        active the internal request is withdrawn and the held access kept,
        and the access is issued again after the reset.
-     - resets run, rst_dev_n alone during reads and writes (planned)
+     - resets run, rst_dev_n alone during reads and writes, access in the first
+       cycle after each reset
    * - S6
      - The 48-bit block time could change between the reads of its two
        halves.
      - minor
      - A read of BLOCK_TIME0_LO (0x0020) copies all four block times into a
        holding register.
-     - registers run, block time read across a block boundary (planned)
+     - registers run, block times read across block boundaries through the
+       snapshot

@@ -13,6 +13,7 @@ Run   Commit       Level      Stage reached        WNS     TNS    Hold   Overflo
 ====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
 001   a432892      lsync_lane detailed placement   +0.586  0.0    n/m    n/m       n/m  284,594
 002   2f4a93f      lsync_top  detailed placement   +1.539  0.0    -0.70  n/m       n/m  n/m
+003   6f707ec      lsync_lane sign-off PASS        +0.332  0.0    +0.051  0        0    306,256
 ====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
 
 n/m: not measured in that run.
@@ -22,3 +23,4 @@ Records
 
 - `001 <001_lane_trial_placement.rst>`_: the lane's first synthesis and placement, and the choice of TAPS
 - `002 <002_top_trial_placement.rst>`_: the top's first synthesis and placement with the lanes as blocks
+- `003 <003_lane_routed_signoff.rst>`_: the lane routed, streamed and signed off
