@@ -8,13 +8,13 @@ ns where the run measured it. Overflow is global-route overflow in tracks, and
 DRC the router's violation count. Area is the standard-cell area in um2,
 SRAMs excluded.
 
-====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
-Run   Commit       Level      Stage reached        WNS     TNS    Hold   Overflow  DRC  Area
-====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
-001   a432892      lsync_lane detailed placement   +0.586  0.0    n/m    n/m       n/m  284,594
-002   2f4a93f      lsync_top  detailed placement   +1.539  0.0    -0.70  n/m       n/m  n/m
-003   6f707ec      lsync_lane sign-off PASS        +0.332  0.0    +0.051  0        0    306,256
-====  ===========  =========  ===================  ======  =====  =====  ========  ===  =======
+====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
+Run   Commit    Level        Stage reached        WNS      TNS   Hold     Overflow   DRC   Area
+====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
+001   a432892   lsync_lane   detailed placement   +0.586   0.0   n/m      n/m        n/m   284,594
+002   2f4a93f   lsync_top    detailed placement   +1.539   0.0   -0.70    n/m        n/m   n/m
+003   6f707ec   lsync_lane   sign-off PASS        +0.332   0.0   +0.051   0          0     306,256
+====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
 
 n/m: not measured in that run.
 
