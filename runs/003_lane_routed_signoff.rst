@@ -20,16 +20,22 @@ from the south strip (register, packer, multiframe counter and ILAS logic)
 north to the filter and the receiver. They must pass the SRAM's south-east
 corner, where only Metal2 and Metal4 run north to south. Metal5 was 8.6% used.
 
-======================================================================  ==========
-Change, judged at global route                                           Overflow
-======================================================================  ==========
-density 0.55, 0.65, 0.70, 0.75                                           351, 902,
-                                                                         850, 480
-SRAM pin halo 20 um                                                      419
-partial blockage (45%, 350 x 190 um) at the SRAM's south-east corner     122
-adjustments 0.3, 0.3, 0.2, 0.1, 0.15 on Metal1 to Metal5, with blockage  1
-density 0.58                                                             0
-======================================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Change, judged at global route
+     - Overflow
+   * - density 0.55, 0.65, 0.70, 0.75
+     - 351, 902, 850, 480
+   * - SRAM pin halo 20 um
+     - 419
+   * - partial blockage (45%, 350 x 190 um) at the SRAM's south-east corner
+     - 122
+   * - adjustments 0.3, 0.3, 0.2, 0.1, 0.15 on Metal1 to Metal5, with the blockage
+     - 1
+   * - density 0.58
+     - 0
 
 The partial blockage, the per-layer adjustments and a density of 0.58 were kept.
 The lower density also raised the setup slack at sign-off from 0.149 to 0.332
