@@ -69,7 +69,7 @@ Run                        Checks                                               
                            alone, an octet slip and SYSREF edges that do not align
 =========================  ==================================================================  ===========
 
-The 12 runs take about 14 s together in Verilator, against the 40 s that
+The 12 runs take about 13 s together in Verilator, against the 40 s that
 sign-off allows. Every bring-up run prints ``latency_cycles`` 72 and
 ``latency_spread_cycles`` 0, and the workload run prints
 ``samples_per_lane_cycle`` 2.000.
@@ -176,11 +176,13 @@ it.
        beamformer port is idle before the first drain.
    * - top 24
      - ``word_ready`` of a lane's delay buffer loses its reset
-     - Not observable. Its clk_half side is stopped from reset until the first
-       alignment, and the first sample of a data phase arrives at least five
-       multiframes after that alignment, so a stale word is written before any
-       valid data and overwritten before it is read. Resets at every phase of
-       the multiframe in traffic, each followed by a bring-up, leave it alive.
+     - Not observable. The buffer's clk_half is stopped from reset until the
+       first alignment, and the first sample of a data phase is written at
+       least five multiframes after that alignment. A word left ready from
+       before the reset can therefore only be written before any valid data,
+       to an address that is written again before it is read. Resets at every
+       phase of the multiframe in traffic, each followed by a bring-up, leave
+       it alive.
    * - top 29
      - the held write data of the register port loads on every clk_mgmt edge
      - Not observable. The host holds ``reg_wdata`` while ``reg_req`` is high,
