@@ -58,6 +58,14 @@ foreach {layer share} $route_layer_adjustments {
 # About 40 gcell edges over the west half of set A stay short by a track or so, which is left to the
 # detailed router; the log keeps the overflow report.
 global_route -congestion_report_file [report_path congestion.rpt] -verbose -allow_congestion
+# Repair antennas on the global routes
+# Long top nets, the register port's inputs among them, break the ratio on Metal4. Diodes are put in with a
+# margin, because the detailed router moves the wires afterwards.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+require_supplies
+check_placement -verbose
+
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
   foreach delay {max min} {

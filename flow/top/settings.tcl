@@ -157,6 +157,7 @@ set shift_hold_margin 0.03
 # Metal2 loses most capacity, because the cell pins and the SRAMs' pin edges crowd it.
 set route_layer_adjustments {Metal1 0.2 Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0}
 set antenna_cell sg13g2_antennanp
+set antenna_margin 30
 
 # Detailed route and fill
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells alone.
