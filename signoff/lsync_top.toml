@@ -26,6 +26,7 @@ sdc = ["constraints/lsync_top.shift.sdc"]
 name = "lsync_lane"
 lef = "build/lsync_lane/lsync_lane.lef"
 gds = "build/lsync_lane/final.gds"
+report = "build/lsync_lane/signoff/report.json"
 [macro.lib]
 slow_1p08V_125C = "build/lsync_lane/lsync_lane_slow_1p08V_125C.lib"
 typ_1p20V_25C = "build/lsync_lane/lsync_lane_typ_1p20V_25C.lib"
@@ -76,3 +77,9 @@ scheme = "qualified"
 from = ["*u_reg_port*"]
 modes = ["func"]
 reason = "held values load only while the port is idle and are used after the synchronized request or acknowledge"
+
+# Register port address
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and addressed by byte, so the two lowest address bits are never read"
