@@ -14,7 +14,9 @@ detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_time_l
   -droute_stop_file [report_path stop_route]
 
 # Count what the router left
-set violations [detailed_route -check_only]
+set channel [open [report_path route_drc.rpt]]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 flow::say "router violations after detailed routing: $violations"
 
 # Fill the rows
