@@ -16,8 +16,10 @@ set failed 0
 foreach {check delay} {setup max hold min} {
   set wns [expr {[sta::worst_slack_cmd $delay] * 1e9}]
   set tns [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]
-  say [format "mode=%s corner=%s %s_wns_ns=%.3f %s_tns_ns=%.3f parasitics=%s from=%s" \
-    $mode $corner $check $wns $check $tns [setting CHECK_PARASITICS] $sources]
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  set ends [expr {$worst eq "" ? "none,none" : "[get_full_name [get_property $worst startpoint]],[get_full_name [get_property $worst endpoint]]"}]
+  say [format "mode=%s corner=%s %s_wns_ns=%.3f %s_tns_ns=%.3f worst=%s parasitics=%s from=%s" \
+    $mode $corner $check $wns $check $tns $ends [setting CHECK_PARASITICS] $sources]
   if {$wns < 0} {
     incr failed
     report_checks -path_delay $delay -group_path_count 3 -format end
