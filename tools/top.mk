@@ -1,3 +1,3 @@
 # Top-level tool commands
 
-TOP_PNR_RUN = $(PNR_TOOL) -threads $(TOP_THREADS) -no_splash -exit
+TOP_PNR_RUN = PNR_HOOKS=tools/top_hooks.tcl $(PNR_TOOL) -threads $(TOP_THREADS) -no_splash -exit
