@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 open_corners [flow::env FLOW_SDC] 0
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
@@ -216,11 +219,17 @@ set gate_output [[[$gate findITerm GCLK] getNet] getName]
 # Route the trunk and H-tree wide
 # Their nets get double width and spacing on Metal4 to TopMetal1, so east-west runs take Metal5.
 create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets {}
 foreach net [lrange $clock_nets 1 end] {
   if {![string match clock_lane_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    lappend trunk_nets [$net getName]
   }
+}
+if {[llength [info commands hook_trunk_layers]]} {
+  hook_trunk_layers $trunk_nets $trunk_layers
+} else {
+  flow::say "no hook holds the trunk to $trunk_layers, so the router picks its layers"
 }
 
 # Build the trees below the taps
