@@ -8,13 +8,14 @@ ns where the run measured it. Overflow is global-route overflow in tracks, and
 DRC the router's violation count. Area is the standard-cell area in um2,
 SRAMs excluded.
 
-====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
-Run   Commit    Level        Stage reached        WNS      TNS   Hold     Overflow   DRC   Area
-====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
-001   a432892   lsync_lane   detailed placement   +0.586   0.0   n/m      n/m        n/m   284,594
-002   2f4a93f   lsync_top    detailed placement   +1.539   0.0   -0.70    n/m        n/m   n/m
-003   6f707ec   lsync_lane   sign-off PASS        +0.332   0.0   +0.051   0          0     306,256
-====  ========  ===========  ===================  =======  ====  =======  =========  ====  ========
+====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
+Run   Commit    Level        Stage reached           WNS      TNS     Hold     Overflow      DRC     Area
+====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
+001   a432892   lsync_lane   detailed placement      +0.586   0.0     n/m      n/m           n/m     284,594
+002   2f4a93f   lsync_top    detailed placement      +1.539   0.0     -0.70    n/m           n/m     n/m
+003   6f707ec   lsync_lane   sign-off PASS           +0.332   0.0     +0.051   0             0       306,256
+004   c7152ef   lsync_top    routed, sign-off FAIL   -0.270   -0.44   -0.175   40-66 edges   8,171   322,067
+====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
 
@@ -24,3 +25,4 @@ Records
 - `001 <001_lane_trial_placement.rst>`_: the lane's first synthesis and placement, and the choice of TAPS
 - `002 <002_top_trial_placement.rst>`_: the top's first synthesis and placement with the lanes as blocks
 - `003 <003_lane_routed_signoff.rst>`_: the lane routed, streamed and signed off
+- `004 <004_top_routed.rst>`_: the top's clock distribution, routing and partial sign-off
