@@ -96,5 +96,8 @@ Flat timing is 0.02 to 0.12 ns worse than the top alone, partly because the
 mean clock arrival that the port budgets count from includes the lanes'
 registers when the design is read flat.
 
+The crossing-skew report of the deliverables, from the same databases, is
+``runs/004_clock_report.txt``.
+
 .. image:: img/004_top_final.png
    :width: 600
