@@ -458,6 +458,14 @@ The die is about 5.3 mm2. The lanes take 3.16 mm2 and the corner-turn SRAMs
 0.19 mm2 of it, so the strips and channels are sized by their pins and wires
 rather than by cell area.
 
+The first routed top (run 004) did not fit these channels. About 2,000 nets
+crossed the SRAM rows, where only TopMetal1 runs north to south, so the
+channels were widened: clock channel 80 um, bank channel 140 um, channels
+between the SRAM columns 80 um and the west strip 140 um, with the register
+bank west of lane 0. The die grew to 3,550 x 1,633 um (5.80 mm2). The lane
+channels stay at 20.16 um. This change of the floorplan has not yet had its
+own review, and the detailed route of the top does not close yet.
+
 Clock distribution
 ------------------
 
