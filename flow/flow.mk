@@ -108,11 +108,11 @@ $(eval $(call lane_stage,final,$(LANE_DIR)/detail_route.odb,$(LANE_DIR)/final.od
 LANE_CELL_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 KLAYOUT_RUN = klayout -zz -r
 
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/lane/stream.py
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/common/stream.py
 	@echo "flow: lane GDS"
 	@if $(LANE_ENV) STREAM_DEF=$(LANE_DIR)/final.def STREAM_GDS=$(LANE_DIR)/final.part.gds STREAM_CELL_GDS="$(LANE_CELL_GDS)" \
 	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(LANE_DIR)/final.def) \
-	  $(KLAYOUT_RUN) flow/lane/stream.py > $(LANE_DIR)/logs/stream.log 2>&1; then \
+	  $(KLAYOUT_RUN) flow/common/stream.py > $(LANE_DIR)/logs/stream.log 2>&1; then \
 	  mv -f $(LANE_DIR)/final.part.gds $@; grep '^stream:' $(LANE_DIR)/logs/stream.log; \
 	else \
 	  tail -30 $(LANE_DIR)/logs/stream.log; rm -f $(LANE_DIR)/final.part.gds; exit 1; \

@@ -123,11 +123,11 @@ $(eval $(call top_stage,final,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/final.odb))
 TOP_CELL_GDS := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/gds/$(sram).gds) $(LANE_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_CELL_GDS) flow/top/stream.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_CELL_GDS) flow/common/stream.py
 	@echo "flow: top GDS"
 	@if $(TOP_ENV) STREAM_DEF=$(TOP_DIR)/final.def STREAM_GDS=$(TOP_DIR)/final.part.gds STREAM_CELL_GDS="$(TOP_CELL_GDS)" \
 	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(TOP_DIR)/final.def) \
-	  klayout -zz -r flow/top/stream.py > $(TOP_DIR)/logs/stream.log 2>&1; then \
+	  klayout -zz -r flow/common/stream.py > $(TOP_DIR)/logs/stream.log 2>&1; then \
 	  mv -f $(TOP_DIR)/final.part.gds $@; grep '^stream:' $(TOP_DIR)/logs/stream.log; \
 	else \
 	  tail -30 $(TOP_DIR)/logs/stream.log; rm -f $(TOP_DIR)/final.part.gds; exit 1; \
