@@ -88,14 +88,14 @@ $(3): $(LANE_DIR)/stamps/$(1).hash
 	fi
 endef
 
-$(eval $(call lane_stage,floorplan,$(LANE_DIR)/synth.v,$(LANE_DIR)/floorplan.odb))
-$(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb))
-$(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb))
-$(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb))
+$(eval $(call lane_stage,floorplan,$(LANE_DIR)/synth.v,$(LANE_DIR)/floorplan.odb,flow/common/floorplan.tcl))
+$(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb,flow/common/floorplan.tcl))
+$(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb,flow/common/scan.tcl))
+$(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb))
-$(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb))
-$(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb))
-$(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt))
+$(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl))
+$(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb,flow/common/place.tcl))
+$(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 $(eval $(call lane_stage,clock_tree,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/clock_tree.odb,flow/lane/corners.tcl))
 $(eval $(call lane_stage,shift_hold,$(LANE_DIR)/clock_tree.odb,$(LANE_DIR)/shift_hold.odb,flow/lane/corners.tcl $(LANE_SHIFT_SDC)))
 $(eval $(call lane_stage,global_route,$(LANE_DIR)/shift_hold.odb,$(LANE_DIR)/global_route.odb,flow/lane/corners.tcl))

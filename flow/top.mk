@@ -81,10 +81,10 @@ TOP_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
 TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SCRIPTS) $(TOP_SDC) \
   constraints/lsync_top.shift.sdc constraints/lsync_common.sdc
 
-# $(1): stage, $(2): its input, $(3): its result
+# $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
 define top_stage
 $(TOP_DIR)/stamps/$(1).hash: $(2) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) FORCE
-	$$(call flow_stamp,$(2) flow/top/$(1).tcl $(TOP_STAGE_INPUTS),$(TOP_ENV) $$(PNR_VERSION))
+	$$(call flow_stamp,$(2) flow/top/$(1).tcl $(TOP_STAGE_INPUTS) $(4),$(TOP_ENV) $$(PNR_VERSION))
 
 $(3): $(TOP_DIR)/stamps/$(1).hash
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -99,16 +99,16 @@ $(3): $(TOP_DIR)/stamps/$(1).hash
 	fi
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb))
-$(eval $(call top_stage,macro,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/macro.odb))
+$(eval $(call top_stage,floorplan,$(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb,flow/common/floorplan.tcl))
+$(eval $(call top_stage,macro,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/macro.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb))
-$(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb))
-$(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb))
+$(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb))
 $(eval $(call top_stage,pipelines,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/pipelines.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb))
-$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb))
-$(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt))
+$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb,flow/common/place.tcl))
+$(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 
 # Clock tree, repair, routing and final views
 TOP_STAGE_INPUTS += flow/top/corners.tcl tools/top_hooks.tcl

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_stage
 
@@ -10,24 +11,10 @@ set db [ord::get_db]
 set tech [$db getTech]
 
 # Connect supplies
-add_global_connection -net $supply_power -pin_pattern {^VDD$} -power
-add_global_connection -net $supply_power -pin_pattern {^VDD!$}
-add_global_connection -net $supply_power -pin_pattern {^VDDARRAY!$}
-add_global_connection -net $supply_ground -pin_pattern {^VSS$} -ground
-add_global_connection -net $supply_ground -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
+connect_supplies $supply_power $supply_ground
 
 # Size the rails from the cells
-# A rail is as wide as the supply bar that runs along the whole width of a cell.
-set cell [$db findMaster $scan_flop]
-foreach mpin [[$cell findMTerm VSS] getMPins] {
-  foreach shape [$mpin getGeometry] {
-    if {[$shape getDX] == [$cell getWidth]} {
-      set rail_width [flow::microns [$shape getDY]]
-    }
-  }
-}
+set rail_width [cell_rail_width $scan_flop]
 
 # Space the top straps over the SRAM
 # The turned SRAM's Metal4 supply pins run east-west, so only the vertical top straps cross them. The pitch
@@ -64,10 +51,6 @@ add_pdn_connect -grid sram -layers [list Metal4 $strap_layer_top]
 pdngen
 
 # Check supplies
-require_supplies
-foreach net [list $supply_power $supply_ground] {
-  check_power_grid -net $net
-}
-flow::say "the grid reaches every instance"
+require_supply_grid $supply_power $supply_ground
 
 save_stage

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_stage
 
@@ -55,38 +56,8 @@ $screen setMaxDensity $sram_corner_screen_density
 flow::say [format "cells held to %d%% over %.0f um east of the SRAM's south end" $sram_corner_screen_density $sram_corner_screen_width]
 
 # Check macro placement
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set faults 0
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    puts "flow: $name is not fixed"
-    incr faults
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts "flow: $name leaves the core"
-    incr faults
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    puts "flow: $name is off the manufacturing grid"
-    incr faults
-  }
-  foreach other $macros {
-    set near [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && \
-        [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-      puts "flow: $name overlaps [$other getName]"
-      incr faults
-    }
-  }
-}
+set macros [block_macros]
+set faults [macro_faults $macros]
 
 # Check the pin edge
 set edge [[$sram getBBox] xMax]

@@ -2,19 +2,13 @@
 
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common place.tcl]
 
 open_stage
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
-# Repair on placement wires
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $place_setup_margin
-
-# Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+# Repair and legalize
+repair_and_legalize $place_setup_margin
 
 # Connect the supplies of added cells
 # The scan stages make cells outside the repair commands, which leaves their supply pins open.

@@ -2,14 +2,9 @@
 
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
-load_kit
-read_verilog [flow::env FLOW_NETLIST]
-link_design [flow::env FLOW_TOP]
-read_constraints [flow::env FLOW_SDC]
-require_constrained
-load_parasitic_model
-set_dont_use $place_dont_use
+open_netlist
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -2,32 +2,19 @@
 
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_stage
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set core [$block getCoreArea]
 
 # Connect supplies
 # The lanes' TopMetal1 pins are VDD and VSS, and the SRAMs' array supply joins VDD.
-add_global_connection -net $supply_power -pin_pattern {^VDD$} -power
-add_global_connection -net $supply_power -pin_pattern {^VDD!$}
-add_global_connection -net $supply_power -pin_pattern {^VDDARRAY!$}
-add_global_connection -net $supply_ground -pin_pattern {^VSS$} -ground
-add_global_connection -net $supply_ground -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
+connect_supplies $supply_power $supply_ground
 
 # Size the rails from the cells
-set cell [$db findMaster sg13g2_inv_1]
-foreach mpin [[$cell findMTerm VSS] getMPins] {
-  foreach shape [$mpin getGeometry] {
-    if {[$shape getDX] == [$cell getWidth]} {
-      set rail_width [flow::microns [$shape getDY]]
-    }
-  }
-}
+set rail_width [cell_rail_width sg13g2_inv_1]
 set row_height [flow::microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set strap_pitch_low [expr {$strap_pitch_low_rows * $row_height}]
 
@@ -81,10 +68,6 @@ add_pdn_connect -grid banks -layers [list $strap_layer_mid $strap_layer_top]
 pdngen
 
 # Check supplies
-require_supplies
-foreach net [list $supply_power $supply_ground] {
-  check_power_grid -net $net
-}
-flow::say "the grid reaches every instance"
+require_supply_grid $supply_power $supply_ground
 
 save_stage

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_stage
 
@@ -94,37 +95,8 @@ foreach inst $lanes {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Check macro placement
-set faults 0
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    puts "flow: $name is not fixed"
-    incr faults
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts "flow: $name leaves the core"
-    incr faults
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    puts "flow: $name is off the manufacturing grid"
-    incr faults
-  }
-  foreach other $macros {
-    set near [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && \
-        [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-      puts "flow: $name overlaps [$other getName]"
-      incr faults
-    }
-  }
-}
+set macros [block_macros]
+set faults [macro_faults $macros]
 
 # Check that the SRAM pins face the bank channel
 # Set A must have every signal pin on its south edge and set B on its north edge.

@@ -1,0 +1,285 @@
+# Scan insertion helpers
+
+# Swap the flops to scan flops
+# A new instance takes over the connections by pin name and then the old name, so the register names
+# of synthesis survive for equivalence and sign-off. The scan pins stay open until the chains are stitched.
+proc swap_scan_flops {scan_flop sources} {
+  set block [ord::get_db_block]
+  set scan_master [[ord::get_db] findMaster $scan_flop]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sources} {
+      continue
+    }
+    set name [$inst getName]
+    set scan [odb::dbInst_create $block $scan_master ${name}__scan]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    incr swapped
+  }
+  flow::say "swapped $swapped flops to $scan_flop"
+}
+
+# Check registers
+proc require_scan_registers {scan_flop clock_gate} {
+  set db [ord::get_db]
+  set others 0
+  foreach register [all_registers -edge_triggered -cells] {
+    set master [get_property $register ref_name]
+    if {[[$db findMaster $master] isBlock]} {
+      continue
+    }
+    if {$master ne $scan_flop && $master ne $clock_gate} {
+      puts "flow: [get_full_name $register] is a $master, not a scan flop"
+      incr others
+    }
+  }
+  if {$others} {
+    error "$others registers are left without scan"
+  }
+}
+
+# Look up cells and nets
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Add scan cells and nets
+set added_cells {}
+proc add_cell {master_name name location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend ::added_cells $inst
+  return $inst
+}
+
+# Nets get names of their own, because a Verilog reader refuses a net and an instance of the same name.
+proc add_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Trace a clock pin to its tree
+# Flops behind a clock gate belong to the gate's own tree, so the root is the port or the gate output.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return "gate [$inst getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "the clock of [$flop getName] runs through more than 32 buffers"
+}
+
+# Build a buffer tree by location
+# Loads are halved along their longer spread until each group fits the fanout limit, and each group gets a
+# buffer at its centre. Every new level is grouped again until the port drives a single buffer.
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc buffer_tree {port_name buffer limit} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "$port_name is not connected"
+  }
+  set items {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    $iterm disconnect
+  }
+  set stem [string map {[ _ ] {}} $port_name]
+  set level 0
+  while {1} {
+    set groups [split_by_location $items $limit]
+    set items {}
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set inst [add_cell $buffer ${stem}_tree_${level}_$index [list $x $y]]
+      set out [add_net ${stem}_tree_${level}_${index}_out]
+      [$inst findITerm X] connect $out
+      foreach item $group {
+        [lindex $item 2] connect $out
+      }
+      lappend items [list $x $y [$inst findITerm A]]
+      incr index
+    }
+    incr level
+    if {[llength $items] == 1} {
+      break
+    }
+  }
+  [lindex $items 0 2] connect $net
+  return $level
+}
+
+# Remove a dead driver
+# A tie or buffer that drove a scan output alone goes, and so does what fed only it.
+proc remove_if_dead {inst} {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return
+  }
+  set out [output_net $inst]
+  if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+    return
+  }
+  set feeders {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "NULL"} {
+        lappend feeders [$driver getInst]
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$out ne "NULL"} {
+    odb::dbNet_destroy $out
+  }
+  foreach feeder [lsort -unique $feeders] {
+    remove_if_dead $feeder
+  }
+}
+
+# Gather flops by clock tree
+proc clock_trees {flops} {
+  set trees [dict create]
+  foreach flop $flops {
+    dict lappend trees [clock_root $flop] $flop
+  }
+  dict for {root members} $trees {
+    flow::say "[llength $members] flops on the tree of $root"
+  }
+  return $trees
+}
+
+# Order flops along a snake of bands
+proc snake_order {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $flop]
+  }
+  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+}
+
+# Find synchronizer inputs
+proc is_synchronizer_input {flop patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take a flop output for the chain
+proc chain_output {flop} {
+  set q [$flop findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    $q connect [add_net [string map {/ _ [ _ ] _ $ _} [$flop getName]]_scan_q]
+  }
+  return [$q getNet]
+}
+
+# Take the net of a scan port
+proc scan_port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [add_net $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# Make a tie cell for a lockup reset
+set tie_index 0
+proc tie_high_net {near suffix} {
+  global tie_index scan_tie_high
+  set inst [add_cell $scan_tie_high scan_tie_$tie_index $near]
+  set net [add_net scan_tie_${tie_index}_$suffix]
+  [$inst findITerm L_HI] connect $net
+  incr tie_index
+  return $net
+}
+
+# Link the flops of a chain
+# The levels name the nets of the lockup latches and their ties differently, so each level passes its own
+# suffixes.
+set lockups 0
+proc link_chain {members tie_suffix lockup_suffix} {
+  global lockups scan_lockup_latch
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set previous [lindex $members [expr {$index - 1}]]
+    set flop [lindex $members $index]
+    set data [chain_output $previous]
+
+    # Insert a lockup latch between trees
+    # The latch is open while the launching clock is low, so the next tree gets half a period of hold margin.
+    if {[clock_root $previous] ne [clock_root $flop]} {
+      set latch [add_cell $scan_lockup_latch scan_lockup_$lockups [center $flop]]
+      [$latch findITerm D] connect $data
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [tie_high_net [center $flop] $tie_suffix]
+      set data [add_net scan_lockup_${lockups}_$lockup_suffix]
+      [$latch findITerm Q] connect $data
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $data
+  }
+}
