@@ -63,6 +63,21 @@ from = ["rst_dev_n", "rst_mgmt_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a reset_sync in its own domain, and held inactive in shift"
 
+# clk_dev reset state into clk_mgmt
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_rst_dev_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized clk_dev reset enters clk_mgmt only through the reset_sync u_reg_port.u_dev_up_sync, which withdraws the port's request while clk_dev is in reset"
+
+# Read data back to clk_mgmt
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func"]
+reason = "the read data is held in clk_dev until the acknowledge, and reg_rdata loads it only once the acknowledge has passed the synchronizer u_reg_port.u_ack_sync"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
