@@ -76,6 +76,27 @@ $gate setLocation $gate_x [$row_box yMin]
 $gate setPlacementStatus FIRM
 flow::say [format "%s fixed at (%.2f %.2f)" [$gate getName] [flow::microns $gate_x] [flow::microns [$row_box yMin]]]
 
+# Keep the next-state logic with its register
+# The hold multiplexer and inverter before each landing register and block time are otherwise drawn to
+# their select lines in the bank channel, so the data crossed set A twice, down and up again. They join the
+# fence of the register that they feed.
+proc fence_input_logic {group registers levels} {
+  global block scan_flop
+  set joined 0
+  foreach register $registers {
+    foreach cell [get_fanin -to [get_pins [get_full_name $register]/D] -only_cells -levels $levels] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || \
+          [[$inst getMaster] getName] eq $scan_flop || [string match u_* [$inst getName]]} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
+    }
+  }
+  return $joined
+}
+
 # Keep each lane's landing registers in the clock channel under it
 # The lane's output budget allows for a short wire to registers right under the lane, and the clk_qtr
 # tree is planned to reach them there. Left free, the placer draws them down towards the four banks that
@@ -87,15 +108,16 @@ foreach lane [instances_of $lane_master] {
   odb::dbBox_create $region [$box xMin] $bank_top [$box xMax] [$box yMin]
   set group [odb::dbGroup_create $region landing_$name]
   set landing 0
+  set registers {}
   foreach register [get_fanout -from [get_pins $name/out_*] -endpoints_only -only_cells] {
     if {[get_full_name $register] ne "" && [get_property $register ref_name] eq $scan_flop} {
       $group addInst [$block findInst [get_full_name $register]]
+      lappend registers $register
       incr landing
     }
   }
-
-
   flow::say "$landing landing registers of $name fenced in the clock channel"
+  flow::say "[fence_input_logic $group $registers $landing_logic_levels] gates before them fenced with them"
 }
 
 # Keep the clock, SYSREF and SYNC~ units in the south-west corner
@@ -141,6 +163,8 @@ foreach register [get_cells -filter "ref_name == $scan_flop" $register_bank_unit
   }
 }
 flow::say [format "%d registers of %s fenced west of lane 0, %.0f um high" $banked $register_bank_units $register_bank_height]
+set registers [get_cells -filter "ref_name == $scan_flop" $block_time_units]
+flow::say "[fence_input_logic $group $registers $landing_logic_levels] gates before the block times fenced with them"
 
 # Keep the corner turn in the bank channel
 # Above and below the SRAM rows only TopMetal1 crosses the macros, which carries a few hundred wires per

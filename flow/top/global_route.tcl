@@ -55,9 +55,25 @@ foreach {layer share} $route_layer_adjustments {
 }
 
 # Route
-# About 40 gcell edges over the west half of set A stay short by a track or so, which is left to the
-# detailed router; the log keeps the overflow report.
+# A few dozen gcell edges over set A stay short by a track or so, which is left to the detailed router.
+# The log keeps the overflow report.
 global_route -congestion_report_file [report_path congestion.rpt] -verbose -allow_congestion
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  flow::say "global route $scene: setup [worst_slack $scene max], hold [worst_slack $scene min] before repair"
+}
+
+# Repair on the global routes
+# Both corners are loaded, so setup is repaired at slow and hold at fast in the same calls.
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+
+# Route again
+# A full route after the repairs left 35 gcell edges short, against 45 for an incremental one.
+global_route -congestion_report_file [report_path congestion_repaired.rpt] -allow_congestion
+
 # Repair antennas on the global routes
 # Long top nets, the register port's inputs among them, break the ratio on Metal4. Diodes are put in with a
 # margin, because the detailed router moves the wires afterwards.

@@ -58,6 +58,8 @@ set bank_channel_exclude {*block_time*}
 set bank_channel_rounds 6
 set bank_channel_net_limit 16
 set register_bank_height 400.0
+set block_time_units {u_ct_write/block_time*}
+set landing_logic_levels 2
 
 # Pins by interface edge
 set pin_layer_vertical {Metal2 Metal4}
@@ -154,8 +156,13 @@ set cts_hold_margin 0.1
 set shift_hold_margin 0.03
 
 # Global route
-# Metal2 loses most capacity, because the cell pins and the SRAMs' pin edges crowd it.
-set route_layer_adjustments {Metal1 0.2 Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0}
+# Metal2 loses most capacity, because the cell pins and the SRAMs' pin edges crowd it. TopMetal1 and
+# TopMetal2 keep 30% and 10% back for the wide spacing and the straps that the gcell count misses. At 0%
+# the global route showed no TopMetal1 overflow while the detailed route left 3,300 TopMetal1 spacing and
+# short violations over set A.
+set route_layer_adjustments {Metal1 0.2 Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.2 TopMetal1 0.3 TopMetal2 0.1}
+set route_setup_margin 0.05
+set route_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -163,3 +170,6 @@ set antenna_margin 30
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 900
+
+# Antennas left by the detailed route are repaired on its wires and routed again within this bound.
+set antenna_route_time_limit 90
