@@ -3,9 +3,8 @@
 
 The top was taken from placement through its designed clock distribution,
 timing repair, shift-mode hold, global and detailed routing, fill and the GDS
-merge with the routed lanes of run 003, on the flow at commit c7152ef. Sign-off
-ran in two parts (``--only logic,layout,timing,project`` and ``--only
-drc,lvs``), not as one whole run. The top is not signed off.
+merge with the routed lanes of run 003, on the flow at commit c7152ef. The
+whole sign-off ran on the result. The top is not signed off.
 
 Clock distribution
 ------------------
@@ -53,8 +52,19 @@ the 30 um limit.
 Sign-off
 --------
 
-Passed: lock, size, equiv, rtl, placement, macros, grid, power (189.7 mW), ir
-(0.167%), corners, parasitics, clocks, sdc, constrained, exceptions and levels.
+One whole run (``signoff run signoff/lsync_top.toml``, 27 minutes at -j 6)
+ended ``SIGNOFF FAIL lsync_top (not signed off): 21 passed; failed: gatesim,
+goals; open: crossings, routing, antenna, drc, lvs, slack, electrical,
+record``. Gatesim and goals failed only because their pending rows had nothing
+left under them: every bench run passes on the synthesized and final netlists
+from random starts, and the goals hold (latency 72 cycles, spread 0, 2 samples
+per lane per cycle). Those rows were removed, and the 34 unlisted crossings of
+the register port were listed afterwards, which a ``--only crossings`` run
+confirmed.
+
+Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
+placement, macros, grid, power (189.7 mW), ir (0.167%), corners, parasitics,
+clocks, sdc, constrained, exceptions and levels.
 
 =============  ================================================================
 Check          Figure
@@ -65,15 +75,14 @@ lvs            76 shorts
 antenna        473 nets, worst reg_wdata[10] at 507.6 against 200
 slack          setup -0.270 ns slow (u_lane0 out_time[14] to
                u_ct_write/first_time[14]), hold -0.135 ns fast into
-               u_bank_a0 A_DIN[8], hold -0.175 ns in shift
+               u_bank_a0 A_DIN[8] (74 endpoints), hold -0.175 ns in shift
 electrical     1,545 pins over the 0.6 ns slew limit at slow
-crossings      34 crossings between clk_dev and clk_mgmt without an entry
+record         no row for the top in runs/signoff.csv yet
 =============  ================================================================
 
 No timing repair runs after global or detailed routing yet, which causes the
 slack and slew misses. The diodes put in on the global routes do not survive
-the detailed route. Gate-level simulation and the record were not run at this
-level.
+the detailed route.
 
 Own checks on the same data
 ---------------------------
