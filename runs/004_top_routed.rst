@@ -62,6 +62,11 @@ per lane per cycle). Those rows were removed, and the 34 unlisted crossings of
 the register port were listed afterwards, which a ``--only crossings`` run
 confirmed.
 
+At gate level, the runs on the synthesized and final netlists (four starts
+each) print ``FIGURE latency_cycles 72`` and ``FIGURE latency_spread_cycles 0``
+in all 72 logs that carry the figures, so the 16 bring-ups keep their latency
+on the netlists.
+
 Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
 placement, macros, grid, power (189.7 mW), ir (0.167%), corners, parasitics,
 clocks, sdc, constrained, exceptions and levels.
