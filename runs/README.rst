@@ -15,6 +15,7 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 002   2f4a93f   lsync_top    detailed placement      +1.539   0.0     -0.70    n/m           n/m     n/m
 003   6f707ec   lsync_lane   sign-off PASS           +0.332   0.0     +0.051   0             0       306,256
 004   c7152ef   lsync_top    routed, sign-off FAIL   -0.270   -0.44   -0.175   40-66 edges   8,171   322,067
+005   663fb8b   lsync_top    routed, partial         +0.432   0.0     -0.253   35 edges      1,817   n/m
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -25,4 +26,5 @@ Records
 - `001 <001_lane_trial_placement.rst>`_: the lane's first synthesis and placement, and the choice of TAPS
 - `002 <002_top_trial_placement.rst>`_: the top's first synthesis and placement with the lanes as blocks
 - `003 <003_lane_routed_signoff.rst>`_: the lane routed, streamed and signed off
-- `004 <004_top_routed.rst>`_: the top's clock distribution, routing and partial sign-off
+- `004 <004_top_routed.rst>`_: the top's clock distribution, routing and whole sign-off
+- `005 <005_top_input_logic_fenced.rst>`_: the top's input logic fenced and repairs after routing
