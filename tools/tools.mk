@@ -24,8 +24,8 @@ EQUIV_WALL_S ?= 3600
 
 # Lane equivalence
 # The netlist of the last CI stage, with its chains stitched, is proved against the RTL with scan held off.
-.PHONY: eqcheck-lane
-eqcheck-lane: ci-lane
+.PHONY: equivalence-lane
+equivalence-lane: ci-lane
 	EQUIV_TOP=lsync_lane EQUIV_NETLIST=$(LANE_DIR)/scan_stitch.v EQUIV_STAGES=$(LANE_DIR)/stages \
 	EQUIV_WORK=$(LANE_DIR)/eqcheck EQUIV_RTL="$(RTL_FILES)" EQUIV_LIBS="$(FLOW_SLOW_LIBS)" \
 	EQUIV_CLOCKS=clk_dev EQUIV_CONSTANTS="scan_en: 0" EQUIV_REMOVE=scan_out \
