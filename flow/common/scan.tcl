@@ -206,6 +206,7 @@ proc clock_trees {flops} {
 }
 
 # Order flops along a snake of bands
+# The sort by band comes last, so that it decides the order and the position only orders a band.
 proc snake_order {flops band} {
   set keyed {}
   foreach flop $flops {
@@ -214,7 +215,7 @@ proc snake_order {flops band} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $flop]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # Find synchronizer inputs
