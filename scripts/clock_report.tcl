@@ -7,17 +7,32 @@ set corner [setting CHECK_CORNER]
 set section [setting CHECK_REPORT]
 set insertion_limit 5.1
 set skew_limit 0.6
+set lane_pin_limit 0.1
 set domains {clk_dev clk_half clk_qtr clk_mgmt}
 set divided {clk_half clk_qtr}
 
 set lanes [load_flat_netlist]
 load_flat_parasitics $lanes
 load_flat_constraints func
-set sources [join [list [setting CHECK_TOP_NETLIST] [setting CHECK_LANE_NETLIST] [setting CHECK_TOP_SPEF] \
-  [setting CHECK_LANE_SPEF]] ,]
+
+# Check that the session holds this corner alone
+# With two corners loaded, a generated clock's source latency can be taken from the other corner, so each
+# corner is measured in a session of its own.
+set scenes [get_scenes *]
+if {[llength $scenes] != 1} {
+  error "[llength $scenes] timing scenes are loaded, expected one for $corner"
+}
+set sram_corner [string map {m40C m55C} $corner]
+foreach library [get_libs *] {
+  set name [get_name $library]
+  if {![string match *_$corner $name] && ![string match *_$sram_corner $name]} {
+    error "library $name does not belong to corner $corner"
+  }
+}
+say "one scene, libraries of $corner only ([llength [get_libs *]])"
 
 # Propagate every clock without derates
-# The figures are the corner's own arrivals. On-chip variation is left to sign-off's timing.
+# The figures are the corner's own late arrivals. On-chip variation is left to sign-off's timing.
 set_propagated_clock [all_clocks]
 unset_timing_derate
 if {![setting CHECK_PROPAGATED]} {
@@ -35,20 +50,24 @@ foreach pin [all_registers -clock_pins] {
   if {![string match RM_IHPSG13_* $master] && ![string match sg13g2_*df* $master]} {
     continue
   }
+  set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set domain ""
-  foreach name [concat $divided clk_dev clk_mgmt] {
-    if {$name in $clocks} {
-      set domain $name
+  foreach candidate [concat $divided clk_dev clk_mgmt] {
+    if {$candidate in $clocks} {
+      set domain $candidate
       break
     }
   }
   if {$domain eq ""} {
-    error "[get_full_name $pin] has no functional clock ($clocks)"
+    error "$name has no functional clock ($clocks)"
   }
-  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "$name has no clock arrival"
+  }
   dict set sink_domain $name $domain
-  dict set sink_arrival $name [get_property $pin arrival_max_rise]
+  dict set sink_arrival $name $arrival
   dict lappend instance_sinks [get_full_name $instance] $pin
 }
 say "[dict size $sink_domain] functional sinks"
@@ -62,43 +81,77 @@ foreach lane $lanes {
   say "[get_full_name $lane] has $count sinks"
 }
 
+set failures {}
+proc miss {text} {
+  lappend ::failures $text
+  say "FAIL $text"
+}
+
 # Summarize each domain
-set failed 0
-set rows {}
+set domain_rows {}
+set domain_extremes {}
 set worst_insertion 0.0
 set worst_sink ""
 foreach domain $domains {
-  set times [lmap {name value} [dict filter $sink_domain value $domain] {dict get $sink_arrival $name}]
-  if {![llength $times]} {
-    say "FAIL domain $domain has no sinks"
-    incr failed
-    lappend rows [list $domain 0 - - -]
+  set members [dict keys [dict filter $sink_domain value $domain]]
+  if {![llength $members]} {
+    miss "domain $domain has no sinks"
+    lappend domain_rows [list $domain 0 - - -]
     continue
   }
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
+  set timed [lsort -real -index 1 [lmap name $members {list $name [dict get $sink_arrival $name]}]]
+  lassign [lindex $timed 0] earliest low
+  lassign [lindex $timed end] latest high
   set skew [expr {$high - $low}]
-  lappend rows [list $domain [llength $times] [format %.3f $low] [format %.3f $high] [format %.3f $skew]]
-  say [format "corner=%s domain=%s sinks=%d min_insertion_ns=%.3f max_insertion_ns=%.3f skew_ns=%.3f from=%s" \
-    $corner $domain [llength $times] $low $high $skew $sources]
+  lappend domain_rows [list $domain [llength $members] [format %.3f $low] [format %.3f $high] [format %.3f $skew]]
+  lappend domain_extremes [list $domain $earliest $latest]
+  say [format "corner=%s domain=%s sinks=%d min_insertion_ns=%.3f max_insertion_ns=%.3f skew_ns=%.3f earliest=%s latest=%s" \
+    $corner $domain [llength $members] $low $high $skew $earliest $latest]
   if {$skew > $skew_limit} {
-    say [format "FAIL %s skew %.3f ns is over %.1f ns" $domain $skew $skew_limit]
-    incr failed
+    miss [format "%s skew %.3f ns is over %.1f ns" $domain $skew $skew_limit]
   }
   if {$high > $worst_insertion} {
     set worst_insertion $high
-    dict for {name value} [dict filter $sink_domain value $domain] {
-      if {[dict get $sink_arrival $name] == $high} {
-        set worst_sink $name
-        break
-      }
-    }
+    set worst_sink $latest
   }
 }
-say [format "corner=%s max_insertion_ns=%.3f sink=%s from=%s" $corner $worst_insertion $worst_sink $sources]
+say [format "corner=%s max_insertion_ns=%.3f sink=%s" $corner $worst_insertion $worst_sink]
 if {$worst_insertion > $insertion_limit} {
-  say [format "FAIL insertion %.3f ns at %s is over %.1f ns" $worst_insertion $worst_sink $insertion_limit]
-  incr failed
+  miss [format "insertion %.3f ns at %s is over %.1f ns" $worst_insertion $worst_sink $insertion_limit]
+}
+
+# Measure each lane's clock entry
+# The lane pin is hierarchical and has no arrival of its own, so the first cell on the lane's clk_dev net
+# stands for it. That cell sits at the same place in every lane, so the spread is the pins' spread.
+set lane_rows {}
+set entries {}
+foreach lane $lanes {
+  set lane_name [get_full_name $lane]
+  set net [get_nets -quiet $lane_name/clk_dev]
+  set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+  if {![llength $loads]} {
+    error "$lane_name/clk_dev reaches no cell inside the lane"
+  }
+  set entry_pin ""
+  set entry 0.0
+  foreach load $loads {
+    set arrival [get_property $load arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "[get_full_name $load] has no clock arrival"
+    }
+    if {$entry_pin eq "" || $arrival > $entry} {
+      set entry_pin [get_full_name $load]
+      set entry $arrival
+    }
+  }
+  lappend entries $entry
+  lappend lane_rows [list $lane_name [format %.3f $entry] $entry_pin]
+  say [format "corner=%s lane=%s clock_entry_ns=%.3f pin=%s" $corner $lane_name $entry $entry_pin]
+}
+set lane_spread [expr {[tcl::mathfunc::max {*}$entries] - [tcl::mathfunc::min {*}$entries]}]
+say [format "corner=%s lane_clock_spread_ns=%.3f" $corner $lane_spread]
+if {$lane_spread > $lane_pin_limit} {
+  miss [format "lane clock pins spread %.3f ns, over %.1f ns" $lane_spread $lane_pin_limit]
 }
 
 # Match a data pin to its clock pin
@@ -132,29 +185,26 @@ proc functional_pins {instance direction} {
   return $pins
 }
 
-# Find every crossing pair
-# Each divided-clock sink is walked back to its clk_dev launchers and forward to its clk_dev captures.
-# Scan inputs are left out because they carry no functional path.
+# Record a launch and capture pair between two domains of the clk_dev family
 set pairs [dict create]
 proc add_pair {launch capture} {
   set launch_domain [dict get $::sink_domain $launch]
   set capture_domain [dict get $::sink_domain $capture]
-  if {($launch_domain eq "clk_dev") == ($capture_domain eq "clk_dev")} {
-    return
-  }
-  if {"clk_mgmt" in [list $launch_domain $capture_domain]} {
+  if {$launch_domain eq $capture_domain || "clk_mgmt" in [list $launch_domain $capture_domain]} {
     return
   }
   set skew [expr {[dict get $::sink_arrival $capture] - [dict get $::sink_arrival $launch]}]
   dict set ::pairs "$launch_domain to $capture_domain" [list $launch $capture] $skew
 }
 
+# Find every crossing pair
+# Each divided-clock sink is walked back to its launchers and forward to its captures, which finds the
+# crossings with clk_dev and any path between clk_half and clk_qtr. Scan inputs carry no functional path.
 dict for {name domain} $sink_domain {
   if {$domain ni $divided} {
     continue
   }
-  set clock_pin [get_pins $name]
-  set instance [get_cells -of_objects $clock_pin]
+  set instance [get_cells -of_objects [get_pins $name]]
   foreach pin [functional_pins $instance input] {
     if {[clock_pin_of $pin] ne $name} {
       continue
@@ -183,12 +233,20 @@ dict for {name domain} $sink_domain {
 }
 
 # Summarize each crossing class
+# The four crossings with clk_dev must exist. A path between clk_half and clk_qtr is reported only if one is
+# found, because the lanes never see clk_qtr and the top never sees clk_half.
 set crossing_rows {}
-foreach class {"clk_dev to clk_half" "clk_half to clk_dev" "clk_dev to clk_qtr" "clk_qtr to clk_dev"} {
+set required {"clk_dev to clk_half" "clk_half to clk_dev" "clk_dev to clk_qtr" "clk_qtr to clk_dev"}
+set optional {"clk_half to clk_qtr" "clk_qtr to clk_half"}
+foreach class [concat $required $optional] {
   if {![dict exists $pairs $class]} {
-    say "FAIL no $class crossing was found"
-    incr failed
-    lappend crossing_rows [list $class 0 - - -]
+    if {$class in $required} {
+      miss "no $class crossing was found"
+      lappend crossing_rows [list $class 0 - "none found"]
+    } else {
+      lappend crossing_rows [list $class 0 - "no path joins them"]
+      say "corner=$corner crossing=\"$class\" pairs=0"
+    }
     continue
   }
   set worst_pair {}
@@ -201,11 +259,10 @@ foreach class {"clk_dev to clk_half" "clk_half to clk_dev" "clk_dev to clk_qtr" 
   }
   set count [dict size [dict get $pairs $class]]
   lappend crossing_rows [list $class $count [format %.3f $worst_skew] {*}$worst_pair]
-  say [format "corner=%s crossing=\"%s\" pairs=%d worst_skew_ns=%.3f launch=%s capture=%s from=%s" \
-    $corner $class $count $worst_skew {*}$worst_pair $sources]
+  say [format "corner=%s crossing=\"%s\" pairs=%d worst_skew_ns=%.3f launch=%s capture=%s" \
+    $corner $class $count $worst_skew {*}$worst_pair]
   if {abs($worst_skew) > $skew_limit} {
-    say [format "FAIL %s skew %.3f ns is over %.1f ns" $class $worst_skew $skew_limit]
-    incr failed
+    miss [format "%s skew %.3f ns is over %.1f ns" $class $worst_skew $skew_limit]
   }
 }
 
@@ -214,11 +271,23 @@ set channel [open $section.part w]
 puts $channel "Corner $corner"
 puts $channel ""
 puts $channel [format "%-10s %7s %20s %20s %10s" Domain Sinks "Min insertion (ns)" "Max insertion (ns)" "Skew (ns)"]
-foreach row $rows {
+foreach row $domain_rows {
   puts $channel [format "%-10s %7s %20s %20s %10s" {*}$row]
 }
 puts $channel ""
+foreach extreme $domain_extremes {
+  lassign $extreme domain earliest latest
+  puts $channel [format "%-10s earliest %s" $domain $earliest]
+  puts $channel [format "%-10s latest   %s" "" $latest]
+}
+puts $channel ""
 puts $channel [format "Largest insertion %.3f ns at %s" $worst_insertion $worst_sink]
+puts $channel ""
+puts $channel [format "%-8s %16s  %s" Lane "Clock entry (ns)" "First cell on the lane's clk_dev net"]
+foreach row $lane_rows {
+  puts $channel [format "%-8s %16s  %s" {*}$row]
+}
+puts $channel [format "Spread of the lane clock pins %.3f ns" $lane_spread]
 puts $channel ""
 puts $channel [format "%-20s %7s %16s  %s" Crossing Pairs "Worst skew (ns)" "Worst pair (launch, capture)"]
 foreach row $crossing_rows {
@@ -229,14 +298,21 @@ foreach row $crossing_rows {
   }
 }
 puts $channel ""
-puts $channel [expr {$failed ? "Result at $corner: $failed limits missed" : "Result at $corner: every limit met"}]
+if {[llength $failures]} {
+  puts $channel "Result at $corner: [llength $failures] limits missed"
+  foreach failure $failures {
+    puts $channel "  $failure"
+  }
+} else {
+  puts $channel "Result at $corner: every limit met"
+}
 puts $channel ""
 close $channel
 file rename -force $section.part $section
 say "wrote $section"
 
-if {$failed} {
-  say "FAIL $corner: $failed limits missed"
+if {[llength $failures]} {
+  say "FAIL $corner: [llength $failures] limits missed"
   exit 1
 }
 say "PASS $corner"

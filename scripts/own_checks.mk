@@ -129,69 +129,146 @@ check-flat-timing-bad: check-estimates
 	@echo "flat_timing: the renamed SPEF is rejected, as it must be"
 
 # Clock report
-# Each corner writes its section, and the report begins with the data that made it.
+# Each corner is measured in a session of its own, because a session with both corners loaded can take a
+# generated clock's latency from the other corner. The report reads each level's final netlist with the
+# parasitics that the layout flow extracted from it. A level without them is read from the data of the other
+# checks, and the report is then no result and the check fails. With CLOCK_RUN set (CLOCK_RUN=006) the report
+# is also written to runs/ as that run's record.
+CLOCK_RUN ?=
+CLOCK_FLOW_COMMIT ?=
 CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
 CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
-CLOCK_REPORT_DATA = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) \
-  $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_TOP),$(corner),$(CHECK_TOP_SOURCE)) \
-  $(call check_spef,$(CHECK_LANE),$(corner),$(CHECK_LANE_SOURCE))) \
-  $(foreach level,LANE TOP,$(if $(filter signoff,$(CHECK_$(level)_SOURCE)),$(CHECK_$(level))/signoff/layout/final.def \
-  $(CHECK_$(level))/signoff/report.json,$(CHECK_$(level))/$(CHECK_$(level)_SOURCE).def))
+CLOCK_RECORD := $(if $(CLOCK_RUN),runs/$(CLOCK_RUN)_clock_report.txt)
+CLOCK_GENERATOR := scripts/own_checks.mk scripts/clock_report.tcl scripts/flat_timing.load.tcl \
+  constraints/lsync_top.func.sdc constraints/lsync_common.sdc
+
+# $(1): level folder
+clock_final = $(if $(wildcard $(1)/final.v),$(if $(wildcard $(1)/final.spef),yes))
+CLOCK_LANE_FINAL := $(call clock_final,$(CHECK_LANE))
+CLOCK_TOP_FINAL := $(call clock_final,$(CHECK_TOP))
+CLOCK_LANE_NETLIST := $(if $(CLOCK_LANE_FINAL),$(CHECK_LANE)/final.v,$(CHECK_LANE_NETLIST))
+CLOCK_TOP_NETLIST := $(if $(CLOCK_TOP_FINAL),$(CHECK_TOP)/final.v,$(CHECK_TOP_NETLIST))
+CLOCK_LANE_DATA := $(if $(CLOCK_LANE_FINAL),final,$(CHECK_LANE_SOURCE))
+CLOCK_TOP_DATA := $(if $(CLOCK_TOP_FINAL),final,$(CHECK_TOP_SOURCE))
+CLOCK_PARASITICS := lane:$(if $(CLOCK_LANE_FINAL),extracted,$(if $(filter signoff,$(CHECK_LANE_SOURCE)),extracted,estimated)),top:$(if \
+  $(CLOCK_TOP_FINAL),extracted,$(if $(filter signoff,$(CHECK_TOP_SOURCE)),extracted,estimated))
+
+# $(1): LANE or TOP, $(2): corner
+clock_spef = $(if $(CLOCK_$(1)_FINAL),$(CHECK_$(1))/final.spef,$(call check_spef,$(CHECK_$(1)),$(2),$(CHECK_$(1)_SOURCE)))
+clock_database = $(if $(CLOCK_$(1)_FINAL),$(CHECK_$(1))/final.odb,$(if $(filter signoff,$(CHECK_$(1)_SOURCE)),$(CHECK_$(1))/signoff/layout/final.def,$(CHECK_$(1))/$(CHECK_$(1)_SOURCE).def))
+CLOCK_REPORT_DATA = $(CLOCK_TOP_NETLIST) $(CLOCK_LANE_NETLIST) \
+  $(foreach corner,$(CHECK_CORNERS),$(call clock_spef,TOP,$(corner)) $(call clock_spef,LANE,$(corner))) \
+  $(call clock_database,LANE) $(call clock_database,TOP)
 
 # $(1): corner, $(2): SDC, $(3): section
+clock_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))" \
+  CHECK_PARASITICS=$(CLOCK_PARASITICS) CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
+  CHECK_LANE_NETLIST=$(CLOCK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+  CHECK_LANE_SPEF=$(call clock_spef,LANE,$(1)) CHECK_TOP_SPEF=$(call clock_spef,TOP,$(1)) CHECK_REPORT=$(3)
+
+# $(1): corner
 define clock_report_run
 	log=$(CHECKS_DIR)/clock_report/$(1).log; \
-	echo "clock_report: measuring $(1), log in $$log"; \
-	$(call check_env,$(1),$(2)) CHECK_REPORT=$(3) \
+	echo "clock_report: measuring $(1) in a session of its own, log in $$log"; \
+	$(call clock_env,$(1),constraints/lsync_top.func.sdc,$(CHECKS_DIR)/clock_report/$(1).txt) \
 	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-	grep -E '^clock_report: (corner=|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; }; \
-	test -f $(3) || failed=1;
+	grep -E '^clock_report: (one scene|corner=|FAIL|PASS)' $$log || { tail -5 $$log; failed=1; }; \
+	test -f $(CHECKS_DIR)/clock_report/$(1).txt || { echo "clock_report: $(1) wrote no section"; failed=1; };
+endef
+
+# $(1): level name, $(2): LANE or TOP
+define clock_level_line
+	  database=$(call clock_database,$(2)); \
+	  if [ -f $$database ]; then \
+	    written=$$(date -u -r $$database '+%Y-%m-%d %H:%M UTC'); \
+	    built="after commit $$(git log -1 --format=%h --before=@$$(stat -c %Y $$database))"; \
+	    $(if $(CLOCK_FLOW_COMMIT),built="by the flow at commit $(CLOCK_FLOW_COMMIT)";) \
+	    echo "$(1): $$database, written $$written $$built."; \
+	  else \
+	    echo "$(1): $$database does not exist."; \
+	  fi;
 endef
 
 check-clocks: check-estimates
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@rm -f $(CHECKS_DIR)/clock_report/*
-	@failed=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(call clock_report_run,$(corner),constraints/lsync_top.func.sdc,$(CHECKS_DIR)/clock_report/$(corner).txt)) \
-	{ \
-	  echo "Clock insertion and crossing skew of lsync_top, flat, in mode func"; \
-	  echo ""; \
-	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC'), lane from $(CHECK_LANE_SOURCE), top from $(CHECK_TOP_SOURCE)."; \
-	  echo "Parasitics are $(subst :, ,$(subst $(comma),$(space)and$(space),$(CHECK_PARASITICS)))."; \
-	  if [ $(CHECK_PROPAGATED) = 0 ]; then echo "A level has no clock tree yet, so these figures are not a result."; fi; \
-	  if [ $(CHECK_PARASITICS) != lane:extracted,top:extracted ]; then \
-	    echo "Only extracted parasitics of both levels give the sign-off figures."; \
+	@if [ -n "$(CLOCK_RUN)" ] && [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
+	  echo "clock_report: CLOCK_RUN needs the final netlist and SPEF of both levels"; exit 1; \
+	fi
+	@for level in $(if $(CLOCK_LANE_FINAL),$(CHECK_LANE)) $(if $(CLOCK_TOP_FINAL),$(CHECK_TOP)); do \
+	  if [ $$level/final.spef -ot $$level/final.v ]; then \
+	    echo "clock_report: $$level/final.spef is older than its netlist"; exit 1; \
 	  fi; \
-	  echo "Limits: insertion 5.1 ns to every functional sink, skew 0.6 ns within each domain and on every crossing."; \
-	  echo "Sinks are flops and SRAM clock pins. Insertion is the arrival at the sink from its clock port without derates."; \
-	  echo "Skew in a domain is its largest minus its smallest insertion, and on a crossing the capture minus the launch."; \
+	done
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call clock_report_run,$(corner))) \
+	generator=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain -- $(CLOCK_GENERATOR))" ]; then generator="$$generator with local changes"; fi; \
+	{ \
+	  echo "Generated by make check-clocks (scripts/clock_report.tcl) at commit $$generator; do not edit."; \
 	  echo ""; \
-	  echo "Databases:"; \
+	  echo "Clock insertion and crossing skew of lsync_top, flat, in mode func$(if $(CLOCK_RUN), (run $(CLOCK_RUN)))"; \
+	  echo ""; \
+	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC'), lane from $(CLOCK_LANE_DATA), top from $(CLOCK_TOP_DATA)."; \
+	  $(call clock_level_line,lsync_lane,LANE) \
+	  $(call clock_level_line,lsync_top,TOP) \
+	  echo "Parasitics are $(subst :, ,$(subst $(comma),$(space)and$(space),$(CLOCK_PARASITICS)))."; \
+	  if [ $(CHECK_PROPAGATED) = 0 ]; then echo "A level has no clock tree yet, so these figures are not a result."; fi; \
+	  if [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
+	    echo "Only the final netlist and extracted parasitics of both levels give the report's figures."; \
+	  fi; \
+	  echo "Each corner was measured in a session that held that corner's libraries alone."; \
+	  echo "Limits: insertion 5.1 ns to every functional sink, skew 0.6 ns within each domain and on every"; \
+	  echo "crossing, and the four lane clock pins within 0.1 ns of each other."; \
+	  echo "Sinks are flops and SRAM clock pins. Insertion is the late arrival of the rising edge at the sink,"; \
+	  echo "from its clock port, without derates. Skew in a domain is its latest minus its earliest sink, and on"; \
+	  echo "a crossing the capture minus the launch."; \
+	  echo ""; \
+	  echo "Files read:"; \
 	  for file in $(CLOCK_REPORT_DATA); do \
 	    test -f $$file && echo "  $$file  $$(date -u -r $$file '+%Y-%m-%d %H:%M UTC')"; \
 	  done | sort -u; \
 	  echo ""; \
-	  cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_report/$(corner).txt); \
+	  cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_report/$(corner).txt) 2>/dev/null; \
 	} > $(CLOCK_REPORT); \
-	grep -h '^clock_report: \(corner=\|PASS\|FAIL\)' $(CHECKS_DIR)/clock_report/*.log > $(CLOCK_SUMMARY); \
+	grep -h '^clock_report: \(corner=\|FAIL\|PASS\)' $(CHECKS_DIR)/clock_report/*.log > $(CLOCK_SUMMARY); \
 	echo "clock_report: wrote $(CLOCK_REPORT) and $(CLOCK_SUMMARY)"; \
+	if [ -n "$(CLOCK_RECORD)" ]; then cp $(CLOCK_REPORT) $(CLOCK_RECORD); echo "clock_report: wrote $(CLOCK_RECORD)"; fi; \
 	if [ $$failed -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; \
-	echo "clock_report: PASS on $(CHECK_DATA) data"
+	if [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
+	  echo "clock_report: FAIL, lane from $(CLOCK_LANE_DATA) and top from $(CLOCK_TOP_DATA) give no result"; exit 1; \
+	fi; \
+	echo "clock_report: PASS on the final data of both levels"
 
-# Constraints without clk_qtr must fail for the missing domain and crossings
+# Two bad inputs must fail: constraints without clk_qtr for the missing domain and crossings, and constraints
+# that hold back the driver of u_lane3's clock pin by 0.8 ns for the lane pins' spread and the skews.
+CLOCK_BAD_SDC := $(CHECKS_DIR)/bad/clocks
 check-clocks-bad: check-estimates
-	@mkdir -p $(CHECKS_DIR)/bad
-	@sed '/-name clk_qtr\|get_clocks clk_qtr/d' constraints/lsync_top.func.sdc > $(CHECKS_DIR)/bad/lsync_top.func.sdc
-	@cp constraints/lsync_common.sdc $(CHECKS_DIR)/bad/
+	@mkdir -p $(CLOCK_BAD_SDC)/no_qtr $(CLOCK_BAD_SDC)/late_lane
+	@sed '/-name clk_qtr\|get_clocks clk_qtr/d' constraints/lsync_top.func.sdc > $(CLOCK_BAD_SDC)/no_qtr/lsync_top.func.sdc
+	@cp constraints/lsync_top.func.sdc $(CLOCK_BAD_SDC)/late_lane/
+	@printf '%s\n' '' '# Hold back the driver of u_lane3/clk_dev' \
+	  'set late_driver [get_pins -of_objects [get_nets -of_objects [get_pins u_lane3/clk_dev]] -filter "direction == output"]' \
+	  'set late_input [get_pins -of_objects [get_cells -of_objects $$late_driver] -filter "direction == input"]' \
+	  'set_assigned_delay -cell -from $$late_input -to $$late_driver 0.8' >> $(CLOCK_BAD_SDC)/late_lane/lsync_top.func.sdc
+	@cp constraints/lsync_common.sdc $(CLOCK_BAD_SDC)/no_qtr/
+	@cp constraints/lsync_common.sdc $(CLOCK_BAD_SDC)/late_lane/
 	@echo "clock_report: measuring with constraints that lack clk_qtr, expected to fail"
-	@if $(call check_env,slow_1p08V_125C,$(CHECKS_DIR)/bad/lsync_top.func.sdc) \
-	  CHECK_REPORT=$(CHECKS_DIR)/bad/clock_report.txt \
-	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/bad/clock_report.log 2>&1; then \
+	@if $(call clock_env,slow_1p08V_125C,$(CLOCK_BAD_SDC)/no_qtr/lsync_top.func.sdc,$(CLOCK_BAD_SDC)/no_qtr/report.txt) \
+	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $(CLOCK_BAD_SDC)/no_qtr/clock_report.log 2>&1; then \
 	  echo "clock_report: a design without clk_qtr passed"; exit 1; \
 	fi
-	@grep -m 1 'domain clk_qtr has no sinks' $(CHECKS_DIR)/bad/clock_report.log
-	@grep -m 1 'no clk_dev to clk_qtr crossing' $(CHECKS_DIR)/bad/clock_report.log
-	@echo "clock_report: the missing clock domain is reported, as it must be"
+	@grep -m 1 'domain clk_qtr has no sinks' $(CLOCK_BAD_SDC)/no_qtr/clock_report.log
+	@grep -m 1 'no clk_dev to clk_qtr crossing' $(CLOCK_BAD_SDC)/no_qtr/clock_report.log
+	@echo "clock_report: measuring with u_lane3's clock 0.8 ns late, expected to fail"
+	@if $(call clock_env,slow_1p08V_125C,$(CLOCK_BAD_SDC)/late_lane/lsync_top.func.sdc,$(CLOCK_BAD_SDC)/late_lane/report.txt) \
+	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $(CLOCK_BAD_SDC)/late_lane/clock_report.log 2>&1; then \
+	  echo "clock_report: a lane clock 0.8 ns late passed"; exit 1; \
+	fi
+	@grep -m 1 'FAIL lane clock pins spread' $(CLOCK_BAD_SDC)/late_lane/clock_report.log
+	@grep -m 1 'FAIL clk_dev skew' $(CLOCK_BAD_SDC)/late_lane/clock_report.log
+	@grep -m 1 'FAIL clk_dev to clk_qtr skew' $(CLOCK_BAD_SDC)/late_lane/clock_report.log
+	@echo "clock_report: the missing domain and the late lane are both reported, as they must be"
 
 # Top channel widths
 CHECK_TOP_DEF ?= $(if $(filter signoff,$(CHECK_TOP_SOURCE)),$(CHECK_TOP)/signoff/layout/final.def,$(CHECK_TOP)/$(CHECK_TOP_SOURCE).def)
