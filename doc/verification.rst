@@ -131,6 +131,60 @@ period too long (``+spacing_extra=1``). The monitor then reports a violation
 at every edge (63,763 in all), and the target passes only because the monitor
 fails.
 
+Clock insertion and crossing skew
+---------------------------------
+
+Sign-off times each level alone, so ``make check-clocks`` measures the clock
+insertion and the skews of the clk_dev family on the whole design. It links the
+top's final netlist with the lane netlist in all four lane instances and reads
+the SPEF that the layout flow extracted for each level, the lane's once for each
+instance. The limits are those of the clock distribution in *Ugento-LSYNC
+specification*. Each corner (slow_1p08V_125C and fast_1p32V_m40C) is measured
+in a session of its own, and the script stops if that session holds more than
+one scene or a library of another corner. With both corners loaded, a
+generated clock's source latency can be taken from the other corner.
+
+A sink is a flop or an SRAM clock pin. Clock gates and lockup latches are not
+sinks. Every figure uses the late arrival of the rising edge without derates.
+
+==========================  ==================================================================
+Figure                      Measured as
+==========================  ==================================================================
+insertion                   arrival at each sink from its clock port, the worst with its sink
+skew within a domain        latest minus earliest sink of clk_dev, clk_half, clk_qtr and
+                            clk_mgmt, with both sinks
+crossing skew               capture minus launch for every register pair between clk_dev and
+                            clk_half or clk_qtr, each direction apart, with the number of pairs
+                            and the worst pair
+lane clock pins             arrival at the first cell on each lane's clk_dev net, and the
+                            spread of the four
+==========================  ==================================================================
+
+The pairs are found by walking the functional inputs of every divided-clock
+sink back to the registers that launch them, and its outputs forward to the
+registers that capture them. Scan inputs are not followed. Asynchronous resets
+count, because their recovery and removal are timed against the capturing
+clock. A path between clk_half and clk_qtr would be listed as well, but the
+lanes never see clk_qtr and the top never sees clk_half, so none is found.
+
+The check fails when a figure is over its limit, when one of the four
+crossings with clk_dev has no pair, and when a level has no final netlist and
+SPEF. In the last case the figures are still written, from the latest layout
+stage with estimated parasitics, which is useful while the top is laid out.
+To keep the report as a run record, you give the run number::
+
+   make check-clocks CLOCK_RUN=006
+
+This writes ``runs/006_clock_report.txt``, whose header names the commit of
+the generator and each database with the commit before it was written. Set
+``CLOCK_FLOW_COMMIT`` when you know the commit that the flow ran from. Without
+``CLOCK_RUN`` the report stays in ``build/checks/clock_report.txt``.
+
+``make check-clocks-bad`` passes only if two bad inputs fail: constraints
+without clk_qtr must fail on the missing domain and crossings, and constraints
+that add 0.8 ns to the driver of ``u_lane3/clk_dev`` must fail on the lane pin
+spread, the clk_dev skew and the clk_dev to clk_qtr skew.
+
 Mutants
 -------
 
@@ -242,6 +296,7 @@ W1C same-cycle rule (a hardware set    not checked. The register port crosses cl
 and a software clear in one cycle      bench cannot place a clear in a given clk_dev cycle.
 leave the field set)                   It needs an assertion inside the register bank and the
                                        lane registers, which the design does not have yet
-timing of the divided-clock crossings  sign-off timing and the flat crossing-skew report
+timing of the divided-clock crossings  sign-off timing and the crossing-skew report
+                                       (``make check-clocks``)
 scan shift                             the scan shift simulation (``make check-scan``)
 =====================================  ========================================================
