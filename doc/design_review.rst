@@ -76,7 +76,8 @@ layout and sign-off runs is in the README.
      - serious
      - The SRAM is turned along the west edge with its pins facing east, and
        the north edge holds the input pins only.
-     - R6_COVER
+     - run 003, the lane's global route without overflow and its detailed
+       route without violations, with the 20 input pins on the north edge
    * - R7
      - The SYSREF pipeline put receive boundaries 6 cycles after transmit
        boundaries, and the corner-turn write took 9 cycles, not 8. The latency
@@ -93,7 +94,9 @@ layout and sign-off runs is in the README.
      - minor
      - One gate in the middle of the clock channel feeds the landing,
        rotation, bank and read registers and the SRAMs.
-     - R8_COVER
+     - make check-clocks, which finds every clk_qtr sink behind the one gate
+       (1,316 sinks in run 004), and the top's clock tree stage, which
+       places the gate in the middle of the clock channel
    * - R9
      - At a cable delay that is not a multiple of 8, a word mixes two
        multiframes and ``out_time`` was wrong.
@@ -118,7 +121,8 @@ layout and sign-off runs is in the README.
      - The clock trunk had a north-south leg on Metal5, which is horizontal.
      - minor
      - North-south legs run on TopMetal1 or Metal4.
-     - R12_COVER
+     - the top's clock tree stage, which holds the trunk and H-tree nets to
+       Metal4 to TopMetal1, with the routed trunk of run 004
    * - R13
      - SRAM inputs need up to 1.38 ns of hold at slow clock slews (0.64 ns at
        the fast corner).
