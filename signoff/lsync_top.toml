@@ -60,6 +60,8 @@ reason = "the chains are stitched by location after global placement, so the sca
 [[crossing]]
 scheme = "reset"
 from = ["rst_dev_n", "rst_mgmt_n"]
+to = ["u_clocks.u_rst_dev_sync.stage1", "u_clocks.u_rst_dev_sync.stage2", "u_clocks.u_rst_mgmt_sync.stage1",
+      "u_clocks.u_rst_mgmt_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a reset_sync in its own domain, and held inactive in shift"
 
@@ -67,8 +69,40 @@ reason = "asynchronous reset pins, each released through a reset_sync in its own
 [[crossing]]
 scheme = "reset"
 from = ["u_clocks.u_rst_dev_sync.stage2"]
+to = ["u_reg_port.u_dev_up_sync.stage1", "u_reg_port.u_dev_up_sync.stage2"]
 modes = ["func"]
 reason = "the synchronized clk_dev reset enters clk_mgmt only through the reset_sync u_reg_port.u_dev_up_sync, which withdraws the port's request while clk_dev is in reset"
+
+# Register port request into clk_dev
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+to = ["u_reg_port.u_request_sync.stage1"]
+modes = ["func"]
+reason = "the four-phase request crosses to clk_dev through the sync_2ff u_reg_port.u_request_sync"
+
+# Register port busy and acknowledge into clk_mgmt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.dev_busy"]
+to = ["u_reg_port.u_busy_sync.stage1"]
+modes = ["func"]
+reason = "the clk_dev side's busy flag crosses to clk_mgmt through the sync_2ff u_reg_port.u_busy_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.dev_ack"]
+to = ["u_reg_port.u_ack_sync.stage1"]
+modes = ["func"]
+reason = "the four-phase acknowledge crosses to clk_mgmt through the sync_2ff u_reg_port.u_ack_sync"
+
+# Held access into clk_dev
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+modes = ["func"]
+reason = "the held access loads only while both sides are idle, and the clk_dev copy loads it on the request from u_reg_port.u_request_sync"
 
 # Read data back to clk_mgmt
 [[crossing]]
@@ -77,21 +111,6 @@ from = ["u_reg_bank.access_rdata"]
 to = ["u_reg_port.reg_rdata"]
 modes = ["func"]
 reason = "the read data is held in clk_dev until the acknowledge, and reg_rdata loads it only once the acknowledge has passed the synchronizer u_reg_port.u_ack_sync"
-
-# Register port handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["*"]
-to = ["*stage1"]
-modes = ["func"]
-reason = "the request, the acknowledge and the clk_dev reset state cross between clk_mgmt and clk_dev through sync_2ff"
-
-# Held address, data and read data
-[[crossing]]
-scheme = "qualified"
-from = ["*u_reg_port*"]
-modes = ["func"]
-reason = "held values load only while the port is idle and are used after the synchronized request or acknowledge"
 
 # Register port address
 [[allow]]
