@@ -27,4 +27,26 @@ sim-poppy-noreset:
 	grep -m 2 'unknown after reset' $(POPPY_BUILD)/noreset.log; \
 	test $$status -ne 0 && grep -q 'control output unknown after reset' $(POPPY_BUILD)/noreset.log
 
+# Bench runs for the bring-ups and the divided-clock spacing check
+# $(1): cache folder, $(2): options, $(3): sources, $(4): top module, $(5): plusargs
+SIM_THREADS ?= 1
+sim_bench = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1) $(2) \
+  -DFUNCTIONAL +incdir+tb $(3) --top $(4) $(5)
+
+# Delays
+# Zero-delay runs drop the cells' specify blocks. Layout delays take the late value of each SDF triplet at the
+# slow corner and the early value at the fast corner, and the kit's negative hold limits stay negative.
+SIM_ZERO_DELAY := -nospecify
+SIM_SLOW_DELAYS := -sdf_mtm max +neg_tchk
+SIM_FAST_DELAYS := -sdf_mtm min +neg_tchk
+
+# Timing-check messages in a run log, and the unit of their times
+SIM_VIOLATION_PATTERN := timing check \S+ failed in (\S+) at tick (\d+)
+SIM_TICK_PS := 1
+
+# SDF from a routed database
+# The reset and constant arcs are written with their delays instead of zero.
+SDF_RUN = laypnr -threads 4 -no_splash -exit
+SDF_OPTIONS := -compute_unused_arcs
+
 endif
