@@ -111,13 +111,31 @@ set window [expr {[llength $middle] * $control_pin_tracks * $pin_pitch}]
 set window_west [expr {($die_x - $window) / 2}]
 set window_east [expr {($die_x + $window) / 2}]
 set edge_clearance [flow::microns $margin_x]
+
+# Spread the data outputs
+# They take evenly spaced spots along the south edge on both sides of the middle window, in bit order from
+# west to east, and the other pins are placed around them.
+set spread [lsort -dictionary [port_names $pins_spread]]
+set east [lmap name $east {expr {$name in $spread ? [continue] : $name}}]
+set spread_pitch [flow::microns [[$tech findLayer $pin_spread_layer] getPitch]]
+set west_length [expr {$window_west - $edge_clearance}]
+set east_length [expr {$die_x - $edge_clearance - $window_east}]
+set step [expr {($west_length + $east_length) / [llength $spread]}]
+set along [expr {$step / 2}]
+foreach name $spread {
+  set x [expr {$along < $west_length ? $edge_clearance + $along : $window_east + $along - $west_length}]
+  set x [expr {round($x / $spread_pitch) * $spread_pitch}]
+  place_pin -pin_name $name -layer $pin_spread_layer -location [list $x 0] -force_to_die_boundary
+  set along [expr {$along + $step}]
+}
+flow::say [format "%d data output pins spread %.2f um apart along the south edge" [llength $spread] $step]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $middle -region bottom:$window_west-$window_east
 set_io_pin_constraint -pin_names $west -region bottom:$edge_clearance-$window_west
 set_io_pin_constraint -pin_names $east -region bottom:$window_east-[expr {$die_x - $edge_clearance}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $edge_clearance -min_distance 2 -min_distance_in_tracks
-flow::say [format "pins: %d north, %d south in a %.1f um middle window, %d south-west, %d south-east" \
-  [llength $north] [llength $middle] $window [llength $west] [llength $east]]
+flow::say [format "pins: %d north, %d south in a %.1f um middle window, %d south-west, %d south-east, %d spread" \
+  [llength $north] [llength $middle] $window [llength $west] [llength $east] [llength $spread]]
 
 save_stage

@@ -19,6 +19,11 @@ set pins_south_east {out_* sync_req}
 # pin clear of the bus pins on either side.
 set control_pin_tracks 8
 
+# The data and valid outputs are spread evenly along the whole south edge, outside the middle window, so that
+# each of them runs straight down across the corner-turn SRAMs at the top on a TopMetal1 track of its own.
+set pins_spread {out_data* out_valid}
+set pin_spread_layer Metal4
+
 # Delay-buffer SRAM
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_orientation R90
