@@ -216,6 +216,54 @@ set gate_net [clock_net clock_tap_gate]
 [$gate findITerm CLK] connect $gate_net
 set gate_output [[[$gate findITerm GCLK] getNet] getName]
 
+# Run the clk_mgmt root beside the clk_dev trunk
+# In shift mode scan_clk drives both roots, and the register port's paths between them hold only if both
+# trees arrive together. Delay cells match them before routing but scale apart from wire afterwards, so
+# clk_mgmt follows the same path with the same repeaters up to a tap beside tap 0, which clocks the register
+# port's clk_dev side.
+set mgmt_root [$block findNet $mgmt_net]
+set mgmt_driver [net_driver $mgmt_root]
+set mgmt_sinks {}
+foreach iterm [$mgmt_root getITerms] {
+  if {$iterm ne $mgmt_driver} {
+    lappend mgmt_sinks $iterm
+    $iterm disconnect
+  }
+}
+set mgmt_start [center [$mgmt_driver getInst]]
+set mgmt_path [list $mgmt_start [list $west_x [lindex $mgmt_start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
+set mgmt_length 0
+foreach a [lrange $mgmt_path 0 end-1] b [lrange $mgmt_path 1 end] {
+  incr mgmt_length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+}
+set net $mgmt_root
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set inst [place_clock_cell $trunk_buffer clock_mgmt_trunk_$index [point_on $mgmt_path [expr {$mgmt_length * $index / $repeaters}]]]
+  [$inst findITerm A] connect $net
+  set net [clock_net clock_mgmt_trunk_$index]
+  [$inst findITerm X] connect $net
+  lappend clock_cells $inst
+  lappend clock_nets $net
+}
+set branch_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
+set inst [place_clock_cell $trunk_buffer clock_mgmt_branch [list $branch_x $channel_y]]
+[$inst findITerm A] connect $net
+set net [clock_net clock_mgmt_branch]
+[$inst findITerm X] connect $net
+lappend clock_cells $inst
+lappend clock_nets $net
+lassign [center $tap_cells(0)] tap_x tap_y
+set mgmt_tap [place_clock_cell $leaf_buffer clock_mgmt_tap [list $tap_x $tap_y]]
+[$mgmt_tap findITerm A] connect $net
+set mgmt_tap_net [clock_net clock_mgmt_tap]
+[$mgmt_tap findITerm X] connect $mgmt_tap_net
+lappend clock_cells $mgmt_tap
+foreach iterm $mgmt_sinks {
+  $iterm connect $mgmt_tap_net
+}
+flow::say [format "clk_mgmt root of %.0f um beside the trunk, %d repeaters, tap beside tap 0 for %d registers" \
+  [flow::microns [expr {$mgmt_length + abs($middle_x - $branch_x) + abs($branch_x - $tap_x)}]] [expr {$repeaters + 1}] [llength $mgmt_sinks]]
+
 # Route the trunk and H-tree wide
 # Their nets get double width and spacing on Metal4 to TopMetal1, so east-west runs take Metal5.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -233,9 +281,10 @@ if {[llength [info commands hook_trunk_layers]]} {
 }
 
 # Build the trees below the taps
-# The tree builder works only on the tap nets, the clk_qtr gate output and the clk_mgmt root, so the
+# The tree builder works only on the tap nets, the clk_qtr gate output and the clk_mgmt tap, so the
 # trunk and H-tree above them stay as placed.
-set tree_nets [concat [lmap index [lsort -integer [array names tap_nets]] {$tap_nets($index) getName}] [list $gate_output $mgmt_net]]
+set tree_nets [concat [lmap index [lsort -integer [array names tap_nets]] {$tap_nets($index) getName}] \
+  [list $gate_output [$mgmt_tap_net getName]]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
@@ -271,8 +320,7 @@ proc mean_arrival {net scene} {
 # Match the top's insertion to the lanes'
 # A lane register sees the arrival at its lane pin plus the lane's own latency. Each tap of the top and the
 # clk_qtr gate get delay cells ahead of them until their registers' mean arrival at the slow corner meets
-# that, and clk_mgmt is matched to clk_dev in the same way, so that in shift mode, where scan_clk drives
-# both trees, the register port's paths between them need no hold padding.
+# that. The clk_mgmt tap is then brought to tap 0, which stands beside it on the same path.
 set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] slow}]] + [lane_latency slow]}]
 flow::say [format "lane registers at %.3f ns at the slow corner, %.3f ns of it inside the lane" $lane_target [lane_latency slow]]
 
@@ -322,13 +370,7 @@ foreach index [lsort -integer [array names tap_nets]] {
   match_delay [list "[$tap_cells($index) getName]/A"] [[$tap_cells($index) findITerm X] getNet] $lane_target "tap $index"
 }
 match_delay [list "[$gate getName]/CLK"] [[$gate findITerm GCLK] getNet] $lane_target "clk_qtr gate"
-set dev_mean [mean [lmap index [array names tap_nets] {mean_arrival $tap_nets($index) slow}]]
-set mgmt_root [$block findNet $mgmt_net]
-set mgmt_loads [lmap iterm [$mgmt_root getITerms] {
-  if {![$iterm isInputSignal]} continue
-  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-}]
-match_delay $mgmt_loads $mgmt_root $dev_mean "clk_mgmt"
+match_delay [list "[$mgmt_tap getName]/A"] $mgmt_tap_net [mean_arrival $tap_nets(0) slow] "clk_mgmt tap"
 
 # Keep the trunk, H-tree and taps as built
 foreach inst $clock_cells {

@@ -97,26 +97,75 @@ proc fence_input_logic {group registers levels} {
   return $joined
 }
 
-# Keep each lane's landing registers in the clock channel under it
-# The lane's output budget allows for a short wire to registers right under the lane, and the clk_qtr
-# tree is planned to reach them there. Left free, the placer draws them down towards the four banks that
-# each of them feeds, up to 350 um from the lane.
+# Find the bank channel
+set bank_boxes [lmap inst [instances_of $bank_master] {$inst getBBox}]
+set set_a_foot [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMin}]]
+set set_b_top [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMax}]]
+set channel_foot [expr {$set_b_top + [flow::dbu $macro_halo]}]
+set channel_head [expr {$set_a_foot - [flow::dbu $macro_halo]}]
+
+# Collect the registers that a lane's pins feed
+proc landing_registers {lane patterns} {
+  global scan_flop
+  set registers {}
+  foreach register [get_fanout -from [get_pins [lmap pattern $patterns {string cat [$lane getName]/ $pattern}]]       -endpoints_only -only_cells] {
+    if {[get_full_name $register] ne "" && [get_property $register ref_name] eq $scan_flop} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+proc fence_registers {group registers} {
+  global block
+  foreach register $registers {
+    $group addInst [$block findInst [get_full_name $register]]
+  }
+  return [llength $registers]
+}
+
+# Land each lane's data in the bank channel under its pins
+# The data registers feed rotation multiplexers along the whole bank channel. Left in the clock channel,
+# each bit crossed set A once for every bank that it reached, and the crossings overfilled TopMetal1 there.
+# The lane spreads these pins along its south edge, and a band under them holds the registers, so a bit
+# crosses set A once on a two-pin wire of about 250 um, on a track of its own.
+set landing_boxes {}
+set middle [expr {($channel_foot + $channel_head) / 2}]
+set half_height [expr {[flow::dbu $landing_height] / 2}]
+foreach lane [instances_of $lane_master] {
+  set name [$lane getName]
+  set pin_xs {}
+  foreach iterm [$lane getITerms] {
+    foreach pattern $landing_data_pins {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        break
+      }
+    }
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}$pin_xs] - [flow::dbu $landing_margin]}]
+  set x1 [expr {[tcl::mathfunc::max {*}$pin_xs] + [flow::dbu $landing_margin]}]
+  lappend landing_boxes [list $x0 $x1]
+  set region [odb::dbRegion_create $block landing_$name]
+  odb::dbBox_create $region $x0 [expr {$middle - $half_height}] $x1 [expr {$middle + $half_height}]
+  set group [odb::dbGroup_create $region landing_$name]
+  set registers [landing_registers $lane $landing_data_pins]
+  flow::say [format "%d data registers of %s fenced in the bank channel from x = %.0f to %.0f um" \
+    [fence_registers $group $registers] $name [flow::microns $x0] [flow::microns $x1]]
+  flow::say "[fence_input_logic $group $registers $landing_logic_levels] gates before them fenced with them"
+}
+
+# Keep each lane's time registers in the clock channel under it
+# Only the block time, in the register bank, reads them, so they need not cross set A.
 foreach lane [instances_of $lane_master] {
   set name [$lane getName]
   set box [$lane getBBox]
-  set region [odb::dbRegion_create $block landing_$name]
+  set region [odb::dbRegion_create $block time_$name]
   odb::dbBox_create $region [$box xMin] $bank_top [$box xMax] [$box yMin]
-  set group [odb::dbGroup_create $region landing_$name]
-  set landing 0
-  set registers {}
-  foreach register [get_fanout -from [get_pins $name/out_*] -endpoints_only -only_cells] {
-    if {[get_full_name $register] ne "" && [get_property $register ref_name] eq $scan_flop} {
-      $group addInst [$block findInst [get_full_name $register]]
-      lappend registers $register
-      incr landing
-    }
-  }
-  flow::say "$landing landing registers of $name fenced in the clock channel"
+  set group [odb::dbGroup_create $region time_$name]
+  set registers [landing_registers $lane $landing_time_pins]
+  flow::say "[fence_registers $group $registers] time registers of $name fenced in the clock channel"
   flow::say "[fence_input_logic $group $registers $landing_logic_levels] gates before them fenced with them"
 }
 
@@ -172,12 +221,18 @@ flow::say "[fence_input_logic $group $registers $landing_logic_levels] gates bef
 # channel between the SRAM pins, so that only the landing data crosses set A and only the beamformer port
 # crosses set B. The block times stay out: they come from the landing registers and go to the register
 # bank, both north of set A.
-set bank_boxes [lmap inst [instances_of $bank_master] {$inst getBBox}]
-set set_a_foot [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMin}]]
-set set_b_top [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMax}]]
+# The landing fences are cut out of the channel, because a fence keeps every other cell out.
 set region [odb::dbRegion_create $block bank_channel]
-odb::dbBox_create $region [$core xMin] [expr {$set_b_top + [flow::dbu $macro_halo]}] [$core xMax] \
-  [expr {$set_a_foot - [flow::dbu $macro_halo]}]
+set band_foot [expr {$middle - $half_height}]
+set band_head [expr {$middle + $half_height}]
+odb::dbBox_create $region [$core xMin] $channel_foot [$core xMax] $band_foot
+odb::dbBox_create $region [$core xMin] $band_head [$core xMax] $channel_head
+set west [$core xMin]
+foreach span [lsort -integer -index 0 $landing_boxes] {
+  odb::dbBox_create $region $west $band_foot [lindex $span 0] $band_head
+  set west [lindex $span 1]
+}
+odb::dbBox_create $region $west $band_foot [$core xMax] $band_head
 set group [odb::dbGroup_create $region bank_channel]
 set channel_area 0.0
 foreach cell [get_cells $bank_channel_units] {
@@ -238,7 +293,7 @@ for {set round 0} {$round < $bank_channel_rounds} {incr round} {
   }
 }
 flow::say [format "%d cells of %s and their logic fenced in the bank channel, %.0f um2 in %.0f um2" [llength [$group getInsts]] \
-  $bank_channel_units $channel_area [expr {[flow::microns [$core dx]] * [flow::microns [expr {$set_a_foot - $set_b_top - 2 * [flow::dbu $macro_halo]}]]}]]
+  $bank_channel_units $channel_area [expr {[flow::microns [$core dx]] * [flow::microns [expr {$channel_head - $channel_foot}]]}]]
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -395,6 +395,68 @@ dict for {spot names} $crowds {
     incr moved
   }
 }
+
+# Bring the logic between stages along
+# A gate whose every neighbour is a moved stage or another such gate, such as the OR that merges the lanes'
+# answers, stays where global placement left it unless it is moved too. Left behind at the south edge, the
+# answer merge crossed both SRAM rows twice for every bit. Each such gate goes to the centre of its
+# neighbours, over a few rounds so that short trees and the buffers that placement put in them settle.
+set follows [dict create]
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16 || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set front [lmap name [dict keys $targets] {$block findInst $name}]
+for {set depth 0} {$depth < $pipeline_follow_depth} {incr depth} {
+  set next {}
+  foreach inst $front {
+    foreach gate [neighbours $inst] {
+      if {![[$gate getMaster] isBlock] && ![dict exists $targets [$gate getName]] && \
+          ![dict exists $follows [$gate getName]] && [[$gate getMaster] getName] ne $scan_flop && \
+          [$gate getGroup] eq "NULL" && [$gate getPlacementStatus] eq "PLACED"} {
+        dict set follows [$gate getName] $gate
+        lappend next $gate
+      }
+    }
+  }
+  set front $next
+}
+set carried {}
+for {set round 0} {$round < 2 * $pipeline_follow_depth} {incr round} {
+  dict for {name gate} $follows {
+    set around [neighbours $gate]
+    if {![llength $around]} {
+      continue
+    }
+    set free 0
+    foreach other $around {
+      if {![dict exists $targets [$other getName]] && ![dict exists $follows [$other getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {$free} {
+      continue
+    }
+    lassign [centroid $around] x y
+    $gate setLocation [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))}] \
+      [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+    $gate setPlacementStatus PLACED
+    lappend carried $name
+  }
+}
+flow::say "[llength [lsort -unique $carried]] gates between stages moved with them"
 flow::say [format "%d pipeline registers placed at %d spots, longest hop between stages %.0f um" \
   $moved [dict size $crowds] [flow::microns $worst_hop]]
 if {[flow::microns $worst_hop] > $pipeline_hop_limit} {
