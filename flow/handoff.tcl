@@ -1,26 +1,22 @@
-# Hand-off parasitics and netlist
+# Hand-off netlist and layout check
 
 source [file join [file dirname [info script]] lane common.tcl]
+source [flow::env FLOW_SETTINGS]
 
 set out_dir [flow::env HANDOFF_DIR]
 set top [flow::env FLOW_TOP]
 
-# Load the routed top
-read_lef [flow::env TECH_LEF]
-read_lef [flow::env CELL_LEF]
-foreach lef [flow::env MACRO_LEFS] {
-  read_lef $lef
-}
+# Load the routed level
 read_db [flow::env FLOW_INPUT]
 flow::say "opened [flow::env FLOW_INPUT]"
 
-# Extract the wires
-# The platform's extraction rules hold one RC model, so one SPEF serves every corner.
-source [file join [flow::env PLATFORM_DIR] setRC.tcl]
-extract_parasitics -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
-write_spef $out_dir/$top.spef
-flow::say "wrote $out_dir/$top.spef"
-
 # Write the netlist
-write_verilog $out_dir/$top.v
+# Fill cells carry no logic and have no timing view, so they are left out as in the flow's own netlist.
+write_verilog -remove_cells $fill_cells $out_dir/$top.v
 flow::say "wrote $out_dir/$top.v"
+
+# Check the wires
+# The router's extraction stops on a short or an open, and the hand-off stops with it. Its result is not
+# handed off, because the parasitics come from sign-off's extractor (flow/handoff_extract.tcl).
+extract_parasitics -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
+flow::say "the routed wires extract without faults"
