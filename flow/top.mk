@@ -116,7 +116,8 @@ $(eval $(call top_stage,clock_tree,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/clock_
 $(eval $(call top_stage,shift_hold,$(TOP_DIR)/clock_tree.odb,$(TOP_DIR)/shift_hold.odb))
 $(eval $(call top_stage,global_route,$(TOP_DIR)/shift_hold.odb,$(TOP_DIR)/global_route.odb))
 $(eval $(call top_stage,detail_route,$(TOP_DIR)/global_route.odb,$(TOP_DIR)/detail_route.odb))
-$(eval $(call top_stage,final,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/final.odb))
+$(eval $(call top_stage,eco,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/eco.odb))
+$(eval $(call top_stage,final,$(TOP_DIR)/eco.odb,$(TOP_DIR)/final.odb))
 
 # GDS merge
 # The kit's cells, the SRAMs and the routed lanes are merged into the routed top by KLayout.
@@ -160,6 +161,20 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/detail_place.odb flow/top/picture.tcl
 	  echo "flow: wrote $@"; \
 	else \
 	  tail -30 $(TOP_DIR)/logs/picture.log; rm -f $@; exit 1; \
+	fi
+
+# Crossing budget
+# Every cut across an SRAM row, the clock channel, the lane row and the bank channel must keep a quarter of
+# its tracks spare on the global route. The bad twin asks for 99% spare and must fail.
+TOP_BUDGET_RUN = $(TOP_ENV) BUDGET_ODB=$(TOP_DIR)/global_route.odb $(TOP_PNR_RUN) scripts/crossing_budget.tcl
+.PHONY: top-budget top-budget-bad
+top-budget: $(TOP_DIR)/global_route.odb
+	@BUDGET_REPORT=$(TOP_DIR)/reports/crossing_budget.rpt $(TOP_BUDGET_RUN) | grep -v '^read\|^generated'
+top-budget-bad: $(TOP_DIR)/global_route.odb
+	@if BUDGET_SPARE=0.99 BUDGET_REPORT=$(TOP_DIR)/reports/crossing_budget_bad.rpt $(TOP_BUDGET_RUN) > /dev/null; then \
+	  echo "crossing budget: passed a 99% spare demand"; exit 1; \
+	else \
+	  echo "crossing budget: fails a 99% spare demand, as it must"; \
 	fi
 
 .PHONY: lane-views top-synth top-floorplan top-place

@@ -6,15 +6,15 @@ set lane_count 4
 set lane_channel 20.0
 set lane_channel_limit 30.0
 
-# The clock channel holds the landing registers, the lane ends of every pipeline and the clock trunk, taps
-# and lane buffers, about 110,000 um2 after repair. At the plan's 40 um (113,000 um2) it was full, and the
-# legalizer pushed the buffers of lane outputs across both SRAM rows into the south strip.
-set clock_channel 80.0
+# The clock channel holds the block-time landing registers, the lane ends of every pipeline, the clock trunk
+# and taps, and carries about 390 nets east-west under lane 0 to the register bank. Metal3 and Metal5 give
+# 3.8 usable tracks per um there, so a quarter of them stays spare at 140 um. At 80 and 100 um they were full.
+set clock_channel 140.0
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# Wires cross the SRAM rows only on TopMetal1 over the macros and on every layer in the column channels,
-# which are made 80 um wide for that.
-set bank_column_channel 80.0
+# Each lane's data lands in the bank channel under its own pins, so the columns carry no more than a few
+# dozen wires and keep the plan's 20 um.
+set bank_column_channel 20.0
 
 # The bank channel holds the whole corner turn, whose rotation and read multiplexers take about 4,000
 # repair buffers on top of its 930 cells, about 180,000 um2 in all. At the plan's 70 um it overflowed into
@@ -61,6 +61,13 @@ set register_bank_height 400.0
 set block_time_units {u_ct_write/block_time*}
 set landing_logic_levels 2
 
+# Each lane's data and valid registers stand in the bank channel under its output pins, so that each bit
+# crosses set A once on a two-pin net. Its time registers stay in the clock channel under the lane.
+set landing_data_pins {out_data* out_valid}
+set landing_time_pins {out_time*}
+set landing_margin 10.0
+set landing_height 30.0
+
 # Pins by interface edge
 set pin_layer_vertical {Metal2 Metal4}
 set pin_layer_horizontal Metal3
@@ -81,18 +88,21 @@ set strap_layer_mid TopMetal1
 set strap_layer_top TopMetal2
 set strap_width_low 1.8
 set strap_width_mid 2.2
-set strap_width_top 6.0
+# TopMetal2 straps stay under 5 um, because wider metal needs 5 um of spacing on runs over 50 um and left
+# TopMetal2 no long signal track.
+set strap_width_top 4.0
 set strap_pitch_low_rows 20
 set strap_pitch_mid 75.0
 set strap_pitch_top 40.0
 
-# Straps over a corner-turn SRAM are closer than in the core, so that each macro, 118.78 um high, gets about
-# six Metal5 straps of each net across its Metal4 supply pins instead of one or two. TopMetal1 is the only
-# layer on which wires cross the SRAM rows north to south, so its straps there stay at the core's pitch.
+# Straps over a corner-turn SRAM are closer than in the core, so that each macro, 118.78 um high, gets three
+# Metal5 straps of each net across its Metal4 supply pins instead of one or two. TopMetal1 is the only
+# layer on which wires cross the SRAM rows north to south, so its straps there are twice as far apart as in
+# the core.
 set bank_strap_width_low 1.8
-set bank_strap_pitch_low 20.0
+set bank_strap_pitch_low 40.0
 set bank_strap_width_mid 2.2
-set bank_strap_pitch_mid 75.0
+set bank_strap_pitch_mid 150.0
 
 # Scan
 set clock_gate_cell sg13g2_slgcp_1
@@ -129,6 +139,9 @@ set pipeline_shared_pattern {*_shared*}
 set pipeline_lane_stages {*_lane*}
 set pipeline_lane_offset 15.0
 set pipeline_hop_limit 1000.0
+
+# Gates up to this many levels from a stage, with no other neighbours, move with the stages.
+set pipeline_follow_depth 4
 
 # Clock tree
 # The trunk and H-tree are placed buffers, and the tree builder works below their taps. Delay cells for
@@ -169,7 +182,13 @@ set antenna_margin 30
 # Detailed route and fill
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_time_limit 900
+# The router is given time to finish, and the run is judged on its finished result.
+set route_time_limit 5400
+
+# Repair on the routed wires
+# Shift hold between the clk_mgmt and clk_dev trees is repaired again on the extracted route.
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 
 # Antennas left by the detailed route are repaired on its wires and routed again within this bound.
 set antenna_route_time_limit 90
