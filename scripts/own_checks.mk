@@ -330,10 +330,33 @@ define scan_run
 	test $$status -eq 0 && test "$$(grep -v ': warning: ' $(5)/shift.log | tail -1)" = "SCAN PASS"
 endef
 
+# Bring-up after shifting
+# The bench shifts random data through every chain, leaves scan mode with both resets asserted and brings the
+# block up, which must reach its normal latency. Each netlist runs under a copy renamed for its wrapper in tb/gate.
+# The lane runs under the RTL top, whose own chains are tied off, so 16 scan outputs carry data there.
+# $(1): level, $(2): renamed netlists, $(3): scan outputs that must carry data, $(4): work folder, $(5): plusargs
+SCAN_BRINGUP_RTL := $(filter-out rtl/lane_% rtl/lsync_lane.sv rtl/sram_2p_256x32.sv,$(shell cat rtl/rtl.f))
+scan_rename = sed 's/^module $(1) (/module $(1)_gates (/' $(2) > $(3)
+define scan_bringup_run
+	@mkdir -p $(4)
+	@echo "scan_shift: bring-up of $(1) after shifting, log in $(4)/bringup.log"
+	@$(call sim_bench,$(4)/cache,$(SIM_ZERO_DELAY),$(BENCH_MODELS) $(2) $(BENCH_SOURCES),lsync_tb, \
+	  +test=scan_bringup +seed=1 +scan_chains=$(3) +period_ns=$(BENCH_PERIOD_NS) $(5)) > $(4)/bringup.log 2>&1; \
+	grep -v ': warning: ' $(4)/bringup.log | grep -e 'shift' -e 'scan mode' -e ' result: ' -e '^BENCH' | head -12; \
+	test "$$(grep -v '^- ' $(4)/bringup.log | grep -v ': warning: ' | tail -1)" = "BENCH PASS"
+endef
+
 check-scan: check-estimates
 	$(call scan_run,lsync_lane,4,$(CHECK_SCAN_LANE),,$(CHECKS_DIR)/scan/lsync_lane)
 	$(call scan_run,lsync_top,20,$(CHECK_SCAN_LANE) $(CHECK_SCAN_TOP),SCAN_TOP,$(CHECKS_DIR)/scan/lsync_top)
-	@echo "scan_shift: PASS, every chain of both levels"
+	@mkdir -p $(CHECKS_DIR)/scan/netlists
+	@$(call scan_rename,lsync_lane,$(CHECK_SCAN_LANE),$(CHECKS_DIR)/scan/netlists/lsync_lane_gates.v)
+	@$(call scan_rename,lsync_top,$(CHECK_SCAN_TOP),$(CHECKS_DIR)/scan/netlists/lsync_top_gates.v)
+	$(call scan_bringup_run,lsync_lane,$(SCAN_BRINGUP_RTL) $(CHECKS_DIR)/scan/netlists/lsync_lane_gates.v \
+	  tb/gate/lsync_lane_shim.sv,16,$(CHECKS_DIR)/scan/bringup_lane,)
+	$(call scan_bringup_run,lsync_top,rtl/lsync_pkg.sv $(CHECKS_DIR)/scan/netlists/lsync_top_gates.v tb/gate/lsync_top_shim.sv \
+	  $(CHECKS_DIR)/scan/netlists/lsync_lane_gates.v tb/gate/lsync_lane_shim.sv,20,$(CHECKS_DIR)/scan/bringup_top,)
+	@echo "scan_shift: PASS, every chain of both levels, and a bring-up after shifting at each"
 
 # A lane whose first scan flop has its scan enable tied low must lose the marker on that chain
 check-scan-bad: check-estimates
@@ -345,10 +368,27 @@ check-scan-bad: check-estimates
 	fi
 	@grep 'chain=.* of 24 bits ok\|SCAN FAIL' $(CHECKS_DIR)/bad/scan_shift.log
 	@echo "scan_shift: the broken chain is found, as it must be"
+	@echo "scan_shift: bring-up after shifting ones into a top whose alignment flag has no reset, expected to fail"
+	@$(call scan_rename,lsync_lane,$(CHECK_SCAN_LANE),$(CHECKS_DIR)/bad/lsync_lane_gates.v)
+	@$(call scan_rename,lsync_top,$(CHECK_SCAN_TOP),$(CHECKS_DIR)/bad/lsync_top_renamed.v)
+	@sed "/aligned_once\$$_DFF_PP0_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(CHECKS_DIR)/bad/lsync_top_renamed.v \
+	  > $(CHECKS_DIR)/bad/lsync_top_gates.v
+	@if cmp -s $(CHECKS_DIR)/bad/lsync_top_renamed.v $(CHECKS_DIR)/bad/lsync_top_gates.v; then \
+	  echo "scan_shift: the alignment flag was not found in $(CHECK_SCAN_TOP)"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory check-scan-bringup-bad > $(CHECKS_DIR)/bad/scan_bringup.log 2>&1; then \
+	  echo "scan_shift: a bring-up with a stuck alignment flag passed"; exit 1; \
+	fi
+	@grep -m 3 'BENCH FAIL' $(CHECKS_DIR)/bad/scan_bringup.log
+	@echo "scan_shift: the failed bring-up is found, as it must be"
 
-.PHONY: check-scan-lane-bad
+.PHONY: check-scan-lane-bad check-scan-bringup-bad
 check-scan-lane-bad:
 	$(call scan_run,lsync_lane,4,$(CHECKS_DIR)/bad/lane_scan_enable.v,,$(CHECKS_DIR)/bad/scan)
+
+check-scan-bringup-bad:
+	$(call scan_bringup_run,lsync_top,rtl/lsync_pkg.sv $(CHECKS_DIR)/bad/lsync_top_gates.v tb/gate/lsync_top_shim.sv \
+	  $(CHECKS_DIR)/bad/lsync_lane_gates.v tb/gate/lsync_lane_shim.sv,0,$(CHECKS_DIR)/bad/scan_bringup,+scan_fill=ones)
 
 # All five checks
 # Every check runs even after a failure, and the misses are listed at the end.

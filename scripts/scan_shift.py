@@ -10,6 +10,7 @@ LANE = "lsync_lane"
 FLOP_PREFIX = "sg13g2_sdf"
 LATCH = re.compile(r"sg13g2_dl[hl]")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 DATA_OUT = {"Q": False, "Q_N": True}
 
 
@@ -182,18 +183,20 @@ def is_output(master, pin):
 
 # Follow the chains
 def buffer_tree(design, port):
-    """Nets reached from a port through buffers and delay cells only."""
-    nets, todo = set(), [design.find(port)]
+    """Nets that carry a port's own level through buffers, delay cells and inverter pairs."""
+    seen, todo = set(), [(design.find(port), False)]
     while todo:
-        net = todo.pop()
-        if net in nets:
+        net, inverted = todo.pop()
+        if (net, inverted) in seen:
             continue
-        nets.add(net)
+        seen.add((net, inverted))
         for cell, pin in design.loads[net]:
             master, pins = design.cells[cell]
             if BUFFER.match(master) and "X" in pins:
-                todo.append(pins["X"])
-    return nets
+                todo.append((pins["X"], inverted))
+            elif INVERTER.match(master) and "Y" in pins:
+                todo.append((pins["Y"], not inverted))
+    return {net for net, inverted in seen if not inverted}
 
 
 def successors(design, net, scan_mode, scan_outputs):
@@ -214,7 +217,7 @@ def successors(design, net, scan_mode, scan_outputs):
                 found.append(("latch", cell, inverted))
             elif BUFFER.match(master) and pin == "A":
                 todo.append((pins.get("X"), inverted))
-            elif re.match(r"sg13g2_inv_\d", master) and pin == "A":
+            elif INVERTER.match(master) and pin == "A":
                 todo.append((pins.get("Y"), not inverted))
             elif re.match(r"sg13g2_and2_\d", master) and pin in ("A", "B"):
                 other = pins.get("B" if pin == "A" else "A")
