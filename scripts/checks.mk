@@ -42,7 +42,8 @@ ci-early: ci-lane lane-views top-synth
 	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
 	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
 
-ci: ci-function model-test fir-cases ci-lane ci-floorplan ci-floorplan-bad equivalence-lane ci-early
+ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
+  equivalence-lane ci-early
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
