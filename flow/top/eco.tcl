@@ -10,10 +10,21 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # Open both modes at both corners
 # The routed clk_dev tree moves against clk_mgmt, so shift hold is repaired here on the extracted wires,
 # with func setup and hold in view of the same repair.
-open_corners [flow::env FLOW_SDC] 1
-read_sdc -mode shift [flow::env SHIFT_SDC]
+# The func constraints go into a mode named first, because the first mode named replaces the default one
+# and drops what it holds. The shift mode gets its scenes before its constraints, whose port budgets measure
+# the clock tree of the mode that is current when they are read.
+load_corners
+read_db [flow::env FLOW_INPUT]
+set ::clock_tree_built 1
+set_mode func
+read_constraints [flow::env FLOW_SDC]
+set_mode shift
 define_scene shift_slow -mode shift -liberty [flow::env SLOW_LIBS]
 define_scene shift_fast -mode shift -liberty [flow::env FAST_LIBS]
+read_constraints [flow::env SHIFT_SDC]
+set_mode func
+load_parasitic_model
+set_dont_use $::place_dont_use
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 set scenes {slow fast shift_slow shift_fast}
 
