@@ -18,8 +18,9 @@ HANDOFF_SPEF_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.
 HANDOFF_EXTRACT_RUN ?= openroad -no_splash -threads 4 -exit
 
 # Timer for the constraints and the read-back
-# The views are timed by OpenSTA, as sign-off times them. The layout tool's timer takes the early arrival of
-# a budget's reference pin for output setup and came out 70 to 80 ps apart from sign-off on the lane's ports.
+# The views are timed by OpenSTA, as sign-off times them. On output checks the layout tool's timer takes the
+# early arrival of a budget's reference pin where OpenSTA takes the late one, and the reverse for hold, which
+# put it 70 to 80 ps apart from sign-off on the lane's ports.
 HANDOFF_TIMER ?= sta -no_splash -threads 4 -exit
 SIGNOFF ?= signoff
 HANDOFF_SIGNOFF_CORES ?= 4
@@ -112,7 +113,7 @@ handoff-check-$(1): handoff-$(1)
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)/timing_$(mode)_$(corner).tsv \
-	  $$(HANDOFF_TIMER) flow/handoff_timing.tcl)
+	  HANDOFF_INSERTION=$(HANDOFF_CHECK)/$(1)/insertion_$(mode)_$(corner).tsv $$(HANDOFF_TIMER) flow/handoff_timing.tcl)
 	@grep '^flow: $(mode) ' $(HANDOFF_CHECK)/$(1)/logs/timing_$(mode)_$(corner).log))
 	@sha256sum --quiet -c $(HANDOFF_WORK)/$(1)/source.sha256 \
 	  || { echo "handoff: the layout of $(1) changed after its views were written"; exit 1; }
@@ -146,7 +147,8 @@ handoff-check-bad:
 	@$(call handoff_run,$(HANDOFF_BAD)/timing.log,FLOW_TOP=lsync_lane HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
 	  HANDOFF_LIBS="$(call handoff_libs,lsync_lane,slow_1p08V_125C)" HANDOFF_NETLIST=$(HANDOFF_DIR)/lsync_lane/lsync_lane.v \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/lsync_lane/lsync_lane.slow_1p08V_125C.spef HANDOFF_SDC=$(HANDOFF_BAD)/lsync_lane.func.sdc \
-	  HANDOFF_FIGURES=$(HANDOFF_BAD)/figures/timing_func_slow_1p08V_125C.tsv $(HANDOFF_TIMER) flow/handoff_timing.tcl)
+	  HANDOFF_FIGURES=$(HANDOFF_BAD)/figures/timing_func_slow_1p08V_125C.tsv \
+	  HANDOFF_INSERTION=$(HANDOFF_BAD)/insertion.tsv $(HANDOFF_TIMER) flow/handoff_timing.tcl)
 	@if python3 flow/handoff_compare.py --report $(HANDOFF_CHECK)/lsync_lane/signoff/report.json \
 	  --figures $(HANDOFF_BAD)/figures/timing_*.tsv --tolerance $(HANDOFF_TOLERANCE_NS) \
 	  --out $(HANDOFF_BAD)/agreement.txt > $(HANDOFF_BAD)/compare.log 2>&1; then \

@@ -92,3 +92,19 @@ dict for {check value} $worst {
 }
 close $channel
 flow::say "wrote $figures"
+
+# Report the clock insertion
+# Each clock's latency runs from its port to the register clock pins, the figure that the chip's clock plan
+# must add to its arrival at the port.
+set channel [open [flow::env HANDOFF_INSERTION] w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  with_output_to_variable text [list report_clock_latency -clock $name -digits 4]
+  if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $text -> low high]} {
+    error "no latency of $name in its report:\n$text"
+  }
+  set line [join [list $mode $corner $name $low $high] \t]
+  puts $channel $line
+  flow::say [format "insertion %-6s %-16s %-9s %7.4f to %7.4f ns" $mode $corner $name $low $high]
+}
+close $channel
