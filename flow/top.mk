@@ -182,3 +182,11 @@ lane-views: $(LANE_LEF) $(LANE_LIBS)
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/grid.odb
 top-place: $(TOP_DIR)/reports/timing.rpt $(TOP_DIR)/place.png $(LANE_LIBS)
+
+# Placed cells by kind
+.PHONY: census
+census: $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb
+	@for level in lsync_lane lsync_top; do \
+	  CENSUS_ODB=$(BUILD)/$$level/final.odb CENSUS_REPORT=$(BUILD)/$$level/reports/census.rpt $(TOP_PNR_RUN) scripts/cell_census.tcl \
+	    | grep '^census:' && cat $(BUILD)/$$level/reports/census.rpt || exit 1; \
+	done
