@@ -376,8 +376,12 @@ the 0.3 ns skew inside a lane.
 
 The lane has 226 pins: 20 on the north edge and 206 on the south edge (6 of
 clock and control, 75 of the configuration bus, 115 of output and 10 of test).
-On Metal2 and Metal4, at a 0.48 um pitch, the south pins take about 100 um of
-the 725 um edge.
+The 64 data outputs and ``out_valid`` stand evenly spread along the whole south
+edge, about 10 um apart on Metal4, because at the top each of them runs
+straight down across the corner-turn SRAMs on a TopMetal1 track of its own.
+The other south pins are placed by the pin placer on Metal2 and Metal4 at a
+0.48 um pitch, with the clock and control pins in a 23 um window in the middle
+of the 693.60 um edge.
 
 Floorplan
 ---------
@@ -399,6 +403,11 @@ width, from w x 1.5 w = 0.79 mm2                     725 um
 height                                               1,090 um
 ===================================================  ==============
 
+Synthesis gave fewer cells than planned, so the outline frozen with the RTL is
+smaller. The core is 678.24 x 1,020.60 um and the die 693.60 x 1,035.72 um
+(0.718 mm2), at 51.8% utilization at the floorplan. The routed lane of run 006
+holds 17,739 placed cells (294,377 um2) besides fill.
+
 The average cell area of 18.5 um2 allows for scan flip-flops
 (sg13g2_sdfrbp_1, 18.24 x 3.78 um, 69 um2) making up about one cell in seven,
 with the other cells at about 10 um2.
@@ -418,53 +427,136 @@ and ``lane_pack`` with the output registers lines the south edge.
 Top
 ~~~
 
-The four lanes stand in a row along the north edge with 20 um channels
-between them (30 um at most). A clock channel 40 um wide runs east-west under
-the lane row and holds the landing registers under each lane. Below it the
-eight corner-turn SRAMs stand in four columns of two, one column per bank.
-Set A is placed in R0 with its pins facing down into a bank channel, and set B
-below that channel is placed in MX with its pins facing up, so each bank's
-logic serves both of its SRAMs from one channel.
+The four lanes stand in a row along the north edge with 20.16 um channels
+between them. A clock channel 140 um wide runs east-west under the lane row.
+Below it the eight corner-turn SRAMs stand in four columns of two, one column
+per bank, with 20 um channels between the columns. Set A is placed in R0 with
+its pins facing down into a 140 um bank channel, and set B below that channel
+is placed in MX with its pins facing up, so each bank's logic serves both of
+its SRAMs from one channel.
 
-The serializer and the beamformer registers sit at the south edge in the
-middle. ``reg_port`` and ``reg_bank`` sit on the west edge below the lane row,
-and ``top_clocks``, ``sysref_capture`` and ``sync_out`` in the southwest
-corner.
+Each lane's data and valid registers (``land_data``, ``land_valid``) stand in
+a 30 um band in the middle of the bank channel, under the lane's own output
+pins. Each bit then crosses set A once, straight down on a two-pin wire of
+about 250 um, and fans out to the rotation multiplexers inside the bank
+channel. The lane's time registers (``first_time``) stay in the clock channel
+under the lane, because only the block times in the register bank read them.
+The rest of the corner turn, the serializer and the bank registers fill the
+bank channel. ``reg_port`` and ``reg_bank`` sit on the west edge, the bank in
+the free area west of lane 0, and ``top_clocks``, ``sysref_capture`` and
+``sync_out`` in the southwest corner. The register bank's pipeline stages stand
+along their routes to the lanes, and the gates between them move with them.
 
-=================================================================  ================
-Width                                                              um
-=================================================================  ================
-lane row, 4 x 725 + 3 x 20                                         2,960
-SRAM row, 4 x 784.48 + 3 channels of 20                            3,198
-west strip and edge margins (plan)                                 about 100
-die width, set by the SRAM row                                     about 3,300
-=================================================================  ================
+Over a corner-turn SRAM, Metal1 to Metal4 are blocked, so only TopMetal1
+crosses an SRAM row north to south, at a 3.28 um pitch. The west strip and the
+column channels add Metal2 and Metal4 tracks. Along the clock and bank
+channels, Metal3 and Metal5 carry the east-west wires, and TopMetal2 runs over
+everything with straps narrower than 5 um, which keeps the wide-metal spacing
+off its tracks. Metal1 carries the rails and the cells' own wiring and is not
+counted.
 
-=================================================================  ================
-Height, north to south                                             um
-=================================================================  ================
-lane row                                                           1,090
-clock channel                                                      40
-corner-turn set A                                                  118.78
-bank channel (plan)                                                about 70
-corner-turn set B                                                  118.78
-south strip for the serializer and the southwest cluster (plan)    about 120
-north and south edge margins (plan)                                about 40
-die height                                                         about 1,600
-=================================================================  ================
+Crossing budget
+^^^^^^^^^^^^^^^
 
-The die is about 5.3 mm2. The lanes take 3.16 mm2 and the corner-turn SRAMs
-0.75 mm2, which leaves about 1.37 mm2. The 10,000 cells of the top need about
-0.19 mm2 of it, so the strips and channels are sized by their pins and wires
-rather than by cell area.
+Each cut below is crossed by the nets that have pins on both sides of it in
+the placed netlist. They are counted by ``make top-budget`` on the global
+route, and each cut must keep at least 25% of its tracks spare, after the
+straps and blocks and after the global route's reserve on each layer
+(TopMetal1 30%, Metal2 and Metal5 20%, Metal3 15%, Metal4 and TopMetal2 10%).
+The figures are from run 007.
 
-The first routed top (run 004) did not fit these channels. About 2,000 nets
-crossed the SRAM rows, where only TopMetal1 runs north to south, so the
-channels were widened: clock channel 80 um, bank channel 140 um, channels
-between the SRAM columns 80 um and the west strip 140 um, with the register
-bank west of lane 0. The die grew to 3,550 x 1,633 um (5.80 mm2). The lane
-channels stay at 20.16 um. This change of the floorplan has not yet had its
-own review, and the detailed route of the top does not close yet.
+=============================================  =====  ==============================================  ========  =====
+Cut                                            Nets   Largest interfaces                              Usable    Spare
+                                                                                                      tracks
+=============================================  =====  ==============================================  ========  =====
+set A (TopMetal1 over the SRAMs, Metal2 and    568    lane data and valid 260, gates between units    1,678     66%
+Metal4 in the west strip and the channels)            126, register bank 78, scan 45
+set B (same layers)                            122    beamformer port 68, corner turn 14, SYSREF 9    1,678     93%
+clock channel under lane 0 (Metal3, Metal5,    387    time of lanes 1 to 3 137, configuration bus     542       29%
+TopMetal2)                                            132, lane 0 time 46, register port 18
+clock channel at the west edge of lane 0       229    block times 115, configuration bus 37,          547       58%
+                                                      register port 24
+lane row over lane 0 (TopMetal2)               4      scan enable                                     178       98%
+bank channel at its middle (Metal3, Metal5,    366    rotation and read multiplexers                  542       32%
+TopMetal2)
+=============================================  =====  ==============================================  ========  =====
+
+Sizes
+^^^^^
+
+Each channel and strip is sized by what it holds and by the wires that cross
+it, and the die follows from them.
+
+=================================  ===========  ================================================================
+Piece                              um           Set by
+=================================  ===========  ================================================================
+lane row                           2,834.40     4 x 693.60 and 3 channels of 20.16
+SRAM row                           3,197.92     4 x 784.48 and 3 column channels of 20
+west strip                         140.16       the register port under its 83 pins, the trunk's way north and
+                                                the Metal2 and Metal4 tracks of set A's west end
+east strip                         11.84        the rest of the site grid
+die width                          3,370.08     west strip, SRAM row, east strip and two 10.08 um margins
+north strip                        20           the lane input buffers, one row piece above each lane
+lane                               1,035.72     the frozen lane outline
+clock channel                      140          387 nets under lane 0 at 3.8 usable tracks per um, with 25% spare
+set A, set B                       118.78 each  the SRAM
+bank channel                       140          366 nets at its middle at 3.9 usable tracks per um, with 25%
+                                                spare, and about 73,000 um2 of corner-turn cells
+south strip                        94.80        the southwest cluster and the 68 beamformer pins
+die height                         1,693.44     the stack with two 10.08 um margins
+=================================  ===========  ================================================================
+
+The die is 3,370.08 x 1,693.44 um (5.71 mm2). The lanes take 2.87 mm2 and the
+corner-turn SRAMs 0.75 mm2.
+
+Four arrangements were weighed.
+
+======================================================  ===========  ================================================
+Arrangement                                             Die (mm2)    Result
+======================================================  ===========  ================================================
+landing registers in the clock channel, 80 um clock     5.80         1,157 nets across set A against about 540
+channel, 80 um column channels (run 005)                             usable tracks, 1,817 router violations
+four columns of two facing one bank channel, landing    5.57         global-route overflow 149, 387 nets under
+in the bank channel, 20 um column channels, 100 um                   lane 0 against 391 usable tracks
+clock channel
+the same with a 140 um clock channel (chosen)           5.71         overflow 8, every cut at least 29% spare,
+                                                                     0 router violations (run 007)
+SRAMs turned R90, or stacked two wide                   about 6.0    larger die, no fewer crossings
+======================================================  ===========  ================================================
+
+The chosen arrangement keeps the plan's columns and the 20 um channels and
+only widens the clock channel by the tracks that the count asks for. Keeping
+each lane's block time by the lane and returning it on the configuration
+answer would have saved about 140 nets under lane 0, at the cost of an RTL
+change after the freeze.
+
+Cell count
+^^^^^^^^^^
+
+The top was planned at about 10,000 cells. Synthesis gives 6,851, and the
+routed top of run 007 holds 18,870 placed cells besides fill (``make
+census``). Repairs and the cells that the flow adds for the long top-level
+wires set the count: a net across the die is about 3.4 mm long at 180 MHz.
+
+=============================================  =======  ===========
+Kind                                           Cells    Area (um2)
+=============================================  =======  ===========
+logic gates from synthesis                     3,669    33,621
+registers                                      1,794    123,691
+pipeline stages                                820      56,537
+setup repair buffers                           3,288    31,485
+slew, capacitance and fanout repair buffers    3,262    37,504
+hold repair buffers                            1,901    14,532
+tie cells (one for each tied pin)              1,665    12,084
+antenna cells beside the lane pins             880      4,790
+clock distribution                             819      11,309
+scan enable trees, lockups and output gates    544      4,179
+port buffers                                   228      2,012
+all placed cells, fill left out                18,870   331,743
+=============================================  =======  ===========
+
+Most hold buffers serve the SRAM inputs, which need up to 1.38 ns of hold at
+slow clock slews. Nothing is padded and no function is cut to reach a count.
 
 Clock distribution
 ------------------
@@ -713,7 +805,7 @@ are kept with the run records.
      - flat skew report
    * - lane utilization and outline
      - 52%, 2:3 (tall)
-     - 725 x 1,090 um
+     - 725 x 1,090 um planned, 693.60 x 1,035.72 um frozen
      - floorplan check
    * - top channels between lanes
      - 30 um
