@@ -10,6 +10,9 @@ import sys
 MAX_CHECKS = ("setup", "output_setup", "recovery")
 MIN_CHECKS = ("hold", "output_hold", "removal")
 
+# Pulse width and period are checks on clock pins, not on paths, and the read-back does not repeat them.
+CLOCK_PIN_CHECKS = ("pulse_width", "min_period")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="sign-off's report.json of the level")
 parser.add_argument("--figures", required=True, nargs="+", help="read-back figures, one file per mode and corner")
@@ -30,11 +33,14 @@ if not slack or not slack.get("items"):
 
 signoff = {}
 for item in slack["items"]:
+    if item["name"].startswith("pending/"):
+        print(f"compare: sign-off's item {item['name']} is about the pending list, not a slack figure: {item.get('text')}")
+        continue
     parts = item["name"].split("/")
     if len(parts) != 3:
         sys.exit(f"compare: unparsed slack item {item['name']}")
     check, mode, corner = parts
-    if check == "pulse_width":
+    if check in CLOCK_PIN_CHECKS:
         continue
     match = re.match(r"(-?[0-9.]+(?:e-?\d+)?) ns", item.get("text", ""))
     if not match:

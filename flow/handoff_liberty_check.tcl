@@ -37,8 +37,17 @@ foreach {clock period} [string trim $::env(HANDOFF_CLOCKS)] {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
-set first [lindex [string trim $::env(HANDOFF_CLOCKS)] 0]
-set_output_delay 0 -clock $first [all_outputs]
+
+# Time each output against every clock, and no path between two clocks
+# A path between clocks would count from a launch edge far from time zero, which is no clock-to-output time.
+set groups {}
+foreach clock [all_clocks] {
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+  lappend groups -group $clock
+}
+if {[llength [all_clocks]] > 1} {
+  set_clock_groups -asynchronous {*}$groups
+}
 
 # Drive and load the pins inside the tables
 # With no slew and no load the tables are read below their first index, where the fast corner's
