@@ -4,7 +4,9 @@ Ugento-LSYNC design review
 The plan was reviewed twice by reviewers who had no part in it, who were given
 only the requirements and the plan, and who worked concrete cases through it
 step by step. R1 to R18 come from the first review and S1 to S6 from the
-second. Every fix is in the specification. The last column names the
+second. T1 to T4 come from a review of the widened top floorplan of run 005,
+which worked its numbers from the flow's scripts and the run records, and each
+was checked against the placed and routed databases before it was fixed. Every fix is in the specification. The last column names the
 testbench run, check or layout run that covers each case, and the state of the
 layout and sign-off runs is in the README.
 
@@ -211,3 +213,49 @@ layout and sign-off runs is in the README.
        holding register.
      - registers run, block times read across block boundaries through the
        snapshot
+   * - T1
+     - The landing registers stood in the clock channel, but their only loads,
+       the rotation multiplexers, stand along the whole bank channel, so each
+       lane bit crossed set A once for each bank that it reached. Run 005 had
+       1,157 nets across set A against about 540 usable TopMetal1 tracks.
+     - serious
+     - Each lane's data and valid registers stand in a band of the bank
+       channel under the lane's output pins, which the lane spreads about
+       10 um apart along its south edge. Each bit crosses set A once, straight
+       down. The lane's time registers stay in the clock channel. With the
+       registers moved but the lane's pins still bunched in 54 um, the global
+       route still overflowed TopMetal1 by 752 over set A.
+     - run 007, 568 nets across set A against 1,678 usable tracks (66%
+       spare), global-route overflow 8, 0 router violations; make top-budget
+   * - T2
+     - About 320 nets run east-west under lane 0 to the register bank west of
+       it (the time of lanes 1 to 3, the configuration bus, the register port),
+       against about 304 tracks of the 80 um clock channel.
+     - serious
+     - Counted on run 007's placement: 387 nets under lane 0, and 391 usable
+       Metal3 and Metal5 tracks at 100 um. The clock channel is 140 um, which
+       gives 542 usable tracks. Keeping the block times by the lanes would
+       have needed an RTL change after the freeze.
+     - run 007, 387 nets under lane 0 against 542 usable tracks (29% spare);
+       make top-budget
+   * - T3
+     - 6.0 um TopMetal2 straps fall under the 5.0 um spacing for wide metal,
+       which left TopMetal2 no long signal track, and the bank straps took
+       about 180 TopMetal1 tracks over each SRAM row.
+     - minor
+     - TopMetal2 straps are 4.0 um wide. The bank grid has Metal5 straps every
+       40 um and TopMetal1 straps every 150 um, and 45 TopMetal1 straps cross
+       set A.
+     - run 007, the top's IR drop in sign-off and the summed IR check
+   * - T4
+     - clk_mgmt was matched to the 4 mm clk_dev path with 3 to 6 delay cells,
+       which scale apart from wire, so after routing clk_dev came 0.4 ns later
+       and shift hold failed by 0.253 ns in the register port.
+     - serious
+     - clk_mgmt runs beside the clk_dev trunk with the same repeaters and
+       wire rule to a tap beside tap 0, which clocks the register port's
+       clk_dev side, so only one delay cell is left. Shift hold is repaired
+       again on the routed, extracted wires with both modes and both corners
+       loaded.
+     - run 007, clk_mgmt sinks 0.009 ns apart and shift hold +0.08 ns at the
+       fast corner after the repair stage, and sign-off's slack check
