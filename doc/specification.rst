@@ -438,7 +438,7 @@ its SRAMs from one channel.
 Each lane's data and valid registers (``land_data``, ``land_valid``) stand in
 a 30 um band in the middle of the bank channel, under the lane's own output
 pins. Each bit then crosses set A once, straight down on a two-pin wire of
-about 250 um, and fans out to the rotation multiplexers inside the bank
+about 330 um, and fans out to the rotation multiplexers inside the bank
 channel. The lane's time registers (``first_time``) stay in the clock channel
 under the lane, because only the block times in the register bank read them.
 The rest of the corner turn, the serializer and the bank registers fill the
@@ -463,15 +463,18 @@ the placed netlist. They are counted by ``make top-budget`` on the global
 route, and each cut must keep at least 25% of its tracks spare, after the
 straps and blocks and after the global route's reserve on each layer
 (TopMetal1 30%, Metal2 and Metal5 20%, Metal3 15%, Metal4 and TopMetal2 10%).
-The figures are from run 007.
+TopMetal1's tracks stand 2.28 um apart in the kit's routing view, but a wire
+and its spacing take 3.28 um, so TopMetal1 is counted at 3.28 um. The
+figures are from run 007.
 
 =============================================  =====  ==============================================  ========  =====
 Cut                                            Nets   Largest interfaces                              Usable    Spare
                                                                                                       tracks
 =============================================  =====  ==============================================  ========  =====
-set A (TopMetal1 over the SRAMs, Metal2 and    568    lane data and valid 260, gates between units    1,678     66%
+set A (TopMetal1 over the SRAMs, Metal2 and    568    lane data and valid 260, gates between units    1,466     61%
 Metal4 in the west strip and the channels)            126, register bank 78, scan 45
-set B (same layers)                            122    beamformer port 68, corner turn 14, SYSREF 9    1,678     93%
+set A under one lane (TopMetal1 only)          64-74  the lane's data and valid 65                    134-206   46%
+set B (same layers as set A)                   122    beamformer port 68, corner turn 14, SYSREF 9    1,466     92%
 clock channel under lane 0 (Metal3, Metal5,    387    time of lanes 1 to 3 137, configuration bus     542       29%
 TopMetal2)                                            132, lane 0 time 46, register port 18
 clock channel at the west edge of lane 0       229    block times 115, configuration bus 37,          547       58%
@@ -490,7 +493,7 @@ it, and the die follows from them.
 =================================  ===========  ================================================================
 Piece                              um           Set by
 =================================  ===========  ================================================================
-lane row                           2,834.40     4 x 693.60 and 3 channels of 20.16
+lane row                           2,834.88     4 x 693.60 and 3 channels of 20.16, centred over the SRAM row
 SRAM row                           3,197.92     4 x 784.48 and 3 column channels of 20
 west strip                         140.16       the register port under its 83 pins, the trunk's way north and
                                                 the Metal2 and Metal4 tracks of set A's west end
@@ -498,12 +501,13 @@ east strip                         11.84        the rest of the site grid
 die width                          3,370.08     west strip, SRAM row, east strip and two 10.08 um margins
 north strip                        20           the lane input buffers, one row piece above each lane
 lane                               1,035.72     the frozen lane outline
-clock channel                      140          387 nets under lane 0 at 3.8 usable tracks per um, with 25% spare
+clock channel                      140          387 nets under lane 0 at 3.9 usable tracks per um, with 25% spare
 set A, set B                       118.78 each  the SRAM
 bank channel                       140          366 nets at its middle at 3.9 usable tracks per um, with 25%
                                                 spare, and about 73,000 um2 of corner-turn cells
 south strip                        94.80        the southwest cluster and the 68 beamformer pins
-die height                         1,693.44     the stack with two 10.08 um margins
+die height                         1,693.44     the stack, each piece rounded up to whole 3.78 um rows, with two
+                                                10.08 um margins
 =================================  ===========  ================================================================
 
 The die is 3,370.08 x 1,693.44 um (5.71 mm2). The lanes take 2.87 mm2 and the
@@ -533,9 +537,9 @@ change after the freeze.
 Cell count
 ^^^^^^^^^^
 
-The top was planned at about 10,000 cells. Synthesis gives 6,851, and the
-routed top of run 007 holds 18,870 placed cells besides fill (``make
-census``). Repairs and the cells that the flow adds for the long top-level
+The top was planned at about 10,000 cells. Synthesis gives 6,859, of which
+562 are buffers that repair replaces, and the routed top of run 007 holds
+18,870 placed cells besides fill (``make census``). Repairs and the cells that the flow adds for the long top-level
 wires set the count: a net across the die is about 3.4 mm long at 180 MHz.
 
 =============================================  =======  ===========
@@ -645,6 +649,17 @@ straps are the lane's supply pins. After the SRAM is turned, its Metal4 supply
 pins run east-west, and the TopMetal1 straps reach them through stacked vias
 where they cross. The top adds TopMetal2 straps over everything, and a
 Metal5 and TopMetal1 grid over the corner-turn SRAMs and the top's logic.
+
+The top's TopMetal2 straps are its supply pins. They are 4.0 um wide, with a
+VDD and a VSS strap in every 40 um, and run east-west over the whole die,
+lanes included. They stay under 5 um, because wider TopMetal2 needs 5 um of
+spacing on runs over 50 um, which would leave it no long signal track. The
+chip grid must join every strap along its length from above, as the IR check
+assumes, and the straps must not be fed from one edge alone. TopMetal1 runs
+every 75 um in the core, and over the SRAMs every 150 um, with Metal5 straps
+every 40 um across their Metal4 supply pins. TopMetal1 and TopMetal2 have a
+25% minimum density, which the straps alone do not reach, so the chip's fill
+must cover the block.
 
 The static IR-drop limit of 3% per rail is shared equally between the levels,
 because their drops add. A lane may drop 1.5% (18 mV at 1.2 V) from its

@@ -7,6 +7,7 @@ read_db [flow::env BUDGET_ODB]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set report [open [flow::env BUDGET_REPORT] w]
 set spare_limit [expr {[info exists ::env(BUDGET_SPARE)] ? $::env(BUDGET_SPARE) : 0.25}]
 
@@ -80,14 +81,16 @@ proc net_points {net} {
 # Count the nets that must cross each cut
 # The lanes' pins on their south edges count as part of the clock channel.
 set pin_reach [flow::dbu 1.0]
-# A net crosses a row when it has pins both north and south of it, and a vertical cut when it has pins
+# A net crosses a row when it has pins both north and south of it, and the part of a row under a lane when
+# all its pins lie within the lane's width. It crosses a vertical cut when it has pins
 # both west and east of it within the cut's height. The vertical cuts run through the middle of lane 0, the
 # way of every net from lanes 1 to 3 to the register bank west of it, and along its west edge, which every
 # net from a lane to the register bank passes. Metal1 carries the rails and the cells' own wiring, so only
 # Metal2 and up count as tracks.
 set cuts [list \
-  [list "set A" y $a_foot $a_head [$core xMin] [$core xMax]] \
-  [list "set B" y $b_foot $b_head [$core xMin] [$core xMax]] \
+  [list "set A" y $a_foot $a_head [$die xMin] [$die xMax]] \
+  [list "set B" y $b_foot $b_head [$die xMin] [$die xMax]] \
+  {*}[lmap lane $lanes {list "set A under [$lane getName]" y $a_foot $a_head [[$lane getBBox] xMin] [[$lane getBBox] xMax]}] \
   [list "clock channel at the west edge of lane 0" x $lane_west $lane_west $a_head [expr {$lane_foot + $pin_reach}]] \
   [list "clock channel under lane 0" x $lane_x $lane_x $a_head [expr {$lane_foot + $pin_reach}]] \
   [list "lane row over lane 0" x $lane_x $lane_x [expr {$lane_foot + $pin_reach}] [$core yMax]] \
@@ -108,13 +111,18 @@ foreach net [$block getNets] {
     lassign $cut name axis low high span_low span_high
     set before 0
     set after 0
+    set outside 0
     foreach point $points {
       lassign $point x y
       if {$axis eq "y"} {
+        if {$x < $span_low || $x > $span_high} { set outside 1 }
         if {$y < $low} { set before 1 } elseif {$y > $high} { set after 1 }
       } elseif {$y >= $span_low && $y <= $span_high} {
         if {$x < $low} { set before 1 } elseif {$x > $high} { set after 1 }
       }
+    }
+    if {$outside} {
+      continue
     }
     if {$before && $after} {
       dict incr counts($name) [unit_of $net]
@@ -186,6 +194,11 @@ proc free_tracks {layer axis position span_low span_high} {
   set spacing [$layer getSpacing]
   set half [expr {[$layer getWidth] / 2 + $spacing}]
   set tracks [expr {$axis eq "y" ? [$grid getGridX] : [$grid getGridY]}]
+
+  # Count a layer whose tracks are closer than a wire and its spacing at that pitch
+  # TopMetal1's tracks stand 2.28 um apart, but a wire and its spacing take 3.28 um.
+  set step [expr {[llength $tracks] > 1 ? [lindex $tracks 1] - [lindex $tracks 0] : [$layer getPitch]}]
+  set scale [expr {min(1.0, double($step) / ([$layer getWidth] + $spacing))}]
   set boxes {}
   foreach box [blockages $layer] {
     lassign $box x0 y0 x1 y1
@@ -213,7 +226,7 @@ proc free_tracks {layer axis position span_low span_high} {
       incr free
     }
   }
-  return [list $total $free]
+  return [list [expr {round($total * $scale)}] [expr {round($free * $scale)}]]
 }
 
 # Report each cut against its tracks
