@@ -114,7 +114,7 @@ handoff-check-$(1): handoff-$(1)
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)/timing_$(mode)_$(corner).tsv \
 	  HANDOFF_INSERTION=$(HANDOFF_CHECK)/$(1)/insertion_$(mode)_$(corner).tsv $$(HANDOFF_TIMER) flow/handoff_timing.tcl)
-	@grep '^flow: $(mode) ' $(HANDOFF_CHECK)/$(1)/logs/timing_$(mode)_$(corner).log))
+	@grep '^flow: \($(mode) \|insertion\)' $(HANDOFF_CHECK)/$(1)/logs/timing_$(mode)_$(corner).log))
 	@sha256sum --quiet -c $(HANDOFF_WORK)/$(1)/source.sha256 \
 	  || { echo "handoff: the layout of $(1) changed after its views were written"; exit 1; }
 	@echo "handoff: $(1) slack by sign-off"

@@ -95,11 +95,12 @@ flow::say "wrote $figures"
 
 # Report the clock insertion
 # Each clock's latency runs from its port to the register clock pins, the figure that the chip's clock plan
-# must add to its arrival at the port.
+# must add to its arrival at the port. Inside a block that stands as a timing view, the view's own clock tree
+# delay is added.
 set channel [open [flow::env HANDOFF_INSERTION] w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  with_output_to_variable text [list report_clock_latency -clock $name -digits 4]
+  with_output_to_variable text [list report_clock_latency -clock $name -include_internal_latency -digits 4]
   if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $text -> low high]} {
     error "no latency of $name in its report:\n$text"
   }
