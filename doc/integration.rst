@@ -4,79 +4,184 @@ Ugento-LSYNC integration notes
 Ugento-LSYNC is delivered as one hard block, ``lsync_top``, which takes four
 JESD204B lanes from the PHY and hands aligned, filtered and corner-turned
 samples to the beamformer. The digitizer ASIC contains four of these blocks.
-Each block is planned at about 3,300 x 1,600 um and contains its four lane
-partitions, so the chip sees a single macro with one clock pin per domain and
-one supply.
+The block measures 3,370.08 x 1,693.44 um and contains its four lane
+partitions (``lsync_lane``, 693.6 x 1,035.72 um each), so the chip sees a
+single macro with one clock pin per domain and one supply.
 
-These notes cover what you need to place the block, clock it, power it, bring
-it up and test it. The ports and registers are specified edge by edge in
-*Ugento-LSYNC interface*, and the floorplan and budgets in *Ugento-LSYNC
-specification*.
+These notes cover what you need to place the block, time it, clock it, power
+it and bring it up. The ports and registers are specified in *Ugento-LSYNC
+interface*, and the floorplan, clocking and budgets in *Ugento-LSYNC
+specification*. The README states whether the delivered views are signed off.
 
 Views
 -----
 
-The Makefile builds all views from a clean checkout of the project.
+``make handoff`` writes the views of both levels from their routed databases
+into ``build/handoff/lsync_top/`` and ``build/handoff/lsync_lane/``. Each
+level must have been routed first (``make signoff`` builds everything in
+order). For chip integration you need the ``lsync_top`` files alone.
 
-===============  ====================================================================
-View             Contents
-===============  ====================================================================
-GDS              the whole block with the four lanes merged in
-LEF              outline, pins, and obstructions on every layer through TopMetal2
-Liberty          timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-Verilog netlist  gate-level netlist with the scan chains stitched
-SPEF             extracted parasitics, one file per corner
-SDC              constraints for ``func`` and for ``shift``
-===============  ====================================================================
+=====================================  =================================================================
+File                                   Contents and use
+=====================================  =================================================================
+``lsync_top.gds``                      the whole block, the four routed lanes and all SRAMs merged in.
+                                       Merge it into the chip GDS in place of the LEF abstract.
+``lsync_top.lef``                      outline, signal and supply pins, and obstructions on every layer
+                                       from Metal1 to TopMetal2 over the whole outline. Read it into the
+                                       chip floorplan and router.
+``lsync_top_<corner>.lib``             timing model at slow_1p08V_125C, typ_1p20V_25C and
+                                       fast_1p32V_m40C, each written in a session with that corner
+                                       alone. Use it for chip timing with the block as one cell.
+``lsync_top.v``                        gate-level netlist with the scan chains stitched and the lanes as
+                                       instances of ``lsync_lane``. Fill cells are left out.
+``lsync_top.<corner>.spef``            extracted top-level wires at each corner, for timing the netlist
+``lsync_top.func.sdc``,                the block's constraints in each mode, with clocks, generated
+``lsync_top.shift.sdc``                clocks, port budgets and every exception with its reason
+=====================================  =================================================================
 
-The kit has no SRAM view at fast_1p32V_m40C, so the fast views use the SRAMs'
-fast_1p32V_m55C data. Figures that rest on an abstract or typical-only SRAM
-model are marked as estimates in the run records. The README states whether
-the delivered views are signed off.
+The lane's folder holds the same set for ``lsync_lane``. You need it only to
+time the block flat. In that case read ``lsync_lane.v`` and ``lsync_top.v``,
+link ``lsync_top``, and read the lane SPEF once for each instance with
+``read_spef -path u_lane0`` to ``u_lane3``.
+
+The parasitics come from OpenROAD's extractor with the kit's rules, as
+sign-off extracts them. The rules hold one nominal model, so the slow SPEF
+carries 12% more capacitance and the fast SPEF 12% less, the spread that
+sign-off uses for its own parasitic corners. The kit has no SRAM view at
+fast_1p32V_m40C, so every fast figure pairs the cells' fast_1p32V_m40C view
+with the SRAMs' fast_1p32V_m55C view.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files are written by ``make handoff`` from
+``constraints/lsync_top.<mode>.sdc`` and ``constraints/lsync_common.sdc`` and
+need no other file. They set ``clock_tree_built``, so every clock is
+propagated, and they are meant for the routed netlist with its SPEF.
+
+Port budgets count from the mean clock arrival at the block's registers. On
+the routed block that arrival is represented by one register clock pin, the
+pin nearest the mean at the slow and the fast corner, and the hand-off file
+names it with ``-reference_pin``. Sign-off picks the nearest pin at each
+corner on its own, which moves port slack by at most 2.9 ps (below).
+
+For chip timing with the Liberty view, write the chip's own constraints for the
+block's pins from *Ugento-LSYNC specification*, section Ports. The Liberty
+views were written without the SDC's driving cells and case analysis, so one
+view serves both modes and the chip's own cells drive the pins.
+
+Agreement with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every view back. The LEF goes into the placer,
+which must place the block exactly where it is put, and its pins must match the
+netlist's ports one to one. The three Liberty views go into the timer, where
+every port must have its pin and the clock-to-output times must fall from slow
+through typical to fast. The netlist, SPEF and SDC of each mode go into the
+timer at each corner, and the worst slack of every check type must agree with
+the figures of ``signoff run <level> --only slack`` on the same layout within
+5 ps. ``make handoff-check-bad`` shows each of these checks failing on a
+damaged view.
+
+==========  =====  ================  ===============  =============  ==============  ============
+Level       Mode   Corner            Setup, sign-off  Setup, views   Hold, sign-off  Hold, views
+==========  =====  ================  ===============  =============  ==============  ============
+lsync_top   func   slow_1p08V_125C   0.0890           0.0890         0.2273          0.2273
+lsync_top   func   typ_1p20V_25C     1.7211           1.7227         0.1369          0.1369
+lsync_top   func   fast_1p32V_m40C   1.9469           1.9486         0.0585          0.0585
+lsync_top   shift  slow_1p08V_125C   25.2275          25.2256        0.2009          0.2026
+lsync_top   shift  typ_1p20V_25C     26.6102          26.6082        0.1012          0.1030
+lsync_top   shift  fast_1p32V_m40C   27.4058          27.4082        0.0333          0.0312
+lsync_lane  func   slow_1p08V_125C   0.4889           0.4896         0.1824          0.1824
+lsync_lane  func   typ_1p20V_25C     1.8136           1.8152         0.1364          0.1364
+lsync_lane  func   fast_1p32V_m40C   2.1659           2.1659         0.0620          0.0620
+lsync_lane  shift  slow_1p08V_125C   17.7158          17.7158        0.1824          0.1824
+lsync_lane  shift  typ_1p20V_25C     18.1451          18.1451        0.1294          0.1291
+lsync_lane  shift  fast_1p32V_m40C   18.3944          18.3944        0.0620          0.0620
+==========  =====  ================  ===============  =============  ==============  ============
+
+Slack is in ns, setup including recovery and output budgets, hold including
+removal and output budgets. The largest difference of any check type was
+2.9 ps at the top and 1.6 ps in the lane. The full tables are
+``build/handoff/check/<level>/agreement.txt``.
 
 Placement and pins
 ------------------
 
-The block uses all routing layers through TopMetal2, so chip nets cannot
-cross it. Route to each pin from the edge on which it stands.
+The LEF obstructs every routing layer through TopMetal2 over the whole
+outline, so chip nets cannot cross the block. Route to each pin from the edge on
+which it stands. Positions are measured along the edge from the block's
+lower left corner, as ``make handoff-check`` reads them from the LEF
+(``build/handoff/check/lsync_top/pins.txt``).
 
-=========================  =============================================================
-Edge                       Pins
-=========================  =============================================================
-north                      laneN_data, laneN_k and laneN_err, each group above its lane
-                           (lane 0 in the west)
-south, middle              bf_data, bf_start, bf_lane and bf_valid
-west, below the lane row   register port
-southwest corner           clk_dev, clk_mgmt, scan_clk, rst_dev_n, rst_mgmt_n, sysref,
-                           sync_n, scan_en, scan_mode, scan_in and scan_out
-=========================  =============================================================
+===========================================  ======  ====================  ==================
+Pins                                         Edge    Position (um)         Layers
+===========================================  ======  ====================  ==================
+lane0_data, lane0_k, lane0_err               north   674 to 683            Metal2, Metal4
+lane1_data, lane1_k, lane1_err               north   1,388 to 1,397        Metal2, Metal4
+lane2_data, lane2_k, lane2_err               north   2,102 to 2,111        Metal2, Metal4
+lane3_data, lane3_k, lane3_err               north   2,816 to 2,824        Metal2, Metal4
+bf_data, bf_start, bf_lane, bf_valid         south   1,485 to 1,885        Metal2, Metal4
+clk_dev, clk_mgmt, scan_clk, rst_dev_n,      south   147 to 150            Metal2, Metal4
+rst_mgmt_n, sysref, sync_n
+reg_req, reg_write, reg_addr, reg_wdata,     west    151 to 573            Metal3
+reg_ack, reg_rdata
+scan_en, scan_mode, scan_in, scan_out        west    10 to 150             Metal3
+VDD, VSS                                     over    straps across the     TopMetal2
+                                                     whole block
+===========================================  ======  ====================  ==================
 
-The budgets assume short lane wires and a clock entry at the southwest corner.
-Place the PHY north of the block and the clock source near that corner.
+Each lane's input pins stand above its own lane partition, lane 0 in the west.
+The clock, reset, SYSREF and SYNC~ pins stand together on the south edge at
+the southwest corner, beside the scan pins on the west edge. Place the PHY
+north of the block and the clock source near its southwest corner, because
+the budgets assume short lane wires and a clock entry there.
 
 Clocks and insertion
 --------------------
 
-==========  =========  ===========================  ======================================
+==========  =========  ===========================  ==============================================
 Clock pin   Frequency  Relation                     Insertion inside the block
-==========  =========  ===========================  ======================================
-clk_dev     180 MHz    reference                    5.1 ns at most to every functional
-                                                    sink (4.7 ns planned)
+==========  =========  ===========================  ==============================================
+clk_dev     180 MHz    reference                    5.1 ns at most to every functional sink
+                                                    (4.7 ns planned)
 clk_mgmt    50 MHz     asynchronous to clk_dev      no requirement
 scan_clk    25 MHz     shift mode only              no requirement
-==========  =========  ===========================  ======================================
+==========  =========  ===========================  ==============================================
 
 The block makes clk_half (90 MHz) and clk_qtr (45 MHz) from clk_dev with
-clock gates inside it, and no divided clock leaves it. The dividers are aligned by
-the first SYSREF edge after reset.
+clock gates inside it, and no divided clock leaves it. The dividers are
+aligned by the first SYSREF edge after reset.
 
 The budgets of the lane inputs, SYSREF, SYNC~ and the beamformer port count
-from the mean arrival of clk_dev at the block's registers, which is the arrival
-at the clk_dev pin plus the block's insertion. The insertion limit of 5.1 ns
-matches the PHY's clock arrival. You must balance the chip's clk_dev tree so
-that the PHY's launching registers and the block's registers see the same
-clock edge, because the lane inputs have only 0.3 ns of minimum input delay.
-The Liberty views carry the block's insertion, so chip timing sees it
+from the mean arrival of clk_dev at the block's registers, which is the
+arrival at the clk_dev pin plus the block's insertion. The insertion limit of
+5.1 ns in *Ugento-LSYNC specification*, section Clock distribution, matches
+the PHY's clock arrival. You must balance the chip's clk_dev tree so that the
+PHY's launching registers see the edge when the block's registers do, that is
+at the clk_dev pin arrival plus the block's mean insertion. The lane inputs
+have only 0.3 ns of minimum input delay, so an early PHY clock shows first as
+a hold miss at the lane input registers.
+
+The insertion of the routed block, from its clock pins to every register and
+SRAM clock pin, is reported by ``make handoff-check-lsync_top``
+(``build/handoff/check/lsync_top/insertion_func_<corner>.tsv``). The figures
+carry the constraints' 5% derates, early on the smallest and late on the
+largest, and reach the lanes' registers through the lane's Liberty view.
+
+==========  ====================  ====================  ====================
+Clock       slow_1p08V_125C (ns)  typ_1p20V_25C (ns)    fast_1p32V_m40C (ns)
+==========  ====================  ====================  ====================
+clk_dev     2.65 to 3.21          1.68 to 2.04          1.14 to 1.39
+clk_qtr     4.25 to 4.81          2.68 to 3.04          1.80 to 2.05
+clk_mgmt    2.69 to 2.99          1.72 to 1.91          1.18 to 1.32
+==========  ====================  ====================  ====================
+
+The largest insertion, 4.81 ns on clk_qtr at the slow corner, leaves 0.29 ns
+to the 5.1 ns limit.
+
+The Liberty views carry the block's insertion as the clock tree delay of the
+clk_dev and clk_mgmt pins, so chip timing with propagated clocks sees it
 directly.
 
 Power hook-up
@@ -86,56 +191,47 @@ The block has one supply, VDD at 1.2 V nominal, and one ground, VSS. There are
 no power domains and no switches. The SRAM array supply is tied to VDD inside
 the block.
 
-Connect the chip grid to the block's TopMetal2 straps. The static IR-drop limit
-of 3% per rail is counted inside the block from those straps down to the
-cells and SRAMs. The chip's drop up to the straps is outside that budget, and
-you must count it in the chip's analysis.
+Connect the chip grid to the block's TopMetal2 straps, which are the supply
+pins of the LEF. The static IR-drop limit of 3% per rail is shared equally
+between the block's two levels, because their drops add: 1.5% in each lane
+from its TopMetal1 pins and 1.5% in the top grid from the TopMetal2 pins down
+to the lane pins and the top's own cells. The block uses the whole 3% and
+leaves none of it to the chip grid. The chip's drop up to the TopMetal2
+straps is outside that budget, and you must count it in the chip's analysis.
 
-Reset and bring-up
-------------------
+The last summed figures, from ``make own-checks`` on the sign-off databases
+of runs 003 and 004 (the earlier top floorplan), were 0.272% on VDD and
+0.352% on VSS, well inside the 3%.
+
+Reset, SYSREF and bring-up
+--------------------------
+
+Every rule for the resets and SYSREF is given in *Ugento-LSYNC interface*:
+what each reset does, also to a register access in flight, in section Resets,
+and the edge detection, alignment and re-alignment in section SYSREF. The
+link start that follows an alignment is described in section Link start.
 
 Bring the block up in this order:
 
 1. With scan_mode and scan_en low, start clk_dev and clk_mgmt and assert
    rst_dev_n and rst_mgmt_n. The clocks must run when the resets are released,
    because each reset is released through a two-stage synchronizer.
-2. Release both resets. SYNC~ stays low and the beamformer port stays at 0.
-3. Configure the block through the register port: LANE_ENABLE in CONTROL, and
-   for each lane its CABLE_DELAY, its TIME_PRESET and its coefficients in
-   COEF_SHADOWk followed by a write to COEF_COMMIT. The new set is active once
-   COEF_COMMIT reads 0 again.
-4. Have the transmitter send /K/ on all lanes and start SYSREF. The first
-   rising edge of SYSREF that follows a low sample aligns the divider and the
-   multiframe counters, and STATUS shows ALIGNED.
-5. When all enabled lanes have finished code-group sync, SYNC~ rises just
-   after a receive multiframe boundary. The transmitter starts ILAS at its
-   next multiframe boundary, and data follows four multiframes later.
-6. Confirm that STATUS shows SYNC, that each enabled lane's STATUS shows DATA,
-   and that the ERRORS registers are clear.
+2. Release both resets, and configure the block through the register port.
+3. Have the transmitter send /K/ on all lanes and start SYSREF. The first
+   rising edge of SYSREF after a low sample aligns the block.
+4. Wait for SYNC~ to rise, then confirm in the status registers that every
+   enabled lane has reached the data phase and that no error is set.
 
-The first blocks after an alignment leave with ``bf_valid`` low, because they
-begin before the data phase. ``bf_valid`` rises for a lane with the first block
-whose 256 words are all valid.
+A reset of the clk_dev family needs a new SYSREF edge before SYNC~ can rise,
+so if your SYSREF is a single pulse you must issue it again after each
+rst_dev_n. A reset of clk_mgmt alone leaves the data path running.
 
-Re-alignment
-~~~~~~~~~~~~
+Registers
+---------
 
-Later SYSREF edges are only checked, and an edge out of phase sets
-SYSREF_PHASE in ERRORS. To align the block again, write 1 to SYSREF_ARM. The
-next SYSREF edge then restarts the multiframe count, the sample time and the
-corner turn, and takes the link down whether or not the phase moves. The link
-starts again from step 5, and ``out_valid`` stays low until data of the new
-ILAS is released.
-
-Resets in operation
-~~~~~~~~~~~~~~~~~~~
-
-A reset of clk_mgmt alone leaves the data path running. A reset of the clk_dev
-family stops the link and returns all registers to their reset values, so you
-must configure the block again, and it needs a new SYSREF edge before SYNC~
-can rise. If your SYSREF is a single pulse, you must issue it again after
-each rst_dev_n. What each reset does to a register access in flight is given
-in *Ugento-LSYNC interface*, section Resets.
+The register map, with every field, its reset value and its access rule, is
+in *Ugento-LSYNC interface*, section Registers. The handshake of the register
+port is in section Register port.
 
 Transmitter requirements
 ------------------------
@@ -170,11 +266,11 @@ Scan
 ----
 
 The block is full scan with 20 chains on scan_in[19:0] and scan_out[19:0].
-Bits 4 l to 4 l + 3 belong to lane l, and bits 16 to 19 to the top
-level. To shift, drive scan_mode and scan_en high and clock scan_clk at
-25 MHz or less. The block then puts scan_clk on its clk_dev and clk_mgmt
-trees, holds all clock gates open and keeps both resets inactive. Scan inputs
-and outputs are timed with 10 ns of input and output delay against scan_clk.
+Bits 4 l to 4 l + 3 belong to lane l, and bits 16 to 19 to the top level. To
+shift, drive scan_mode and scan_en high and clock scan_clk at 25 MHz or less.
+The block then puts scan_clk on its clk_dev and clk_mgmt trees, holds all
+clock gates open and keeps both resets inactive. Scan inputs and outputs are
+timed with 10 ns of input and output delay against scan_clk.
 
 ``scan_out`` is gated by scan_mode and stays constant in ``func``. Capture
 with scan_en low is not a signed-off mode, and the delivered SDC does not time
@@ -183,3 +279,19 @@ it. If your test program uses capture, you must time it in the chip.
 Shifting leaves arbitrary state in the divider, the alignment flag and the
 ping-pong control. After any shift, assert both resets and bring the block up
 again from step 1.
+
+Estimates
+---------
+
+The following figures rest on an abstract or on a stand-in view, and you
+should treat them as estimates:
+
+- Every slack of ``lsync_top``, its Liberty views and its insertion to the
+  lanes' registers time each lane by the lane's Liberty view, not by its
+  netlist. Only the project's flat timing (``make check-flat-timing``) and
+  clock report (``make check-clocks``) read both levels whole.
+- Every fast-corner figure uses the SRAMs' fast_1p32V_m55C view in place of a
+  view at -40 C, which the kit does not have. The SRAM input hold at fast is
+  the figure this affects most.
+- The slow and fast SPEF scale one nominal extraction by 12% in capacitance.
+  They are not extracted from corner models of the metal stack.
