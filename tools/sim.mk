@@ -40,6 +40,9 @@ SIM_ZERO_DELAY := -nospecify
 SIM_SLOW_DELAYS := -sdf_mtm max +neg_tchk
 SIM_FAST_DELAYS := -sdf_mtm min +neg_tchk
 
+# Wires from a netlist's cells to the ports of a block inside it, which the SDF gives as interconnect
+SIM_PORT_WIRES := -sdf_port_wires
+
 # Timing-check messages in a run log, and the unit of their times
 SIM_VIOLATION_PATTERN := timing check \S+ failed in (\S+) at tick (\d+)
 SIM_TICK_PS := 1
