@@ -100,3 +100,6 @@ bench-random-fill:
 
 # four-state targets
 -include tools/sim.mk
+
+# bring-ups at RTL and gate level
+-include tb/bringups.mk
