@@ -290,6 +290,13 @@ should treat them as estimates:
   lanes' registers time each lane by the lane's Liberty view, not by its
   netlist. Only the project's flat timing (``make check-flat-timing``) and
   clock report (``make check-clocks``) read both levels whole.
+- The lane views that the top reads are the layout flow's
+  (``build/lsync_lane/lsync_lane_<corner>.lib``), whose extraction keeps the
+  placement estimate of the via resistance and one capacitance model for
+  every corner. Read by ``flow/handoff_liberty_check.tcl`` beside the
+  hand-off lane views, their latest clock-to-output at the slow corner is
+  2.171 ns against 2.258 ns, so the top's setup on paths out of the lanes is
+  up to about 90 ps optimistic.
 - Every fast-corner figure uses the SRAMs' fast_1p32V_m55C view in place of a
   view at -40 C, which the kit does not have. The SRAM input hold at fast is
   the figure this affects most.
