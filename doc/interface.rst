@@ -42,9 +42,15 @@ captured by the lane's input register at edge B_j.
 The link delay D of a lane is counted in octets. Octet o (0 to 31) of transmit
 multiframe j is captured at edge B_j + floor((o + D) / 2), in slot
 (o + D) mod 2. With D of 44 octets (22 cycles) or less every sample reaches the
-delay buffer in time. A sample is late when it is read before it is written,
-which at zero cable delay happens for every sample from D = 55 octets. A cable
-delay d moves that threshold up to 55 + 4 ceil(d / 4) octets.
+delay buffer in time.
+
+The delay buffer writes and reads samples in groups of four, the octets 4q to
+4q+3 of a multiframe (q = 0 to 7), so the four samples of a group are late or
+in time together. Group q of multiframe j is late when its last octet (4q+3) is
+captured after edge B_(j+2) + 2q + 2 ceil(d / 4) - 4, where d is the lane's
+cable delay. At a steady link delay every group of a lane has the same status.
+Every sample is in time up to D = 54 + 4 ceil(d / 4) octets, and every sample
+is late from D = 55 + 4 ceil(d / 4).
 
 The sample time of octet o of multiframe j is P + 32 j + o, where P is the
 lane's time preset (``TIME_PRESET``, a multiple of 32, 0 after reset). It is a
@@ -145,8 +151,8 @@ alignment error        /A/ outside position 31, or /F/ in position 31,      ALIG
 two alignment errors   a second one with no correct /A/ since the first     back to CGS
 unexpected control     /K/, /R/ or /Q/ in DATA                              UNEXPECTED_K, data as
                                                                             received
-late sample            a sample of the current data phase read before it    LATE, sample invalid
-                       was written
+late sample            a sample of the current data phase in a late group   LATE, sample invalid
+                       of four (see `Alignment events`_)
 =====================  ===================================================  ==========================
 
 Any fall of ``sync_n`` also returns every lane to CGS, with the hold-off.
@@ -165,7 +171,7 @@ are released as invalid, and the filter history restarts from zeros.
 
 A sample is valid when the lane is in DATA at its read time, the sample belongs
 to the current data phase (its sample time is not before the first sample of
-multiframe n+5), and it was written before its read time. An invalid sample
+multiframe n+5), and its group of four is not late. An invalid sample
 enters the filter as 0.
 
 Filter

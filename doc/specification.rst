@@ -199,6 +199,16 @@ The cable delay d ranges from 0 to 959 samples. A sample is read 64 + d
 samples after its sample time and is overwritten 1,024 samples after it,
 so d can be at most 1,024 - 64 - 1 = 959.
 
+Lateness is decided for a whole SRAM word of four samples. A word is written
+on the clk_half edge after its fourth sample arrives, and it is read once, on
+the clk_half edge that the read pointer gives. The read pointer moves one word
+at a time, so a cable delay that is not a multiple of four reads each word on
+the same edge as the next multiple of four. A word that the write port has not
+reached when it is read is late, and all four of its samples are released as
+invalid with LATE set. *Ugento-LSYNC interface*, section Alignment events,
+gives the edge after which a group of four becomes late, and the link delays
+that follow from it.
+
 The write gearbox (clk_dev to clk_half) and the read gearbox (clk_half to
 clk_dev) are the lane's 2:1 transfers. The sample select for a cable delay that
 is not a multiple of four stands before the clk_dev capture register and is at
