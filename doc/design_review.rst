@@ -6,7 +6,9 @@ only the requirements and the plan, and who worked concrete cases through it
 step by step. R1 to R18 come from the first review and S1 to S6 from the
 second. T1 to T4 come from a review of the widened top floorplan of run 005,
 which worked its numbers from the flow's scripts and the run records, and each
-was checked against the placed and routed databases before it was fixed. Every fix is in the specification. The last column names the
+was checked against the placed and routed databases before it was fixed.
+U1 to U8 come from a review of the redesigned floorplan by a reviewer who
+had no part in it and was given only the requirements and the changed plan. Every fix is in the specification. The last column names the
 testbench run, check or layout run that covers each case, and the state of the
 layout and sign-off runs is in the README.
 
@@ -259,3 +261,67 @@ layout and sign-off runs is in the README.
        loaded.
      - run 007, clk_mgmt sinks 0.009 ns apart and shift hold +0.08 ns at the
        fast corner after the repair stage, and sign-off's slack check
+   * - U1
+     - The clk_qtr gate's enable, if it came from the southwest corner at the
+       lanes' insertion, would have about 1.5 ns for 2.1 mm of wire, a slack
+       of about -0.06 ns.
+     - serious
+     - No change. The enable comes from the last stage of a pipeline from
+       ``top_clocks`` (``qtr_pipe``), which stands beside the gate on an
+       H-tree tap. The specification now says so.
+     - run 007, +3.38 ns setup at the slow corner from ``qtr_pipe[3]`` to the
+       gate
+   * - U2
+     - Clusters near the root matched by a cell-only delay line would drift
+       about 0.8 ns from the lanes at the fast corner, where wire and cells
+       scale apart.
+     - serious
+     - No delay line carries the clusters. They hang on the far end of the
+       H-tree (tap 0) like lane 0, and each tap has only one to five delay
+       cells to trim it.
+     - run 007, clk_dev sinks of the top within 0.098 ns at the fast corner;
+       make check-clocks, flat at both corners
+   * - U3
+     - The top grid's feed and TopMetal2 strap size were not stated, and a
+       grid fed from one edge would drop 20 to 40 mV.
+     - serious
+     - The specification states 4.0 um TopMetal2 straps, a VDD and a VSS
+       strap in every 40 um over the whole die, fed along their length from
+       the chip grid, and that fill must bring TopMetal1 and TopMetal2 to
+       their 25% density.
+     - sign-off's IR check of the top and make check-ir, summed per rail
+   * - U4
+     - The crossing budget counted TopMetal1 at its 2.28 um track step, which
+       gives more tracks over set A than the 3.28 um wire pitch allows, and
+       had no cut for each lane's share of set A.
+     - minor
+     - TopMetal1 is counted at 3.28 um, and each lane's part of set A is a
+       cut of its own.
+     - make top-budget: set A 61% spare, each lane's part 46% to 69%
+   * - U5
+     - The root-to-lane-pin length depends on the lane row's position, which
+       no table fixed. Flush east it would reach 3.54 mm and about 2.65 ns.
+     - minor
+     - The lane row is centred over the SRAM row, as the sizes table now
+       states.
+     - run 007, root to lane pin 1.910 to 1.957 ns at the slow corner
+   * - U6
+     - The count under lane 0 leaves out the width of the trunk and H-tree
+       wires, about 12 tracks.
+     - minor
+     - No change. With 12 tracks more the cut keeps 27% spare.
+     - make top-budget, 387 nets against 542 usable tracks
+   * - U7
+     - The port budgets name no clock reference.
+     - minor
+     - No change. The specification counts port budgets from the mean clock
+       arrival at the registers, which matches the PHY's insertion.
+     - sign-off's sdc and slack checks
+   * - U8
+     - Several sizes did not add up: the lane row, the die height, the wire
+       from a lane pin to its landing register and the synthesis count.
+     - minor
+     - The lane row is 2,834.88 um, the die height includes each piece's
+       rounding to whole rows, the wire is about 330 um, and the 562
+       synthesis buffers are named.
+     - the specification's sizes and cell count tables

@@ -586,7 +586,10 @@ through matched delay, so that their insertion equals the lanes'.
 
 clk_half is made by a clock gate at the root of each lane's tree. clk_qtr is
 made by one clock gate in the middle of the clock channel, which belongs
-logically to ``top_clocks``. It feeds the landing registers, the rotation and
+logically to ``top_clocks``. Its enable comes from the last stage of a
+pipeline from ``top_clocks``, which stands beside the gate and is clocked from
+the H-tree like the other top registers, so the enable meets the gate's setup
+with about 3.4 ns to spare at the slow corner (run 007). It feeds the landing registers, the rotation and
 bank registers, the corner-turn SRAMs and the 256-bit read register.
 
 ============================================================  ===========================================

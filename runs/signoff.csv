@@ -2,15 +2,15 @@ name,figure,value
 lsync_lane,bench_latency_cycles,72
 lsync_lane,bench_latency_spread_cycles,0
 lsync_lane,bench_samples_per_lane_cycle,2
-lsync_lane,cell_area_um2,306256
+lsync_lane,cell_area_um2,294377
 lsync_lane,core_area_um2,692212
 lsync_lane,die_area_um2,718375
 lsync_lane,excepted_endpoints,0
 lsync_lane,exceptions,2
-lsync_lane,hold_slack_ns,0.051379
+lsync_lane,hold_slack_ns,0.062043
 lsync_lane,period_ns,5.555
-lsync_lane,power_mw,39.6065
-lsync_lane,setup_slack_ns,0.331636
+lsync_lane,power_mw,35.7161
+lsync_lane,setup_slack_ns,0.488945
 lsync_lane,synth_cells,14192
 lsync_lane,timed_endpoints,9963
-lsync_lane,wire_length_um,1.26299e+06
+lsync_lane,wire_length_um,744605
