@@ -356,9 +356,61 @@ def test_read_before_data_state_is_invalid():
     assert rx.errors.late
 
 
-def test_link_delay_between_limits_is_refused():
-    with pytest.raises(model.TimingUnspecified):
-        released(50)
+@pytest.mark.parametrize("link_delay", range(45, 55))
+def test_link_delays_45_to_54_in_time(link_delay):
+    samples, rx, stream = released(link_delay)
+    first = 32 * 7
+    assert all(s.valid for s in stream[first:])
+    assert [s.value for s in stream[first:]] == samples[:len(stream) - first]
+    assert not rx.errors.late
+
+
+@pytest.mark.parametrize("cable_delay", [0, 1, 2, 3, 4, 5, 6, 7, 8, 37])
+def test_late_threshold_follows_cable_delay(cable_delay):
+    in_time = 54 + 4 * -(-cable_delay // 4)
+    _, rx, stream = released(in_time, cable_delay)
+    data = stream[32 * 7 + cable_delay:]
+    assert all(s.valid and not s.late for s in data)
+    assert not rx.errors.late
+    _, rx, stream = released(in_time + 1, cable_delay)
+    data = stream[32 * 7 + cable_delay:]
+    assert all(s.late and not s.valid for s in data)
+    assert rx.errors.late
+
+
+def test_group_deadline_edges():
+    for j in (0, 5, 40):
+        for o in range(32):
+            for d in (0, 1, 4, 5, 959):
+                expected = 16 * (j + 2) + 2 * (o // 4) + 2 * -(-d // 4) - 4
+                assert model.group_deadline(0, 32 * j + o, d) == expected
+    assert model.group_deadline(7, 0, 0) == 7 + 32 - 4
+
+
+def test_group_is_late_as_a_whole():
+    # At 54 octets the last octet of each group meets its deadline exactly
+    samples, rx, _ = released(54)
+    group = 32 * 9 + 4 * 3
+    value, edge = rx.samples[group + 3]
+    assert edge == model.group_deadline(0, group, 0)
+    rx.samples[group + 3] = (value, edge + 1)
+    stream = model.release_samples(rx, 32 * 12)
+    late = [s.slot for s in stream if s.late]
+    assert late == [group, group + 1, group + 2, group + 3]
+    assert stream[group - 1].valid and stream[group + 4].valid
+    assert rx.errors.late
+
+
+def test_early_octets_of_a_group_do_not_decide():
+    # The first three octets may arrive as late as the last one
+    samples, rx, _ = released(54)
+    group = 32 * 9 + 4 * 5
+    deadline = model.group_deadline(0, group, 0)
+    for u in range(group, group + 3):
+        rx.samples[u] = (rx.samples[u][0], deadline)
+    stream = model.release_samples(rx, 32 * 12)
+    assert all(s.valid for s in stream[32 * 7:])
+    assert not rx.errors.late
 
 
 def test_cable_delay_absorbs_link_delay():
