@@ -54,7 +54,8 @@ picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(PICTURE_OUT) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
-# Every level from the sources to GDS, then sign-off, the project's own checks and the hand-off views.
+# Every level from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
+# are read back and compared with sign-off.
 # Each step is a make of its own, so the top reads the lane's routed views once they exist.
 .PHONY: signoff
 signoff:
@@ -62,3 +63,4 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) own-checks
 	$(MAKE) handoff
+	$(MAKE) handoff-check
