@@ -136,13 +136,16 @@ Clock insertion and crossing skew
 
 Sign-off times each level alone, so ``make check-clocks`` measures the clock
 insertion and the skews of the clk_dev family on the whole design. It links the
-top's final netlist with the lane netlist in all four lane instances and reads
-the SPEF that the layout flow extracted for each level, the lane's once for each
-instance. The limits are those of the clock distribution in *Ugento-LSYNC
-specification*. Each corner (slow_1p08V_125C and fast_1p32V_m40C) is measured
-in a session of its own, and the script stops if that session holds more than
-one scene or a library of another corner. With both corners loaded, a
-generated clock's source latency can be taken from the other corner.
+top's netlist with the lane netlist in all four lane instances and reads each
+level's extracted SPEF, the lane's once for each instance. A level is read from
+sign-off's netlist and SPEF when sign-off's copy of the DEF equals the level's
+final DEF, as the flat timing reads it, and otherwise from the final netlist and
+SPEF of the layout flow. The limits are those of the clock distribution in
+*Ugento-LSYNC specification*. Each corner (slow_1p08V_125C and
+fast_1p32V_m40C) is measured in a session of its own, and the script stops if
+that session holds more than one scene or a library of another corner. With
+both corners loaded, a generated clock's source latency can be taken from the
+other corner.
 
 A sink is a flop or an SRAM clock pin. Clock gates and lockup latches are not
 sinks. Every figure uses the late arrival of the rising edge without derates.
@@ -168,16 +171,17 @@ clock. A path between clk_half and clk_qtr would be listed as well, but the
 lanes never see clk_qtr and the top never sees clk_half, so none is found.
 
 The check fails when a figure is over its limit, when one of the four
-crossings with clk_dev has no pair, and when a level has no final netlist and
-SPEF. In the last case the figures are still written, from the latest layout
-stage with estimated parasitics, which is useful while the top is laid out.
-To keep the report as a run record, you give the run number::
+crossings with clk_dev has no pair, and when a level has no extracted SPEF of
+its final database. In the last case the figures are still written, from the
+latest layout stage with estimated parasitics, which is useful while the top is
+laid out. To keep the report as a run record, you give the run number and the
+commits that the flow built each level from::
 
-   make check-clocks CLOCK_RUN=006
+   make check-clocks CLOCK_RUN=007 CLOCK_LANE_COMMIT=1d811e4 CLOCK_TOP_COMMIT=824aa5a
 
-This writes ``runs/006_clock_report.txt``, whose header names the commit of
-the generator and each database with the commit before it was written. Set
-``CLOCK_FLOW_COMMIT`` when you know the commit that the flow ran from. Without
+This writes ``runs/007_clock_report.txt``, whose header names the commit of
+the generator and each database with its commit. Without the two commits the
+header names the last commit before each database was written. Without
 ``CLOCK_RUN`` the report stays in ``build/checks/clock_report.txt``.
 
 ``make check-clocks-bad`` passes only if two bad inputs fail: constraints

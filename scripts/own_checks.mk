@@ -130,12 +130,15 @@ check-flat-timing-bad: check-estimates
 
 # Clock report
 # Each corner is measured in a session of its own, because a session with both corners loaded can take a
-# generated clock's latency from the other corner. The report reads each level's final netlist with the
-# parasitics that the layout flow extracted from it. A level without them is read from the data of the other
-# checks, and the report is then no result and the check fails. With CLOCK_RUN set (CLOCK_RUN=006) the report
-# is also written to runs/ as that run's record.
+# generated clock's latency from the other corner. A level is read from sign-off's netlist and extracted
+# parasitics while sign-off's copy of the DEF equals the level's final DEF, as the flat timing reads it, and
+# otherwise from the final netlist and SPEF of the layout flow. A level with neither is read from the data
+# of the other checks, and the report is then no result and the check fails. With CLOCK_RUN set
+# (CLOCK_RUN=007) the report is also written to runs/ as that run's record, and CLOCK_LANE_COMMIT and
+# CLOCK_TOP_COMMIT name the commits that the flow built each level from.
 CLOCK_RUN ?=
-CLOCK_FLOW_COMMIT ?=
+CLOCK_LANE_COMMIT ?=
+CLOCK_TOP_COMMIT ?=
 CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
 CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
 CLOCK_RECORD := $(if $(CLOCK_RUN),runs/$(CLOCK_RUN)_clock_report.txt)
@@ -143,26 +146,36 @@ CLOCK_GENERATOR := scripts/own_checks.mk scripts/clock_report.tcl scripts/flat_t
   constraints/lsync_top.func.sdc constraints/lsync_common.sdc
 
 # $(1): level folder
-clock_final = $(if $(wildcard $(1)/final.v),$(if $(wildcard $(1)/final.spef),yes))
-CLOCK_LANE_FINAL := $(call clock_final,$(CHECK_LANE))
-CLOCK_TOP_FINAL := $(call clock_final,$(CHECK_TOP))
-CLOCK_LANE_NETLIST := $(if $(CLOCK_LANE_FINAL),$(CHECK_LANE)/final.v,$(CHECK_LANE_NETLIST))
-CLOCK_TOP_NETLIST := $(if $(CLOCK_TOP_FINAL),$(CHECK_TOP)/final.v,$(CHECK_TOP_NETLIST))
-CLOCK_LANE_DATA := $(if $(CLOCK_LANE_FINAL),final,$(CHECK_LANE_SOURCE))
-CLOCK_TOP_DATA := $(if $(CLOCK_TOP_FINAL),final,$(CHECK_TOP_SOURCE))
-CLOCK_PARASITICS := lane:$(if $(CLOCK_LANE_FINAL),extracted,$(if $(filter signoff,$(CHECK_LANE_SOURCE)),extracted,estimated)),top:$(if \
-  $(CLOCK_TOP_FINAL),extracted,$(if $(filter signoff,$(CHECK_TOP_SOURCE)),extracted,estimated))
+clock_signoff_current = $(if $(call check_routed,$(1)),$(shell cmp -s $(1)/final.def $(1)/signoff/layout/final.def && echo yes))
+clock_flow_final = $(if $(wildcard $(1)/final.v $(1)/final.spef),$(shell test -f $(1)/final.spef && \
+  test ! $(1)/final.spef -ot $(1)/final.v && echo yes))
+clock_source = $(if $(call clock_signoff_current,$(1)),signoff,$(if $(call clock_flow_final,$(1)),final,$(if \
+  $(filter signoff,$(CHECK_$(2)_SOURCE)),outdated,$(CHECK_$(2)_SOURCE))))
+CLOCK_LANE_SOURCE := $(call clock_source,$(CHECK_LANE),LANE)
+CLOCK_TOP_SOURCE := $(call clock_source,$(CHECK_TOP),TOP)
+CLOCK_FINAL := $(if $(filter-out signoff final,$(CLOCK_LANE_SOURCE) $(CLOCK_TOP_SOURCE)),,yes)
+CLOCK_PROPAGATED := $(if $(CLOCK_FINAL),1,$(CHECK_PROPAGATED))
 
 # $(1): LANE or TOP, $(2): corner
-clock_spef = $(if $(CLOCK_$(1)_FINAL),$(CHECK_$(1))/final.spef,$(call check_spef,$(CHECK_$(1)),$(2),$(CHECK_$(1)_SOURCE)))
-clock_database = $(if $(CLOCK_$(1)_FINAL),$(CHECK_$(1))/final.odb,$(if $(filter signoff,$(CHECK_$(1)_SOURCE)),$(CHECK_$(1))/signoff/layout/final.def,$(CHECK_$(1))/$(CHECK_$(1)_SOURCE).def))
+clock_netlist = $(if $(filter final,$(CLOCK_$(1)_SOURCE)),$(CHECK_$(1))/final.v,$(call check_netlist,$(CHECK_$(1)),$(CLOCK_$(1)_SOURCE)))
+clock_spef = $(if $(filter final,$(CLOCK_$(1)_SOURCE)),$(CHECK_$(1))/final.spef,$(call \
+  check_spef,$(CHECK_$(1)),$(2),$(CLOCK_$(1)_SOURCE)))
+clock_parasitics = $(if $(filter signoff,$(CLOCK_$(1)_SOURCE)),extracted by sign-off,$(if \
+  $(filter final,$(CLOCK_$(1)_SOURCE)),extracted by the layout flow,estimated from the placement))
+clock_reading = $(if $(filter signoff,$(CLOCK_$(1)_SOURCE)),sign-off's netlist and SPEF of the same DEF,$(if \
+  $(filter final,$(CLOCK_$(1)_SOURCE)),the flow's final netlist and SPEF,its $(CLOCK_$(1)_SOURCE) stage))
+clock_database = $(if $(filter signoff final,$(CLOCK_$(1)_SOURCE)),$(CHECK_$(1))/final.odb,$(CHECK_$(1))/$(CLOCK_$(1)_SOURCE).def)
+CLOCK_LANE_NETLIST := $(call clock_netlist,LANE)
+CLOCK_TOP_NETLIST := $(call clock_netlist,TOP)
+CLOCK_PARASITICS := lane:$(if $(filter estimated,$(call clock_parasitics,LANE)),estimated,extracted),top:$(if \
+  $(filter estimated,$(call clock_parasitics,TOP)),estimated,extracted)
 CLOCK_REPORT_DATA = $(CLOCK_TOP_NETLIST) $(CLOCK_LANE_NETLIST) \
   $(foreach corner,$(CHECK_CORNERS),$(call clock_spef,TOP,$(corner)) $(call clock_spef,LANE,$(corner))) \
   $(call clock_database,LANE) $(call clock_database,TOP)
 
 # $(1): corner, $(2): SDC, $(3): section
 clock_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))" \
-  CHECK_PARASITICS=$(CLOCK_PARASITICS) CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
+  CHECK_PARASITICS=$(CLOCK_PARASITICS) CHECK_PROPAGATED=$(CLOCK_PROPAGATED) \
   CHECK_LANE_NETLIST=$(CLOCK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
   CHECK_LANE_SPEF=$(call clock_spef,LANE,$(1)) CHECK_TOP_SPEF=$(call clock_spef,TOP,$(1)) CHECK_REPORT=$(3)
 
@@ -182,8 +195,8 @@ define clock_level_line
 	  if [ -f $$database ]; then \
 	    written=$$(date -u -r $$database '+%Y-%m-%d %H:%M UTC'); \
 	    built="after commit $$(git log -1 --format=%h --before=@$$(stat -c %Y $$database))"; \
-	    $(if $(CLOCK_FLOW_COMMIT),built="by the flow at commit $(CLOCK_FLOW_COMMIT)";) \
-	    echo "$(1): $$database, written $$written $$built."; \
+	    $(if $(CLOCK_$(2)_COMMIT),built="by the flow at commit $(CLOCK_$(2)_COMMIT)";) \
+	    echo "$(1): $$database, written $$written $$built, read from $(call clock_reading,$(2))."; \
 	  else \
 	    echo "$(1): $$database does not exist."; \
 	  fi;
@@ -192,14 +205,13 @@ endef
 check-clocks: check-estimates
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@rm -f $(CHECKS_DIR)/clock_report/*
-	@if [ -n "$(CLOCK_RUN)" ] && [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
-	  echo "clock_report: CLOCK_RUN needs the final netlist and SPEF of both levels"; exit 1; \
+	@if [ "$(filter outdated,$(CLOCK_LANE_SOURCE) $(CLOCK_TOP_SOURCE))" ]; then \
+	  echo "clock_report: sign-off data of a level belongs to another DEF (lane $(CLOCK_LANE_SOURCE), top $(CLOCK_TOP_SOURCE))"; \
+	  exit 1; \
 	fi
-	@for level in $(if $(CLOCK_LANE_FINAL),$(CHECK_LANE)) $(if $(CLOCK_TOP_FINAL),$(CHECK_TOP)); do \
-	  if [ $$level/final.spef -ot $$level/final.v ]; then \
-	    echo "clock_report: $$level/final.spef is older than its netlist"; exit 1; \
-	  fi; \
-	done
+	@if [ -n "$(CLOCK_RUN)" ] && [ -z "$(CLOCK_FINAL)" ]; then \
+	  echo "clock_report: CLOCK_RUN needs extracted parasitics of both levels' final databases"; exit 1; \
+	fi
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(call clock_report_run,$(corner))) \
 	generator=$$(git rev-parse --short HEAD); \
@@ -209,14 +221,12 @@ check-clocks: check-estimates
 	  echo ""; \
 	  echo "Clock insertion and crossing skew of lsync_top, flat, in mode func$(if $(CLOCK_RUN), (run $(CLOCK_RUN)))"; \
 	  echo ""; \
-	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC'), lane from $(CLOCK_LANE_DATA), top from $(CLOCK_TOP_DATA)."; \
+	  echo "Written $$(date -u '+%Y-%m-%d %H:%M UTC')."; \
 	  $(call clock_level_line,lsync_lane,LANE) \
 	  $(call clock_level_line,lsync_top,TOP) \
-	  echo "Parasitics are $(subst :, ,$(subst $(comma),$(space)and$(space),$(CLOCK_PARASITICS)))."; \
-	  if [ $(CHECK_PROPAGATED) = 0 ]; then echo "A level has no clock tree yet, so these figures are not a result."; fi; \
-	  if [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
-	    echo "Only the final netlist and extracted parasitics of both levels give the report's figures."; \
-	  fi; \
+	  echo "Parasitics: lane $(call clock_parasitics,LANE), top $(call clock_parasitics,TOP)."; \
+	  if [ $(CLOCK_PROPAGATED) = 0 ]; then echo "A level has no clock tree yet, so these figures are not a result."; fi; \
+	  $(if $(CLOCK_FINAL),,echo "Only extracted parasitics of both final databases give the report's figures.";) \
 	  echo "Each corner was measured in a session that held that corner's libraries alone."; \
 	  echo "Limits: insertion 5.1 ns to every functional sink, skew 0.6 ns within each domain and on every"; \
 	  echo "crossing, and the four lane clock pins within 0.1 ns of each other."; \
@@ -235,8 +245,8 @@ check-clocks: check-estimates
 	echo "clock_report: wrote $(CLOCK_REPORT) and $(CLOCK_SUMMARY)"; \
 	if [ -n "$(CLOCK_RECORD)" ]; then cp $(CLOCK_REPORT) $(CLOCK_RECORD); echo "clock_report: wrote $(CLOCK_RECORD)"; fi; \
 	if [ $$failed -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; \
-	if [ "$(CLOCK_LANE_FINAL)$(CLOCK_TOP_FINAL)" != yesyes ]; then \
-	  echo "clock_report: FAIL, lane from $(CLOCK_LANE_DATA) and top from $(CLOCK_TOP_DATA) give no result"; exit 1; \
+	if [ -z "$(CLOCK_FINAL)" ]; then \
+	  echo "clock_report: FAIL, lane from $(CLOCK_LANE_SOURCE) and top from $(CLOCK_TOP_SOURCE) give no result"; exit 1; \
 	fi; \
 	echo "clock_report: PASS on the final data of both levels"
 
