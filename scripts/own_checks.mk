@@ -171,7 +171,7 @@ CLOCK_PARASITICS := lane:$(if $(filter estimated,$(call clock_parasitics,LANE)),
   $(filter estimated,$(call clock_parasitics,TOP)),estimated,extracted)
 CLOCK_REPORT_DATA = $(CLOCK_TOP_NETLIST) $(CLOCK_LANE_NETLIST) \
   $(foreach corner,$(CHECK_CORNERS),$(call clock_spef,TOP,$(corner)) $(call clock_spef,LANE,$(corner))) \
-  $(call clock_database,LANE) $(call clock_database,TOP)
+  $(foreach level,LANE TOP,$(if $(filter signoff final,$(CLOCK_$(level)_SOURCE)),,$(call clock_database,$(level))))
 
 # $(1): corner, $(2): SDC, $(3): section
 clock_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))" \
