@@ -189,6 +189,24 @@ without clk_qtr must fail on the missing domain and crossings, and constraints
 that add 0.8 ns to the driver of ``u_lane3/clk_dev`` must fail on the lane pin
 spread, the clk_dev skew and the clk_dev to clk_qtr skew.
 
+Run 007 (``runs/007_clock_report.txt``) meets every limit at both corners, in
+ns:
+
+==================================  ===============  ===============
+Figure                              slow_1p08V_125C  fast_1p32V_m40C
+==================================  ===============  ===============
+largest insertion                   3.087            1.342
+skew in clk_dev                     0.280            0.125
+skew in clk_half                    0.202            0.099
+skew in clk_qtr                     0.114            0.051
+skew in clk_mgmt                    0.014            0.012
+clk_dev to clk_half, 208 pairs      0.143            0.063
+clk_half to clk_dev, 288 pairs      -0.091           -0.062
+clk_dev to clk_qtr, 2,022 pairs     -0.166           -0.100
+clk_qtr to clk_dev, 622 pairs       -0.165           0.097
+spread of the lane clock pins       0.079            0.042
+==================================  ===============  ===============
+
 Mutants
 -------
 
