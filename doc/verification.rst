@@ -26,7 +26,10 @@ Target                          Runs
 ``make sim-bench``              the 12 runs in Verilator, from reset
 ``make sim-bench-random``       the same runs from random register and memory contents, with three
                                 seeds of the random fill
-``make check-clock-spacing``    the divided-clock spacing monitor on the re-alignment run
+``make check-clock-spacing``    the divided-clock spacing monitor on the re-alignment run, in the
+                                simulator (``check-clock-spacing-gates`` on the routed netlists)
+``make bringups``               the 16 bring-ups of the ``bringup`` runs at RTL and on the routed
+                                netlists, with and without layout delays
 ==============================  ===================================================================
 
 Set ``BENCH_BUILD`` to keep the build and the logs in a folder of your own.
@@ -97,11 +100,11 @@ Divided-clock spacing
 ---------------------
 
 No divided clock may have two rising edges closer than its own period (design
-review finding R3). ``make check-clock-spacing`` builds the bench under a
-wrapper, ``clock_spacing_tb``, that watches ``u_clocks.u_clk_qtr_gate`` and the
-``u_clk_half_gate`` of every lane by hierarchical reference, and runs the
-``bringup_rearm`` run. At every rising edge of a divided clock the monitor
-checks that:
+review finding R3). ``make check-clock-spacing`` runs the bench in the
+simulator under a wrapper, ``clock_spacing_tb``, that watches
+``u_clocks.u_clk_qtr_gate`` and the ``u_clk_half_gate`` of every lane by
+hierarchical reference, and runs the ``bringup_rearm`` run. At every rising
+edge of a divided clock the monitor checks that:
 
 - the edge is at least 4 clk_dev periods (clk_qtr) or 2 (clk_half) after the
   previous one;
@@ -111,25 +114,32 @@ checks that:
   8 edges, which the lanes need to see their own reset.
 
 The check also fails when a clock pulses fewer than 100 times, or when the run
-lacks a re-alignment at any one of -2, -1, 0, 1 and 2 edges from the grid. It
-runs on the RTL only. Design review finding R3 also asks for a gate-level run,
-which has not been done.
+lacks a re-alignment at any one of -2, -1, 0, 1 and 2 edges from the grid.
+The check and its strict twin below run in CI and take about 6 s together,
+most of it the build. ``make check-clock-spacing-gates`` runs the same monitor
+on ``build/lsync_top/final.v`` with ``build/lsync_lane/final.v``, without
+delays, where it watches the clock gate cells of the netlists (design review
+finding R3). It needs the routed top, so it is not part of CI, and it passes
+with the same pulse counts as the RTL. The spacing under layout delays is not
+checked by the monitor. The bring-ups with delays below run through the same
+divider loads at reset and at the first alignment, but not through re-armed
+SYSREF edges.
 
 The result of the re-alignment run, with spacings in clk_dev periods:
 
 ===========================  ==========  ===============  =======
 Clock                        Pulses      Closest edges    Limit
 ===========================  ==========  ===============  =======
-clk_qtr                      7,091       4                4
-clk_half, each of 4 lanes    14,178      2                2
+clk_qtr                      7,159       4                4
+clk_half, each of 4 lanes    14,314      2                2
 ===========================  ==========  ===============  =======
 
-The run has seven re-alignments, at -2, 2, 1, -1 and 0 edges from the grid in
-traffic and at 4 and 12 edges while the link is down or in ILAS, and passes.
-``make check-clock-spacing-strict`` runs the same build with the limit one
-period too long (``+spacing_extra=1``). The monitor then reports a violation
-at every edge (63,763 in all), and the target passes only because the monitor
-fails.
+The run has seven re-alignments, at 2, 0, -1, -2 and 1 edges from the grid in
+traffic and at 8 edges both while the link is down and during ILAS, and
+passes. ``make check-clock-spacing-strict`` runs the same build with the limit
+one period too long (``+spacing_extra=1``). The monitor then reports a
+violation at every edge (64,375 in all), and the target passes only because
+the monitor fails. The netlist run fails in the same way with that limit.
 
 Clock insertion and crossing skew
 ---------------------------------
@@ -206,6 +216,134 @@ clk_dev to clk_qtr, 2,022 pairs     -0.166           -0.100
 clk_qtr to clk_dev, 622 pairs       -0.165           0.097
 spread of the lane clock pins       0.079            0.042
 ==================================  ===============  ===============
+
+Bring-ups at RTL and gate level
+-------------------------------
+
+``make bringups`` runs the four ``bringup`` runs (seeds 1 to 4, four bring-ups
+each) in the simulator on up to seven configurations, from the RTL to the
+routed top with layout delays. The random draws do not depend on the design,
+so a bring-up has the same lane skews and SYSREF phase in every
+configuration. They differ from those of ``make sim-bench``, whose simulator
+draws other values from the same seeds. Each bring-up prints one line as it
+ends, for example::
+
+  bringups: lane_slow [edge 3348] bring-up 0 result: seed 1, lane skews 0 20 1 31 octets, reset to SYSREF 167 edges, latency 72 cycles over 258 multiframes
+
+The lane skews are the link delays less the smallest of the four, and the
+SYSREF phase counts clk_dev edges from the release of rst_dev_n to the edge
+that aligns.
+
+============================  ============================================================  ==========================
+Configuration                 Design                                                        Delays
+============================  ============================================================  ==========================
+``rtl``                       RTL                                                           none
+``lane``                      RTL top with ``build/lsync_lane/final.v`` as all four lanes   none
+``lane_slow``, ``lane_fast``  as ``lane``                                                   lane SDF, slow or fast
+``top``                       ``build/lsync_top/final.v`` with the lane netlist             none
+``top_slow``, ``top_fast``    as ``top``                                                    both levels' SDF, slow or
+                                                                                            fast
+============================  ============================================================  ==========================
+
+The target copies each level's ``final.v`` and ``final.odb`` first, so a layout
+rebuilt during the runs does not mix into them. ``tb/gate/write_sdf.tcl``
+extracts the routed database with the kit's nominal rules, scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, as the
+hand-off views do, and writes the SDF. A slow run takes the late value of every
+delay and a fast run the early one. The top's SDF leaves out the lanes' rows,
+which come from their timing view, because the lane SDF times the lane
+netlist itself.
+
+Each netlist sits in a wrapper in ``tb/gate`` that delays its clock by one
+period less the mean clock arrival at its registers (0.95 ns at the slow
+corner and 0.39 ns at the fast corner in the lane, and 3.02 ns and 1.28 ns for
+clk_dev at the top). Its registers then switch on the bench's edges, as the
+port budgets assume of the devices outside. Under the RTL top only the lanes'
+clock is delayed, because the top's own registers see an ideal clock. In the
+top runs with delays the bench judges the outputs from one clk_dev period
+after a reset asserts (``+reset_settle_ns``), because the asynchronous reset
+needs its tree's delay to reach them. All other runs judge them from the first
+falling edge.
+
+The cells' timing checks are on in the runs with delays. A check that fails
+while a reset is asserted is counted and allowed, because the bench asserts
+both resets at an arbitrary phase and registers without a reset then see their
+inputs change at any time. The target fails on a timing check that fails
+outside a reset, a failed run, fewer than 16 results in a configuration, a
+configuration that did not run, a latency that differs between bring-ups or
+configurations, or a latency over 80 cycles. ``make bringups-bad`` gives the
+table script the RTL logs with one latency raised to 73 and one bring-up
+removed, and passes only because the script rejects them. ``BRINGUP_CONFIGS``
+selects configurations, for example ``BRINGUP_CONFIGS="rtl lane"``.
+
+Note what each kind of run leaves out. The zero-delay runs see no clock skew,
+so they do not test the timing of the 2:1 and 4:1 transfers between clk_dev
+and the divided clocks. The lane runs with delays include the lane's own skew
+between clk_dev and clk_half, but the top's registers and the lane clock pins
+stay ideal. Only the top runs with delays include the whole tree. Every run
+uses one corner at a time for all cells, and the bench's inputs reach the
+ports with no delay of their own, so variation across the die and the port
+budgets are left to sign-off timing.
+
+Bring-up 15 places lane 3 at the end of the link window while lane 0's first
+ILAS fails, so its skew is 35 octets, beyond one multiframe. The other 15 are
+within one multiframe (0 to 31 octets). Seed 2 sends the first SYSREF 5 and 600
+edges after reset, and seed 3 uses a periodic SYSREF.
+
+The table below is a generated file, ``doc/bringup_results.rst``, which
+``make bringups`` writes from its run logs through ``tb/bringup_table.py``. It
+names the commit and the netlists that the runs used.
+
+.. include:: bringup_results.rst
+
+Scan
+----
+
+``make check-scan`` traces every chain of the lane and of the top
+(``scripts/scan_shift.py``) and shifts a 24-bit marker through each. It then
+runs the bench's ``scan_bringup`` run on the lane netlist under the RTL top and
+on the top netlist with the lane netlist (design review finding R16). The run
+shifts 2,000 scan_clk cycles of random data into every chain, lowers scan_en
+and then scan_mode while both resets are asserted, and brings the block up,
+which must reach the latency of 72 cycles. Every scan output that has a chain
+must carry both values during the shift, 16 at lane level, where the top's own
+chains are tied off in the RTL, and 20 at the top. A chain longer than the
+shift would leave its output at its reset value and fail that count. On the
+RTL, which has no chains, the same run only clocks the design from scan_clk.
+
+``make check-scan-bad`` breaks one chain of the lane, which the marker must
+find. It also shifts ones into a top whose alignment flag
+(``u_sysref/aligned_once``) has lost its reset, so the first SYSREF after the
+reset is not taken, and passes only because that bring-up fails.
+
+Clock-domain crossings
+----------------------
+
+Sign-off's crossing check reads the list in ``signoff/lsync_top.toml``, which
+names the launching and the capturing registers of every crossing between
+clk_mgmt and clk_dev. A crossing that none of these entries names fails as
+unlisted, so a new path out of the register port must be listed with its own
+scheme before it can pass.
+
+=================================================  ==============================================  ============  =======
+From                                               To                                              Scheme        Bits
+=================================================  ==============================================  ============  =======
+rst_dev_n, rst_mgmt_n                              ``u_clocks.u_rst_dev_sync``,                    reset         4
+                                                   ``u_clocks.u_rst_mgmt_sync``
+``u_clocks.u_rst_dev_sync.stage2``                 ``u_reg_port.u_dev_up_sync``                    reset         2
+``u_reg_port.request``                             ``u_reg_port.u_request_sync.stage1``            synchronizer  1
+``u_reg_port.dev_busy``                            ``u_reg_port.u_busy_sync.stage1``               synchronizer  1
+``u_reg_port.dev_ack``                             ``u_reg_port.u_ack_sync.stage1``                synchronizer  1
+``u_reg_port.held_write``, ``held_addr``,          ``u_reg_port.access_write``, ``access_addr``,   qualified     47
+``held_wdata``                                     ``access_wdata``
+``u_reg_bank.access_rdata``                        ``u_reg_port.reg_rdata``                        qualified     32
+=================================================  ==============================================  ============  =======
+
+On the routed top all 88 crossings match an entry and the check passes
+(``signoff run signoff/lsync_top.toml --only crossings``). With the D input of
+``u_reg_bank/scratch[0]`` moved onto ``u_reg_port/held_wdata[0]`` in a copy of
+the top's DEF after global routing, the check fails on the unlisted crossing.
+It also fails when the busy flag's entry names the acknowledge synchronizer.
 
 Mutants
 -------
@@ -318,7 +456,8 @@ W1C same-cycle rule (a hardware set    not checked. The register port crosses cl
 and a software clear in one cycle      bench cannot place a clear in a given clk_dev cycle.
 leave the field set)                   It needs an assertion inside the register bank and the
                                        lane registers, which the design does not have yet
-timing of the divided-clock crossings  sign-off timing and the crossing-skew report
-                                       (``make check-clocks``)
-scan shift                             the scan shift simulation (``make check-scan``)
+timing of the divided-clock crossings  sign-off timing, the crossing-skew report
+                                       (``make check-clocks``) and the bring-ups with layout
+                                       delays (``make bringups``)
+scan shift and the bring-up after it   the scan shift simulation (``make check-scan``)
 =====================================  ========================================================
