@@ -57,11 +57,82 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted wires
 global_route -start_incremental
-repair_design
+
+# Balance the lane clock pins
+# The routed H-tree, with the clk_mgmt wire beside its west half, reaches the lanes up to 0.08 ns apart at
+# the slow corner against 0.1 ns allowed. Each lane's leaf buffer in turn, twice round, takes the size that
+# narrows the spread most, which leaves it a margin that a new route keeps.
+proc lane_arrivals {} {
+  return [lmap lane [lsort [lmap inst [instances_of $::lane_master] {$inst getName}]] {clock_arrival [get_pins $lane/clk_dev] slow}]
+}
+set arrivals [lane_arrivals]
+flow::say [format "lane clock pins %s ns at slow, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] " "] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+proc lane_spread {} {
+  set arrivals [lane_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+foreach lane [concat {*}[lrepeat 2 [lsort [lmap inst [instances_of $lane_master] {$inst getName}]]]] {
+  set leaf_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $lane/clk_dev]] -filter "direction == output"] 0]
+  set leaf [get_cells -of_objects $leaf_pin]
+  set leaf_name [get_full_name $leaf]
+  if {![string match clock_lane_* $leaf_name]} {
+    error "$lane takes its clock from $leaf_name, not a lane leaf"
+  }
+  unset_dont_touch $leaf
+  set best [get_property $leaf ref_name]
+  set best_spread [lane_spread]
+  foreach size $lane_leaf_sizes {
+    replace_cell $leaf $size
+    set spread [lane_spread]
+    if {$spread < $best_spread - 0.002} {
+      set best $size
+      set best_spread $spread
+    }
+  }
+  replace_cell $leaf $best
+  set_dont_touch $leaf
+}
+set arrivals [lane_arrivals]
+flow::say [format "lane clock pins %s ns at slow after the leaves were sized, spread %.3f ns" \
+  [join [lmap value $arrivals {format %.3f $value}] " "] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+# Repair on the extracted wires
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Buffer bare outputs
+# Setup repair may take out an output's buffer, and the scan output gates and two lane scan outputs drive
+# their ports directly.
+set bare 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set logic {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
+      lappend logic $iterm
+    }
+  }
+  set box [$bterm getBBox]
+  set place [list [flow::microns [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax], [$box xMin]))}]] \
+    [flow::microns [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax], [$box yMin]))}]]]
+  if {$driver ne "" && $driver in $logic} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $place \
+      -buffer_name port_buffer_$bare -net_name port_net_$bare
+    incr bare
+  }
+}
+flow::say "$bare outputs without a buffer of their own given one"
 
 foreach name $placed {
   set inst [$block findInst $name]

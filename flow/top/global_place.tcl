@@ -11,6 +11,15 @@ set_routing_layers -signal $route_layer_bottom-$route_layer_top
 # stitching.
 buffer_ports
 
+# Give every tie load its own tie cell
+# Flops without a reset have RESET_B tied high. Timing-driven placement built buffer trees on the shared
+# ties of the register port and bank, and since constant nets are not timed, no repair saw their 0.98 ns
+# slew at the slow corner.
+foreach {cell port} $tie_cells {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
 # Keep the lane input buffers in the north strip
 # Each lane input is buffered right above its lane pin. The placer's density bins there are nearly filled
 # by the lane, and without a fence it pushes these buffers up to 1 mm away into the clock channel.

@@ -123,6 +123,8 @@ set scan_synchronizer_inputs {*stage1 *stage1$*}
 
 # Placement
 set place_density 0.60
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_separation 1.0
 set place_setup_margin 0.0
 
 # Repairs may size cells, but every flop stays the one scan flop and no latch or clock gate is added.
@@ -189,6 +191,15 @@ set route_time_limit 5400
 # Shift hold between the clk_mgmt and clk_dev trees is repaired again on the extracted route.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
+
+# The router's extraction is nominal, while sign-off raises wire capacitance by 12% at the slow corner, so
+# slew and capacitance are repaired with that much margin. Every port keeps a buffer of its own.
+set eco_slew_margin 15
+set eco_cap_margin 15
+set port_buffer sg13g2_buf_4
+
+# Sizes that a lane's clock leaf may take to bring the lane pins level after routing
+set lane_leaf_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16}
 
 # Antennas left by the detailed route are repaired on its wires and routed again within this bound.
 set antenna_route_time_limit 90
