@@ -59,21 +59,26 @@ Run                        Checks                                               
 ``registers``              reset value, access type and side effect of every register,         3.1
                            block times from block 0 on and across a block boundary, and
                            sample times that wrap
-``delays``                 cable delays of every residue modulo 4 up to 959, changes in        1.3
-                           traffic, writes of the value already held, and lane parts that
-                           start on the edges of a data phase
+``delays``                 cable delays of every residue modulo 4 up to 959, the longest at    1.4
+                           zero link delay, changes in traffic, writes of the value already
+                           held, and lane parts that start on the edges of a data phase,
+                           filtered with every tap in use
 ``coefficients``           coefficient commits in traffic and a shadow write while a commit    0.7
                            is pending
-``errors_link``            code errors, every ILAS check on every lane, every bit of every     1.7
+``errors_link``            code errors, every ILAS check on every lane, every bit of every     2.0
                            checked configuration field inverted alone on lane 0, the
                            configuration of a failed ILAS, one lane losing code-group sync,
-                           and late lanes
+                           late lanes, and link delays one octet either side of the late
+                           threshold at cable delays of every residue modulo 4
 ``errors_align``           misplaced control characters, each unexpected control character     0.9
                            alone, an octet slip and SYSREF edges that do not align
 =========================  ==================================================================  ===========
 
-The 12 runs take about 13 s together in Verilator, against the 40 s that
-sign-off allows. Every bring-up run prints ``latency_cycles`` 72 and
+The 12 runs take about 13.5 s together in Verilator, against the 40 s that
+sign-off allows. The times of ``delays`` and ``errors_link`` are scaled from
+their earlier figures by simulated time (187 and 243 us, up from 181 and
+210 us), because the machine was loaded when their newest checks were run.
+Every bring-up run prints ``latency_cycles`` 72 and
 ``latency_spread_cycles`` 0, and the workload run prints
 ``samples_per_lane_cycle`` 2.000.
 
@@ -355,8 +360,11 @@ tests above the bench catches these:
 Level    General draw           Control logic draw
 =======  =====================  =====================
 top      26 of 30 (bar 26)      19 of 20 (bar 14)
-lane     29 of 30 (bar 26)      17 of 20 (bar 14)
+lane     30 of 30 (bar 26)      18 of 20 (bar 14)
 =======  =====================  =====================
+
+These figures are from sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``) on both levels at commit 2666831.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for
@@ -410,20 +418,6 @@ it.
      - the clk_dev side reloads the held address while it is busy
      - Not observable for the same reason. The held address changes only while
        both sides are idle, so a reload during an access loads the same value.
-   * - lane 4
-     - bit 3 of the saturation value of the delay buffer's written-word count
-     - Not shown to be observable. It survives cable delays up to 959 at the
-       start of a data phase, with lane 0 reading its first samples 959
-       samples late, and link restarts. No reachable read is old enough to tell
-       the two saturation values apart.
-   * - lane 92
-     - the clk_half phase of the delay buffer's tail validity is inverted
-     - Not shown to be observable. It survives cable delays of every residue
-       modulo 4, lane parts that start one to three samples before and after
-       the first data sample, and lane 0 at link delays of 43 and 44 octets. The
-       remaining case in which one word holds samples of different validity is
-       a word that is only partly late, at link delays of 45 to 54 octets, where
-       the specification does not state which samples are late.
    * - lane 93
      - ``link_sync_last`` of the lane receiver loses its reset
      - Not observable. ``link_sync_n`` and ``rst_n`` come from the top through
@@ -432,18 +426,44 @@ it.
        holds its reset value when the reset ends.
    * - lane 103
      - the multiframe-end condition of the packer's release count is stuck at 0
-     - Not shown to be observable. It survives re-alignments at -2 to +2 edges
-       with the block times checked after each, cable-delay changes late in a
-       block with the next lane part required valid, and every run that checks
-       ``out_first`` through the block times.
+     - Not observable at the ports of ``lsync_top``. The release count then
+       stays at 0, so the lane never raises ``out_first``. The count is read
+       only by the ``out_first`` register of ``lane_pack``, and ``lsync_top``
+       connects the ``out_first`` of every lane to ``unused_out_first``, which
+       nothing reads. The corner turn finds word 0 of each block from its own
+       fill count and takes the block time from ``out_time`` at that word, so
+       no output of the top depends on ``out_first``. The mutant does change
+       the lane's own ``out_first`` port, so sign-off's proof at the lane level
+       cannot replace it, and no run of the top's bench can catch it.
 
-Three survivors are now caught. Lane mutant 0 (bit 6 of configuration octet
+Five survivors are now caught. Lane mutant 0 (bit 6 of configuration octet
 7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed ILAS.
 Lane mutant 95 (the cable-delay change test inverted) is caught by the rule
 that a new cable delay makes its lane part invalid. Lane mutant 24 (/K/ no
 longer counted as an unexpected control character) had been caught only by
 chance, because /R/ and /Q/ set the same flag in the same check, and is now
 caught by the check of each character alone.
+
+Lane mutant 4 (bit 3 of the saturation value of the delay buffer's
+written-word count, 247 in place of 255) is caught by the first round of the
+``delays`` run, in which lane 3 has the longest cable delay and zero link
+delay. The oldest word that it reads is then 253 words behind the write
+pointer, so the mutant counts the word as overwritten and releases the lane
+part as invalid. At a link delay of 28 octets or more the oldest read is at
+most 246 words behind, and the earlier runs had the longest cable delay only at
+link delays of 37 to 44 octets, so they missed it.
+
+Lane mutant 92 (the clk_half phase of the delay buffer's tail validity
+inverted) is caught in the ``delays`` run by the lane parts that start at the
+first sample of a data phase, now filtered with every tap in use. At a cable
+delay of 4k or 4k + 3 the mutant takes the last two or the last one of the
+samples before the phase as valid, so they enter the filter with old SRAM
+contents instead of zeros, and word 0 of the part is wrong. The specification
+now also states which samples of a partly late word are late. Lateness is
+decided for each group of four samples, so at a steady link delay no word
+holds late and in-time samples, and the late rule alone cannot expose this
+mutant. The ``errors_link`` run checks that rule at link delays one octet
+either side of the threshold.
 
 Items the bench cannot check
 ----------------------------
