@@ -190,7 +190,9 @@ set route_time_limit 5400
 # Repair on the routed wires
 # Shift hold between the clk_mgmt and clk_dev trees is repaired again on the extracted route.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.03
+# Hold into the lanes is repaired against the lane's timing view, which flat timing of run 007 found 12 ps
+# optimistic on the lane inputs in shift at the fast corner, so the margin covers that twice over.
+set eco_hold_margin 0.06
 
 # The router's extraction is nominal, while sign-off raises wire capacitance by 12% at the slow corner, so
 # slew and capacitance are repaired with that much margin. Every port keeps a buffer of its own.
