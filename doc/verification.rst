@@ -463,7 +463,8 @@ now also states which samples of a partly late word are late. Lateness is
 decided for each group of four samples, so at a steady link delay no word
 holds late and in-time samples, and the late rule alone cannot expose this
 mutant. The ``errors_link`` run checks that rule at link delays one octet
-either side of the threshold.
+either side of the threshold. With the bench's threshold moved up by one octet
+(``LATE_OCTETS`` 56), its in-time round fails on every lane.
 
 Items the bench cannot check
 ----------------------------
