@@ -64,7 +64,13 @@ Sign-off
 --------
 
 The whole sign-off of this layout (``signoff run signoff/lsync_top.toml
---record``) failed on one check, electrical:
+--record``) passed every check that finished but electrical. It was stopped
+after 40 minutes, while two of the kit's extra DRC decks were still running,
+once the fixes of run 008 were ready, so it wrote no figures. The finished DRC
+decks had found one marker, M4.d (minimum Metal4 area) on a via stack inside
+lane 2 at (2201.66, 626.075), where the lane's own GDS holds a polygon of
+0.1449 um2 against 0.144 um2. The checks that passed include routing, LVS,
+antenna, slack, crossings, IR, gate-level simulation and mutants.
 
 .. code-block:: text
 
