@@ -148,7 +148,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top/picture.tcl
 TOP_SIGNOFF_ONLY ?=
 .PHONY: top-route top-signoff
 top-route: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
-top-signoff: top-route
+top-signoff: top-route $(LANE_LIBS)
 	signoff run signoff/lsync_top.toml --out $(TOP_DIR)/signoff $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY))
 
 # Picture of the placed top
