@@ -140,7 +140,9 @@ $(LANE_DIR)/final.png: $(LANE_DIR)/final.odb flow/lane/picture.tcl
 	fi
 
 # Lane sign-off
+# SIGNOFF_FLAGS passes options to both levels' runs, such as --release --record for a release.
 LANE_SIGNOFF_DIR := $(LANE_DIR)/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: lane-synth lane-floorplan lane-place lane-route lane-signoff ci-lane
 lane-synth: $(LANE_DIR)/synth.v
@@ -148,5 +150,5 @@ lane-floorplan: $(LANE_DIR)/grid.odb
 lane-place: $(LANE_DIR)/reports/timing.rpt $(LANE_DIR)/place.png
 lane-route: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
 lane-signoff: lane-route
-	$(SIGNOFF) run signoff/lsync_lane.toml -j $(TOOL_THREADS) --out $(LANE_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/lsync_lane.toml -j $(TOOL_THREADS) --out $(LANE_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 ci-lane: $(LANE_DIR)/scan_stitch.odb

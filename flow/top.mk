@@ -149,7 +149,8 @@ TOP_SIGNOFF_ONLY ?=
 .PHONY: top-route top-signoff
 top-route: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-signoff: top-route $(LANE_LIBS)
-	signoff run signoff/lsync_top.toml --out $(TOP_DIR)/signoff $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY))
+	$(SIGNOFF) run signoff/lsync_top.toml -j $(TOOL_THREADS) --out $(TOP_DIR)/signoff $(SIGNOFF_FLAGS) \
+	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY))
 
 # Picture of the placed top
 TOP_OPENROAD_RUN = openroad -threads $(TOP_THREADS) -no_splash -exit
