@@ -192,9 +192,9 @@ latest layout stage with estimated parasitics, which is useful while the top is
 laid out. To keep the report as a run record, you give the run number and the
 commits that the flow built each level from::
 
-   make check-clocks CLOCK_RUN=007 CLOCK_LANE_COMMIT=1d811e4 CLOCK_TOP_COMMIT=824aa5a
+   make check-clocks CLOCK_RUN=008 CLOCK_LANE_COMMIT=1d811e4 CLOCK_TOP_COMMIT=0017463
 
-This writes ``runs/007_clock_report.txt``, whose header names the commit of
+This writes ``runs/008_clock_report.txt``, whose header names the commit of
 the generator and each database with its commit. Without the two commits the
 header names the last commit before each database was written. Without
 ``CLOCK_RUN`` the report stays in ``build/checks/clock_report.txt``.
@@ -204,22 +204,22 @@ without clk_qtr must fail on the missing domain and crossings, and constraints
 that add 0.8 ns to the driver of ``u_lane3/clk_dev`` must fail on the lane pin
 spread, the clk_dev skew and the clk_dev to clk_qtr skew.
 
-Run 007 (``runs/007_clock_report.txt``) meets every limit at both corners, in
+Run 008 (``runs/008_clock_report.txt``) meets every limit at both corners, in
 ns:
 
 ==================================  ===============  ===============
 Figure                              slow_1p08V_125C  fast_1p32V_m40C
 ==================================  ===============  ===============
-largest insertion                   3.087            1.342
-skew in clk_dev                     0.280            0.125
-skew in clk_half                    0.202            0.099
-skew in clk_qtr                     0.114            0.051
-skew in clk_mgmt                    0.014            0.012
-clk_dev to clk_half, 208 pairs      0.143            0.063
+largest insertion                   3.051            1.317
+skew in clk_dev                     0.209            0.085
+skew in clk_half                    0.159            0.066
+skew in clk_qtr                     0.151            0.063
+skew in clk_mgmt                    0.023            0.012
+clk_dev to clk_half, 208 pairs      0.127            0.065
 clk_half to clk_dev, 288 pairs      -0.091           -0.062
-clk_dev to clk_qtr, 2,022 pairs     -0.166           -0.100
-clk_qtr to clk_dev, 622 pairs       -0.165           0.097
-spread of the lane clock pins       0.079            0.042
+clk_dev to clk_qtr, 2,022 pairs     0.132            -0.050
+clk_qtr to clk_dev, 622 pairs       -0.167           0.059
+spread of the lane clock pins       0.019            0.005
 ==================================  ===============  ===============
 
 Bring-ups at RTL and gate level
