@@ -281,6 +281,11 @@ table script the RTL logs with one latency raised to 73 and one bring-up
 removed, and passes only because the script rejects them. ``BRINGUP_CONFIGS``
 selects configurations, for example ``BRINGUP_CONFIGS="rtl lane"``.
 
+All seven configurations take about 65 minutes with four runs at a time
+(``BRINGUP_JOBS``). A top run with delays takes about 33 minutes for its four
+bring-ups, a lane run with delays about 2 minutes, and the zero-delay runs a
+few seconds each.
+
 Note what each kind of run leaves out. The zero-delay runs see no clock skew,
 so they do not test the timing of the 2:1 and 4:1 transfers between clk_dev
 and the divided clocks. The lane runs with delays include the lane's own skew
