@@ -43,19 +43,21 @@ report_scenes "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical_before.rpt]
 
 # Hold the routed cells in place
-# Only the cells that the repair adds or resizes may move when they are legalized.
+# Only the cells that a repair adds or resizes may move when they are legalized.
 set block [ord::get_db_block]
 remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed [$inst getName]
+proc snapshot {} {
+  set placed {}
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed [$inst getName]
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return [list $placed $before]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+lassign [snapshot] placed before
 
 global_route -start_incremental
 
@@ -98,102 +100,141 @@ set arrivals [lane_arrivals]
 flow::say [format "lane clock pins %s ns at slow after the leaves were sized, spread %.3f ns" \
   [join [lmap value $arrivals {format %.3f $value}] " "] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
-# Repair on the extracted wires
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+# Repair design rules
+# Scan nets are constant under the modes' case analysis, so the timer leaves their slew unrepaired, while
+# sign-off measures it. The func mode drops that case analysis while design rules are repaired.
+proc repair_rules {} {
+  set scan_ports [get_ports {scan_mode scan_en scan_in*}]
+  set_mode func
+  unset_case_analysis $scan_ports
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  set_case_analysis 0 $scan_ports
+}
 
-# Buffer bare outputs
-# Setup repair may take out an output's buffer, and the scan output gates and two lane scan outputs drive
-# their ports directly.
-set bare 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set logic {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+# Buffer bare ports
+# Setup repair may take out a port's buffer, and the scan output gates and two lane scan outputs drive
+# their ports directly. Clock ports keep their roots.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bare 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports} {
+      continue
     }
-    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
-      lappend logic $iterm
+    set logic {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
+        lappend logic $iterm
+      }
     }
-  }
-  set box [$bterm getBBox]
-  set place [list [flow::microns [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax], [$box xMin]))}]] \
-    [flow::microns [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax], [$box yMin]))}]]]
-  if {$driver ne "" && $driver in $logic} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $place \
-      -buffer_name port_buffer_$bare -net_name port_net_$bare
+    set box [$bterm getBBox]
+    set place [list [flow::microns [expr {max([$core xMin], min([$core xMax], [$box xMin]))}]] \
+      [flow::microns [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]]
+    if {[$bterm getIoType] eq "OUTPUT" && $driver ne "" && $driver in $logic} {
+      insert_buffer -buffer_cell $::port_buffer -net [$net getName] -location $place \
+        -buffer_name port_buffer_$::port_buffers -net_name port_net_$::port_buffers
+    } elseif {[$bterm getIoType] eq "INPUT" && [llength $logic]} {
+      set pins [lmap iterm $logic {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell $::port_buffer -load_pins $pins -location $place \
+        -buffer_name port_buffer_$::port_buffers -net_name port_net_$::port_buffers
+    } else {
+      continue
+    }
+    incr ::port_buffers
     incr bare
   }
+  flow::say "$bare ports without a buffer of their own given one"
 }
-flow::say "$bare outputs without a buffer of their own given one"
+set port_buffers 0
 
-foreach name $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Reroute what changed
-# Every net of a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-flow::say "[dict size $touched] nets of new or changed cells to route again"
-global_route -end_incremental -allow_congestion
-set route_options {}
-if {[llength [info commands hook_route_options]]} {
-  set route_options [hook_route_options $route_time_limit]
-}
-detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-
+# Legalize and reroute what changed
+# Every net of a new, resized or moved cell loses its wires and is routed again, and antennas are repaired
+# on the new wires.
 proc route_violations {} {
   set channel [open [report_path eco_drc.rpt]]
   set count [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   return $count
 }
-flow::say "router violations after the repair: [route_violations]"
 
-# Repair antennas again
-set antenna_nets [check_antennas -report_file [report_path eco_antenna.rpt]]
-flow::say "$antenna_nets nets break antenna rules after the repair"
-if {$antenna_nets > 0} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+proc reroute {placed before} {
+  set block [ord::get_db_block]
+  foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  flow::say "[dict size $touched] nets of new or changed cells to route again"
+  global_route -end_incremental -allow_congestion
+  set route_options {}
+  if {[llength [info commands hook_route_options]]} {
+    set route_options [hook_route_options $::route_time_limit]
+  }
   detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-  flow::say "router violations after the antenna repair: [route_violations]"
-  flow::say "[check_antennas -report_file [report_path eco_antenna.rpt]] nets break antenna rules after the antenna repair"
+  flow::say "router violations after the repair: [route_violations]"
+
+  set antenna_nets [check_antennas -report_file [report_path eco_antenna.rpt]]
+  flow::say "$antenna_nets nets break antenna rules after the repair"
+  if {$antenna_nets > 0} {
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
+    flow::say "router violations after the antenna repair: [route_violations]"
+    flow::say "[check_antennas -report_file [report_path eco_antenna.rpt]] nets break antenna rules after the antenna repair"
+  }
 }
+
+# Repair on the extracted wires
+repair_rules
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+buffer_bare_ports
+reroute $placed $before
+
+# Repair design rules again on the new wires
+# The first round's buffers and rerouted nets are measured once more, and what still breaks a limit is
+# repaired and routed again.
+extract
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical_first.rpt]
+lassign [snapshot] placed before
+global_route -start_incremental
+repair_rules
+buffer_bare_ports
+reroute $placed $before
 
 # Fill the rows
 filler_placement $fill_cells

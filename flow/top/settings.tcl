@@ -199,6 +199,7 @@ set eco_hold_margin 0.06
 set eco_slew_margin 15
 set eco_cap_margin 15
 set port_buffer sg13g2_buf_4
+set clock_ports {clk_dev clk_mgmt scan_clk}
 
 # Sizes that a lane's clock leaf may take to bring the lane pins level after routing
 set lane_leaf_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16}
