@@ -194,9 +194,10 @@ set eco_setup_margin 0.02
 # optimistic on the lane inputs in shift at the fast corner, so the margin covers that twice over.
 set eco_hold_margin 0.06
 
-# The router's extraction is nominal, while sign-off raises wire capacitance by 12% at the slow corner, so
-# slew and capacitance are repaired with that much margin. Every port keeps a buffer of its own.
-set eco_slew_margin 15
+# The router's extraction is nominal, while sign-off raises wire capacitance by 12% at the slow corner and
+# reads more resistance on long wires: a 1 mm scan input net read 0.46 ns here and 0.71 ns in sign-off. Slew
+# is therefore repaired to 65% of its limit. Every port keeps a buffer of its own.
+set eco_slew_margin 35
 set eco_cap_margin 15
 set port_buffer sg13g2_buf_4
 set clock_ports {clk_dev clk_mgmt scan_clk}
