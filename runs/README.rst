@@ -16,6 +16,9 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 003   6f707ec   lsync_lane   sign-off PASS           +0.332   0.0     +0.051   0             0       306,256
 004   c7152ef   lsync_top    routed, sign-off FAIL   -0.270   -0.44   -0.175   40-66 edges   8,171   322,067
 005   663fb8b   lsync_top    routed, partial         +0.432   0.0     -0.253   35 edges      1,817   n/m
+006   1d811e4   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
+007   824aa5a   lsync_top    routed, sign-off FAIL   +0.089   0.0     n/m      8 edges       0       331,743
+008   0017463   lsync_top    routed, sign-off FAIL   +0.706   0.0     +0.063   8 edges       0       n/m
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -28,3 +31,8 @@ Records
 - `003 <003_lane_routed_signoff.rst>`_: the lane routed, streamed and signed off
 - `004 <004_top_routed.rst>`_: the top's clock distribution, routing and whole sign-off
 - `005 <005_top_input_logic_fenced.rst>`_: the top's input logic fenced and repairs after routing
+- `006 <006_lane_outputs_spread.rst>`_: the lane's data outputs spread along its edge, signed off again
+- `007 <007_top_floorplan_redesign.rst>`_: the top floorplan redesigned from the data flow, routed without
+  violations (clock report: `007_clock_report.txt <007_clock_report.txt>`_)
+- `008 <008_top_electrical.rst>`_: the top's electrical misses repaired at their cause, flat timing met
+  (clock report: `008_clock_report.txt <008_clock_report.txt>`_)
