@@ -17,8 +17,8 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 004   c7152ef   lsync_top    routed, sign-off FAIL   -0.270   -0.44   -0.175   40-66 edges   8,171   322,067
 005   663fb8b   lsync_top    routed, partial         +0.432   0.0     -0.253   35 edges      1,817   n/m
 006   1d811e4   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
-007   824aa5a   lsync_top    routed, sign-off FAIL   +0.089   0.0     n/m      8 edges       0       331,743
-008   0017463   lsync_top    routed, sign-off FAIL   +0.706   0.0     +0.063   8 edges       0       n/m
+007   824aa5a   lsync_top    routed, sign-off FAIL   +0.089   0.0     n/m      8             0       331,743
+008   0017463   lsync_top    routed, sign-off FAIL   +0.706   0.0     +0.063   21            0       n/m
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
