@@ -384,6 +384,28 @@ outputs, min           0.0    the top register's hold is met by the lane's clock
 The 0.4 ns skew allowance is the 0.1 ns spread between lane clock pins plus
 the 0.3 ns skew inside a lane.
 
+Flat timing of run 008 at the slow corner shows where the budgets stand once
+both levels are routed. The top's registers are clocked from the H-tree taps,
+0.27 to 0.38 ns from the lane registers' arrival, inside the 0.4 ns allowed
+for.
+
+=====================================  ============  =====================================================
+Path (worst of its kind)               Budget (ns)   Measured (ns)
+=====================================  ============  =====================================================
+lane 1 ``out_data`` to ``land_data``   2.0 output    1.23: the top register 0.35 early, 0.53 of wire and
+                                                     two repeaters over about 330 um, 0.35 of setup;
+                                                     3.048 slack against clk_qtr
+lane 1 ``out_time`` to ``first_time``  2.0 output    1.73: the top register 0.38 early, 1.03 of wire, two
+                                                     repeaters and the hold multiplexer, 0.33 of setup;
+                                                     2.481 slack
+``request_lane`` to lane 3             1.5 input     0.75 at the lane pin: the top register 0.27 late and
+``cfg_wdata``                                        0.48 clock to output; 3.975 slack
+=====================================  ============  =====================================================
+
+Run 004 missed the ``out_time`` path by 0.390 ns, because its landing
+registers stood far from the lane's pins. With the landing registers under
+each lane, the lane's budgets hold as planned and were not changed.
+
 The lane has 226 pins: 20 on the north edge and 206 on the south edge (6 of
 clock and control, 75 of the configuration bus, 115 of output and 10 of test).
 The 64 data outputs and ``out_valid`` stand evenly spread along the whole south
