@@ -261,7 +261,7 @@ netlist itself.
 
 Each netlist sits in a wrapper in ``tb/gate`` that delays its clock by one
 period less the mean clock arrival at its registers (0.95 ns at the slow
-corner and 0.39 ns at the fast corner in the lane, and 3.02 ns and 1.28 ns for
+corner and 0.39 ns at the fast corner in the lane, and 2.99 ns and 1.26 ns for
 clk_dev at the top). Its registers then switch on the bench's edges, as the
 port budgets assume of the devices outside. Under the RTL top only the lanes'
 clock is delayed, because the top's own registers see an ideal clock. In the
