@@ -53,7 +53,9 @@ layout and sign-off runs is in the README.
        reset until the first alignment.
      - bringup_rearm run, re-armed SYSREF at -2 to +2 cycles in traffic; ``make
        check-clock-spacing`` (no two divided-clock edges closer than their
-       period); gate level: sign-off's gatesim of the same runs
+       period) in CI, and ``make check-clock-spacing-gates`` on the routed lane
+       and top netlists without delays; gate level: sign-off's gatesim of the
+       same runs. The spacing monitor is not run with layout delays.
    * - R4
      - rst_mgmt_n asserted 14 ns into a write to 0x0040 cleared the held
        address and data while the clk_dev side still saw the request, so 0
@@ -151,8 +153,10 @@ layout and sign-off runs is in the README.
        flag and the ping-pong control.
      - minor
      - Both resets are required after shift.
-     - ``make check-scan`` shifts every chain; the bring-up after a shift is
-       not part of it and stays open
+     - ``make check-scan`` shifts every chain of both levels, leaves scan mode
+       with both resets low and brings the block up at 72 cycles on the routed
+       lane and top netlists; ``make check-scan-bad`` fails on a top whose
+       alignment flag has lost its reset
    * - R17
      - The 48-bit sample time wraps after about 9 days and restarts on
        alignment.
