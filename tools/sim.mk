@@ -53,3 +53,7 @@ SDF_RUN = laypnr -threads 4 -no_splash -exit
 SDF_OPTIONS := -compute_unused_arcs
 
 endif
+
+# Four-state bring-up under the name that the project's checks use
+.PHONY: sim-fourstate
+sim-fourstate: sim-poppy
