@@ -404,7 +404,7 @@ check-scan-bringup-bad:
 # Every check runs even after a failure, and the misses are listed at the end.
 own-checks:
 	@failed=""; \
-	for target in check-flat-timing check-clocks check-ir check-scan check-channels; do \
+	for target in check-flat-timing check-clocks check-ir check-scan sim-fourstate check-channels; do \
 	  echo "own checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
