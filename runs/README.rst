@@ -19,6 +19,8 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 006   1d811e4   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
 007   824aa5a   lsync_top    routed, sign-off FAIL   +0.089   0.0     n/m      8             0       331,743
 008   0017463   lsync_top    routed, sign-off FAIL   +0.706   0.0     +0.063   21            0       n/m
+009   12541ea   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
+009   12541ea   lsync_top    sign-off PASS           +0.697   0.0     +0.037   21            0       328,640
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -36,3 +38,5 @@ Records
   violations (clock report: `007_clock_report.txt <007_clock_report.txt>`_)
 - `008 <008_top_electrical.rst>`_: the top's electrical misses repaired at their cause, flat timing met
   (clock report: `008_clock_report.txt <008_clock_report.txt>`_)
+- `009 <009_release_clean_checkout.rst>`_: both levels rebuilt and signed off from a clean checkout
+  (clock report: `009_clock_report.txt <009_clock_report.txt>`_)
