@@ -63,7 +63,7 @@ Port budgets count from the mean clock arrival at the block's registers. On
 the routed block that arrival is represented by one register clock pin, the
 pin nearest the mean at the slow and the fast corner, and the hand-off file
 names it with ``-reference_pin``. Sign-off picks the nearest pin at each
-corner on its own, which moves port slack by at most 2.9 ps (below).
+corner on its own, which moves port slack by at most 4.2 ps (below).
 
 For chip timing with the Liberty view, write the chip's own constraints for the
 block's pins from *Ugento-LSYNC specification*, section Ports. The Liberty
@@ -86,12 +86,12 @@ damaged view.
 ==========  =====  ================  ===============  =============  ==============  ============
 Level       Mode   Corner            Setup, sign-off  Setup, views   Hold, sign-off  Hold, views
 ==========  =====  ================  ===============  =============  ==============  ============
-lsync_top   func   slow_1p08V_125C   0.0890           0.0890         0.2273          0.2273
-lsync_top   func   typ_1p20V_25C     1.7211           1.7227         0.1369          0.1369
-lsync_top   func   fast_1p32V_m40C   1.9469           1.9486         0.0585          0.0585
-lsync_top   shift  slow_1p08V_125C   25.2275          25.2256        0.2009          0.2026
-lsync_top   shift  typ_1p20V_25C     26.6102          26.6082        0.1012          0.1030
-lsync_top   shift  fast_1p32V_m40C   27.4058          27.4082        0.0333          0.0312
+lsync_top   func   slow_1p08V_125C   0.6973           0.6973         0.2996          0.2996
+lsync_top   func   typ_1p20V_25C     1.6379           1.6421         0.1414          0.1414
+lsync_top   func   fast_1p32V_m40C   1.8968           1.8998         0.0368          0.0368
+lsync_top   shift  slow_1p08V_125C   25.2225          25.2237        0.2996          0.2996
+lsync_top   shift  typ_1p20V_25C     26.5986          26.5967        0.1414          0.1414
+lsync_top   shift  fast_1p32V_m40C   27.3802          27.3807        0.0368          0.0368
 lsync_lane  func   slow_1p08V_125C   0.4889           0.4896         0.1824          0.1824
 lsync_lane  func   typ_1p20V_25C     1.8136           1.8152         0.1364          0.1364
 lsync_lane  func   fast_1p32V_m40C   2.1659           2.1659         0.0620          0.0620
@@ -102,7 +102,8 @@ lsync_lane  shift  fast_1p32V_m40C   18.3944          18.3944        0.0620     
 
 Slack is in ns, setup including recovery and output budgets, hold including
 removal and output budgets. The largest difference of any check type was
-2.9 ps at the top and 1.6 ps in the lane. The full tables are
+4.2 ps at the top and 1.6 ps in the lane, on the layouts of run 009. The full
+tables are
 ``build/handoff/check/<level>/agreement.txt``.
 
 Placement and pins
@@ -172,13 +173,19 @@ largest, and reach the lanes' registers through the lane's Liberty view.
 ==========  ====================  ====================  ====================
 Clock       slow_1p08V_125C (ns)  typ_1p20V_25C (ns)    fast_1p32V_m40C (ns)
 ==========  ====================  ====================  ====================
-clk_dev     2.65 to 3.21          1.68 to 2.04          1.14 to 1.39
-clk_qtr     4.25 to 4.81          2.68 to 3.04          1.80 to 2.05
-clk_mgmt    2.69 to 2.99          1.72 to 1.91          1.18 to 1.32
+clk_dev     2.67 to 3.17          1.70 to 2.01          1.16 to 1.37
+clk_qtr     4.29 to 4.90          2.72 to 3.10          1.83 to 2.09
+clk_mgmt    2.70 to 3.01          1.72 to 1.92          1.18 to 1.32
 ==========  ====================  ====================  ====================
 
-The largest insertion, 4.81 ns on clk_qtr at the slow corner, leaves 0.29 ns
-to the 5.1 ns limit.
+These are the figures of run 009. The clk_qtr row is too high: the timer's
+latency report counts the path from clk_dev to the clk_qtr gate, about 1.9 ns
+at the slow corner, twice, once as the generated clock's source latency and
+once in its network. The flat clock report, which measures the arrival at
+every sink directly, gives clk_qtr 2.898 to 3.051 ns at the slow corner and
+1.238 to 1.299 ns at the fast one, without derates
+(``runs/009_clock_report.txt``). Its largest insertion of any sink, 3.051 ns,
+leaves 2.05 ns to the 5.1 ns limit. Use the flat report for clk_qtr.
 
 The Liberty views carry the block's insertion as the clock tree delay of the
 clk_dev and clk_mgmt pins, so chip timing with propagated clocks sees it
@@ -199,9 +206,11 @@ to the lane pins and the top's own cells. The block uses the whole 3% and
 leaves none of it to the chip grid. The chip's drop up to the TopMetal2
 straps is outside that budget, and you must count it in the chip's analysis.
 
-The last summed figures, from ``make own-checks`` on the sign-off databases
-of runs 003 and 004 (the earlier top floorplan), were 0.272% on VDD and
-0.352% on VSS, well inside the 3%.
+The summed figures of the signed-off layouts, from ``make own-checks`` on the
+sign-off databases of run 009, are 0.218% on VDD (0.098% in the lane and
+0.119% in the top) and 0.200% on VSS, well inside the 3%. Sign-off feeds the
+top at every TopMetal2 strap, so the chip grid must join the straps along
+their length for these figures to hold.
 
 Reset, SYSREF and bring-up
 --------------------------
