@@ -204,23 +204,25 @@ without clk_qtr must fail on the missing domain and crossings, and constraints
 that add 0.8 ns to the driver of ``u_lane3/clk_dev`` must fail on the lane pin
 spread, the clk_dev skew and the clk_dev to clk_qtr skew.
 
-Run 008 (``runs/008_clock_report.txt``) meets every limit at both corners, in
-ns:
+Run 009 (``runs/009_clock_report.txt``), the signed-off layouts, meets every
+limit at both corners, in ns:
 
 ==================================  ===============  ===============
 Figure                              slow_1p08V_125C  fast_1p32V_m40C
 ==================================  ===============  ===============
-largest insertion                   3.051            1.317
-skew in clk_dev                     0.209            0.085
+largest insertion                   3.051            1.318
+skew in clk_dev                     0.210            0.086
 skew in clk_half                    0.159            0.066
-skew in clk_qtr                     0.151            0.063
-skew in clk_mgmt                    0.023            0.012
+skew in clk_qtr                     0.153            0.062
+skew in clk_mgmt                    0.023            0.011
 clk_dev to clk_half, 208 pairs      0.127            0.065
 clk_half to clk_dev, 288 pairs      -0.091           -0.062
-clk_dev to clk_qtr, 2,022 pairs     0.132            -0.050
-clk_qtr to clk_dev, 622 pairs       -0.167           0.059
+clk_dev to clk_qtr, 2,022 pairs     0.132            -0.049
+clk_qtr to clk_dev, 622 pairs       -0.167           0.058
 spread of the lane clock pins       0.019            0.005
 ==================================  ===============  ===============
+
+Run 008's report (``runs/008_clock_report.txt``) has nearly the same figures.
 
 Bring-ups at RTL and gate level
 -------------------------------
