@@ -24,8 +24,15 @@ Both levels pass, and their figures are the records of ``runs/signoff.csv``::
   SIGNOFF PASS lsync_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
   SIGNOFF PASS lsync_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-The lock check is not applicable in a clean clone, which has no copy of the
-locked limits beside it. The lane's run took 23 minutes and the top's 44, of
+Then ``signoff run --release`` ran at each level in the same clone, against
+these records::
+
+  SIGNOFF PASS lsync_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS lsync_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check compared 17 figures of the lane and 19 of the top. The lock
+check is not applicable in a clean clone, which has no copy of the locked
+limits beside it. The lane's run took 23 minutes and the top's 44, of
 which the kit's extra DRC decks took about 30.
 
 =================================  ======================  ======================
