@@ -34,8 +34,8 @@ proc load_flat_netlist {} {
 }
 
 # Read the parasitics of each level
-# Nets with no wire (two pins at one spot) and unused outputs stay unannotated, so only a level whose
-# parasitics mostly failed to match is an error.
+# Unused outputs stay unannotated, so here only a level whose parasitics mostly failed to match is an
+# error. The flat timing then checks every loaded net on its own.
 proc load_flat_parasitics {lanes} {
   set top_spef [setting CHECK_TOP_SPEF]
   set lane_spef [setting CHECK_LANE_SPEF]
@@ -52,7 +52,7 @@ proc load_flat_parasitics {lanes} {
   }
   foreach line [lrange [split $annotation "\n"] 1 end] {
     set pin [string trim $line]
-    if {$pin eq ""} {
+    if {$pin eq "" || [string match Found* $pin]} {
       continue
     }
     set level [lindex [split $pin /] 0]

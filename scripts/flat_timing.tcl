@@ -2,12 +2,16 @@
 
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_timing.load.tcl]
+source [file join [file dirname [info script]] flat_timing.coverage.tcl]
 
 set mode [setting CHECK_MODE]
 set corner [setting CHECK_CORNER]
 set lanes [load_flat_netlist]
 load_flat_parasitics $lanes
 load_flat_constraints $mode
+
+# Check that every loaded net has parasitics
+set parasitic_faults [check_flat_parasitics $lanes]
 
 # Report worst and total slack
 set sources [join [list [setting CHECK_TOP_NETLIST] [setting CHECK_LANE_NETLIST] [setting CHECK_TOP_SPEF] \
@@ -27,8 +31,8 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-if {$failed} {
-  say "FAIL $mode $corner: $failed checks have negative slack"
+if {$failed || $parasitic_faults} {
+  say "FAIL $mode $corner: $failed checks have negative slack, $parasitic_faults parasitics faults"
   exit 1
 }
 say "PASS $mode $corner"
