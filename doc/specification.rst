@@ -673,6 +673,25 @@ reset synchronizers. The handshake passes through two-stage synchronizers
 capturing clock before they are used, so those paths get a maximum delay of
 one clk_dev period (5.555 ns) instead of being left untimed.
 
+Every timing of the project reads the same views: the flow, sign-off, the
+project's own checks, the bring-up delay files and the hand-off views. The
+standard cells are timed by the Liberty of the OpenROAD flow platform for
+IHP SG13G2, revision 0.1.3 of 13 June 2025, at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C, and the SRAMs by the kit's own views. The
+kit's copy of the cells' Liberty, revision 0.1.4 of 4 November 2025, gives
+input pins up to 11% more capacitance at the slow corner (rise and fall
+capacitance ranges in place of single values). One lane path took 4.741 ns of
+data delay with it, against 4.468 ns with revision 0.1.3, on the same netlist
+and parasitics. Sign-off reads revision 0.1.3, so that revision is the
+one in force.
+
+A routed lane is seen at the top through its Liberty views, which are written
+for one corner at a time from sign-off's extraction of the lane and from the
+lane's constraints without driving cells. The views must agree with the
+lane's extracted netlist within 5 ps on clock-to-output and on input setup
+and hold, and the top's stand-alone slack on each lane boundary must agree
+with flat timing within 10 ps.
+
 Power
 -----
 

@@ -5,18 +5,23 @@ FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# Views are the ones that sign-off reads: the platform's technology, cells and SRAMs where it has them,
-# and the kit's SRAMs where it has none.
+# Physical views are the ones that sign-off reads: the platform's technology, cells and SRAMs where it has
+# them, and the kit's SRAMs where it has none.
 flow_view = $(firstword $(wildcard $(FLOW_PLATFORM)/$(1) $(FLOW_KIT)/sg13g2_sram/$(1)) $(FLOW_PLATFORM)/$(1))
 FLOW_TECH_LEF := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 FLOW_CELL_LEF := $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 FLOW_MACRO_LEFS := $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lef/$(sram).lef))
-FLOW_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lib/$(sram)_slow_1p08V_125C.lib))
 
+# Timing views of a corner
+# Every timer of the project reads these, as sign-off does: the platform's copy of the cells' Liberty
+# (revision 0.1.3) and the kit's SRAM views. The kit's own copy of the cells' Liberty (revision 0.1.4) gives
+# input pins up to 11% more capacitance, which made one lane path 0.27 ns slower than in sign-off.
 # The kit has no SRAM view at fast_1p32V_m40C, so the SRAMs' m55C view stands in.
-FLOW_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach sram,$(FLOW_SRAMS),$(call flow_view,lib/$(sram)_fast_1p32V_m55C.lib))
+flow_cell_lib = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+flow_sram_lib = $(FLOW_KIT)/sg13g2_sram/lib/$(1)_$(subst m40C,m55C,$(2)).lib
+flow_libs = $(call flow_cell_lib,$(1)) $(foreach sram,$(FLOW_SRAMS),$(call flow_sram_lib,$(sram),$(1)))
+FLOW_SLOW_LIBS := $(call flow_libs,slow_1p08V_125C)
+FLOW_FAST_LIBS := $(call flow_libs,fast_1p32V_m40C)
 
 # Scan flops, lockup latches and delay cells are added by the layout stages, never by synthesis.
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp

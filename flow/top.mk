@@ -19,23 +19,78 @@ LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lsync_lane_$(corner).l
 LANE_SLOW_LIB := $(LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
 LANE_FAST_LIB := $(LANE_DIR)/lsync_lane_fast_1p32V_m40C.lib
 
-# Each corner takes the same files as the slow libraries, with the corner's name. The kit has no SRAM view
-# at -40 C, so the SRAMs' fast view is the -55 C one.
-corner_libs = $(foreach lib,$(FLOW_SLOW_LIBS),$(if $(findstring RM_IHPSG13,$(notdir $(lib))), \
-  $(subst slow_1p08V_125C,$(subst m40C,m55C,$(1)),$(lib)),$(subst slow_1p08V_125C,$(1),$(lib))))
+corner_libs = $(call flow_libs,$(1))
 
 VIEW_ENV = FLOW_TOP=lsync_lane FLOW_SDC=$(LANE_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) ABSTRACT_DIR=$(LANE_DIR) \
   PLATFORM_DIR=$(FLOW_PLATFORM) TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) MACRO_LEFS="$(FLOW_MACRO_LEFS)"
 
+# Parasitics of the routed lane
+# The timing views of a routed lane read sign-off's own extraction of the lane, so that the top is timed by the
+# wires that sign-off times the lane by. The router's extraction made clock-to-output up to 87 ps shorter.
+# The extraction runs in a folder of its own, because a sign-off run empties its folder, and own-checks holds
+# it equal to that of the lane's whole sign-off run.
+LANE_EXTRACT_DIR := $(LANE_DIR)/extract
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version)
+LANE_ROUTED := $(filter %/final.odb,$(LANE_VIEW_SOURCE))
+lane_view_spef = $(if $(LANE_ROUTED),$(if $(filter lef,$(1)),,$(LANE_EXTRACT_DIR)/parasitics/$(1).spef))
+
+$(LANE_DIR)/stamps/extract.hash: $(LANE_DIR)/final.def FORCE
+	$(call flow_stamp,$(LANE_DIR)/final.def $(LANE_DIR)/final.gds signoff/lsync_lane.toml signoff/lsync_lane.limits.toml design.json designs/lsync_lane.json,$(SIGNOFF_VERSION))
+
+$(foreach corner,$(LANE_CORNERS),$(LANE_EXTRACT_DIR)/parasitics/$(corner).spef): $(LANE_DIR)/stamps/extract.hash
+	@echo "flow: lane parasitics by sign-off's extraction"
+	@if $(SIGNOFF) run signoff/lsync_lane.toml --only parasitics -j $(TOOL_THREADS) --out $(LANE_EXTRACT_DIR) \
+	  > $(LANE_DIR)/logs/extract.log 2>&1; then \
+	  tail -1 $(LANE_DIR)/logs/extract.log; \
+	else \
+	  tail -30 $(LANE_DIR)/logs/extract.log; rm -f $(LANE_DIR)/stamps/extract.hash; exit 1; \
+	fi
+	@for spef in $(foreach corner,$(LANE_CORNERS),$(LANE_EXTRACT_DIR)/parasitics/$(corner).spef); do \
+	  test -s $$spef || { echo "flow: sign-off wrote no $$spef"; rm -f $(LANE_DIR)/stamps/extract.hash; exit 1; }; \
+	  touch $$spef; \
+	done
+
+# Hold the views' parasitics to the lane's whole sign-off run
+# The two extractions must equal each other line for line, the date aside. The bad twin changes one
+# capacitance and must fail.
+LANE_SIGNOFF_SPEF_DIR ?= $(LANE_DIR)/signoff/parasitics
+LANE_EXTRACT_SPEF_DIR ?= $(LANE_EXTRACT_DIR)/parasitics
+.PHONY: check-lane-extract check-lane-extract-bad
+check-lane-extract:
+	@for corner in $(LANE_CORNERS); do \
+	  for spef in $(LANE_SIGNOFF_SPEF_DIR)/$$corner.spef $(LANE_EXTRACT_SPEF_DIR)/$$corner.spef; do \
+	    test -s $$spef || { echo "lane extraction: $$spef is missing"; exit 1; }; \
+	  done; \
+	  mkdir -p $(CHECKS_DIR)/extract; \
+	  grep -v '^\*DATE' $(LANE_SIGNOFF_SPEF_DIR)/$$corner.spef > $(CHECKS_DIR)/extract/signoff.spef; \
+	  grep -v '^\*DATE' $(LANE_EXTRACT_SPEF_DIR)/$$corner.spef > $(CHECKS_DIR)/extract/views.spef; \
+	  if cmp -s $(CHECKS_DIR)/extract/signoff.spef $(CHECKS_DIR)/extract/views.spef; then \
+	    echo "lane extraction: $$corner equals the whole sign-off run's ($$(grep -c '^\*D_NET' $(LANE_EXTRACT_SPEF_DIR)/$$corner.spef) nets)"; \
+	  else \
+	    echo "lane extraction: $$corner differs from the whole sign-off run's"; exit 1; \
+	  fi; \
+	done
+check-lane-extract-bad:
+	@rm -rf $(CHECKS_DIR)/extract_bad && mkdir -p $(CHECKS_DIR)/extract_bad
+	@for corner in $(LANE_CORNERS); do cp $(LANE_EXTRACT_SPEF_DIR)/$$corner.spef $(CHECKS_DIR)/extract_bad/; done
+	@awk '!done && /^\*CAP/ {print; getline; $$NF = $$NF * 1.01; done = 1} {print}' \
+	  $(LANE_EXTRACT_SPEF_DIR)/slow_1p08V_125C.spef > $(CHECKS_DIR)/extract_bad/slow_1p08V_125C.spef
+	@if $(MAKE) --no-print-directory check-lane-extract LANE_EXTRACT_SPEF_DIR=$(CHECKS_DIR)/extract_bad; then \
+	  echo "lane extraction: passed a changed capacitance"; exit 1; \
+	else \
+	  echo "lane extraction: fails a changed capacitance, as it must"; \
+	fi
+
 # $(1): view (lef or a corner), $(2): its file, $(3): its libraries
 define lane_view
-$(LANE_DIR)/stamps/view_$(1).hash: $(LANE_VIEW_SOURCE) FORCE
-	$$(call flow_stamp,$(LANE_VIEW_SOURCE) flow/top/abstract.tcl flow/lane/common.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
+$(LANE_DIR)/stamps/view_$(1).hash: $(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) FORCE
+	$$(call flow_stamp,$(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) flow/top/abstract.tcl flow/lane/common.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
 
 $(2): $(LANE_DIR)/stamps/view_$(1).hash
 	@mkdir -p $(LANE_DIR)/logs
 	@echo "flow: lane $(1) view"
-	@if $(VIEW_ENV) ABSTRACT_VIEW=$(1) ABSTRACT_LIBS="$(3)" $$(TOP_PNR_RUN) flow/top/abstract.tcl > $(LANE_DIR)/logs/view_$(1).log 2>&1; then \
+	@if $(VIEW_ENV) ABSTRACT_VIEW=$(1) ABSTRACT_LIBS="$(3)" ABSTRACT_SPEF="$(call lane_view_spef,$(1))" \
+	  $$(TOP_PNR_RUN) flow/top/abstract.tcl > $(LANE_DIR)/logs/view_$(1).log 2>&1; then \
 	  grep '^flow:' $(LANE_DIR)/logs/view_$(1).log; \
 	else \
 	  tail -30 $(LANE_DIR)/logs/view_$(1).log; rm -f $$@; exit 1; \
@@ -43,9 +98,8 @@ $(2): $(LANE_DIR)/stamps/view_$(1).hash
 endef
 
 # The top reads its SRAMs by the kit's own views at every corner, as sign-off does.
-TOP_SRAM_LIBS = $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
-TOP_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call TOP_SRAM_LIBS,slow_1p08V_125C)
-TOP_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call TOP_SRAM_LIBS,fast_1p32V_m40C)
+TOP_SLOW_LIBS := $(FLOW_SLOW_LIBS)
+TOP_FAST_LIBS := $(FLOW_FAST_LIBS)
 
 $(eval $(call lane_view,lef,$(LANE_LEF),))
 $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner),$(LANE_DIR)/lsync_lane_$(corner).lib,$(call corner_libs,$(corner)))))

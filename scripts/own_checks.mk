@@ -14,10 +14,8 @@ comma := ,
 space := $(subst x, ,x)
 
 # Views of one corner
-# The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
-check_libs = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
-  $(CHECK_KIT)/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
+# They are the flow's and sign-off's, so that flat timing and sign-off agree inside a level.
+check_libs = $(call flow_libs,$(1))
 
 # Data of each level
 # Sign-off writes a level's final netlist and its extracted parasitics for each corner. A level without them

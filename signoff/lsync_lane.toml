@@ -59,9 +59,13 @@ slow_1p08V_125C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.l
 typ_1p20V_25C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
 fast_1p32V_m40C = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
-# The lane's bench runs the whole top, whose corner turn holds these.
+# The lane's bench runs the whole top, whose corner turn holds these. Their views are the kit's, as at the top.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[macro.lib]
+slow_1p08V_125C = "$sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typ_1p20V_25C = "$sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast_1p32V_m40C = "$sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # Scan
 [[inserted]]

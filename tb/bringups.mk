@@ -9,7 +9,6 @@ BRINGUP_CONFIGS ?= rtl lane lane_slow lane_fast top top_slow top_fast
 BRINGUP_TABLE ?= doc/bringup_results.rst
 BRINGUP_NETLISTS := $(BRINGUP_BUILD)/netlists
 BRINGUP_SDF := $(BRINGUP_BUILD)/sdf
-BRINGUP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Sources of each configuration
 BRINGUP_RTL := $(shell cat rtl/rtl.f)
@@ -56,11 +55,9 @@ BRINGUP_PLUSARGS_top_fast += +reset_settle_ns=$(BENCH_PERIOD_NS)
 
 # Views for the SDF of each level
 # The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
-bringup_sram_lib = $(BRINGUP_KIT)/sg13g2_sram/lib/$(1)_$(subst m40C,m55C,$(2)).lib
-bringup_libs_lsync_lane = $(BRINGUP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(call bringup_sram_lib,RM_IHPSG13_2P_256x32_c2_bm_bist,$(1))
-bringup_libs_lsync_top = $(BRINGUP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(call bringup_sram_lib,RM_IHPSG13_1P_256x64_c2_bm_bist,$(1)) $(BRINGUP_LANE_DIR)/lsync_lane_$(1).lib
+bringup_libs_lsync_lane = $(call flow_cell_lib,$(1)) $(call flow_sram_lib,RM_IHPSG13_2P_256x32_c2_bm_bist,$(1))
+bringup_libs_lsync_top = $(call flow_cell_lib,$(1)) $(call flow_sram_lib,RM_IHPSG13_1P_256x64_c2_bm_bist,$(1)) \
+  $(BRINGUP_LANE_DIR)/lsync_lane_$(1).lib
 BRINGUP_CLOCKS_lsync_lane := clk_dev
 BRINGUP_CLOCKS_lsync_top := clk_dev clk_mgmt
 BRINGUP_DROP_lsync_lane :=

@@ -83,10 +83,17 @@ if {$view eq "lef"} {
   rename set_case_analysis {}
   proc set_case_analysis {args} {}
   read_constraints [flow::env FLOW_SDC]
-  load_parasitic_model
+  # Read sign-off's extraction of a routed lane
+  # The router's own extraction read clock-to-output up to 87 ps short of sign-off's, so a routed lane is
+  # written from sign-off's parasitics alone, and one without them is an error.
+  set spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? [string trim $::env(ABSTRACT_SPEF)] : ""}]
   if {$routed} {
-    extract_parasitics -for_timing -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
+    if {$spef eq "" || ![file exists $spef]} {
+      error "the routed lane has no parasitics from sign-off's extraction at $view (ABSTRACT_SPEF '$spef')"
+    }
+    read_spef $spef
   } else {
+    load_parasitic_model
     estimate_parasitics -placement
   }
 
@@ -95,5 +102,5 @@ if {$view eq "lef"} {
   set file $out_dir/$library.lib
   write_timing_model -library_name $library -cell_name $top $file.part
   file rename -force $file.part $file
-  flow::say "wrote $file from [expr {$routed ? {extracted} : {placement}}] wires"
+  flow::say "wrote $file from [expr {$routed ? "sign-off's parasitics in [file tail $spef]" : {placement}}] wires"
 }
