@@ -19,6 +19,12 @@ proc read_spef_nets {file} {
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
     incr number
+    if {[string is digit -strict [string index $line 0]]} {
+      if {$part ne "nets"} {
+        lappend errors "line $number: $line"
+      }
+      continue
+    }
     set line [string trim $line]
     if {$line eq "" || [string match //* $line]} {
       continue
@@ -83,7 +89,7 @@ proc read_spef_nets {file} {
         }
       }
       nets {
-        if {$keyword ni $sections && ![string is digit -strict [string index $keyword 0]]} {
+        if {$keyword ni $sections} {
           lappend errors "line $number: $line"
         }
       }
