@@ -50,8 +50,8 @@ check_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))
   CHECK_LANE_SPEF=$(call check_spef,$(CHECK_LANE),$(1),$(CHECK_LANE_SOURCE)) \
   CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(1),$(CHECK_TOP_SOURCE))
 
-.PHONY: own-checks check-data check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad \
-  check-ir check-ir-bad check-scan check-scan-bad check-channels check-channels-bad
+.PHONY: own-checks check-data check-flat-timing check-flat-timing-bad check-flat-timing-spef-bad check-clocks \
+  check-clocks-bad check-ir check-ir-bad check-scan check-scan-bad check-channels check-channels-bad
 
 # Say which data the checks read
 check-data:
@@ -100,7 +100,7 @@ define flat_timing_run
 	echo "flat_timing: timing $(1) at $(2), log in $$log"; \
 	$(call check_env,$(2),constraints/lsync_top.$(1).sdc) CHECK_MODE=$(1) \
 	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	grep -E '^flat_timing: (mode=|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; };
+	grep -E '^flat_timing: (mode=|parasitics (level=|fault|PASS|FAIL)|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; };
 endef
 
 check-flat-timing: check-estimates
@@ -109,6 +109,7 @@ check-flat-timing: check-estimates
 	@failed=0; \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
 	grep -h '^flat_timing: mode=' $(CHECKS_DIR)/flat_timing/*.log > $(CHECKS_DIR)/flat_timing.txt; \
+	grep -h '^flat_timing: parasitics' $(CHECKS_DIR)/flat_timing/func.*.log >> $(CHECKS_DIR)/flat_timing.txt; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
 	echo "flat_timing: PASS on $(CHECK_DATA) data"
 
@@ -125,6 +126,21 @@ check-flat-timing-bad: check-estimates
 	fi
 	@grep -m 1 'do not match its netlist' $(CHECKS_DIR)/bad/flat_timing.log
 	@echo "flat_timing: the renamed SPEF is rejected, as it must be"
+
+# A lane SPEF without the section of one loaded net must fail on that net
+check-flat-timing-spef-bad: check-estimates
+	@mkdir -p $(CHECKS_DIR)/bad
+	@net=$$(tclsh scripts/flat_timing.drop_net.tcl $(call check_spef,$(CHECK_LANE),slow_1p08V_125C,$(CHECK_LANE_SOURCE)) \
+	  $(CHECKS_DIR)/bad/lane_one_net.spef) || exit 1; \
+	echo "flat_timing: timing with a lane SPEF without net $$net, expected to fail"; \
+	if $(call check_env,slow_1p08V_125C,constraints/lsync_top.func.sdc) CHECK_MODE=func \
+	  CHECK_LANE_SPEF=$(CHECKS_DIR)/bad/lane_one_net.spef \
+	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/bad/flat_timing_spef.log 2>&1; then \
+	  echo "flat_timing: a lane net without parasitics passed"; exit 1; \
+	fi; \
+	grep -F "no parasitics on lane net $$net (" $(CHECKS_DIR)/bad/flat_timing_spef.log || \
+	  { echo "flat_timing: the failure does not name net $$net"; exit 1; }; \
+	echo "flat_timing: the missing net is found, as it must be"
 
 # Clock report
 # Each corner is measured in a session of its own, because a session with both corners loaded can take a
