@@ -6,7 +6,9 @@ VIEWS_LANE := $(BUILD)/lsync_lane
 VIEWS_TOP := $(BUILD)/lsync_top
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_BOUNDARY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_PORT_TOLERANCE_PS := 5
+VIEWS_BOUNDARY_TOLERANCE_PS := 10
 
 # Views under test
 # A bad twin points these at a changed copy.
@@ -46,7 +48,7 @@ define views_session
 	fi;
 endef
 
-.PHONY: check-lane-views check-lane-views-bad
+.PHONY: check-lane-views check-lane-views-bad check-lane-boundary check-lane-boundary-bad
 
 # Lane view against the lane netlist
 # Each mode and corner is timed in sessions of its own, the netlist with its parasitics and a wrapper that
@@ -56,14 +58,14 @@ LANE_VIEWS_REPORT := $(VIEWS_CHECKS)/lane_views.txt
 
 # $(1): work folder, $(2): mode, $(3): corner, $(4): view library
 define lane_views_run
-	$(call views_libs_guard,lane_views,$(call flow_libs,$(3)) $(4)) \
+	$(call views_libs_guard,lane_views,$(call flow_libs,$(3)) $(strip $(4))) \
 	echo "lane_views: $(2) at $(3)"; \
 	$(call views_session,lane_views,$(1)/netlist.$(2).$(3).log,VIEWS_SIDE=netlist VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
 	  VIEWS_LIBS="$(call flow_libs,$(3))" VIEWS_NETLIST=$$lane_data/layout/final.v \
 	  VIEWS_SPEF=$$lane_data/parasitics/$(3).spef VIEWS_SDC=constraints/lsync_lane.$(2).sdc \
 	  VIEWS_FIGURES=$(1)/netlist.$(2).$(3).tsv,scripts/lane_views.tcl) \
 	$(call views_session,lane_views,$(1)/view.$(2).$(3).log,VIEWS_SIDE=view VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
-	  VIEWS_LIBS="$(call flow_cell_lib,$(3)) $(4)" VIEWS_NETLIST=$(1)/wrapper.v VIEWS_WRAPPER_TOP=handoff_wrapper \
+	  VIEWS_LIBS="$(call flow_cell_lib,$(3)) $(strip $(4))" VIEWS_NETLIST=$(1)/wrapper.v VIEWS_WRAPPER_TOP=handoff_wrapper \
 	  VIEWS_SDC=constraints/lsync_lane.$(2).sdc VIEWS_FIGURES=$(1)/view.$(2).$(3).tsv,scripts/lane_views.tcl)
 endef
 
@@ -127,3 +129,76 @@ check-lane-views-bad:
 	grep -q '^lane_views: FAIL, 4 misses' $(LANE_VIEWS_BAD)/against_written.txt && test $$late -eq 4 \
 	  || { echo "lane_views: the late arc did not give exactly four misses of about 20 ps on out_valid"; exit 1; }; \
 	echo "lane_views: the late arc is found, as it must be"
+
+# Top stand-alone against flat timing at the lane boundary
+# Each mode and corner is timed stand-alone, with the lanes as their view, and then flat, with the lanes'
+# netlists and parasitics, under the top's own SDC. The flat session counts port budgets from the
+# reference pins that the stand-alone one chose.
+LANE_BOUNDARY_WORK := $(VIEWS_CHECKS)/lane_boundary
+LANE_BOUNDARY_REPORT := $(VIEWS_CHECKS)/lane_boundary.txt
+
+# $(1): work folder, $(2): mode, $(3): corner, $(4): view library, $(5): sides
+define lane_boundary_run
+	$(call views_libs_guard,lane_boundary,$(call flow_libs,$(3)) $(strip $(4))) \
+	for file in $(VIEWS_TOP)/signoff/layout/final.v $(VIEWS_TOP)/signoff/parasitics/$(3).spef; do \
+	  test -f $$file || { echo "lane_boundary: $$file is missing"; exit 1; }; \
+	done; \
+	echo "lane_boundary: $(2) at $(3)"; \
+	$(foreach side,$(5),$(call views_session,lane_boundary,$(1)/$(side).$(2).$(3).log,VIEWS_SIDE=$(side) \
+	  VIEWS_MODE=$(2) VIEWS_CORNER=$(3) CHECK_LIBS="$(call flow_libs,$(3))" VIEWS_LANE_LIB=$(strip $(4)) \
+	  CHECK_TOP_NETLIST=$(VIEWS_TOP)/signoff/layout/final.v CHECK_TOP_SPEF=$(VIEWS_TOP)/signoff/parasitics/$(3).spef \
+	  CHECK_LANE_NETLIST=$$lane_data/layout/final.v CHECK_LANE_SPEF=$$lane_data/parasitics/$(3).spef \
+	  CHECK_PARASITICS=extracted CHECK_PROPAGATED=1 CHECK_SDC=constraints/lsync_top.$(2).sdc \
+	  VIEWS_REFERENCES=$(1)/references.$(2).$(3).txt VIEWS_FIGURES=$(1)/$(side).$(2).$(3).tsv,scripts/lane_boundary.tcl))
+endef
+
+check-lane-boundary:
+	@rm -rf $(LANE_BOUNDARY_WORK) && mkdir -p $(LANE_BOUNDARY_WORK)
+	@start=$$(date +%s); failed=0; \
+	$(call views_lane_data,lane_boundary) \
+	$(foreach corner,$(VIEWS_BOUNDARY_CORNERS),$(foreach mode,$(VIEWS_MODES), \
+	  $(call lane_boundary_run,$(LANE_BOUNDARY_WORK),$(mode),$(corner),$(call views_lane_lib,$(corner)),standalone flat))) \
+	python3 scripts/views_compare.py --check lane_boundary --model stand-alone --reference flat \
+	  --title "Top timing at the lane boundary, stand-alone with the lane views against flat" \
+	  --note "Both sides read the top's SDC, and port budgets count from the stand-alone timing's reference pins." \
+	  --tolerance-ps $(VIEWS_BOUNDARY_TOLERANCE_PS) --report $(LANE_BOUNDARY_REPORT) \
+	  --source $(VIEWS_TOP)/signoff/layout/final.v $(foreach corner,$(VIEWS_BOUNDARY_CORNERS), \
+	    $(VIEWS_TOP)/signoff/parasitics/$(corner).spef $(call views_lane_lib,$(corner))) $$lane_data/layout/final.v \
+	    $(foreach corner,$(VIEWS_BOUNDARY_CORNERS),$$lane_data/parasitics/$(corner).spef) \
+	  $(foreach corner,$(VIEWS_BOUNDARY_CORNERS),$(foreach mode,$(VIEWS_MODES),--pair $(mode) $(corner) \
+	    $(LANE_BOUNDARY_WORK)/standalone.$(mode).$(corner).tsv $(LANE_BOUNDARY_WORK)/flat.$(mode).$(corner).tsv)) \
+	  || failed=1; \
+	echo "lane_boundary: took $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+
+# A slow view with every clock-to-output arc 20 ps late must fail against flat timing, and against the view as
+# written it must miss on the paths out of every lane.
+LANE_BOUNDARY_BAD := $(VIEWS_CHECKS)/bad/lane_boundary
+check-lane-boundary-bad:
+	@rm -rf $(LANE_BOUNDARY_BAD) && mkdir -p $(LANE_BOUNDARY_BAD)/late $(LANE_BOUNDARY_BAD)/written
+	@python3 scripts/lane_view_shift.py --liberty $(call views_lane_lib,slow_1p08V_125C) --ps 20 \
+	  --out $(LANE_BOUNDARY_BAD)/late/lsync_lane_slow_1p08V_125C.lib
+	@failed=0; \
+	$(call views_lane_data,lane_boundary) \
+	$(call lane_boundary_run,$(LANE_BOUNDARY_BAD)/late,func,slow_1p08V_125C, \
+	  $(LANE_BOUNDARY_BAD)/late/lsync_lane_slow_1p08V_125C.lib,standalone flat) \
+	$(call lane_boundary_run,$(LANE_BOUNDARY_BAD)/written,func,slow_1p08V_125C, \
+	  $(call views_lane_lib,slow_1p08V_125C),standalone) \
+	test $$failed -eq 0 || exit 1; \
+	echo "lane_boundary: the late view against flat timing, expected to fail"; \
+	if python3 scripts/views_compare.py --check lane_boundary --model late --reference flat --title "Late view" \
+	  --tolerance-ps $(VIEWS_BOUNDARY_TOLERANCE_PS) --report $(LANE_BOUNDARY_BAD)/against_flat.txt \
+	  --pair func slow_1p08V_125C $(LANE_BOUNDARY_BAD)/late/standalone.func.slow_1p08V_125C.tsv \
+	  $(LANE_BOUNDARY_BAD)/late/flat.func.slow_1p08V_125C.tsv; then \
+	  echo "lane_boundary: a view with late arcs passed"; exit 1; \
+	fi; \
+	echo "lane_boundary: the late view against the view as written, expected to miss out of every lane"; \
+	python3 scripts/views_compare.py --check lane_boundary --model late --reference written --title "Late view" \
+	  --tolerance-ps $(VIEWS_BOUNDARY_TOLERANCE_PS) --report $(LANE_BOUNDARY_BAD)/against_written.txt \
+	  --pair func slow_1p08V_125C $(LANE_BOUNDARY_BAD)/late/standalone.func.slow_1p08V_125C.tsv \
+	  $(LANE_BOUNDARY_BAD)/written/standalone.func.slow_1p08V_125C.tsv > /dev/null; \
+	for lane in 0 1 2 3; do \
+	  grep -E "^u_lane$$lane +out +func +slow_1p08V_125C +setup .* MISS" $(LANE_BOUNDARY_BAD)/against_written.txt \
+	    || { echo "lane_boundary: the late arcs out of u_lane$$lane were not found"; exit 1; }; \
+	done; \
+	echo "lane_boundary: the late arcs are found, as they must be"
