@@ -14,4 +14,8 @@ all: signoff
 -include flow/top.mk
 -include flow/handoff.mk
 -include scripts/own_checks.mk
+-include scripts/views.mk
+-include scripts/antenna.mk
+-include flow/eco.mk
+-include eco/sysref_count/eco.mk
 -include tests/clock_spacing/clock_spacing.mk

@@ -418,7 +418,8 @@ check-scan-bringup-bad:
 # Every check runs even after a failure, and the misses are listed at the end.
 own-checks:
 	@failed=""; \
-	for target in check-flat-timing check-clocks check-ir check-scan sim-fourstate check-channels; do \
+	for target in check-flat-timing check-clocks check-ir check-scan sim-fourstate check-channels check-lane-extract \
+	  check-lane-views check-lane-boundary; do \
 	  echo "own checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
