@@ -323,6 +323,8 @@ Address  Name            Type  Reset       Fields
                                            lanes 0 to 3
 0x0014   BLOCK_COUNT     RO    0           blocks filled since the last alignment
 0x0018   SCRATCH         RW    0           no function
+0x001C   SYSREF_COUNT    RW    0           [15:0] SYSREF edges, saturating; any
+                                           write clears; added in release 1.1
 0x0020   BLOCK_TIME0_LO  RO    0           lane 0 block time [31:0]
 0x0024   BLOCK_TIME0_HI  RO    0           lane 0 block time [47:32] in [15:0]
 0x0028   BLOCK_TIME1_LO  RO    0           lane 1 block time [31:0]
@@ -342,6 +344,16 @@ to get a consistent set.
 BLOCK_INVALID of lane l is set when a block is filled with at least one invalid
 word of lane l. In every W1C field a hardware set and a software clear in the
 same cycle leave the field set.
+
+SYSREF_COUNT was added in release 1.1. It counts every rising edge that the
+``sysref`` input register takes (see `SYSREF`_) after ``rst_dev_n`` ends,
+aligning and checked edges alike, at any spacing down to one cycle high and one
+cycle low. An edge captured at edge E is counted at edge E + 1. The count stops
+at 0xFFFF, and a write clears it whatever its data. A write that takes effect
+at the edge at which an edge is counted wins, so the register reads 0 after it
+and that edge is not counted, as though it had come just before the write. A
+read at that edge returns the count from before the edge. ``rst_dev_n`` clears
+the count, and ``rst_mgmt_n`` alone leaves it unchanged and counting.
 
 Lane registers stand at 0x1000 + 0x100 l + offset for lane l (0 to 3):
 
