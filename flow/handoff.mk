@@ -134,8 +134,9 @@ handoff: handoff-lsync_lane handoff-lsync_top
 handoff-check: handoff-check-lsync_lane handoff-check-lsync_top
 
 # Show that the read-back fails on bad views of the lane
-# Constraints without their derates must move the timing past the tolerance, and a fast Liberty view that
-# carries the slow corner's delays must break the corner order.
+# Constraints without their derates must move the timing past the tolerance, clk_half made a clock of its own
+# at its gate must fail the insertion, which would leave out the path to the gate, and a fast Liberty view
+# that carries the slow corner's delays must break the corner order.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 .PHONY: handoff-check-bad
 handoff-check-bad:
@@ -155,6 +156,22 @@ handoff-check-bad:
 	  cat $(HANDOFF_BAD)/compare.log; echo "handoff: the comparison passed constraints without derates"; exit 1; \
 	else \
 	  grep 'FAIL\|largest' $(HANDOFF_BAD)/compare.log; echo "handoff: the comparison rejects constraints without derates, as it must"; \
+	fi
+	@echo "handoff: lane constraints with clk_half made a clock of its own at its gate"
+	@sed 's/^create_generated_clock -name clk_half .* -edges {1 2 5} /create_clock -name clk_half -period 11.11 /' \
+	  $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.sdc > $(HANDOFF_BAD)/lsync_lane.half.sdc
+	@grep -q '^create_clock -name clk_half ' $(HANDOFF_BAD)/lsync_lane.half.sdc \
+	  || { echo "handoff: the lane constraints hold no clk_half generated clock to replace"; exit 1; }
+	@if FLOW_TOP=lsync_lane HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+	  HANDOFF_LIBS="$(call handoff_libs,lsync_lane,slow_1p08V_125C)" HANDOFF_NETLIST=$(HANDOFF_DIR)/lsync_lane/lsync_lane.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/lsync_lane/lsync_lane.slow_1p08V_125C.spef HANDOFF_SDC=$(HANDOFF_BAD)/lsync_lane.half.sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_BAD)/half_timing.tsv HANDOFF_INSERTION=$(HANDOFF_BAD)/half_insertion.tsv \
+	  $(HANDOFF_TIMER) flow/handoff_timing.tcl > $(HANDOFF_BAD)/half.log 2>&1; then \
+	  grep '^flow: insertion' $(HANDOFF_BAD)/half.log; echo "handoff: the insertion passed clk_half without the path to its gate"; exit 1; \
+	elif grep 'clk_half starts at .*, which is no port' $(HANDOFF_BAD)/half.log; then \
+	  echo "handoff: the insertion rejects clk_half without the path to its gate, as it must"; \
+	else \
+	  tail -5 $(HANDOFF_BAD)/half.log; echo "handoff: the insertion failed for another reason"; exit 1; \
 	fi
 	@echo "handoff: lane fast Liberty view with the slow corner's delays"
 	@cp $(HANDOFF_DIR)/lsync_lane/lsync_lane_slow_1p08V_125C.lib $(HANDOFF_DIR)/lsync_lane/lsync_lane_typ_1p20V_25C.lib \
