@@ -197,3 +197,22 @@ handoff-check-bad:
 	else \
 	  grep 'check failed' $(HANDOFF_BAD)/lef.log; echo "handoff: the LEF check rejects a view without the sync_req pin, as it must"; \
 	fi
+
+# Write the insertion table of the integration notes
+# The table goes into the section Clocks and insertion, from the insertion that make handoff-check measured
+# on both levels. HANDOFF_RUN names the run that built the databases (HANDOFF_RUN=009).
+HANDOFF_RUN ?=
+HANDOFF_TABLE_GENERATOR := flow/handoff.mk flow/handoff_timing.tcl flow/handoff_table.py
+.PHONY: handoff-table
+handoff-table:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run of the databases, for example HANDOFF_RUN=009"; exit 1; }
+	@for level in lsync_lane lsync_top; do \
+	  test -f $(HANDOFF_WORK)/$$level/source.sha256 || { echo "handoff: $$level has no views, run make handoff-check"; exit 1; }; \
+	  sha256sum --quiet -c $(HANDOFF_WORK)/$$level/source.sha256 \
+	    || { echo "handoff: the layout of $$level changed after its views were written"; exit 1; }; \
+	done
+	@commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain -- $(HANDOFF_TABLE_GENERATOR))" ]; then commit="$$commit with local changes"; fi; \
+	python3 flow/handoff_table.py --run $(HANDOFF_RUN) --commit "$$commit" --levels lsync_lane lsync_top \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --check $(HANDOFF_CHECK) --work $(HANDOFF_WORK) \
+	  --doc doc/integration.rst
