@@ -1,0 +1,113 @@
+# SYSREF edge counter ECO
+
+# ECO_START_DIR holds the released top whose routed database the ECO starts from.
+ECO_START_DIR ?= $(TOP_DIR)
+ECO_DIR := $(BUILD)/lsync_top_eco
+ECO_NAME := sysref_count
+ECO_PREFIX := eco_sysref
+ECO_SOURCE ?= eco-sysref-source
+ECO_RTL_DIR ?= $(BUILD)/eco/$(ECO_NAME)/rtl
+ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+ECO_SCRIPTS := flow/eco/common.tcl flow/eco/settings.tcl flow/lane/common.tcl flow/top/settings.tcl flow/top/corners.tcl \
+  flow/common/scan.tcl tools/top_hooks.tcl
+ECO_VIEWS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SDC) constraints/lsync_top.shift.sdc \
+  constraints/lsync_common.sdc
+
+-include tools/eco.mk
+
+# Copy the start
+# The start is copied once, so that a rebuild of the release leaves this ECO's start as it was until the
+# release's files change.
+ECO_START_FILES := final.odb final.def final.v synth.v
+
+$(ECO_DIR)/stamps/start.hash: FORCE
+	$(call flow_stamp,$(addprefix $(ECO_START_DIR)/,$(ECO_START_FILES)),$(ECO_START_DIR))
+
+$(ECO_DIR)/start.odb: $(ECO_DIR)/stamps/start.hash
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "flow: ECO start from $(ECO_START_DIR)"
+	@cp -f $(ECO_START_DIR)/synth.v $(ECO_DIR)/start_synth.v
+	@cp -f $(ECO_START_DIR)/final.v $(ECO_DIR)/start.v
+	@cp -f $(ECO_START_DIR)/final.def $(ECO_DIR)/start.def
+	@cp -f $(ECO_START_DIR)/final.odb $@.part && mv -f $@.part $@
+
+# Synthesize the patched top
+$(ECO_DIR)/stamps/synth.hash: $(ECO_SOURCE) $(LANE_SLOW_LIB) FORCE
+	$(call flow_stamp,$(ECO_RTL) $(TOP_SDC) constraints/lsync_common.sdc $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(ECO_SYNTH_ENV) $(SYNTH_VERSION))
+
+# Find the changed logic
+ECO_CONES_INPUTS := $(ECO_DIR)/synth.v $(ECO_DIR)/start_synth.v $(ECO_DIR)/start.v flow/eco/cones.py \
+  $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(LANE_LEF) $(call flow_cell_lib,slow_1p08V_125C)
+
+$(ECO_DIR)/stamps/cones.hash: $(ECO_DIR)/synth.v $(ECO_DIR)/start.odb FORCE
+	$(call flow_stamp,$(ECO_CONES_INPUTS),$(ECO_PREFIX) $(ECO_SOLVER))
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/cones.hash
+	@echo "flow: ECO changed logic"
+	@start=$$(date +%s); \
+	if python3 flow/eco/cones.py --old $(ECO_DIR)/start_synth.v --new $(ECO_DIR)/synth.v --routed $(ECO_DIR)/start.v \
+	  --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(LANE_LEF) --liberty $(call flow_cell_lib,slow_1p08V_125C) \
+	  --prefix $(ECO_PREFIX) --solver "$(ECO_SOLVER)" --patch $@.part --report $(ECO_DIR)/reports/eco_cones.rpt \
+	  > $(ECO_DIR)/logs/cones.log 2>&1; then \
+	  mv -f $@.part $@; echo $$(( $$(date +%s) - start )) > $(ECO_DIR)/logs/cones.seconds; \
+	  grep '^eco:' $(ECO_DIR)/logs/cones.log; \
+	  echo "flow: ECO changed logic took $$(cat $(ECO_DIR)/logs/cones.seconds) s"; \
+	else \
+	  tail -30 $(ECO_DIR)/logs/cones.log; rm -f $@.part; exit 1; \
+	fi
+
+# Stages on the routed database
+ECO_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(ECO_DIR) FLOW_SDC=$(TOP_SDC) SHIFT_SDC=constraints/lsync_top.shift.sdc \
+  PLATFORM_DIR=$(FLOW_PLATFORM) TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
+  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" \
+  FAST_LIBS="$(TOP_FAST_LIBS) $(LANE_FAST_LIB)" ECO_PATCH=$(ECO_DIR)/patch.tcl \
+  ECO_START_CELLS=$(ECO_DIR)/start_cells.txt ECO_START_FILL=$(ECO_DIR)/start_fill.txt
+
+# $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
+define eco_stage
+$(ECO_DIR)/stamps/$(1).hash: $(2) $(4) FORCE
+	$$(call flow_stamp,$(2) $(4) flow/eco/$(1).tcl $(ECO_SCRIPTS) $(ECO_VIEWS),$(ECO_ENV) $$(PNR_VERSION))
+
+$(3): $(ECO_DIR)/stamps/$(1).hash
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "flow: ECO $(1)"
+	@start=$$$$(date +%s); \
+	if $(ECO_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(2) $$(TOP_PNR_RUN) flow/eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1; then \
+	  echo $$$$(( $$$$(date +%s) - start )) > $(ECO_DIR)/logs/$(1).seconds; \
+	  grep '^flow:' $(ECO_DIR)/logs/$(1).log; \
+	  echo "flow: ECO $(1) took $$$$(cat $(ECO_DIR)/logs/$(1).seconds) s"; \
+	else \
+	  tail -30 $(ECO_DIR)/logs/$(1).log; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(eval $(call eco_stage,insert,$(ECO_DIR)/start.odb,$(ECO_DIR)/insert.odb,$(ECO_DIR)/patch.tcl))
+$(eval $(call eco_stage,route,$(ECO_DIR)/insert.odb,$(ECO_DIR)/route.odb))
+$(eval $(call eco_stage,repair,$(ECO_DIR)/route.odb,$(ECO_DIR)/repair.odb))
+$(eval $(call eco_stage,final,$(ECO_DIR)/repair.odb,$(ECO_DIR)/final.odb))
+
+# GDS merge
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(TOP_CELL_GDS) flow/common/stream.py
+	@echo "flow: ECO GDS"
+	@if $(ECO_ENV) STREAM_DEF=$(ECO_DIR)/final.def STREAM_GDS=$(ECO_DIR)/final.part.gds STREAM_CELL_GDS="$(TOP_CELL_GDS)" \
+	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(ECO_DIR)/final.def) \
+	  klayout -zz -r flow/common/stream.py > $(ECO_DIR)/logs/stream.log 2>&1; then \
+	  mv -f $(ECO_DIR)/final.part.gds $@; grep '^stream:' $(ECO_DIR)/logs/stream.log; \
+	else \
+	  tail -30 $(ECO_DIR)/logs/stream.log; rm -f $(ECO_DIR)/final.part.gds; exit 1; \
+	fi
+
+# List the changes
+# The list fails on a moved start cell or on a change that no stage gave a reason for.
+$(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/start.odb flow/eco/changes.py
+	@echo "flow: ECO change list"
+	@python3 flow/eco/changes.py --start $(ECO_DIR)/start.def --final $(ECO_DIR)/final.def \
+	  --reports $(ECO_DIR)/reports --report $@
+
+# Sign-off of the ECO
+ECO_SIGNOFF_ONLY ?=
+.PHONY: eco-sysref-count eco-sysref-signoff
+eco-sysref-count: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_changes.rpt
+eco-sysref-signoff: eco-sysref-count $(LANE_LIBS)
+	$(SIGNOFF) run signoff/lsync_top_eco_sysref.toml -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) \
+	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
