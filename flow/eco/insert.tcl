@@ -456,42 +456,105 @@ while {[llength $sweep]} {
 flow::say "$removed dead cells removed"
 
 # Clock the new registers
-# Each takes the nearest leaf of its peers' clock tree that has room below the tree builder's cluster size.
+# Each bus takes leaves of its peers' clock tree that have room below the tree builder's cluster size and
+# stand within reach of the bus. Of those, the set of leaves whose clock arrivals lie closest together is
+# chosen, because the leaves of the register bank differ by up to 0.3 ns and a counter's carry chain runs
+# between its own registers. Each register then takes the nearest leaf of the set.
+proc leaf_arrival {leaf} {
+  set driver [eco::driver $leaf]
+  return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+}
+
 set leaf_loads [dict create]
+set leaf_times [dict create]
+set bus_registers [dict create]
 foreach item $registers {
-  lassign $item inst peers
-  set point [eco::center $inst]
-  set best {}
-  set best_distance {}
-  foreach peer $peers {
-    set peer_inst [$block findInst $peer]
-    if {$peer_inst eq "NULL"} {
-      continue
-    }
-    set leaf [[$peer_inst findITerm CLK] getNet]
-    set driver [eco::driver $leaf]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    if {![dict exists $leaf_loads [$leaf getName]]} {
-      dict set leaf_loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
-    }
-    if {[dict get $leaf_loads [$leaf getName]] >= $cts_cluster_size} {
-      continue
-    }
-    set distance [eco::distance [eco::center [$driver getInst]] $point]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  dict lappend bus_registers [bus_of [[lindex $item 0] getName]] $item
+}
+dict for {bus items} $bus_registers {
+  set place [dict get $bus_places $bus]
+  set leaves [dict create]
+  foreach item $items {
+    foreach peer [lindex $item 1] {
+      set peer_inst [$block findInst $peer]
+      if {$peer_inst eq "NULL"} {
+        continue
+      }
+      set leaf [[$peer_inst findITerm CLK] getNet]
+      if {[eco::driver $leaf] ne "NULL"} {
+        dict set leaves [$leaf getName] $leaf
+      }
     }
   }
-  if {$best eq ""} {
-    error "no clock leaf of the peers of [$inst getName] has room"
+
+  # Widen the reach until the leaves have room for the bus
+  set reach [flow::dbu $eco_clock_reach]
+  while {1} {
+    set candidates {}
+    set room 0
+    dict for {name leaf} $leaves {
+      if {![dict exists $leaf_loads $name]} {
+        dict set leaf_loads $name [expr {[llength [$leaf getITerms]] - 1}]
+        dict set leaf_times $name [leaf_arrival $leaf]
+      }
+      set free [expr {$cts_cluster_size - [dict get $leaf_loads $name]}]
+      if {$free > 0 && [eco::distance [eco::net_point $leaf] $place] <= $reach} {
+        lappend candidates [list $name [dict get $leaf_times $name] $free]
+        incr room $free
+      }
+    }
+    if {$room >= [llength $items] || $reach > [flow::dbu 4000]} {
+      break
+    }
+    set reach [expr {$reach * 2}]
   }
-  [$inst findITerm CLK] connect $best
-  dict incr leaf_loads [$best getName]
-  lappend touched [$best getName]
-  flow::say "[$inst getName] clocked from [$best getName], [format %.1f [flow::microns $best_distance]] um from its driver"
+  if {$room < [llength $items]} {
+    error "the clock leaves of the peers of $bus have no room for [llength $items] registers"
+  }
+
+  # Take the leaves with the closest arrivals
+  set candidates [lsort -real -index 1 $candidates]
+  set chosen {}
+  set spread {}
+  for {set first 0} {$first < [llength $candidates]} {incr first} {
+    set room 0
+    for {set last $first} {$last < [llength $candidates]} {incr last} {
+      incr room [lindex $candidates $last 2]
+      if {$room >= [llength $items]} {
+        break
+      }
+    }
+    if {$room < [llength $items]} {
+      break
+    }
+    set width [expr {[lindex $candidates $last 1] - [lindex $candidates $first 1]}]
+    if {$spread eq "" || $width < $spread} {
+      set spread $width
+      set chosen [lmap candidate [lrange $candidates $first $last] {lindex $candidate 0}]
+    }
+  }
+  flow::say [format "bus %s clocked from %d leaves within %.0f um, arrivals %.3f ns apart at slow" \
+    $bus [llength $chosen] [flow::microns $reach] $spread]
+
+  foreach item $items {
+    set inst [lindex $item 0]
+    set best {}
+    set best_distance {}
+    foreach name $chosen {
+      if {[dict get $leaf_loads $name] >= $cts_cluster_size} {
+        continue
+      }
+      set distance [eco::distance [eco::net_point [dict get $leaves $name]] [eco::center $inst]]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm CLK] connect [dict get $leaves $best]
+    dict incr leaf_loads $best
+    lappend touched $best
+    flow::say [format "%s clocked from %s, %.1f um from its driver" [$inst getName] $best [flow::microns $best_distance]]
+  }
 }
 
 # Stitch the new registers into the nearest chain
