@@ -900,3 +900,109 @@ are kept with the run records.
      - 2 samples per lane per clk_dev cycle
      - 2
      - workload
+
+ECO: SYSREF edge counter (release 1.1)
+--------------------------------------
+
+Release 1.1 adds one global register, SYSREF_COUNT at 0x001C, as a functional
+ECO on the routed top. It lets you see how many SYSREF edges reached the block,
+for example to confirm that a periodic SYSREF keeps arriving once the link is
+up. The lanes, the ports of ``lsync_top`` and the other registers do not
+change. The register and its outcome rules are in *Ugento-LSYNC interface*,
+section Registers.
+
+The released RTL, model and testbench stay as they are. The change is kept as
+patches in ``eco/sysref_count/``, which ``make eco-sysref-source`` applies to a
+copy of them under ``build/eco/sysref_count/``.
+
+What is counted
+~~~~~~~~~~~~~~~
+
+The count steps on the edge detection that already aligns and checks SYSREF in
+``sysref_capture``, so every edge that the block acts on is counted once:
+the first aligning edge, re-armed edges, checked edges on the grid and checked
+edges that set SYSREF_PHASE. A SYSREF that is high when ``rst_dev_n`` ends is
+not an edge, because the detector needs a low sample first. The detector
+compares two consecutive samples of the input register, so two edges need at
+least two cycles between them, and every such edge is counted.
+
+The counter is 16 bits wide and stops at 0xFFFF. With a periodic SYSREF of 16
+cycles it saturates about 5.8 ms after it was cleared, and at the shortest
+spacing after about 0.73 ms.
+
+Clear, collisions and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Any write to 0x001C clears the count, whatever its data. A clear tells the
+counter to count from now on, and an edge in the same cycle cannot be told
+apart from one just before it, so the write wins. The count is 0 after the
+write and that edge is not counted. A read samples the count at the edge at
+which the register bank takes it, so a read at the edge that counts an edge
+returns the value before that edge. This is the rule of every other register
+of the bank, and a second read always includes the edge.
+
+``rst_dev_n`` resets the counter with the rest of the register bank.
+``rst_mgmt_n`` reaches only the clk_mgmt side of the register port, so the
+count keeps its value and goes on counting while that side is in reset. An
+access in the first cycle after either reset ends is held by the port as for
+every register.
+
+Logic
+~~~~~
+
+==================  ============================================================
+Unit                Change
+==================  ============================================================
+``sysref_capture``  new output ``sysref_edge``, the existing rising-edge term of
+                    the input register (``rise``), with no new flip-flop
+``reg_bank``        new 16-bit register ``sysref_count`` beside the other global
+                    registers, cleared by reset and by a write to word 7
+                    (0x001C), else stepped by ``sysref_edge`` below 0xFFFF, and
+                    read in [15:0] through the existing read multiplexer
+``lsync_top``       one internal net, ``sysref_edge``, from ``u_sysref`` to
+                    ``u_reg_bank``
+==================  ============================================================
+
+``sysref_edge`` is one AND gate from the two input flip-flops of
+``sysref_capture``, so the path to the counter is that gate, the wire to
+``u_reg_bank`` and the counter's enable logic, in one clk_dev period. The
+counter's own loop (incrementer, saturation detect and clear) stays inside the
+register bank.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model gains the counter edge by edge, with the input register in
+front of it, and tests of the step edge, saturation, the clear, both collisions
+and reset. The testbench predicts SYSREF_COUNT from the SYSREF edges that it
+drives and the request and acknowledge of each access. Because an access takes
+effect at some edge between the two, the bench accepts every count between the
+two extremes, which still tells a clear that wins from an edge that wins. The
+patched bench keeps the 12 runs and adds these checks to them:
+
+=================  ================================================================
+Run                SYSREF_COUNT checks
+=================  ================================================================
+bringup runs       the count after each of the 16 bring-ups, with single SYSREF
+                   pulses, a periodic SYSREF and a SYSREF high at reset release
+bringup_rearm      the count after each re-armed alignment
+errors_align       checked edges on and off the grid
+registers          reset value, a write before any SYSREF, any write clearing it
+                   with address bits 1:0 ignored, [31:16] reading 0, writes and
+                   reads during a pulse train on every other edge, and the count
+                   at 0xFFFD, 0xFFFE and 0xFFFF and three edges past it, at the
+                   shortest spacing
+resets             a periodic SYSREF in traffic across rst_mgmt_n alone and
+                   rst_dev_n alone, each followed by a read and by a write of
+                   SYSREF_COUNT in the first cycle after the reset ends, and
+                   SYSREF rising 2 to 5 edges after rst_dev_n ends
+=================  ================================================================
+
+``make eco-sysref-model`` runs the model's tests and ``make eco-sysref-bench``
+the 12 runs on the patched RTL. ``make eco-sysref-mutants`` runs sign-off's
+mutant check on the patched design.
+
+Physical change and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The physical targets of the change are derived below.
