@@ -39,9 +39,12 @@ proc load_flat_netlist {} {
 proc load_flat_parasitics {lanes} {
   set top_spef [setting CHECK_TOP_SPEF]
   set lane_spef [setting CHECK_LANE_SPEF]
-  read_spef $top_spef
+  # Keep coupling capacitance as read
+  # Read into an instance by -path, a coupling capacitor to a lane's port node was dropped, which took up to
+  # 13 fF off the lane's output nets and made flat timing optimistic through them.
+  read_spef -keep_capacitive_coupling $top_spef
   foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $lane_spef
+    read_spef -keep_capacitive_coupling -path [get_full_name $lane] $lane_spef
   }
   say "read [setting CHECK_PARASITICS] parasitics from $top_spef and $lane_spef"
 
