@@ -35,7 +35,7 @@ LANE_ROUTED := $(filter %/final.odb,$(LANE_VIEW_SOURCE))
 lane_view_spef = $(if $(LANE_ROUTED),$(if $(filter lef,$(1)),,$(LANE_EXTRACT_DIR)/parasitics/$(1).spef))
 
 $(LANE_DIR)/stamps/extract.hash: $(LANE_DIR)/final.def FORCE
-	$(call flow_stamp,$(LANE_DIR)/final.def $(LANE_DIR)/final.gds signoff/lsync_lane.toml signoff/lsync_lane.limits.toml design.json designs/lsync_lane.json,$(SIGNOFF_VERSION))
+	$(call flow_stamp,$(LANE_DIR)/final.def signoff/lsync_lane.toml signoff/lsync_lane.limits.toml design.json designs/lsync_lane.json,$(SIGNOFF_VERSION))
 
 $(foreach corner,$(LANE_CORNERS),$(LANE_EXTRACT_DIR)/parasitics/$(corner).spef): $(LANE_DIR)/stamps/extract.hash
 	@echo "flow: lane parasitics by sign-off's extraction"
