@@ -549,7 +549,6 @@ def main():
     say(f"{len(new_ends)} endpoints compared: {decided}")
     say(f"{len(added)} new registers, {len(changed)} registers or macros with changed inputs, {miter.calls} solver runs")
 
-    # Index the released nets that still stand in the routed database
     routed_registers = {register_key(name): name for name in routed.instances if routed.is_register(name)}
 
     def routed_net_of(name, pin):
@@ -557,23 +556,20 @@ def main():
             return None
         return routed.instances[name][1].get(pin)
 
-    def in_routed(old_net):
-        """A released gate's net stands if the same gate, or its resized twin, still drives it."""
-        if old_net.startswith("1'b") or old_net not in old.driver:
-            return False
-        name, pin = old.driver[old_net]
-        if name is None or old_logic.leaf(old_net) is not None:
-            return False
-        if routed.driver.get(old_net, (None, None))[0] != name:
-            return False
-        return drive_family(routed.instances[name][0]) == drive_family(old.instances[name][0])
-
-    old_by_shape = defaultdict(list)
-    old_by_signature = defaultdict(list)
-    for net in old.driver:
-        if in_routed(net):
-            old_by_shape[old_logic.shape(net)].append(net)
-            old_by_signature[old_logic.signature(net)].append(net)
+    # Index the nets of the routed database
+    # Repair rebuilt some cones of the release, so a net can keep its name and driver while its function
+    # changed. Reused nets are therefore taken from the routed netlist itself and proved there.
+    routed_logic = Logic(routed, functions, table)
+    routed_by_shape = defaultdict(list)
+    routed_by_signature = defaultdict(list)
+    for net, (name, _) in routed.driver.items():
+        if name is None or routed_logic.leaf(net) is not None or net.startswith("1'b"):
+            continue
+        master = routed.instances[name][0]
+        if not functions.get(master):
+            continue
+        routed_by_shape[routed_logic.shape(net)].append(net)
+        routed_by_signature[routed_logic.signature(net)].append(net)
 
     # Resolve each net of the changed cones
     # A net whose function the routed database already carries is reused. Any other net gets its driver
@@ -619,11 +615,11 @@ def main():
             if routed_net is None:
                 raise SystemExit(f"{name}/{pin} is not used in the routed database")
             return ("net", routed_net), []
-        for candidate in old_by_shape.get(new_logic.shape(net), []):
+        for candidate in routed_by_shape.get(new_logic.shape(net), []):
             reuse_counts["structure"] += 1
             return ("net", candidate), []
-        for candidate in old_by_signature.get(new_logic.signature(net), []):
-            if same_function(new_logic, net, old_logic, candidate, reuse_counts, miter):
+        for candidate in routed_by_signature.get(new_logic.signature(net), []):
+            if same_function(new_logic, net, routed_logic, candidate, reuse_counts, miter):
                 return ("net", candidate), []
         master, inputs = new_logic.inputs(net)
         pending = [item for _, item in inputs if item not in references]
