@@ -56,11 +56,15 @@ picture:
 
 # Every level from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
 # are read back and compared with sign-off.
-# Each step is a make of its own, so the top reads the lane's routed views once they exist.
+# Each step is a make of its own, so the top reads the lane's routed views once they exist. The top needs
+# the lane's sign-off, so a failed lane stops the run. After the top, every step runs even when one before it
+# failed, and the failed steps are listed at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-signoff
-	$(MAKE) top-signoff
-	$(MAKE) own-checks
-	$(MAKE) handoff
-	$(MAKE) handoff-check
+	@failed=""; \
+	for target in top-signoff own-checks handoff handoff-check; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level, own check and hand-off view passed"
