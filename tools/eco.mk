@@ -4,8 +4,9 @@
 ECO_SOLVER = $(EQUIV_TOOL) sat
 
 # Synthesis of the patched top
-# The top's own settings, with the patched sources and a folder of its own.
-ECO_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT_DIR=$(ECO_DIR)
+# The top's own settings, with the patched sources, a folder of its own and the lane view of the release.
+ECO_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_RTL="$(ECO_RTL)" SYNTH_OUT_DIR=$(ECO_DIR) \
+  SYNTH_LIBS="$(TOP_SLOW_LIBS) $(ECO_LANE_SLOW_LIB)"
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.hash
 	@mkdir -p $(ECO_DIR)/logs
