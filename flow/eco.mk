@@ -1,7 +1,12 @@
 # SYSREF edge counter ECO
 
-# ECO_START_DIR holds the released top whose routed database the ECO starts from.
+# ECO_START_DIR holds the released top whose routed database the ECO starts from, and ECO_LANE_DIR the lane
+# views that it was built with. The ECO reads both as they are and never rebuilds them.
 ECO_START_DIR ?= $(TOP_DIR)
+ECO_LANE_DIR ?= $(LANE_DIR)
+ECO_LANE_LEF = $(ECO_LANE_DIR)/lsync_lane.lef
+ECO_LANE_SLOW_LIB = $(ECO_LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
+ECO_LANE_FAST_LIB = $(ECO_LANE_DIR)/lsync_lane_fast_1p32V_m40C.lib
 ECO_DIR := $(BUILD)/lsync_top_eco
 ECO_NAME := sysref_count
 ECO_PREFIX := eco_sysref
@@ -10,7 +15,7 @@ ECO_RTL_DIR ?= $(BUILD)/eco/$(ECO_NAME)/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 ECO_SCRIPTS := flow/eco/common.tcl flow/eco/settings.tcl flow/lane/common.tcl flow/top/settings.tcl flow/top/corners.tcl \
   flow/common/scan.tcl tools/top_hooks.tcl
-ECO_VIEWS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SDC) constraints/lsync_top.shift.sdc \
+ECO_VIEWS = $(ECO_LANE_LEF) $(ECO_LANE_SLOW_LIB) $(ECO_LANE_FAST_LIB) $(TOP_SDC) constraints/lsync_top.shift.sdc \
   constraints/lsync_common.sdc
 
 -include tools/eco.mk
@@ -32,12 +37,12 @@ $(ECO_DIR)/start.odb: $(ECO_DIR)/stamps/start.hash
 	@cp -f $(ECO_START_DIR)/final.odb $@.part && mv -f $@.part $@
 
 # Synthesize the patched top
-$(ECO_DIR)/stamps/synth.hash: $(ECO_SOURCE) $(LANE_SLOW_LIB) FORCE
-	$(call flow_stamp,$(ECO_RTL) $(TOP_SDC) constraints/lsync_common.sdc $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(ECO_SYNTH_ENV) $(SYNTH_VERSION))
+$(ECO_DIR)/stamps/synth.hash: $(ECO_SOURCE) FORCE
+	$(call flow_stamp,$(ECO_RTL) $(TOP_SDC) constraints/lsync_common.sdc $(ECO_LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(ECO_SYNTH_ENV) $(SYNTH_VERSION))
 
 # Find the changed logic
-ECO_CONES_INPUTS := $(ECO_DIR)/synth.v $(ECO_DIR)/start_synth.v $(ECO_DIR)/start.v flow/eco/cones.py \
-  $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(LANE_LEF) $(call flow_cell_lib,slow_1p08V_125C)
+ECO_CONES_INPUTS = $(ECO_DIR)/synth.v $(ECO_DIR)/start_synth.v $(ECO_DIR)/start.v flow/eco/cones.py \
+  $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(ECO_LANE_LEF) $(call flow_cell_lib,slow_1p08V_125C)
 
 $(ECO_DIR)/stamps/cones.hash: $(ECO_DIR)/synth.v $(ECO_DIR)/start.odb FORCE
 	$(call flow_stamp,$(ECO_CONES_INPUTS),$(ECO_PREFIX) $(ECO_SOLVER))
@@ -46,7 +51,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/cones.hash
 	@echo "flow: ECO changed logic"
 	@start=$$(date +%s); \
 	if python3 flow/eco/cones.py --old $(ECO_DIR)/start_synth.v --new $(ECO_DIR)/synth.v --routed $(ECO_DIR)/start.v \
-	  --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(LANE_LEF) --liberty $(call flow_cell_lib,slow_1p08V_125C) \
+	  --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(ECO_LANE_LEF) --liberty $(call flow_cell_lib,slow_1p08V_125C) \
 	  --prefix $(ECO_PREFIX) --solver "$(ECO_SOLVER)" --patch $@.part --report $(ECO_DIR)/reports/eco_cones.rpt \
 	  > $(ECO_DIR)/logs/cones.log 2>&1; then \
 	  mv -f $@.part $@; echo $$(( $$(date +%s) - start )) > $(ECO_DIR)/logs/cones.seconds; \
@@ -59,8 +64,8 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/cones.hash
 # Stages on the routed database
 ECO_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(ECO_DIR) FLOW_SDC=$(TOP_SDC) SHIFT_SDC=constraints/lsync_top.shift.sdc \
   PLATFORM_DIR=$(FLOW_PLATFORM) TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
-  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" \
-  FAST_LIBS="$(TOP_FAST_LIBS) $(LANE_FAST_LIB)" ECO_PATCH=$(ECO_DIR)/patch.tcl \
+  MACRO_LEFS="$(FLOW_MACRO_LEFS) $(ECO_LANE_LEF)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(ECO_LANE_SLOW_LIB)" \
+  FAST_LIBS="$(TOP_FAST_LIBS) $(ECO_LANE_FAST_LIB)" ECO_PATCH=$(ECO_DIR)/patch.tcl \
   ECO_START_CELLS=$(ECO_DIR)/start_cells.txt ECO_START_FILL=$(ECO_DIR)/start_fill.txt
 
 # $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
@@ -87,9 +92,11 @@ $(eval $(call eco_stage,repair,$(ECO_DIR)/route.odb,$(ECO_DIR)/repair.odb))
 $(eval $(call eco_stage,final,$(ECO_DIR)/repair.odb,$(ECO_DIR)/final.odb))
 
 # GDS merge
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(TOP_CELL_GDS) flow/common/stream.py
+ECO_CELL_GDS = $(filter-out $(LANE_DIR)/final.gds,$(TOP_CELL_GDS)) $(ECO_LANE_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/common/stream.py
 	@echo "flow: ECO GDS"
-	@if $(ECO_ENV) STREAM_DEF=$(ECO_DIR)/final.def STREAM_GDS=$(ECO_DIR)/final.part.gds STREAM_CELL_GDS="$(TOP_CELL_GDS)" \
+	@if $(ECO_ENV) STREAM_DEF=$(ECO_DIR)/final.def STREAM_GDS=$(ECO_DIR)/final.part.gds STREAM_CELL_GDS="$(ECO_CELL_GDS)" \
 	  STREAM_MAP=$(FLOW_PLATFORM)/sg13g2.map STREAM_PORTS=$$(awk '/^PINS /{print $$2}' $(ECO_DIR)/final.def) \
 	  klayout -zz -r flow/common/stream.py > $(ECO_DIR)/logs/stream.log 2>&1; then \
 	  mv -f $(ECO_DIR)/final.part.gds $@; grep '^stream:' $(ECO_DIR)/logs/stream.log; \
@@ -108,6 +115,6 @@ $(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/start.odb fl
 ECO_SIGNOFF_ONLY ?=
 .PHONY: eco-sysref-count eco-sysref-signoff
 eco-sysref-count: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_changes.rpt
-eco-sysref-signoff: eco-sysref-count $(LANE_LIBS)
+eco-sysref-signoff: eco-sysref-count
 	$(SIGNOFF) run signoff/lsync_top_eco_sysref.toml -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) \
 	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))

@@ -456,17 +456,27 @@ while {[llength $sweep]} {
 flow::say "$removed dead cells removed"
 
 # Clock the new registers
-# Each bus takes leaves of its peers' clock tree that have room below the tree builder's cluster size and
-# stand within reach of the bus. Of those, the set of leaves whose clock arrivals lie closest together is
-# chosen, because the leaves of the register bank differ by up to 0.3 ns and a counter's carry chain runs
-# between its own registers. Each register then takes the nearest leaf of the set.
+# Each bus takes leaves of its peers' clock tree that have room below the tree builder's cluster size, all
+# below one buffer of the tree, as deep in the tree as the room allows. Sign-off derates only the part of
+# the clock paths that two registers do not share, and a counter's carry chain runs between its own
+# registers: on the nearest leaves its paths shared the tree only down to the trunk, and lost 0.29 ns.
+# Among the groups of the same depth the one nearest to the bus is taken, and each register then takes the
+# nearest leaf of the group.
+proc leaf_parent {net} {
+  set driver [eco::driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : {}}]
+}
+
 proc leaf_arrival {leaf} {
   set driver [eco::driver $leaf]
   return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
 }
 
 set leaf_loads [dict create]
-set leaf_times [dict create]
 set bus_registers [dict create]
 foreach item $registers {
   dict lappend bus_registers [bus_of [[lindex $item 0] getName]] $item
@@ -483,58 +493,42 @@ dict for {bus items} $bus_registers {
       set leaf [[$peer_inst findITerm CLK] getNet]
       if {[eco::driver $leaf] ne "NULL"} {
         dict set leaves [$leaf getName] $leaf
+        if {![dict exists $leaf_loads [$leaf getName]]} {
+          dict set leaf_loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
+        }
       }
     }
   }
 
-  # Widen the reach until the leaves have room for the bus
-  set reach [flow::dbu $eco_clock_reach]
-  while {1} {
-    set candidates {}
-    set room 0
-    dict for {name leaf} $leaves {
-      if {![dict exists $leaf_loads $name]} {
-        dict set leaf_loads $name [expr {[llength [$leaf getITerms]] - 1}]
-        dict set leaf_times $name [leaf_arrival $leaf]
-      }
-      set free [expr {$cts_cluster_size - [dict get $leaf_loads $name]}]
-      if {$free > 0 && [eco::distance [eco::net_point $leaf] $place] <= $reach} {
-        lappend candidates [list $name [dict get $leaf_times $name] $free]
-        incr room $free
-      }
-    }
-    if {$room >= [llength $items] || $reach > [flow::dbu 4000]} {
-      break
-    }
-    set reach [expr {$reach * 2}]
-  }
-  if {$room < [llength $items]} {
-    error "the clock leaves of the peers of $bus have no room for [llength $items] registers"
-  }
-
-  # Take the leaves with the closest arrivals
-  set candidates [lsort -real -index 1 $candidates]
+  # Group the leaves below each buffer of the tree, one level up at a time
   set chosen {}
-  set spread {}
-  for {set first 0} {$first < [llength $candidates]} {incr first} {
-    set room 0
-    for {set last $first} {$last < [llength $candidates]} {incr last} {
-      incr room [lindex $candidates $last 2]
-      if {$room >= [llength $items]} {
-        break
+  set ancestors [dict map {name leaf} $leaves {set leaf}]
+  for {set level 1} {$level <= 16 && ![llength $chosen]} {incr level} {
+    set ancestors [dict map {name net} $ancestors {expr {$net eq "" ? "" : [leaf_parent $net]}}]
+    set groups [dict create]
+    dict for {name net} $ancestors {
+      set free [expr {$cts_cluster_size - [dict get $leaf_loads $name]}]
+      if {$net ne "" && $free > 0} {
+        dict lappend groups [$net getName] $name
       }
     }
-    if {$room < [llength $items]} {
-      break
-    }
-    set width [expr {[lindex $candidates $last 1] - [lindex $candidates $first 1]}]
-    if {$spread eq "" || $width < $spread} {
-      set spread $width
-      set chosen [lmap candidate [lrange $candidates $first $last] {lindex $candidate 0}]
+    set best_distance {}
+    dict for {parent names} $groups {
+      set room [tcl::mathop::+ 0 {*}[lmap name $names {expr {$cts_cluster_size - [dict get $leaf_loads $name]}}]]
+      if {$room < [llength $items]} {
+        continue
+      }
+      set distances [lsort -integer [lmap name $names {eco::distance [eco::net_point [dict get $leaves $name]] $place}]]
+      set distance [lindex $distances [expr {min([llength $items], [llength $distances]) - 1}]]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set chosen $names
+      }
     }
   }
-  flow::say [format "bus %s clocked from %d leaves within %.0f um, arrivals %.3f ns apart at slow" \
-    $bus [llength $chosen] [flow::microns $reach] $spread]
+  if {![llength $chosen]} {
+    error "the clock leaves of the peers of $bus have no room for [llength $items] registers below one buffer"
+  }
 
   foreach item $items {
     set inst [lindex $item 0]
@@ -555,6 +549,10 @@ dict for {bus items} $bus_registers {
     lappend touched $best
     flow::say [format "%s clocked from %s, %.1f um from its driver" [$inst getName] $best [flow::microns $best_distance]]
   }
+  set used [lsort -unique [lmap item $items {[[[lindex $item 0] findITerm CLK] getNet] getName}]]
+  set times [lmap name $used {leaf_arrival [dict get $leaves $name]}]
+  flow::say [format "bus %s clocked from %d leaves below one buffer %d levels up, arrivals %.3f ns apart at slow" \
+    $bus [llength $used] [expr {$level - 1}] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
 # Stitch the new registers into the nearest chain

@@ -10,10 +10,6 @@ set eco_place_rounds 20
 set eco_reach_margin 150.0
 set eco_fanout_limit 16
 
-# Clock leaves within this distance of a new bus may take its registers, and the reach doubles until their
-# room is enough.
-set eco_clock_reach 150.0
-
 # Repair on the routed wires
 # Sign-off's extraction read the new counter's carry chain 0.18 ns slower than the router's, so setup of the
 # new logic is repaired towards 0.3 ns. Hold keeps the release's margin.
