@@ -131,7 +131,7 @@ except = [
   "u_reg_bank.sysref_count*",
   "_05517_", "_05532_", "_05538_", "_05542_", "_05545_", "_05546_", "_05558_", "_05572_",
   "_05573_", "_05575_", "_05576_", "_05581_", "_05582_", "_05583_", "_05584_", "_05585_",
-  "_05586_", "_05592_", "_05617_", "_05621_", "_05635_", "_05639_", "_05644_", "_05647_",
+  "_05586_", "_05592_", "_05620_", "_05621_", "_05635_", "_05639_", "_05644_", "_05647_",
   "_05650_", "_05654_", "_05658_", "_05659_", "_05664_", "_05665_", "_05668_", "_05676_",
   "_05678_", "_05680_", "_05681_", "_05683_", "_05685_", "_05686_", "_05687_", "_05689_",
   "_05692_", "_05694_", "_05695_", "_05696_", "_05697_", "_05698_", "_05699_", "_05700_",
@@ -148,13 +148,13 @@ except = [
   "load_slew10892", "load_slew10893", "load_slew10962", "load_slew10964", "load_slew10965", "load_slew10966", "load_slew11005", "load_slew11006",
   "load_slew11007", "load_slew11014", "load_slew11065", "load_slew11066", "load_slew11067", "load_slew11068", "load_slew11069", "load_slew11070",
   "load_slew11071", "load_slew11342", "load_slew12765", "load_slew13714", "rebuffer2574", "rebuffer2575", "rebuffer2576", "rebuffer2577",
-  "rebuffer2578", "rebuffer2591", "rebuffer3329", "rebuffer3352", "rebuffer3404", "rebuffer5116", "rebuffer5724", "rebuffer5726",
+  "rebuffer2578", "rebuffer2591", "rebuffer3329", "rebuffer3352", "rebuffer3404", "rebuffer5116", "rebuffer5123", "rebuffer5724",
   "rebuffer5729", "rebuffer5817", "rebuffer5823", "rebuffer6320", "rebuffer6321", "rebuffer6327", "rebuffer6329", "rebuffer6330",
   "rebuffer7967", "rebuffer13272", "rebuffer13283", "rebuffer13284", "rebuffer13285", "rebuffer13286", "rebuffer13287", "rebuffer13300",
-  "rebuffer13301", "rebuffer13329", "rebuffer13330", "rebuffer13337", "rebuffer14724", "rebuffer14744", "rebuffer14745", "rebuffer14746",
-  "rebuffer14747", "rebuffer14748", "rebuffer14749", "rebuffer14750", "rebuffer14753", "rebuffer14761", "rebuffer14762", "rebuffer14813",
-  "rebuffer14814", "rebuffer14867", "rebuffer14868", "rebuffer14917", "rebuffer14918", "rebuffer15381", "rebuffer15382", "rebuffer15400",
-  "rebuffer15417", "remap13399", "remap13404", "remap13407", "remap13408", "remap13527", "remap13528", "remap13530",
+  "rebuffer13301", "rebuffer13329", "rebuffer13330", "rebuffer13337", "rebuffer14714", "rebuffer14724", "rebuffer14744", "rebuffer14745",
+  "rebuffer14746", "rebuffer14747", "rebuffer14748", "rebuffer14749", "rebuffer14750", "rebuffer14753", "rebuffer14761", "rebuffer14762",
+  "rebuffer14813", "rebuffer14814", "rebuffer14867", "rebuffer14868", "rebuffer14917", "rebuffer14918", "rebuffer15381", "rebuffer15382",
+  "rebuffer15400", "rebuffer15417", "remap13399", "remap13407", "remap13408", "remap13527", "remap13528", "remap13530",
   "remap13531", "remap13532", "remap13538", "remap13539", "remap13562", "remap15183", "remap15204", "remap15214",
   "remap15224", "remap15225", "remap15433", "remap15434", "remap15435", "remap15436", "remap15437", "remap15438",
   "remap15439", "remap15440", "remap15455", "remap15456", "remap15457", "remap15458", "remap15459", "remap15460",
@@ -163,7 +163,7 @@ except = [
 # ECO size, as derived in the specification (ECO: SYSREF edge counter, Physical change and targets)
 [[goal]]
 figure = "cells_added"
-max = 392
+max = 378
 
 [[goal]]
 figure = "cells_removed"
@@ -179,4 +179,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1326
