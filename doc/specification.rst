@@ -1005,4 +1005,98 @@ mutant check on the patched design.
 Physical change and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The physical targets of the change are derived below.
+The change is made on the routed database of the release, and no cell of that
+database moves. ``make eco-sysref-count`` copies the release's routed top
+(``build/lsync_top`` unless ``ECO_START_DIR`` names another) to
+``build/lsync_top_eco/start.*``, where it stays fixed until the release's
+files change. The lane views are read from ``ECO_LANE_DIR``, by default the
+lane of the same build, and the ECO never rebuilds them. Each stage below
+saves its database, so a run starts again at the first stage whose inputs
+changed.
+
+==========  ===============================================================  ========
+Stage       Work                                                             Run time
+==========  ===============================================================  ========
+synthesis   patched top with the release's synthesis settings, 6,961 cells   2 s
+            against the release's 6,859
+cones       every register, macro and output input of the patched top        23 s
+            compared by function with the release, the changed cones
+            resolved against the routed netlist
+insert      new cells and nets, changed inputs reconnected, dead logic       8 s
+            removed, clock leaves and scan chain, legalization with every
+            start cell locked
+route       incremental global and detailed route of the changed nets        9 s
+repair      slew, capacitance, fanout, hold and setup of the new logic in    19 s
+            both modes, with the start cells held, and the repaired nets
+            routed again
+final       fill, DEF, netlist, SDC and database, extracted timing           10 s
+GDS, list   stream with the release's lane layout, and the change list in     26 s
+            ``reports/eco_changes.rpt``
+==========  ===============================================================  ========
+
+The comparison covers all 10,567 inputs of registers, macros and output ports.
+9,687 have the release's structure, 728 are tried in every combination of at
+most 14 inputs, and the solver decides the other 104. It finds the 16 new
+registers of ``sysref_count`` and one changed input on each of
+``access_rdata[15:0]``. Their cones hold 236 gates that the routed netlist
+lacks. Every other net of the cones is taken from the routed netlist, where a
+proof shows the same function (223 nets, among them the edge term of
+``sysref_capture`` and the word decode of the read multiplexer). Repair has
+rebuilt some cones of the release behind unchanged net names, so a net is
+never reused by its name alone.
+
+The counter's flops and gates stand together at the middle of the read data
+registers that read them, beside the register bank, so that the carry chain
+stays short. The gates of the read multiplexer settle between their data
+registers and their read data register. The new flops are scan flops, put
+into the register bank's chain behind ``time_hold[109]``, and take six leaves
+of the register bank's clock tree below one tree buffer. Sign-off derates the
+part of two clock paths that they do not share, and the nearest leaves shared
+the tree only down to the trunk. The carry chain then missed setup by 8 ps.
+
+The targets of ``[frozen]`` and the figures of the run are these:
+
+===============  ======  =================================================  =====
+Figure           Target  Derivation                                         Run
+===============  ======  =================================================  =====
+cells_added      378     252 cells of the copied cones (236 gates, 16       354
+                         registers), no scan cell because the new flops
+                         are scan flops on the register bank's own tree,
+                         and repair buffers up to half the cones, because
+                         the new multiplexer gates load the word selects
+                         and data nets along the 400 um read data column
+cells_removed    232     the start cells that only the 16 changed inputs    232
+                         read: the old read multiplexer of
+                         ``access_rdata[15:0]`` and its buffers
+cells_resized    0       start cells are held while the new logic is          0
+                         repaired
+cells_moved      0       start cells are locked while new cells are           0
+                         legalized
+nets_rerouted    1,326   the 663 nets whose pins change, and as many again  1,139
+                         that the router moves aside
+===============  ======  =================================================  =====
+
+The removed cells and the new flops are named under ``except`` in
+``signoff/lsync_top_eco_sysref.toml``, as the change list gives them. For a
+new start the list and the targets are taken again from its change list.
+
+Sign-off's slack and design rule checks on the ECO, against the release:
+
+===============================  ===========  ===========
+Figure                           Release 1.0  ECO
+===============================  ===========  ===========
+setup, func, slow                +0.876 ns    +0.105 ns
+recovery, func, slow             +0.697 ns    +0.701 ns
+hold, func, fast                 +0.037 ns    +0.036 ns
+setup, shift, slow               +25.22 ns    +25.22 ns
+hold, shift, fast                +0.037 ns    +0.036 ns
+electrical                       19 of 19     19 of 19
+router violations, antennas      0, 0         0, 0
+===============================  ===========  ===========
+
+The worst setup path is now the counter's saturation and carry chain, from
+``sysref_count[1]`` to ``sysref_count[2]``. These figures come from sign-off
+run with the frozen, slack, electrical, routing, antenna and equivalence
+checks only, and the equivalence check proves the final netlist equal to the
+patched synthesis in every register. DRC, LVS, IR drop and the other checks
+were not run on the ECO.
