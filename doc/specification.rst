@@ -830,6 +830,53 @@ short four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, and the insertion and crossing-skew
 report.
 
+Antenna check
+~~~~~~~~~~~~~
+
+Sign-off checks antennas on each level, and at the top it sees each lane
+only through its abstract. A net that crosses a lane edge, such as a top net
+on a lane input or a top gate driven by a lane output, is therefore judged
+from the areas that the abstract states, not from the wires inside the lane.
+The kit's antenna deck reads whole nets in the GDS, but it gives a gate the
+limits for a protected gate as soon as any diffusion is on its net, even
+where only a higher metal joins that diffusion. That is the usual case for a
+lane output, because the lane's own wires reach most output drivers on Metal4
+or Metal5.
+
+``make check-antenna`` runs a stricter copy of the kit's deck on the GDS of
+the lane and on that of the top with its four lanes, and fails on any marker
+over the accepted ratio. The copy is written from the installed deck into the
+build folder at each run and is never kept in the repository. It counts the
+area of each layer against the limits for a gate without a diode until a
+diffusion of more than 0.16 um2 is joined on that layer or a lower one. That
+follows the order in which the layers are etched, and the layer-by-layer sum
+of the cumulative ratio in *SG13G2 Layout Rules*, section 7.1 Antenna Rules,
+which also advises joining the driver at a low metal level. Each marker is
+listed with its ratio, layer and location, and with the cell, pin and net
+under it from the DEF of each level. A missing or incomplete report fails, as
+does a run that stops or takes more than 90 minutes. The lane takes about
+7 minutes and the top about 18.
+
+================================================================  ==============
+Rule of section 7.1                                               Accepted ratio
+================================================================  ==============
+Ant.b, cumulative metal area (Metal1 to TopMetal2) to gate area   200
+Ant.d, cumulative via area (Via1 to TopVia2) to gate area         20
+Ant.a, Ant.c and Ant.g to Ant.i                                   no marker
+================================================================  ==============
+
+The accepted ratios are the kit's limits for a gate without a protection
+diode, with no allowance. A metal ratio of up to 220 is not accepted, because
+section 7.1 gives 200 as a maximum, and the 10% that it names is the shift in
+gate leakage from which the limits were set, not a tolerance on the ratio. The
+higher limits of Ant.e and Ant.f are not used, because a diode protects a gate
+only from the layer that joins it upward, and those layers then add nothing.
+
+``make check-antenna-bad`` must fail on two inputs. The first is a layout made
+at run time from two inverters of the lane's GDS, in which one gate carries
+600 um of Metal2 and its driver joins only on Metal3. It reads a ratio of 497
+on Metal2, and the kit's own deck passes it. The second is a report cut short.
+
 Targets
 -------
 
