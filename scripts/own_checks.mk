@@ -419,7 +419,7 @@ check-scan-bringup-bad:
 own-checks:
 	@failed=""; \
 	for target in check-flat-timing check-clocks check-ir check-scan sim-fourstate check-channels check-lane-extract \
-	  check-lane-views check-lane-boundary; do \
+	  check-lane-views check-lane-boundary check-antenna; do \
 	  echo "own checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
