@@ -189,12 +189,18 @@ proc eco::net_point {net} {
   return {}
 }
 
+# A copy whose driver the patch removes is never taken, so that the removed cells stay as the changed logic
+# step predicted them.
 proc eco::nearest_copy {net point} {
   set best $net
   set best_distance {}
   foreach candidate [eco::buffer_class [eco::root $net]] {
     set place [eco::net_point $candidate]
     if {$place eq ""} {
+      continue
+    }
+    set driver [eco::driver $candidate]
+    if {$driver ne "NULL" && [info exists ::eco_removing] && [dict exists $::eco_removing [[$driver getInst] getName]]} {
       continue
     }
     set distance [eco::distance $place $point]

@@ -475,6 +475,103 @@ def same_function(new_logic, new_net, old_logic, old_net, counts, miter):
     counts["solver"] += 1
     return miter.prove(new_logic, new_net, old_logic, old_net)
 
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# Predict the start cells that the edit leaves without loads
+# This follows the insertion's sweep on the routed netlist: an input that takes a new cone leaves its old
+# net, a gate or buffer whose outputs then drive nothing goes with the antenna diodes on them, and so on
+# upstream. Registers, macros and clock gates stay. Every start net that a new cell or changed input reads
+# keeps its driver, and the insertion never connects to a copy that is removed. Each removed cell is
+# given with the changed inputs whose old cone it was in.
+ANTENNA = re.compile(r"^sg13g2_antenna")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+
+
+def removed_cells(routed, cells, reconnect):
+    def master_of(name):
+        return routed.instances[name][0]
+
+    def single_input(name):
+        return routed.instances[name][1].get("A")
+
+    def root(net):
+        for _ in range(64):
+            name, _pin = routed.driver.get(net, (None, None))
+            if name is None:
+                return net
+            if BUFFER_PATTERN.match(master_of(name)):
+                net = single_input(name)
+                continue
+            if INVERTER.match(master_of(name)):
+                inner, _pin = routed.driver.get(single_input(name), (None, None))
+                if inner is not None and INVERTER.match(master_of(inner)):
+                    net = single_input(inner)
+                    continue
+            return net
+        raise SystemExit(f"{net} hangs from more than 64 buffers")
+
+    outputs = {bit for port, kind in routed.ports.items() if kind == "output" for bit in routed.port_bits(port)}
+    kept = set()
+    gained = set()
+    for cell in cells:
+        for _pin, (kind, value) in cell["pins"]:
+            if kind in ("net", "port"):
+                kept.add(root(value))
+                gained.add(value)
+    lost = defaultdict(set)
+    origins = defaultdict(set)
+    sweep = []
+    for name, pin, (kind, value) in reconnect:
+        old = routed.instances[name][1].get(pin)
+        if kind in ("net", "port"):
+            kept.add(root(value))
+            if old is not None and root(old) == root(value):
+                continue
+            gained.add(value)
+        if old is None:
+            continue
+        lost[old].add((name, pin))
+        origins[old].add((name, pin))
+        sweep.append(old)
+
+    removed = {}
+
+    def live(net):
+        if net in kept or net in outputs:
+            return True
+        return any(name not in removed and (name, pin) not in lost[net] and not ANTENNA.match(master_of(name))
+                   for name, pin in routed.loads.get(net, []))
+
+    touched = set(sweep)
+    gone = set()
+    while sweep:
+        net = sweep.pop()
+        if live(net):
+            continue
+        name, _pin = routed.driver.get(net, (None, None))
+        if name is None or name in removed:
+            continue
+        master, pins = routed.instances[name]
+        if routed.is_leaf_cell(master) or routed.masters[master]["block"]:
+            continue
+        nets_out = [item for pin, item in pins.items() if routed.direction(master, pin) == "OUTPUT"]
+        if any(live(item) for item in nets_out):
+            continue
+        removed[name] = (master, set(origins[net]))
+        for pin, item in pins.items():
+            if routed.direction(master, pin) != "OUTPUT" and not item.startswith("1'b"):
+                origins[item] |= origins[net]
+                touched.add(item)
+                sweep.append(item)
+        for item in nets_out:
+            gone.add(item)
+            for diode, _pin in routed.loads.get(item, []):
+                if ANTENNA.match(master_of(diode)):
+                    removed[diode] = (master_of(diode), set(origins[net]))
+    return removed, len((touched | gained) - gone), len(gone)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Find the changed registers and the cones to copy into the routed database")
@@ -683,6 +780,9 @@ def main():
 
     logic = [cell for cell in cells.values() if cell["kind"] == "logic"]
     registers = [cell for cell in cells.values() if cell["kind"] == "register"]
+    removed, pins_changed, nets_gone = removed_cells(routed, cells.values(), reconnect)
+    say(f"{len(removed)} start cells drive nothing once the changed inputs take the new cones, "
+        f"{nets_gone} start nets go with them and {pins_changed} change pins")
     ties = sum(1 for cell in cells.values() for _, ref in cell["pins"] if ref[0] == "const") + \
         sum(1 for _, _, ref in reconnect if ref[0] == "const")
     reused = len({ref for ref in references.values() if ref[0] == "net"})
@@ -717,15 +817,19 @@ def main():
         for name, pin, ref in reconnect:
             handle.write(f"  {{{tcl_word(odb_name(name))} {pin} {tcl_reference(ref)}}}\n")
         handle.write("}\n")
+        handle.write("set eco_removed {\n")
+        for name in sorted(removed):
+            handle.write(f"  {tcl_word(odb_name(name))}\n")
+        handle.write("}\n")
 
     with open(options.report, "w") as handle:
         handle.write(f"endpoints compared: {len(new_ends)} ({decided})\n")
         handle.write(f"new registers: {len(added)}\n")
         for key in added:
-            handle.write(f"  {key[1:] if key.startswith(chr(92)) else key} {new.instances[new_registers[key]][0]}\n")
+            handle.write(f"  {plain(key)} {new.instances[new_registers[key]][0]}\n")
         handle.write(f"changed inputs: {sum(len(pins) for pins in changed.values())}\n")
         for owner, pins in sorted(changed.items()):
-            handle.write(f"  {owner[1:] if owner.startswith(chr(92)) else owner} {' '.join(sorted(pins))}\n")
+            handle.write(f"  {plain(owner)} {' '.join(sorted(pins))}\n")
         handle.write(f"copied gates: {len(logic)}\n")
         family = defaultdict(int)
         for cell in logic:
@@ -734,6 +838,12 @@ def main():
             handle.write(f"  {master} {count}\n")
         handle.write(f"tie cells: {ties}\n")
         handle.write(f"released nets reused: {reused}\n")
+        handle.write(f"start nets whose pins change: {pins_changed}\n")
+        handle.write(f"start nets removed: {nets_gone}\n")
+        handle.write(f"start cells removed: {len(removed)}\n")
+        for name, (master, inputs) in sorted(removed.items()):
+            owners = " ".join(sorted(f"{register_key(plain(owner))}/{pin}" for owner, pin in inputs))
+            handle.write(f"  {plain(name)} {master} {owners}\n")
     say(f"wrote {options.patch} and {options.report}")
 
 

@@ -19,6 +19,10 @@ eco::clear_log
 eco::clear_touched
 source [flow::env ECO_PATCH]
 set touched {}
+set eco_removing [dict create]
+foreach name $eco_removed {
+  dict set eco_removing $name 1
+}
 
 # Create the new nets
 # The patch names every net that the copied cones drive. New register outputs keep the register's name.
@@ -414,6 +418,7 @@ proc live_loads {net} {
 }
 
 set removed 0
+set swept {}
 set sweep [lmap net $sweep {$net getName}]
 while {[llength $sweep]} {
   set sweep [lassign $sweep name]
@@ -441,12 +446,14 @@ while {[llength $sweep]} {
     }
   }
   eco::log removed $inst "drives nothing once the changed inputs take the new cones"
+  lappend swept [$inst getName]
   odb::dbInst_destroy $inst
   incr removed
   foreach output $outputs {
     foreach iterm [$output getITerms] {
       set diode [$iterm getInst]
       eco::log removed $diode "antenna diode of a removed net"
+      lappend swept [$diode getName]
       odb::dbInst_destroy $diode
       incr removed
     }
@@ -454,6 +461,17 @@ while {[llength $sweep]} {
   }
 }
 flow::say "$removed dead cells removed"
+
+# Compare with the predicted removal
+# The sign-off configuration lists the predicted cells, so any other removal is an error here.
+set swept [lsort $swept]
+set predicted [lsort $eco_removed]
+if {$swept ne $predicted} {
+  set extra [lmap name $swept {expr {$name in $predicted ? [continue] : $name}}]
+  set missing [lmap name $predicted {expr {$name in $swept ? [continue] : $name}}]
+  error "the sweep removed [llength $swept] cells against [llength $predicted] predicted: not predicted {$extra}, kept {$missing}"
+}
+flow::say "the removed cells are the [llength $predicted] that the changed logic step predicted"
 
 # Clock the new registers
 # Each bus takes leaves of its peers' clock tree that have room below the tree builder's cluster size, all
