@@ -234,6 +234,8 @@ dict for {bus members} $buses {
   flow::say "bus $bus of [llength $members] registers placed for [llength $targets] changed registers"
 }
 
+set bus_members $buses
+
 # Place the gates
 # Gates that feed a new bus stand at its place, so a counter's carry chain stays short. The others start at
 # the middle of the registers that they feed and then move, round by round, to the middle of the cells that
@@ -241,6 +243,7 @@ dict for {bus members} $buses {
 # registers and its read data register. Nets of many pins, such as resets and enables, pull on nothing.
 set by_rule [dict create sources 0 buses 0 neighbours 0]
 set floating {}
+set bus_gates {}
 foreach entry $eco_cells {
   set name [lindex $entry 0]
   if {[lindex $entry 2] eq "register"} {
@@ -266,6 +269,7 @@ foreach entry $eco_cells {
   }
   if {[llength $buses]} {
     dict set positions $name [middle $buses]
+    lappend bus_gates $entry
     dict incr by_rule buses
   } elseif {[llength $points]} {
     dict set positions $name [middle $points]
@@ -275,6 +279,136 @@ foreach entry $eco_cells {
     error "new gate $name reaches no register"
   }
 }
+
+# Find room for each bus
+# The rows beside the register bank are nearly full, so a bus and its gates put down at one point were
+# spread by the legalizer over some 60 um, and the carry chain paid for that wire at every stage. Each bus
+# goes instead to the nearest window with free rows for its cells, its registers in bit order along the
+# window's rows, and its gates then settle among their neighbours inside the window.
+proc area_of {master} {
+  set master [[ord::get_db] findMaster $master]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+proc add_area {grid_name box area_scale} {
+  upvar $grid_name grid
+  global bin
+  lassign $box low_x low_y high_x high_y
+  for {set column [expr {$low_x / $bin}]} {$column <= ($high_x - 1) / $bin} {incr column} {
+    for {set row [expr {$low_y / $bin}]} {$row <= ($high_y - 1) / $bin} {incr row} {
+      set overlap [expr {(min($high_x, ($column + 1) * $bin) - max($low_x, $column * $bin)) * \
+                         double(min($high_y, ($row + 1) * $bin) - max($low_y, $row * $bin))}]
+      dict incr grid "$column $row" [expr {round($overlap * $area_scale)}]
+    }
+  }
+}
+
+set bin [flow::dbu $eco_bus_bin]
+set room [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  add_area room [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box dx] > $bin || [$box dy] > $bin} {
+    add_area used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  } else {
+    dict incr used "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]" \
+      [expr {[$box dx] * [$box dy]}]
+  }
+}
+
+proc free_in {column row span} {
+  global room used
+  set free 0
+  for {set i 0} {$i < $span} {incr i} {
+    for {set j 0} {$j < $span} {incr j} {
+      set key "[expr {$column + $i}] [expr {$row + $j}]"
+      if {![dict exists $room $key]} {
+        return 0
+      }
+      set free [expr {$free + [dict get $room $key] - ([dict exists $used $key] ? [dict get $used $key] : 0)}]
+    }
+  }
+  return $free
+}
+
+set first_span 1
+set last_span [expr {round(double($eco_bus_window) / $eco_bus_bin)}]
+set radius [expr {round(double($eco_bus_radius) / $eco_bus_bin)}]
+set bus_boxes [dict create]
+dict for {bus members} $bus_members {
+  set cells [concat $members [lmap entry $bus_gates {expr {[dict get $positions [lindex $entry 0]] eq [dict get $bus_places $bus] ? [lindex $entry 0] : [continue]}}]]
+  set need [expr {$eco_bus_room * [tcl::mathop::+ {*}[lmap name $cells {area_of [expr {[lindex [dict get $entries $name] 2] eq "register" ? $scan_flop : [lindex [dict get $entries $name] 1]}]}]]}]
+  lassign [dict get $bus_places $bus] target_x target_y
+  set best {}
+  for {set span $first_span} {$span <= $last_span && $best eq ""} {incr span} {
+    set best_distance {}
+    for {set column [expr {$target_x / $bin - $radius}]} {$column <= $target_x / $bin + $radius} {incr column} {
+      for {set row [expr {$target_y / $bin - $radius}]} {$row <= $target_y / $bin + $radius} {incr row} {
+        set centre [list [expr {round(($column + $span / 2.0) * $bin)}] [expr {round(($row + $span / 2.0) * $bin)}]]
+        set distance [eco::distance $centre [list $target_x $target_y]]
+        if {$best_distance ne "" && $distance >= $best_distance} {
+          continue
+        }
+        if {[free_in $column $row $span] >= $need} {
+          set best [list $column $row]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no window of up to [expr {$last_span * $eco_bus_bin}] um within $eco_bus_radius um of bus $bus has room for its [llength $cells] cells"
+  }
+  incr span -1
+  lassign $best column row
+  set box [list [expr {$column * $bin}] [expr {$row * $bin}] [expr {($column + $span) * $bin}] [expr {($row + $span) * $bin}]]
+  dict set bus_boxes $bus $box
+  lassign $box low_x low_y high_x high_y
+  set place [list [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+  dict set bus_places $bus $place
+
+  # Lay the registers out in bit order
+  set order [lsort -command {apply {{a b} {
+    regexp {\\\[([0-9]+)\\\]} $a - first
+    regexp {\\\[([0-9]+)\\\]} $b - second
+    expr {$first - $second}
+  }}} $members]
+  set columns [expr {max(1, int(($high_x - $low_x) / ([[[ord::get_db] findMaster $scan_flop] getWidth] * 1.5)))}]
+  set rows [expr {int(ceil([llength $order] / double($columns)))}]
+  set index 0
+  foreach member $order {
+    set row_index [expr {$index / $columns}]
+    set column_index [expr {$row_index % 2 ? $columns - 1 - $index % $columns : $index % $columns}]
+    dict set positions $member [list [expr {round($low_x + ($column_index + 0.5) * ($high_x - $low_x) / double($columns))}] \
+                                     [expr {round($low_y + ($row_index + 0.5) * ($high_y - $low_y) / double($rows))}]]
+    incr index
+  }
+  foreach name $cells {
+    if {[lindex [dict get $entries $name] 2] ne "register"} {
+      dict set positions $name $place
+    }
+  }
+  flow::say [format "bus %s and %d gates moved %.1f um to a window of %.0f um with %.0f um2 free for %.0f um2" $bus \
+    [expr {[llength $cells] - [llength $members]}] [flow::microns $best_distance] [expr {$span * $eco_bus_bin}] \
+    [expr {[free_in $column $row $span] / double([flow::dbu 1]) ** 2}] [expr {$need / $eco_bus_room / double([flow::dbu 1]) ** 2}]]
+}
+set gate_boxes [dict create]
+foreach entry $bus_gates {
+  set name [lindex $entry 0]
+  dict for {bus place} $bus_places {
+    if {[dict get $positions $name] eq $place} {
+      dict set gate_boxes $name [dict get $bus_boxes $bus]
+    }
+  }
+}
+lappend floating {*}[lmap entry $bus_gates {expr {[dict exists $gate_boxes [lindex $entry 0]] ? $entry : [continue]}}]
 
 set reach_box [list {*}[middle [dict values $changed_registers]] {*}[middle [dict values $changed_registers]]]
 foreach point [dict values $changed_registers] {
@@ -328,7 +462,8 @@ for {set round 0} {$round < $eco_place_rounds} {incr round} {
       continue
     }
     lassign [middle $points] x y
-    lassign $reach_box low_x low_y high_x high_y
+    set name [lindex $entry 0]
+    lassign [expr {[dict exists $gate_boxes $name] ? [dict get $gate_boxes $name] : $reach_box}] low_x low_y high_x high_y
     dict set positions [lindex $entry 0] [list [expr {min(max($x, $low_x), $high_x)}] [expr {min(max($y, $low_y), $high_y)}]]
   }
 }

@@ -10,6 +10,14 @@ set eco_place_rounds 20
 set eco_reach_margin 150.0
 set eco_fanout_limit 16
 
+# A bus of new registers and the gates that feed it go to the smallest square window, up to the largest size
+# here and within the radius of their target, whose free rows hold this multiple of their area. At twice
+# their area the nearest such window on release 1.0.1 lay 400 um from the register bank.
+set eco_bus_bin 10.0
+set eco_bus_window 150.0
+set eco_bus_radius 300.0
+set eco_bus_room 1.5
+
 # Repair on the routed wires
 # Sign-off's extraction read the new counter's carry chain 0.18 ns slower than the router's, so setup of the
 # new logic is repaired towards 0.3 ns. Hold keeps the release's margin.
