@@ -111,10 +111,34 @@ $(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/start.odb fl
 	@python3 flow/eco/changes.py --start $(ECO_DIR)/start.def --final $(ECO_DIR)/final.def \
 	  --reports $(ECO_DIR)/reports --report $@
 
+# Frozen list and goals
+# The except list and the goals of the sign-off configuration follow from the changed logic report, so a new
+# start needs make eco-sysref-frozen and a commit of the result. The check fails on a stale configuration,
+# and its bad twin must fail on a copy that lacks one removed cell.
+ECO_CONFIG := signoff/lsync_top_eco_sysref.toml
+eco_frozen = python3 flow/eco/frozen_config.py --report $(ECO_DIR)/reports/eco_cones.rpt --config $(1)
+
+.PHONY: eco-sysref-frozen eco-sysref-frozen-check eco-sysref-frozen-check-bad
+eco-sysref-frozen: $(ECO_DIR)/patch.tcl
+	$(call eco_frozen,$(ECO_CONFIG))
+
+eco-sysref-frozen-check: $(ECO_DIR)/patch.tcl
+	$(call eco_frozen,$(ECO_CONFIG)) --check
+
+eco-sysref-frozen-check-bad: $(ECO_DIR)/patch.tcl
+	@awk '/^  "_/ && !done { done = 1; next } { print }' $(ECO_CONFIG) > $(ECO_DIR)/frozen_bad.toml
+	@echo "frozen: checking a configuration without one removed cell, expected to fail"
+	@if $(call eco_frozen,$(ECO_DIR)/frozen_bad.toml) --check; then \
+	  echo "frozen: a stale except list passed"; exit 1; \
+	fi
+	@echo "frozen: the stale list is found, as it must be"
+
 # Sign-off of the ECO
+# Own checks and hand-off views of the ECO'd top read sign-off's files from ECO_SIGNOFF_DIR.
 ECO_SIGNOFF_ONLY ?=
+ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
 .PHONY: eco-sysref-count eco-sysref-signoff
 eco-sysref-count: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_changes.rpt
 eco-sysref-signoff: eco-sysref-count
-	$(SIGNOFF) run signoff/lsync_top_eco_sysref.toml -j $(TOOL_THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
