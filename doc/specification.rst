@@ -1059,91 +1059,120 @@ database moves. ``make eco-sysref-count`` copies the release's routed top
 files change. The lane views are read from ``ECO_LANE_DIR``, by default the
 lane of the same build, and the ECO never rebuilds them. Each stage below
 saves its database, so a run starts again at the first stage whose inputs
-changed.
+changed. The run times are those on release 1.0.1.
 
 ==========  ===============================================================  ========
 Stage       Work                                                             Run time
 ==========  ===============================================================  ========
 synthesis   patched top with the release's synthesis settings, 6,961 cells   2 s
-            against the release's 6,859
-cones       every register, macro and output input of the patched top        23 s
+            against the release's 6,863
+cones       every register, macro and output input of the patched top        22 s
             compared by function with the release, the changed cones
-            resolved against the routed netlist
-insert      new cells and nets, changed inputs reconnected, dead logic       8 s
-            removed, clock leaves and scan chain, legalization with every
-            start cell locked
-route       incremental global and detailed route of the changed nets        9 s
-repair      slew, capacitance, fanout, hold and setup of the new logic in    19 s
+            resolved against the routed netlist, and the start cells that
+            the change removes predicted
+insert      new cells and nets, changed inputs reconnected, the predicted    13 s
+            cells removed, clock leaves and scan chain, legalization with
+            every start cell locked
+route       incremental global and detailed route of the changed nets        10 s
+repair      slew, capacitance, fanout, hold and setup of the new logic in    28 s
             both modes, with the start cells held, and the repaired nets
             routed again
-final       fill, DEF, netlist, SDC and database, extracted timing           10 s
+final       fill, DEF, netlist, SDC and database, extracted timing           8 s
 GDS, list   stream with the release's lane layout, and the change list in     26 s
             ``reports/eco_changes.rpt``
 ==========  ===============================================================  ========
 
 The comparison covers all 10,567 inputs of registers, macros and output ports.
-9,687 have the release's structure, 728 are tried in every combination of at
+9,661 have the release's structure, 754 are tried in every combination of at
 most 14 inputs, and the solver decides the other 104. It finds the 16 new
 registers of ``sysref_count`` and one changed input on each of
-``access_rdata[15:0]``. Their cones hold 236 gates that the routed netlist
+``access_rdata[15:0]``. Their cones hold 234 gates that the routed netlist
 lacks. Every other net of the cones is taken from the routed netlist, where a
-proof shows the same function (223 nets, among them the edge term of
+proof shows the same function (222 nets, among them the edge term of
 ``sysref_capture`` and the word decode of the read multiplexer). Repair has
 rebuilt some cones of the release behind unchanged net names, so a net is
 never reused by its name alone.
 
-The counter's flops and gates stand together at the middle of the read data
-registers that read them, beside the register bank, so that the carry chain
-stays short. The gates of the read multiplexer settle between their data
-registers and their read data register. The new flops are scan flops, put
-into the register bank's chain behind ``time_hold[109]``, and take six leaves
-of the register bank's clock tree below one tree buffer. Sign-off derates the
-part of two clock paths that they do not share, and the nearest leaves shared
-the tree only down to the trunk. The carry chain then missed setup by 8 ps.
+The same step predicts, on the routed netlist, which start cells the change
+removes. A changed input leaves its old net, and a gate or buffer whose
+outputs then drive nothing goes, with the antenna diodes on them, and so on
+towards the registers. A start net that the new logic reads keeps its driver,
+but a buffer copy of it that fed only the old read multiplexer goes, and the
+new gates read the nearest copy that stays. The insert stage fails unless it
+removes exactly the predicted cells. On release 1.0.1 these are 294 cells of
+the old read multiplexer of ``access_rdata[15:0]``, 144 of them buffers and
+inverters of its select and data trees.
 
-The targets of ``[frozen]`` and the figures of the run are these:
+The counter's 16 flops and the 68 gates that feed them go to the nearest
+square window whose free rows hold 1.5 times their area, the flops in bit
+order along its rows and the gates among their neighbours inside it. On
+release 1.0.1 that is a window of 60 um, 58 um from the middle of the read
+data registers, with 2,661 um2 free for 1,740 um2 of cells. The gates of the
+read multiplexer settle between their data registers and their read data
+register. Placed at one point, the counter was spread over 60 um by the
+legalizer, and its carry chain missed setup by 50 ps in the flow. The new
+flops are scan flops, put into the register bank's chain behind
+``time_hold[71]``, and take five leaves of the register bank's clock tree
+below one tree buffer, whose arrivals lie 77 ps apart at the slow corner.
+Sign-off derates the part of two clock paths that they do not share.
 
-===============  ======  =================================================  =====
-Figure           Target  Derivation                                         Run
-===============  ======  =================================================  =====
-cells_added      378     252 cells of the copied cones (236 gates, 16       354
-                         registers), no scan cell because the new flops
-                         are scan flops on the register bank's own tree,
-                         and repair buffers up to half the cones, because
-                         the new multiplexer gates load the word selects
-                         and data nets along the 400 um read data column
-cells_removed    232     the start cells that only the 16 changed inputs    232
-                         read: the old read multiplexer of
-                         ``access_rdata[15:0]`` and its buffers
-cells_resized    0       start cells are held while the new logic is          0
-                         repaired
-cells_moved      0       start cells are locked while new cells are           0
-                         legalized
-nets_rerouted    1,326   the 663 nets whose pins change, and as many again  1,139
-                         that the router moves aside
-===============  ======  =================================================  =====
+The targets of ``[frozen]`` follow from the figures of the changed logic step
+alone, before any cell is placed. In the formulas below R is the number of new
+registers, G of copied gates, T of tie cells, D of predicted start cells
+removed, B of buffers and inverters among them, N of start nets that go with
+them and P of start nets whose pins change.
 
-The removed cells and the new flops are named under ``except`` in
-``signoff/lsync_top_eco_sysref.toml``, as the change list gives them. For a
-new start the list and the targets are taken again from its change list.
+===============  ===========================================  ======  =====
+Figure           Target                                       1.0.1   Run
+===============  ===========================================  ======  =====
+cells_added      R + G + T + B + (R + G + T) / 2, rounded up  519     400
+cells_removed    D                                            294     294
+cells_resized    0                                            0       0
+cells_moved      0                                            0       0
+nets_rerouted    R + G + T + B + (R + G + T) / 2 + N          1,605   1,266
+                 + 2 (P + 2R + 2)
+===============  ===========================================  ======  =====
+
+On release 1.0.1 the step gives R = 16, G = 234, T = 0, D = 294, B = 144,
+N = 294 and P = 362. The repair margin in cells_added is one buffer for each
+removed buffer or inverter, because a start net whose buffer copies went with
+the old multiplexer now drives the new gates from a copy further away, and one
+buffer for every two copied cells, for the copied cones' own nets. On
+release 1.0, where the new gates read the old buffer trees, repair added 101
+buffers to 252 copied cells. Start cells are held while the new logic is
+repaired and locked while it is legalized, so none is resized or moved. Every
+added cell drives a new net and every removed cell's net goes. The start nets
+whose pins change are P, and a clock leaf and a scan enable for each new
+register and the two chain nets at its ends. The router may move aside as many
+nets again.
+
+``make eco-sysref-frozen`` writes the except list, with the changed inputs
+whose old cone held each cell, and the goals into
+``signoff/lsync_top_eco_sysref.toml`` from ``reports/eco_cones.rpt``.
+``make eco-sysref-frozen-check`` fails when the committed configuration
+differs from what it would write, as it does after a new start, and
+``make eco-sysref-frozen-check-bad`` must fail on a list without one cell.
 
 Sign-off's slack and design rule checks on the ECO, against the release:
 
-===============================  ===========  ===========
-Figure                           Release 1.0  ECO
-===============================  ===========  ===========
-setup, func, slow                +0.876 ns    +0.105 ns
-recovery, func, slow             +0.697 ns    +0.701 ns
-hold, func, fast                 +0.037 ns    +0.036 ns
-setup, shift, slow               +25.22 ns    +25.22 ns
-hold, shift, fast                +0.037 ns    +0.036 ns
-electrical                       19 of 19     19 of 19
-router violations, antennas      0, 0         0, 0
-===============================  ===========  ===========
+===============================  =============  ===========
+Figure                           Release 1.0.1  ECO
+===============================  =============  ===========
+setup, func, slow                +0.536 ns      +0.413 ns
+hold, func, fast                 +0.078 ns      +0.078 ns
+setup, shift, slow               +20.35 ns      +20.25 ns
+hold, shift, fast                +0.061 ns      +0.060 ns
+electrical                       not run        19 of 19
+router violations, antennas      not run        0, 0
+===============================  =============  ===========
 
-The worst setup path is now the counter's saturation and carry chain, from
-``sysref_count[1]`` to ``sysref_count[2]``. These figures come from sign-off
-run with the frozen, slack, electrical, routing, antenna and equivalence
-checks only, and the equivalence check proves the final netlist equal to the
-patched synthesis in every register. DRC, LVS, IR drop and the other checks
-were not run on the ECO.
+The worst setup path of the ECO is the counter's carry and saturation chain,
+from ``sysref_count[0]`` to ``sysref_count[9]``, which met setup by 0.105 ns
+on release 1.0 and now meets it by 0.413 ns. The worst path of the release is
+the recovery of the corner-turn registers from the clk_dev reset, which the
+ECO leaves as it was. These figures come from sign-off run with the frozen,
+goals, slack, electrical, routing, antenna and equivalence checks only, and
+the release's figures from its slack check alone. The equivalence check proves
+the final netlist equal to the patched synthesis in every register. The goals
+check also misses the bench figures of the limits, because the bench was not
+run. DRC, LVS, IR drop and the other checks were not run on the ECO.
