@@ -3,10 +3,14 @@
 ifndef SIM_MK_INCLUDED
 SIM_MK_INCLUDED := 1
 
+# An ECO's run sets the sources, the bench and its include folder to its patched copies.
 POPPY_BUILD ?= $(BUILD)/bench/poppy
 POPPY_THREADS ?= 4
+POPPY_SOURCES ?= -f rtl/rtl.f
+POPPY_BENCH ?= $(BENCH_SOURCES)
+POPPY_INCLUDE ?= tb
 POPPY_RUN = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) --cache $(POPPY_BUILD)/cache \
-  -DFUNCTIONAL +incdir+tb -f rtl/rtl.f $(BENCH_MODELS) $(BENCH_SOURCES) --top lsync_tb \
+  -DFUNCTIONAL +incdir+$(POPPY_INCLUDE) $(POPPY_SOURCES) $(BENCH_MODELS) $(POPPY_BENCH) --top lsync_tb \
   +test=fourstate +seed=1 +period_ns=$(BENCH_PERIOD_NS)
 
 .PHONY: sim-poppy sim-poppy-noreset
