@@ -40,7 +40,7 @@ handoff_libs = $(call corner_libs,$(2)) $(if $(filter lsync_top,$(1)),$(LANE_DIR
 handoff_run = $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 
 # $(1): level, $(2): its layout folder, $(3): its settings, $(4): macro LEFs, $(5): clocks and periods,
-# $(6): layers that its LEF must block
+# $(6): layers that its LEF must block, $(7): its sign-off configuration
 define handoff_level
 .PHONY: handoff-$(1) handoff-check-$(1)
 handoff-$(1):
@@ -118,7 +118,7 @@ handoff-check-$(1): handoff-$(1)
 	@sha256sum --quiet -c $(HANDOFF_WORK)/$(1)/source.sha256 \
 	  || { echo "handoff: the layout of $(1) changed after its views were written"; exit 1; }
 	@echo "handoff: $(1) slack by sign-off"
-	@$$(SIGNOFF) run signoff/$(1).toml --only slack -j $$(HANDOFF_SIGNOFF_CORES) --out $(HANDOFF_CHECK)/$(1)/signoff \
+	@$$(SIGNOFF) run $(7) --only slack -j $$(HANDOFF_SIGNOFF_CORES) --out $(HANDOFF_CHECK)/$(1)/signoff \
 	  > $(HANDOFF_CHECK)/$(1)/logs/signoff.log 2>&1; tail -3 $(HANDOFF_CHECK)/$(1)/logs/signoff.log
 	@python3 flow/handoff_compare.py --report $(HANDOFF_CHECK)/$(1)/signoff/report.json \
 	  --figures $(HANDOFF_CHECK)/$(1)/timing_*.tsv --inputs $(2)/final.def constraints/$(1).func.sdc \
@@ -126,8 +126,13 @@ handoff-check-$(1): handoff-$(1)
 	@echo "handoff: $(1) views read back and agree with sign-off"
 endef
 
-$(eval $(call handoff_level,lsync_lane,$(LANE_DIR),flow/lane/settings.tcl,$(FLOW_MACRO_LEFS),clk_dev 5.555,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1))
-$(eval $(call handoff_level,lsync_top,$(TOP_DIR),flow/top/settings.tcl,$(FLOW_MACRO_LEFS) $(LANE_LEF),clk_dev 5.555 clk_mgmt 20.0 scan_clk 40.0,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2))
+# The top's views come from the released top unless HANDOFF_TOP_DIR and HANDOFF_TOP_CONFIG name an ECO'd
+# top and its sign-off configuration.
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_CONFIG ?= signoff/lsync_top.toml
+
+$(eval $(call handoff_level,lsync_lane,$(LANE_DIR),flow/lane/settings.tcl,$(FLOW_MACRO_LEFS),clk_dev 5.555,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,signoff/lsync_lane.toml))
+$(eval $(call handoff_level,lsync_top,$(HANDOFF_TOP_DIR),flow/top/settings.tcl,$(FLOW_MACRO_LEFS) $(LANE_LEF),clk_dev 5.555 clk_mgmt 20.0 scan_clk 40.0,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(HANDOFF_TOP_CONFIG)))
 
 .PHONY: handoff handoff-check
 handoff: handoff-lsync_lane handoff-lsync_top

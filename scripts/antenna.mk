@@ -3,7 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 BUILD ?= build
 
-ANTENNA_DIR := $(BUILD)/checks/antenna
+ANTENNA_DIR ?= $(CHECKS_DIR)/antenna
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA_DIR)/antenna_strict.drc
 ANTENNA_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -17,9 +17,11 @@ ANTENNA_METAL_RATIO := 200
 ANTENNA_VIA_RATIO := 20
 
 ANTENNA_LEVELS := lsync_lane lsync_top
-antenna_gds = $(BUILD)/$(1)/final.gds
+antenna_folder = $(if $(filter lsync_top,$(1)),$(CHECK_TOP),$(BUILD)/$(1))
+antenna_gds = $(call antenna_folder,$(1))/final.gds
 antenna_report = $(ANTENNA_DIR)/$(1).lyrdb
-antenna_defs = $(foreach level,$(ANTENNA_LEVELS),$(if $(wildcard $(BUILD)/$(level)/final.def),--def $(level)=$(BUILD)/$(level)/final.def))
+antenna_defs = $(foreach level,$(ANTENNA_LEVELS),$(if $(wildcard $(call antenna_folder,$(level))/final.def),--def \
+  $(level)=$(call antenna_folder,$(level))/final.def))
 
 .PHONY: check-antenna check-antenna-bad antenna-deck
 

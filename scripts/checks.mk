@@ -54,17 +54,37 @@ picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(PICTURE_OUT) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
-# Every level from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
-# are read back and compared with sign-off.
+# Releases from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
+# are read back and compared with sign-off. make signoff gives release 1.1 unless RELEASE names another.
+# Release 1.0.1 is the lane and the released top. Release 1.1 adds the SYSREF counter ECO on the released
+# top's routed database, and signs off, checks and hands over the ECO'd top in its place.
 # Each step is a make of its own, so the top reads the lane's routed views once they exist. The top needs
-# the lane's sign-off, so a failed lane stops the run. After the top, every step runs even when one before it
-# failed, and the failed steps are listed at the end.
-.PHONY: signoff
-signoff:
+# the lane's sign-off, so a failed lane stops the run, as does a top or an ECO that fails to build. After
+# that, every step runs even when one before it failed, and the failed steps are listed at the end.
+RELEASE ?= 1.1
+RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP_DIR=$(ECO_DIR) \
+  HANDOFF_TOP_CONFIG=$(ECO_CONFIG) POPPY_BUILD=$(ECO_DIR)/checks/poppy POPPY_SOURCES="$(ECO_SYSREF_RTL)" \
+  POPPY_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" POPPY_INCLUDE=$(ECO_SYSREF_BUILD)/tb
+
+.PHONY: signoff signoff-1.0.1 signoff-1.1
+signoff: signoff-$(RELEASE)
+
+signoff-1.0.1:
 	$(MAKE) lane-signoff
 	@failed=""; \
 	for target in top-signoff own-checks handoff handoff-check; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every level, own check and hand-off view passed"
+	if [ -n "$$failed" ]; then echo "signoff: release 1.0.1 FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release 1.0.1, every level, own check and hand-off view passed"
+
+signoff-1.1:
+	$(MAKE) lane-signoff
+	$(MAKE) top-route
+	$(MAKE) eco-sysref-count
+	@failed=""; \
+	for target in eco-sysref-frozen-check eco-sysref-signoff own-checks handoff handoff-check; do \
+	  $(MAKE) $$target $(RELEASE_ECO_VARS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.1 FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release 1.1, the lane, the ECO'd top, every own check and hand-off view passed"

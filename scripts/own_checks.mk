@@ -3,11 +3,13 @@
 include tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_DIR := $(BUILD)/checks
+# The checks read the released top unless CHECK_TOP names another, such as the ECO'd top, whose results
+# then go to a CHECKS_DIR of its own.
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LANE := $(BUILD)/lsync_lane
-CHECK_TOP := $(BUILD)/lsync_top
+CHECK_TOP ?= $(BUILD)/lsync_top
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_MODES := func shift
 comma := ,

@@ -1,9 +1,9 @@
 # Lane timing view checks
 
 VIEWS_TIMER ?= sta -no_splash -threads 4 -exit
-VIEWS_CHECKS := $(BUILD)/checks
+VIEWS_CHECKS ?= $(CHECKS_DIR)
 VIEWS_LANE := $(BUILD)/lsync_lane
-VIEWS_TOP := $(BUILD)/lsync_top
+VIEWS_TOP ?= $(CHECK_TOP)
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_BOUNDARY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
