@@ -32,10 +32,12 @@ sim-poppy-noreset:
 	test $$status -ne 0 && grep -q 'control output unknown after reset' $(POPPY_BUILD)/noreset.log
 
 # Bench runs for the bring-ups and the divided-clock spacing check
+# An ECO's patched bench sets SIM_BENCH_INCLUDE to its own folder, so that its own test file is included.
 # $(1): cache folder, $(2): options, $(3): sources, $(4): top module, $(5): plusargs
 SIM_THREADS ?= 1
+SIM_BENCH_INCLUDE ?= tb
 sim_bench = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1) $(2) \
-  -DFUNCTIONAL +incdir+tb $(3) --top $(4) $(5)
+  -DFUNCTIONAL +incdir+$(SIM_BENCH_INCLUDE) $(3) --top $(4) $(5)
 
 # Delays
 # Zero-delay runs drop the cells' specify blocks. Layout delays take the late value of each SDF triplet at the

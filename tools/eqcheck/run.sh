@@ -11,6 +11,14 @@ done
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(pwd)
 
+# Take a path from the project root unless it is absolute
+from_root() {
+  case "$1" in
+    /*) echo "$1" ;;
+    *) echo "$root/$1" ;;
+  esac
+}
+
 # Use the real folder
 # The checker refuses paths through links and inputs in its own folder, so it runs in the resolved build
 # folder with its inputs one level down.
@@ -30,14 +38,14 @@ for lib in $EQUIV_LIBS; do
 done
 sources=()
 for file in $EQUIV_RTL; do
-  sources+=("$root/$file")
+  sources+=("$(from_root "$file")")
 done
 gatesyn ref --top "$EQUIV_TOP" --threads "$EQUIV_THREADS" "${options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 
 # Copy the netlist without the scan outputs
-python3 "$here/remove_ports.py" "$root/$EQUIV_NETLIST" "$work/in/net.v" "$EQUIV_TOP" $EQUIV_REMOVE
-cp -r "$(realpath "$root/$EQUIV_STAGES")" "$work/in/stages"
+python3 "$here/remove_ports.py" "$(from_root "$EQUIV_NETLIST")" "$work/in/net.v" "$EQUIV_TOP" $EQUIV_REMOVE
+cp -r "$(realpath "$(from_root "$EQUIV_STAGES")")" "$work/in/stages"
 
 # Write the job
 # The lockup latches and the gated clock have no partner in the RTL, so the pulse rule is off and glitches
