@@ -1175,4 +1175,33 @@ goals, slack, electrical, routing, antenna and equivalence checks only, and
 the release's figures from its slack check alone. The equivalence check proves
 the final netlist equal to the patched synthesis in every register. The goals
 check also misses the bench figures of the limits, because the bench was not
-run. DRC, LVS, IR drop and the other checks were not run on the ECO.
+run. Sign-off's parasitics and IR checks pass on the ECO as well. DRC, LVS and
+the other checks were not run on it.
+
+``make signoff`` runs the own checks on the ECO'd top. Run one by one on the
+ECO, with the netlist, parasitics and IR report of the partial sign-off runs,
+they give:
+
+=====================  ===================================================
+Check                  Result on the ECO'd top
+=====================  ===================================================
+flat timing            pass in both modes at both corners, worst setup
+                       +0.413 ns on the counter, worst hold +0.039 ns
+clock report           pass at both corners
+summed IR drop         pass, 0.206% on VDD and 0.199% on VSS
+scan shift             pass on all 20 chains, and the bring-up after it
+four-state             pass on the patched RTL and bench
+channels, lane views   pass
+lane extraction        pass
+antenna, strict deck   pass, no marker on the lane or the top
+lane boundary          5 misses of up to 19.8 ps on ``scan_in`` into the
+                       lanes in shift, the same as release 1.0.1
+=====================  ===================================================
+
+The hand-off views of the ECO'd top differ from sign-off by up to 8.5 ps at
+the typical and fast corners, on the ``sysref`` input, ``sync_n`` and
+``bf_data``, against a tolerance of 5 ps. Sign-off counts these budgets from
+the clk_dev register nearest the mean arrival at each corner, which is
+``sysref_count[2]`` at the slow corner and a ``time_hold`` register at the
+others, while the hand-off constraints take one register for every corner.
+The views of release 1.0.1 agree within 2.3 ps.
