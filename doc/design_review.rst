@@ -8,7 +8,11 @@ second. T1 to T4 come from a review of the widened top floorplan of run 005,
 which worked its numbers from the flow's scripts and the run records, and each
 was checked against the placed and routed databases before it was fixed.
 U1 to U8 come from a review of the redesigned floorplan by a reviewer who
-had no part in it and was given only the requirements and the changed plan. Every fix is in the specification. The last column names the
+had no part in it and was given only the requirements and the changed plan.
+H1 to H5 come from a read of the integration notes, the hand-off flow, the
+project's own checks and the records of runs 008 and 009, with one flat timing
+report on the databases of release 1.0. Each was checked against the project's
+own data before it was fixed. Every fix is in the specification. The last column names the
 testbench run, check or layout run that covers each case, and the state of the
 layout and sign-off runs is in the README.
 
@@ -329,3 +333,59 @@ layout and sign-off runs is in the README.
        rounding to whole rows, the wire is about 330 um, and the 562
        synthesis buffers are named.
      - the specification's sizes and cell count tables
+   * - H1
+     - The top's flow, its stand-alone sign-off and its hand-off read lane
+       views written from the router's extraction. Their clock-to-output was
+       up to 92 ps early against the lane's extracted netlist, so the top's
+       own slack and every hand-off arc through a lane rested on them.
+     - serious
+     - The views are written from sign-off's extraction of the routed lane,
+       one corner a session, from the lane's constraints without driving
+       cells. The views now agree with the lane's extracted netlist within
+       2.2 ps. At the lane boundary, two causes of difference with flat
+       timing were found. Flat timing dropped the coupling capacitance on
+       the lane's output nodes, and now keeps it. The view lumps the 700 ohm
+       and 86 fF wire behind the lane's scan_in[3] into the pin, which makes
+       stand-alone shift setup 15 to 18 ps pessimistic on lanes 0, 1 and 3.
+       Moving the scan input tree's root to its pin left router violations
+       at the SRAM's middle pins, so that difference stays open.
+     - make check-lane-views, check-lane-boundary and check-lane-extract
+       (run 010)
+   * - H2
+     - The hand-off insertion table gave clk_qtr as 4.29 to 4.90 ns at the
+       slow corner, because the latency report counted the path to the
+       clk_qtr gate twice, and told the reader to ignore the row.
+     - minor
+     - The table is measured at every sink of each clock, from the clock's
+       source port, and each generated clock is traced back through its
+       gate once. The note is gone.
+     - make handoff-check and make handoff-table (run 010)
+   * - H3
+     - No antenna check read the top's GDS across the lane edges. Sign-off
+       sees each lane as an abstract without antenna values, and the kit's
+       deck counts a gate as protected by a driver that only a higher metal
+       joins.
+     - serious
+     - A stricter copy of the kit's antenna deck, made at run time, reads
+       the top's and the lane's GDS as one of the project's own checks. The
+       accepted ratio is stated in the specification.
+     - make check-antenna and check-antenna-bad (run 010)
+   * - H4
+     - Flat timing, the clock report and the bring-up delay files read the
+       kit's copy of the cells' Liberty (revision 0.1.4), while the flow and
+       sign-off read the platform's (revision 0.1.3). One lane path took
+       4.741 ns of data delay flat against 4.468 ns in the lane's sign-off.
+     - serious
+     - The whole difference is the Liberty revision. The SPEF's capacitance
+       unit and linking from Verilog without LEF change nothing. Every timer
+       reads revision 0.1.3, which the specification names.
+     - make check-flat-timing (run 010)
+   * - H5
+     - The flat check accepted a level when most of its drivers carried
+       parasitics, and passed with 2,203 unannotated drivers in each lane and
+       2,617 in the top, so a loaded net without parasitics would pass.
+     - serious
+     - Only loaded nets are counted, each must be in its level's SPEF, and
+       what is left out is listed by kind (unused Q_N outputs, unloaded SRAM
+       read bits and ports). A SPEF with one loaded net removed fails.
+     - make check-flat-timing and check-flat-timing-spef-bad (run 010)

@@ -224,6 +224,39 @@ spread of the lane clock pins       0.019            0.005
 
 Run 008's report (``runs/008_clock_report.txt``) has nearly the same figures.
 
+Timing views, flat timing and antennas
+--------------------------------------
+
+These checks hold the top's stand-alone timing to flat timing and read the
+merged GDS for antennas. All of them run in ``make own-checks``, and each has a
+bad twin that must fail.
+
+=============================  ===================================================  ===================================
+Target                         Checks                                               Bad twin
+=============================  ===================================================  ===================================
+``check-lane-extract``         the extraction that the lane views are written       one capacitance changed by 1%
+                               from equals the lane's whole sign-off run's, line
+                               for line
+``check-lane-views``           each lane view against the lane's netlist and        one arc of the slow view 20 ps late
+                               parasitics, per port, in both modes at three
+                               corners: output arrival and input setup and hold
+                               slack within 5 ps
+``check-lane-boundary``        the top's stand-alone worst setup and hold slack     every clock-to-output arc 20 ps late
+                               through each lane's inputs and outputs against
+                               flat timing, within 10 ps
+``check-flat-timing``          flat setup and hold in both modes at both corners,   a SPEF of other names, and a lane
+                               and every loaded net of both levels in its           SPEF without one loaded net
+                               level's SPEF                                         (``check-flat-timing-spef-bad``)
+``check-antenna``              the kit's antenna deck, with a driver counted only   a gate wire of 600 um whose driver
+                               from the layer that joins it, on the top's and       joins only on Metal3, and a report
+                               the lane's GDS                                       cut short
+=============================  ===================================================  ===================================
+
+Flat timing reads each level's netlist and SPEF, the lane's once for each
+instance with its coupling capacitance kept. Nets that carry no load are left
+out of the parasitics count and listed by kind: the unused Q_N outputs of the
+scan flops, the SRAM read bits that nothing reads, and unread input ports.
+
 Bring-ups at RTL and gate level
 -------------------------------
 
