@@ -35,8 +35,9 @@ File                                   Contents and use
 ``lsync_top.v``                        gate-level netlist with the scan chains stitched and the lanes as
                                        instances of ``lsync_lane``. Fill cells are left out.
 ``lsync_top.<corner>.spef``            extracted top-level wires at each corner, for timing the netlist
-``lsync_top.func.sdc``,                the block's constraints in each mode, with clocks, generated
-``lsync_top.shift.sdc``                clocks, port budgets and every exception with its reason
+``lsync_top.<mode>.<corner>.sdc``      the block's constraints in each mode (func, shift) at each
+                                       corner, with clocks, generated clocks, port budgets and every
+                                       exception with its reason
 =====================================  =================================================================
 
 The lane's folder holds the same set for ``lsync_lane``. You need it only to
@@ -60,10 +61,10 @@ need no other file. They set ``clock_tree_built``, so every clock is
 propagated, and they are meant for the routed netlist with its SPEF.
 
 Port budgets count from the mean clock arrival at the block's registers. On
-the routed block that arrival is represented by one register clock pin, the
-pin nearest the mean at the slow and the fast corner, and the hand-off file
-names it with ``-reference_pin``. Sign-off picks the nearest pin at each
-corner on its own, which moves port slack by at most 4.2 ps (below).
+the routed block that arrival is represented at each corner by the register
+clock pin nearest the mean there, the pin that sign-off picks, and the file of
+that corner names it with ``-reference_pin``. Read the file of the corner that
+you time, because the pins differ between corners.
 
 For chip timing with the Liberty view, write the chip's own constraints for the
 block's pins from *Ugento-LSYNC specification*, section Ports. The Liberty

@@ -22,13 +22,18 @@ HANDOFF_EXTRACT_RUN ?= openroad -no_splash -threads 4 -exit
 # early arrival of a budget's reference pin where OpenSTA takes the late one, and the reverse for hold, which
 # put it 70 to 80 ps apart from sign-off on the lane's ports.
 HANDOFF_TIMER ?= sta -no_splash -threads 4 -exit
+
+# Timer for the port-budget references
+# The constraints are written in OpenROAD, which sign-off times in. The mean clock arrival leaves the lanes
+# and SRAMs out only where they are blocks of a layout database. In OpenSTA alone the four lane clock pins
+# counted and moved the mean by 1.4 to 3.1 ps, enough to pick another pin across a gap around the mean.
+HANDOFF_SDC_RUN ?= openroad -no_splash -threads 4 -exit
 SIGNOFF ?= signoff
 HANDOFF_SIGNOFF_CORES ?= 4
 
 # Agreement with sign-off
-# The views and sign-off extract and time alike. The hand-off constraints count each budget from one register
-# for every corner, where sign-off takes the register nearest the mean at each corner, and on the lane this
-# moved port figures by up to 1.6 ps.
+# The views and sign-off extract and time alike, and each corner's constraints count the budgets from the
+# register that sign-off takes at that corner.
 HANDOFF_TOLERANCE_NS := 0.005
 
 # Libraries of a level at a corner
@@ -61,17 +66,14 @@ handoff-$(1):
 	  CELL_LEF=$(FLOW_CELL_LEF) MACRO_LEFS="$(4)" PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  HANDOFF_SPEF_SCALES="$(HANDOFF_SPEF_SCALES)" $$(HANDOFF_EXTRACT_RUN) flow/handoff_extract.tcl)
 	@grep '^flow:' $(HANDOFF_WORK)/$(1)/logs/parasitics.log
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: $(1) $$$$mode constraints"; \
-	  $$(call handoff_run,$(HANDOFF_WORK)/$(1)/logs/sdc_$$$$mode.log,FLOW_TOP=$(1) \
-	    HANDOFF_MODE_SDC=constraints/$(1).$$$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$$$mode.sdc \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	    HANDOFF_LIBS_SLOW="$(call handoff_libs,$(1),slow_1p08V_125C)" \
-	    HANDOFF_LIBS_FAST="$(call handoff_libs,$(1),fast_1p32V_m40C)" \
-	    HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/$(1)/$(1).slow_1p08V_125C.spef \
-	    HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/$(1)/$(1).fast_1p32V_m40C.spef $$(HANDOFF_TIMER) flow/handoff_sdc.tcl); \
-	  grep '^flow:' $(HANDOFF_WORK)/$(1)/logs/sdc_$$$$mode.log; \
-	done
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+	@echo "handoff: $(1) $(mode) constraints at $(corner)"
+	@$$(call handoff_run,$(HANDOFF_WORK)/$(1)/logs/sdc_$(mode)_$(corner).log,FLOW_TOP=$(1) HANDOFF_CORNER=$(corner) \
+	  HANDOFF_MODE_SDC=constraints/$(1).$(mode).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
+	  MACRO_LEFS="$(4)" $$(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl)
+	@grep '^flow:' $(HANDOFF_WORK)/$(1)/logs/sdc_$(mode)_$(corner).log))
 	@echo "handoff: $(1) LEF"
 	@$$(call handoff_run,$(HANDOFF_WORK)/$(1)/logs/lef.log,FLOW_TOP=$(1) FLOW_INPUT=$(2)/final.odb \
 	  ABSTRACT_DIR=$(HANDOFF_DIR)/$(1) ABSTRACT_VIEW=lef TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
@@ -81,7 +83,7 @@ handoff-$(1):
 	@echo "handoff: $(1) Liberty at $(corner)"
 	@$$(call handoff_run,$(HANDOFF_WORK)/$(1)/logs/liberty_$(corner).log,FLOW_TOP=$(1) HANDOFF_CORNER=$(corner) \
 	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.$(corner).sdc \
 	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $$(PNR_RUN) flow/handoff_liberty.tcl)
 	@grep '^flow:' $(HANDOFF_WORK)/$(1)/logs/liberty_$(corner).log)
 	@cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
@@ -112,7 +114,7 @@ handoff-check-$(1): handoff-$(1)
 	@$$(call handoff_run,$(HANDOFF_CHECK)/$(1)/logs/timing_$(mode)_$(corner).log,FLOW_TOP=$(1) HANDOFF_MODE=$(mode) \
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)/timing_$(mode)_$(corner).tsv \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)/timing_$(mode)_$(corner).tsv \
 	  HANDOFF_INSERTION=$(HANDOFF_CHECK)/$(1)/insertion_$(mode)_$(corner).tsv $$(HANDOFF_TIMER) flow/handoff_timing.tcl)
 	@grep '^flow: \($(mode) \|insertion\)' $(HANDOFF_CHECK)/$(1)/logs/timing_$(mode)_$(corner).log))
 	@sha256sum --quiet -c $(HANDOFF_WORK)/$(1)/source.sha256 \
@@ -148,7 +150,7 @@ handoff-check-bad:
 	@test -f $(HANDOFF_CHECK)/lsync_lane/agreement.txt || { echo "handoff: make handoff-check-lsync_lane must run first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/figures
 	@echo "handoff: lane constraints without derates"
-	@sed '/set_timing_derate/d' $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.sdc > $(HANDOFF_BAD)/lsync_lane.func.sdc
+	@sed '/set_timing_derate/d' $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.slow_1p08V_125C.sdc > $(HANDOFF_BAD)/lsync_lane.func.sdc
 	@cp $(HANDOFF_CHECK)/lsync_lane/timing_*.tsv $(HANDOFF_BAD)/figures/
 	@$(call handoff_run,$(HANDOFF_BAD)/timing.log,FLOW_TOP=lsync_lane HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
 	  HANDOFF_LIBS="$(call handoff_libs,lsync_lane,slow_1p08V_125C)" HANDOFF_NETLIST=$(HANDOFF_DIR)/lsync_lane/lsync_lane.v \
@@ -164,7 +166,7 @@ handoff-check-bad:
 	fi
 	@echo "handoff: lane constraints with clk_half made a clock of its own at its gate"
 	@sed 's/^create_generated_clock -name clk_half .* -edges {1 2 5} /create_clock -name clk_half -period 11.11 /' \
-	  $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.sdc > $(HANDOFF_BAD)/lsync_lane.half.sdc
+	  $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.slow_1p08V_125C.sdc > $(HANDOFF_BAD)/lsync_lane.half.sdc
 	@grep -q '^create_clock -name clk_half ' $(HANDOFF_BAD)/lsync_lane.half.sdc \
 	  || { echo "handoff: the lane constraints hold no clk_half generated clock to replace"; exit 1; }
 	@if FLOW_TOP=lsync_lane HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
