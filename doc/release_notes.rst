@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the commit tagged ``v1.0.1``. Its figures come from run 010,
+in which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt both levels from a
+clean checkout beside a copy of the locked limits. That run is now ``make
+signoff-1.0.1``, since ``make signoff`` gives release 1.1. The layouts are those of release 1.0 at the lane and a top
+rebuilt against the new lane views. The release changes what integration
+receives and the checks behind it:
+
+- The lane's timing views, which the top's flow, its stand-alone sign-off and
+  its hand-off read, are written from sign-off's extraction of the signed-off
+  lane, one corner a session. They agree with the lane's extracted netlist
+  within 2.2 ps, where release 1.0's differed by up to 92.3 ps.
+- Every timing of the project reads the platform's copy of the cells'
+  Liberty, revision 0.1.3, which sign-off reads. Release 1.0's own checks
+  read the kit's revision 0.1.4, which made one lane path 0.27 ns slower.
+- The hand-off insertion table is measured at every sink of each clock, so
+  its clk_qtr row is right as written.
+- The hand-off constraints come as one file for each mode and corner, each
+  counting its port budgets from the register that sign-off uses at that
+  corner. The views agree with sign-off within 0.4 ps.
+- New own checks: the lane views against the lane's netlist, the top's
+  stand-alone lane boundaries against flat timing, the views' extraction
+  against the lane's sign-off run, a parasitics count of every loaded net,
+  and a stricter antenna deck on the merged GDS of both levels.
+
+========================  ===============================================
+Level                     Whole sign-off (run 010)
+========================  ===============================================
+``lsync_lane``            ``SIGNOFF PASS lsync_lane: 29 passed``
+``lsync_top``             ``SIGNOFF PASS lsync_top: 30 passed``
+========================  ===============================================
+
+The top's stand-alone setup slack is +0.536 ns and its hold +0.061 ns. Flat
+timing gives +0.517 ns of setup and +0.040 ns of hold. ``make handoff``
+writes the same views as release 1.0, with the constraints as
+``lsync_top.MODE.CORNER.sdc`` in place of one file for each mode.
+
+Open items
+~~~~~~~~~~
+
+- The top's stand-alone shift-mode setup through the lanes' scan inputs is up
+  to 19.6 ps pessimistic against flat timing (5 of 64 boundary figures over
+  10 ps). The lane view lumps the 86 fF wire behind scan_in[3] into the pin.
+  Moving the scan trees' roots to their pins left router violations at the
+  lane's SRAM pins, so the lane was kept as signed off.
+- The top's global route keeps 26 one-track overflows.
+- Lane mutant 103 survives with a written proof only, and the top's mutant
+  scores are 86.7% general and 95% control.
+
 Release 1.0
 -----------
 

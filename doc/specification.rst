@@ -1198,10 +1198,9 @@ lane boundary          5 misses of up to 19.8 ps on ``scan_in`` into the
                        lanes in shift, the same as release 1.0.1
 =====================  ===================================================
 
-The hand-off views of the ECO'd top differ from sign-off by up to 8.5 ps at
-the typical and fast corners, on the ``sysref`` input, ``sync_n`` and
-``bf_data``, against a tolerance of 5 ps. Sign-off counts these budgets from
-the clk_dev register nearest the mean arrival at each corner, which is
+The hand-off constraints name, for each corner, the register that sign-off
+counts the port budgets from at that corner. With one register for every
+corner, the ECO'd top's views differed from sign-off by up to 8.5 ps at the
+typical and fast corners, because the register nearest the mean arrival is
 ``sysref_count[2]`` at the slow corner and a ``time_hold`` register at the
-others, while the hand-off constraints take one register for every corner.
-The views of release 1.0.1 agree within 2.3 ps.
+others. With a file for each corner they agree within 0.4 ps.

@@ -21,6 +21,8 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 008   0017463   lsync_top    routed, sign-off FAIL   +0.706   0.0     +0.063   21            0       n/m
 009   12541ea   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
 009   12541ea   lsync_top    sign-off PASS           +0.697   0.0     +0.037   21            0       328,640
+010   4ae38fa   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
+010   4ae38fa   lsync_top    sign-off PASS           +0.536   0.0     +0.061   26            0       329,448
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -40,3 +42,6 @@ Records
   (clock report: `008_clock_report.txt <008_clock_report.txt>`_)
 - `009 <009_release_clean_checkout.rst>`_: both levels rebuilt and signed off from a clean checkout
   (clock report: `009_clock_report.txt <009_clock_report.txt>`_)
+- `010 <010_release_1_0_1.rst>`_: release 1.0.1, lane views from sign-off's extraction, one Liberty
+  revision for every timer, both levels signed off from a clean checkout (clock report:
+  `010_clock_report.txt <010_clock_report.txt>`_)

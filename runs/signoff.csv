@@ -17,17 +17,17 @@ lsync_lane,wire_length_um,744605
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
 lsync_top,bench_samples_per_lane_cycle,2
-lsync_top,cell_area_um2,328640
+lsync_top,cell_area_um2,329448
 lsync_top,core_area_um2,5.59691e+06
 lsync_top,die_area_um2,5.70703e+06
 lsync_top,excepted_endpoints,176
 lsync_top,exceptions,9
-lsync_top,hold_slack_ns,0.03678
+lsync_top,hold_slack_ns,0.06094
 lsync_top,latency_spread_across_runs_cycles,0
 lsync_top,max_delays_ns,10.555
 lsync_top,period_ns,5.555
-lsync_top,power_mw,173.886
-lsync_top,setup_slack_ns,0.69733
+lsync_top,power_mw,173.77
+lsync_top,setup_slack_ns,0.536327
 lsync_top,synth_cells,6847
 lsync_top,timed_endpoints,14897
-lsync_top,wire_length_um,2.92092e+06
+lsync_top,wire_length_um,2.93001e+06
