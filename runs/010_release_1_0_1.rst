@@ -116,6 +116,12 @@ strict antenna                     PASS: no marker on the lane's or the top's
                                    GDS at a metal ratio of 200
 =================================  =============================================
 
+On the lane 1 path from ``u_fir/product[0][1][1]`` to
+``u_fir/group_sum[0][0][18]``, flat timing on the run 010 databases and the
+lane's own sign-off timing now give the same data delay, 4.4681 ns from the
+launching clock pin to D (slack +0.5391 and +0.5392 ns), where release 1.0's
+flat timing gave 4.741 ns.
+
 Release 1.0's flat timing read revision 0.1.4 and gave +0.243 ns of setup.
 The same check with revision 0.1.3 and coupling kept gives +0.517 ns on the
 release 1.0 databases too, so the difference is the Liberty, not the layout.
