@@ -142,3 +142,16 @@ eco-sysref-count: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_changes.rpt
 eco-sysref-signoff: eco-sysref-count
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
+
+# Picture of the changed region
+# The picture reads the ECO's files as they are and has no prerequisites, so that drawing it never starts the
+# ECO stages again. Run make eco-sysref-count first.
+ECO_PICTURE ?= $(ECO_DIR)/reports/eco_region.png
+ECO_PICTURE_WIDTH ?= 700
+
+.PHONY: eco-sysref-picture
+eco-sysref-picture:
+	@mkdir -p $(dir $(ECO_PICTURE)) && rm -f $(ECO_PICTURE)
+	python3 scripts/eco_picture.py --start $(ECO_DIR)/start.def --final $(ECO_DIR)/final.def \
+	  --changes $(ECO_DIR)/reports/eco_changes.rpt --cell-lef $(FLOW_CELL_LEF) \
+	  --macro-lef $(FLOW_MACRO_LEFS) $(ECO_LANE_LEF) --width $(ECO_PICTURE_WIDTH) --out $(ECO_PICTURE)
