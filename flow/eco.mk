@@ -139,7 +139,8 @@ ECO_SIGNOFF_ONLY ?=
 ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
 .PHONY: eco-sysref-count eco-sysref-signoff
 eco-sysref-count: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_changes.rpt
-eco-sysref-signoff: eco-sysref-count
+# The typical lane view is needed by sign-off alone, so the top's layout stages do not make it.
+eco-sysref-signoff: eco-sysref-count $(LANE_LIBS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
 
