@@ -82,6 +82,11 @@ signoff-1.1:
 	$(MAKE) lane-signoff
 	$(MAKE) top-route
 	$(MAKE) eco-sysref-count
+	$(MAKE) signoff-1.1-eco
+
+# Sign-off, own checks and hand-off views of the ECO'd top, once the lane is signed off and the ECO is built
+.PHONY: signoff-1.1-eco
+signoff-1.1-eco:
 	@failed=""; \
 	for target in eco-sysref-frozen-check eco-sysref-signoff own-checks handoff handoff-check; do \
 	  $(MAKE) $$target $(RELEASE_ECO_VARS) || failed="$$failed $$target"; \
