@@ -18,4 +18,5 @@ all: signoff
 -include scripts/antenna.mk
 -include flow/eco.mk
 -include eco/sysref_count/eco.mk
+-include eco/sysref_count/verify.mk
 -include tests/clock_spacing/clock_spacing.mk
