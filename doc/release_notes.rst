@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It adds the register SYSREF_COUNT
+at 0x001C, which counts the SYSREF edges that the block takes, as a functional
+ECO on the routed top of release 1.0.1 (*Ugento-LSYNC interface*, section
+Registers, and *Ugento-LSYNC specification*, section ECO: SYSREF edge
+counter). The lanes, the ports and the other registers do not change. Its
+figures come from run 011.
+
+=========================  ==============================  ===========================================
+Release                    Database                        Make target
+=========================  ==============================  ===========================================
+1.0.1                      ``build/lsync_top/``            ``make top-route``, ``make signoff-1.0.1``
+1.1                        ``build/lsync_top_eco/``        ``make eco-sysref-count``, ``make signoff``
+=========================  ==============================  ===========================================
+
+========================  ===============================================
+Level                     Whole sign-off (run 011)
+========================  ===============================================
+``lsync_lane``            ``SIGNOFF PASS lsync_lane: 29 passed``
+ECO'd ``lsync_top``       ``SIGNOFF PASS lsync_top_eco_sysref: 31 passed``
+========================  ===============================================
+
+The ECO adds 400 cells and removes 294, all of the old read multiplexer of
+``access_rdata[15:0]``, moves and resizes no cell of the release, and routes
+1,266 nets again, within the targets of 519, 294, 0, 0 and 1,605 that the
+specification derives before the run. Setup slack goes from +0.536 to
++0.413 ns, on the counter's carry chain, and hold stays at +0.060 ns.
+
+``make handoff`` writes the views of the ECO'd top from
+``build/lsync_top_eco/`` under ``build/handoff/lsync_top/``. The lane's views
+are those of release 1.0.1.
+
+Open items
+~~~~~~~~~~
+
+- The 16 bring-ups on the ECO'd netlist reach 72 cycles at zero delay and
+  with slow and fast layout delays, but with fast delays seeds 2 and 4 end
+  with ``reg_ack`` unknown after a register access (run 011 record). The
+  release's netlist passes the same stimulus.
+- The open items of release 1.0.1 stay open: the 5 shift-mode lane boundary
+  misses, 26 one-track global-route overflows, lane mutant 103 with a
+  written proof only, and the top's mutant scores of 86.7% general and 95%
+  control.
+
 Release 1.0.1
 -------------
 

@@ -23,6 +23,7 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 009   12541ea   lsync_top    sign-off PASS           +0.697   0.0     +0.037   21            0       328,640
 010   4ae38fa   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
 010   4ae38fa   lsync_top    sign-off PASS           +0.536   0.0     +0.061   26            0       329,448
+011   23671c9   lsync_top    ECO, sign-off PASS      +0.413   0.0     +0.060   n/m           0       331,306
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -45,3 +46,5 @@ Records
 - `010 <010_release_1_0_1.rst>`_: release 1.0.1, lane views from sign-off's extraction, one Liberty
   revision for every timer, both levels signed off from a clean checkout (clock report:
   `010_clock_report.txt <010_clock_report.txt>`_)
+- `011 <011_release_1_1_eco.rst>`_: release 1.1, the SYSREF counter ECO on the released top's routed database,
+  signed off with its frozen figures within their targets

@@ -31,3 +31,20 @@ lsync_top,setup_slack_ns,0.536327
 lsync_top,synth_cells,6847
 lsync_top,timed_endpoints,14897
 lsync_top,wire_length_um,2.93001e+06
+lsync_top_eco_sysref,bench_latency_cycles,72
+lsync_top_eco_sysref,bench_latency_spread_cycles,0
+lsync_top_eco_sysref,bench_samples_per_lane_cycle,2
+lsync_top_eco_sysref,cell_area_um2,331306
+lsync_top_eco_sysref,core_area_um2,5.59691e+06
+lsync_top_eco_sysref,die_area_um2,5.70703e+06
+lsync_top_eco_sysref,excepted_endpoints,176
+lsync_top_eco_sysref,exceptions,9
+lsync_top_eco_sysref,hold_slack_ns,0.060364
+lsync_top_eco_sysref,latency_spread_across_runs_cycles,0
+lsync_top_eco_sysref,max_delays_ns,10.555
+lsync_top_eco_sysref,period_ns,5.555
+lsync_top_eco_sysref,power_mw,173.921
+lsync_top_eco_sysref,setup_slack_ns,0.413374
+lsync_top_eco_sysref,synth_cells,6949
+lsync_top_eco_sysref,timed_endpoints,14977
+lsync_top_eco_sysref,wire_length_um,2.92209e+06
