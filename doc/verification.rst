@@ -257,6 +257,31 @@ instance with its coupling capacitance kept. Nets that carry no load are left
 out of the parasitics count and listed by kind: the unused Q_N outputs of the
 scan flops, the SRAM read bits that nothing reads, and unread input ports.
 
+ECO checks of release 1.1
+-------------------------
+
+The SYSREF counter ECO (*Ugento-LSYNC specification*, section ECO: SYSREF
+edge counter) is checked on the patched RTL and on the ECO'd netlist. Each
+target has a bad twin that must fail.
+
+==================================  ======================================================  ===============================
+Target                              Checks                                                  Run 011
+==================================  ======================================================  ===============================
+``eco-sysref-model``                the model's tests with the counter                      pass
+``eco-sysref-bench``                the 12 bench runs on the patched RTL                    pass
+``eco-sysref-mutants``              sign-off's mutants on the patched design                every mutant of the new logic
+                                                                                            killed
+``eco-sysref-equivalence``          the ECO'd netlist against the patched RTL, scan off     pass
+``eco-sysref-bringups``             16 bring-ups on the ECO'd netlist at zero delay         pass, 72 cycles
+``eco-sysref-bringups-delays``      the same with slow and fast layout delays               slow pass, fast fails in seeds
+                                                                                            2 and 4 (``reg_ack`` unknown)
+``eco-sysref-scan``                 every chain shifts, one chain 16 flops longer           pass
+``eco-sysref-fourstate``            no control output unknown after reset                   pass
+==================================  ======================================================  ===============================
+
+``make eco-sysref-verify`` runs the netlist checks but the bring-ups with
+delays, which take about an hour.
+
 Bring-ups at RTL and gate level
 -------------------------------
 
