@@ -63,6 +63,13 @@ BRINGUP_CLOCKS_lsync_top := clk_dev clk_mgmt
 BRINGUP_DROP_lsync_lane :=
 BRINGUP_DROP_lsync_top := lsync_lane
 
+# Crossings of each level
+# The SDF leaves out the limits that the crossings of the sign-off configuration miss by design: setup and hold
+# on D of each synchronizer's first stage, and recovery and removal of each reset synchronizer stage. The cell
+# model would turn such a miss into an unknown that the next stage carries on, where the silicon settles.
+BRINGUP_CROSSINGS_lsync_lane ?=
+BRINGUP_CROSSINGS_lsync_top ?= signoff/lsync_top.toml
+
 # Capacitance of each corner against the kit's nominal extraction, as in the hand-off views
 BRINGUP_CAP_SCALE_slow_1p08V_125C := 1.12
 BRINGUP_CAP_SCALE_fast_1p32V_m40C := 0.88
@@ -107,6 +114,8 @@ define bringup_sdf_level
 	  $(SDF_RUN) tb/gate/write_sdf.tcl > $(BRINGUP_SDF)/$(1)/$(2).log 2>&1 \
 	    || { tail -20 $(BRINGUP_SDF)/$(1)/$(2).log; exit 1; }; \
 	  grep '^sdf: .*arrival' $(BRINGUP_SDF)/$(1)/$(2).log; \
+	  $(if $(BRINGUP_CROSSINGS_$(1)),python3 tb/gate/sdf_synchronizers.py --config $(BRINGUP_CROSSINGS_$(1)) \
+	    --sdf $(BRINGUP_SDF)/$(1)/$(2).sdf || exit 1;) \
 	fi
 endef
 

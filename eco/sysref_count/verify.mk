@@ -82,9 +82,10 @@ eco-sysref-equivalence-bad: $(ECO_VERIFY_STAMP) $(ECO_SYSREF_STAMP)
 # The release's bring-up targets run on this copy with the patched bench, at zero delay, and in
 # eco-sysref-bringups-delays also with the slow and fast layout delays of the ECO's database. A corner with
 # delays takes about 25 minutes for its four runs side by side. The table must also show the release's latency.
+# The synchronizer stages whose crossing limits the SDF leaves out come from the ECO's own sign-off configuration.
 eco_verify_bringup_make = $(MAKE) --no-print-directory BRINGUP_BUILD=$(1) BRINGUP_TOP_DIR=$(2) \
   BRINGUP_LANE_DIR=$(ECO_VERIFY_COPY)/lsync_lane BENCH_SOURCES="$(ECO_SYSREF_BENCH_SOURCES)" \
-  SIM_BENCH_INCLUDE=$(ECO_VERIFY_BENCH_INCLUDE)
+  SIM_BENCH_INCLUDE=$(ECO_VERIFY_BENCH_INCLUDE) BRINGUP_CROSSINGS_lsync_top=signoff/lsync_top_eco_sysref.toml
 
 # $(1): bring-up folder, $(2): configurations
 define eco_verify_bringups
