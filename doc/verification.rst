@@ -273,8 +273,8 @@ Target                              Checks                                      
                                                                                             killed
 ``eco-sysref-equivalence``          the ECO'd netlist against the patched RTL, scan off     pass
 ``eco-sysref-bringups``             16 bring-ups on the ECO'd netlist at zero delay         pass, 72 cycles
-``eco-sysref-bringups-delays``      the same with slow and fast layout delays               slow pass, fast fails in seeds
-                                                                                            2 and 4 (``reg_ack`` unknown)
+``eco-sysref-bringups-delays``      the same with slow and fast layout delays               pass at 72 cycles (fast run again
+                                                                                            after the delay file fix)
 ``eco-sysref-scan``                 every chain shifts, one chain 16 flops longer           pass
 ``eco-sysref-fourstate``            no control output unknown after reset                   pass
 ==================================  ======================================================  ===============================
@@ -330,7 +330,18 @@ after a reset asserts (``+reset_settle_ns``), because the asynchronous reset
 needs its tree's delay to reach them. All other runs judge them from the first
 falling edge.
 
-The cells' timing checks are on in the runs with delays. A check that fails
+The cells' timing checks are on in the runs with delays, but for the limits
+that an asynchronous crossing misses by design. After the top's delay file is
+written, ``tb/gate/sdf_synchronizers.py`` removes setup and hold on D of the
+register port's three synchronizer first stages and recovery and removal of
+the six reset synchronizer flops, as the ``[[crossing]]`` entries of the
+level's sign-off configuration name them. A missed limit there would make the
+cell model's output unknown, which the next stage then carries on, where the
+silicon settles to old or new data. In run 011 this turned two fast-delay
+bring-ups of the ECO'd netlist into failures with ``reg_ack`` unknown: an
+asynchronous request 127 ps before the clock (limit 128 ps), and a
+power-up reset release 81 ps before the clk_mgmt edge (limit 86 ps), which
+left the clk_mgmt side's settle counter unknown. A check that fails
 while a reset is asserted is counted and allowed, because the bench asserts
 both resets at an arbitrary phase and registers without a reset then see their
 inputs change at any time. The target fails on a timing check that fails

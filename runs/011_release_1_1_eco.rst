@@ -111,21 +111,36 @@ equivalence to the patched RTL     PASS, lanes and SRAMs compared at their pins,
 16 bring-ups, zero delay           PASS, all at 72 cycles, with SYSREF_COUNT
                                    checked after each
 16 bring-ups, slow layout delays   PASS, all at 72 cycles
-16 bring-ups, fast layout delays   FAIL: all 16 at 72 cycles, but seeds 2 and 4
-                                   end with ``reg_ack`` unknown (below)
+16 bring-ups, fast layout delays   PASS, all at 72 cycles, once the delay file
+                                   left out the synchronizers' crossing limits
+                                   (below)
 scan shift                         PASS: chain 18 grows from 1,214 to 1,230
                                    flops, no other chain changes
 four-state run after reset         PASS; a run without reset fails
 =================================  =============================================
 
-With fast-corner delays, seed 4 fails a setup check on the first stage of the
-register port's request synchronizer, and the unknown passes through the
-handshake to ``reg_ack``. In seed 2 a net of the clk_dev side of the register
-port goes unknown 0.36 ns after ``reg_req`` rises, during the new
-SYSREF_COUNT read after bring-up 4, with no timing-check message and with
-every probed input known. The release's netlist with its own fast delays
-passes the same stimulus.
-The fast-delay bring-ups stay a listed miss until the cause is known.
+With fast-corner delays, seeds 2 and 4 first ended with ``reg_ack`` unknown.
+In seed 4 an asynchronous request reached the first stage of the register
+port's request synchronizer 127 ps before the clk_dev edge, against a setup
+limit of 128 ps. In seed 2 the power-up reset release reached both clk_mgmt
+reset synchronizer flops 81 ps before the clock, against a recovery limit of
+86 ps, which left the clk_mgmt side's ``settle`` counter unknown for good; the
+first register access, the new SYSREF_COUNT read, then carried the unknown to
+``reg_ack``. In each case the cell model turned a limit that an asynchronous
+crossing misses by design into an unknown that the next stage kept, where the
+silicon settles to old or new data. The release's bring-ups had never left
+those limits out and passed because no edge happened to land in a window; in
+the ECO the clk_mgmt arrival moved by about 5 ps.
+
+Commit d217fd9 leaves the setup and hold of the three synchronizer first
+stages and the recovery and removal of the six reset synchronizer flops out of
+the top's delay file, as the ``[[crossing]]`` entries of the sign-off
+configuration name them, and keeps every other check. Seeds 2 and 4 then pass
+at the fast corner on the ECO'd netlist and on the release's, with no timing
+check failing.
+With the fix, all 16 fast-delay bring-ups of the ECO'd netlist ran again
+and pass at 72 cycles, with no timing check failing in or out of reset. The
+slow-delay bring-ups passed before the fix and were not run again.
 
 
 .. image:: img/011_eco_region.png
