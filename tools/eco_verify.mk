@@ -15,9 +15,10 @@ eco_equivalence = EQUIV_TOP=lsync_top EQUIV_NETLIST=$(1) EQUIV_STAGES=$(5) EQUIV
   EQUIV_CONSTANTS="scan_en: 0" EQUIV_REMOVE=scan_out EQUIV_WALL_S=$(EQUIV_WALL_S) \
   EQUIV_THREADS=$(ECO_EQUIV_THREADS) tools/eqcheck/run.sh
 
-# A difference, as opposed to no answer, and the checker's line that names the output that differs
-# $(1): work folder
+# The checker's verdict line, a difference as opposed to no answer, and the line that names the output that differs
+# $(1): log file (verdict) or work folder (output)
 ECO_EQUIV_DIFFERENCE := eqcheck job: FAIL (exit 1)
+eco_equivalence_verdict = grep '^eqcheck job:' $(1)
 eco_equivalence_output = grep -m 1 'Found difference for PO:' $(1)/eqcheck.log
 
 endif

@@ -4,32 +4,32 @@ ifndef SIM_MK_INCLUDED
 SIM_MK_INCLUDED := 1
 
 # An ECO's run sets the sources, the bench and its include folder to its patched copies.
-POPPY_BUILD ?= $(BUILD)/bench/poppy
+FOURSTATE_BUILD ?= $(BUILD)/bench/poppy
 POPPY_THREADS ?= 4
-POPPY_SOURCES ?= -f rtl/rtl.f
-POPPY_BENCH ?= $(BENCH_SOURCES)
-POPPY_INCLUDE ?= tb
-POPPY_RUN = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) --cache $(POPPY_BUILD)/cache \
-  -DFUNCTIONAL +incdir+$(POPPY_INCLUDE) $(POPPY_SOURCES) $(BENCH_MODELS) $(POPPY_BENCH) --top lsync_tb \
+FOURSTATE_SOURCES ?= -f rtl/rtl.f
+FOURSTATE_BENCH ?= $(BENCH_SOURCES)
+FOURSTATE_INCLUDE ?= tb
+POPPY_RUN = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) --cache $(FOURSTATE_BUILD)/cache \
+  -DFUNCTIONAL +incdir+$(FOURSTATE_INCLUDE) $(FOURSTATE_SOURCES) $(BENCH_MODELS) $(FOURSTATE_BENCH) --top lsync_tb \
   +test=fourstate +seed=1 +period_ns=$(BENCH_PERIOD_NS)
 
 .PHONY: sim-poppy sim-poppy-noreset
 
 # Short bring-up in which every control output must be known once reset has acted
 sim-poppy:
-	@mkdir -p $(POPPY_BUILD)
-	@echo "four-state bring-up, log in $(POPPY_BUILD)/fourstate.log"
-	@$(POPPY_RUN) > $(POPPY_BUILD)/fourstate.log 2>&1; status=$$?; \
-	grep -v ': warning: ' $(POPPY_BUILD)/fourstate.log | tail -4; \
-	test $$status -eq 0 && test "$$(tail -1 $(POPPY_BUILD)/fourstate.log)" = "BENCH PASS"
+	@mkdir -p $(FOURSTATE_BUILD)
+	@echo "four-state bring-up, log in $(FOURSTATE_BUILD)/fourstate.log"
+	@$(POPPY_RUN) > $(FOURSTATE_BUILD)/fourstate.log 2>&1; status=$$?; \
+	grep -v ': warning: ' $(FOURSTATE_BUILD)/fourstate.log | tail -4; \
+	test $$status -eq 0 && test "$$(tail -1 $(FOURSTATE_BUILD)/fourstate.log)" = "BENCH PASS"
 
 # The same run with both resets held inactive must report unknown outputs
 sim-poppy-noreset:
-	@mkdir -p $(POPPY_BUILD)
-	@echo "four-state run without reset, expected to fail, log in $(POPPY_BUILD)/noreset.log"
-	@$(POPPY_RUN) +no_reset > $(POPPY_BUILD)/noreset.log 2>&1; status=$$?; \
-	grep -m 2 'unknown after reset' $(POPPY_BUILD)/noreset.log; \
-	test $$status -ne 0 && grep -q 'control output unknown after reset' $(POPPY_BUILD)/noreset.log
+	@mkdir -p $(FOURSTATE_BUILD)
+	@echo "four-state run without reset, expected to fail, log in $(FOURSTATE_BUILD)/noreset.log"
+	@$(POPPY_RUN) +no_reset > $(FOURSTATE_BUILD)/noreset.log 2>&1; status=$$?; \
+	grep -m 2 'unknown after reset' $(FOURSTATE_BUILD)/noreset.log; \
+	test $$status -ne 0 && grep -q 'control output unknown after reset' $(FOURSTATE_BUILD)/noreset.log
 
 # Bench runs for the bring-ups and the divided-clock spacing check
 # An ECO's patched bench sets SIM_BENCH_INCLUDE to its own folder, so that its own test file is included.
