@@ -63,8 +63,8 @@ picture:
 # that, every step runs even when one before it failed, and the failed steps are listed at the end.
 RELEASE ?= 1.1
 RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP_DIR=$(ECO_DIR) \
-  HANDOFF_TOP_CONFIG=$(ECO_CONFIG) POPPY_BUILD=$(ECO_DIR)/checks/poppy POPPY_SOURCES="$(ECO_SYSREF_RTL)" \
-  POPPY_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" POPPY_INCLUDE=$(ECO_SYSREF_BUILD)/tb
+  HANDOFF_TOP_CONFIG=$(ECO_CONFIG) FOURSTATE_BUILD=$(ECO_DIR)/checks/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
+  FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
 .PHONY: signoff signoff-1.0.1 signoff-1.1
 signoff: signoff-$(RELEASE)

@@ -62,7 +62,7 @@ eco-sysref-equivalence: $(ECO_VERIFY_STAMP) $(ECO_SYSREF_STAMP)
 	@echo "eco verify: proving $(ECO_VERIFY_NETLIST) against $(ECO_RTL_DIR), log in $(ECO_VERIFY_BUILD)/equivalence"
 	@$(call eco_equivalence,$(ECO_VERIFY_NETLIST),$(ECO_VERIFY_BUILD)/equivalence,$(ECO_RTL),$(ECO_VERIFY_LIBS),$(ECO_VERIFY_STAGES)) \
 	  > $(ECO_VERIFY_BUILD)/equivalence.log 2>&1; status=$$?; \
-	grep '^eqcheck job:' $(ECO_VERIFY_BUILD)/equivalence.log; \
+	$(call eco_equivalence_verdict,$(ECO_VERIFY_BUILD)/equivalence.log); \
 	exit $$status
 
 # The release's netlist lacks the counter and must differ on reg_rdata
