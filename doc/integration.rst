@@ -226,7 +226,8 @@ clk_qtr   lsync_top   fast_1p32V_m40C  0.613            0.708             1.192 
 
 .. End of the generated insertion table.
 
-The flat clock report of run 011 (``make check-clocks`` on the ECO'd top)
+The flat clock report of run 011 (``make check-clocks`` on the ECO'd top,
+kept as ``runs/011_clock_report.txt`` with the crossing skews at both corners)
 gives clk_qtr 2.833 to 2.967 ns at slow_1p08V_125C and 1.193 to 1.253 ns at
 fast_1p32V_m40C, within 1 ps of this table, since both read the same Liberty
 (*Ugento-LSYNC specification*, section Timing). The largest functional

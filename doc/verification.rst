@@ -204,25 +204,26 @@ without clk_qtr must fail on the missing domain and crossings, and constraints
 that add 0.8 ns to the driver of ``u_lane3/clk_dev`` must fail on the lane pin
 spread, the clk_dev skew and the clk_dev to clk_qtr skew.
 
-Run 009 (``runs/009_clock_report.txt``), the signed-off layouts, meets every
-limit at both corners, in ns:
+Run 011 (``runs/011_clock_report.txt``), the signed-off ECO'd top of release
+1.1 with the lane of the same run, meets every limit at both corners, in ns:
 
 ==================================  ===============  ===============
 Figure                              slow_1p08V_125C  fast_1p32V_m40C
 ==================================  ===============  ===============
-largest insertion                   3.051            1.318
-skew in clk_dev                     0.210            0.086
-skew in clk_half                    0.159            0.066
-skew in clk_qtr                     0.153            0.062
-skew in clk_mgmt                    0.023            0.011
-clk_dev to clk_half, 208 pairs      0.127            0.065
-clk_half to clk_dev, 288 pairs      -0.091           -0.062
-clk_dev to clk_qtr, 2,022 pairs     0.132            -0.049
-clk_qtr to clk_dev, 622 pairs       -0.167           0.058
-spread of the lane clock pins       0.019            0.005
+largest insertion                   2.967            1.258
+skew in clk_dev                     0.163            0.078
+skew in clk_half                    0.152            0.065
+skew in clk_qtr                     0.133            0.060
+skew in clk_mgmt                    0.049            0.017
+clk_dev to clk_half, 208 pairs      0.068            0.053
+clk_half to clk_dev, 288 pairs      -0.085           -0.058
+clk_dev to clk_qtr, 2,022 pairs     0.196            0.065
+clk_qtr to clk_dev, 622 pairs       -0.164           -0.048
+spread of the lane clock pins       0.030            0.009
 ==================================  ===============  ===============
 
-Run 008's report (``runs/008_clock_report.txt``) has nearly the same figures.
+The reports of the earlier releases are ``runs/009_clock_report.txt`` and
+``runs/010_clock_report.txt``.
 
 Timing views, flat timing and antennas
 --------------------------------------

@@ -47,4 +47,5 @@ Records
   revision for every timer, both levels signed off from a clean checkout (clock report:
   `010_clock_report.txt <010_clock_report.txt>`_)
 - `011 <011_release_1_1_eco.rst>`_: release 1.1, the SYSREF counter ECO on the released top's routed database,
-  signed off with its frozen figures within their targets
+  signed off with its frozen figures within their targets (clock report of the ECO'd top:
+  `011_clock_report.txt <011_clock_report.txt>`_)
