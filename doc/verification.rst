@@ -253,6 +253,15 @@ Target                         Checks                                           
                                the lane's GDS                                       cut short
 =============================  ===================================================  ===================================
 
+``check-lane-boundary`` fails on the released and the ECO'd top. Shift-mode
+setup through the lanes' ``scan_in`` pins reads up to 19.8 ps (slow, 3 paths)
+and 10.6 ps (fast, 2 paths) more pessimistic stand-alone than flat, because
+the lane's Liberty view lumps the 700 ohm, 86 fF wire behind ``scan_in[3]``
+into the pin. Sign-off passes both levels, but ``make own-checks`` and ``make
+signoff`` end with this failure. It is listed in ``signoff/pending`` under the
+key ``check-lane-boundary``, and stays there until the lane's scan tree roots
+are moved to their pins.
+
 Flat timing reads each level's netlist and SPEF, the lane's once for each
 instance with its coupling capacitance kept. Nets that carry no load are left
 out of the parasitics count and listed by kind: the unused Q_N outputs of the
