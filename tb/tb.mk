@@ -34,6 +34,10 @@ BENCH_RUNS := \
   test=errors_link,seed=1 \
   test=errors_align,seed=1
 
+# Runs that fail on the released design, kept as listed misses
+BENCH_MISSES := \
+  test=ack_reset,seed=1
+
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlsync_tb
 BENCH_RANDOM_BINARY := $(BENCH_BUILD)/random/Vlsync_tb
 BENCH_RANDOM_SEEDS ?= 1 2 3
@@ -49,11 +53,12 @@ define bench_build
 endef
 
 # Run every entry from the project root, and pass only when every log ends in
-# BENCH PASS with no failure line. $(1) binary, $(2) log folder, $(3) extra plusargs
+# BENCH PASS with no failure line. $(1) binary, $(2) log folder, $(3) extra
+# plusargs, $(4) runs other than the sign-off runs
 define bench_runs
 	@mkdir -p $(2)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(or $(4),$(BENCH_RUNS)); do \
 	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') $(3) +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(2)/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -71,7 +76,7 @@ define bench_runs
 	test $$failed -eq 0
 endef
 
-.PHONY: sim-bench sim-bench-build sim-bench-random
+.PHONY: sim-bench sim-bench-build sim-bench-random sim-bench-misses
 
 sim-bench-build: $(BENCH_BINARY)
 
@@ -83,6 +88,10 @@ $(BENCH_RANDOM_BINARY): $(BENCH_DEPENDS)
 
 sim-bench: $(BENCH_BINARY)
 	$(call bench_runs,$(BENCH_BINARY),$(BENCH_BUILD)/runs,)
+
+# The listed misses, which fail until the design is fixed
+sim-bench-misses: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_BINARY),$(BENCH_BUILD)/misses,,$(BENCH_MISSES))
 
 # The same runs from random register and memory contents, as gate-level
 # simulation starts, once for each seed of the simulator's random fill
