@@ -47,7 +47,7 @@ endef
 LANE_DIR := $(BUILD)/lsync_lane
 LANE_SDC ?= constraints/lsync_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/lsync_lane.shift.sdc
-LANE_SCRIPTS := flow/lane/common.tcl flow/lane/settings.tcl
+LANE_SCRIPTS := flow/common/stage.tcl flow/lane/settings.tcl
 
 LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
   SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \

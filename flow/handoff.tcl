@@ -1,6 +1,6 @@
 # Hand-off netlist and layout check
 
-source [file join [file dirname [info script]] lane common.tcl]
+source [file join [file dirname [info script]] common stage.tcl]
 source [flow::env FLOW_SETTINGS]
 
 set out_dir [flow::env HANDOFF_DIR]

@@ -1,6 +1,6 @@
 # Hand-off parasitics
 
-source [file join [file dirname [info script]] lane common.tcl]
+source [file join [file dirname [info script]] common stage.tcl]
 
 set work_dir [flow::env HANDOFF_WORK]
 set top [flow::env FLOW_TOP]

@@ -1,6 +1,6 @@
 # Hand-off LEF read-back
 
-source [file join [file dirname [info script]] lane common.tcl]
+source [file join [file dirname [info script]] common stage.tcl]
 
 set top [flow::env FLOW_TOP]
 set report [flow::env HANDOFF_PIN_REPORT]

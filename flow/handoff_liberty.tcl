@@ -1,6 +1,6 @@
 # Hand-off timing view of one corner
 
-source [file join [file dirname [info script]] lane common.tcl]
+source [file join [file dirname [info script]] common stage.tcl]
 
 set top [flow::env FLOW_TOP]
 set corner [flow::env HANDOFF_CORNER]

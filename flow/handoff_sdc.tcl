@@ -1,6 +1,6 @@
 # Hand-off constraints of one mode and corner
 
-source [file join [file dirname [info script]] lane common.tcl]
+source [file join [file dirname [info script]] common stage.tcl]
 
 set top [flow::env FLOW_TOP]
 set mode_sdc [flow::env HANDOFF_MODE_SDC]

@@ -5,7 +5,7 @@
 TOP_THREADS ?= 4
 TOP_DIR := $(BUILD)/lsync_top
 TOP_SDC ?= constraints/lsync_top.func.sdc
-TOP_SCRIPTS := flow/lane/common.tcl flow/top/settings.tcl
+TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl
 
 # The top reads the lane as a block, so its RTL leaves out the lane's own modules.
 TOP_RTL := $(filter-out rtl/lsync_lane.sv rtl/lane_%.sv rtl/sram_2p_256x32.sv,$(RTL_FILES))
@@ -84,7 +84,7 @@ check-lane-extract-bad:
 # $(1): view (lef or a corner), $(2): its file, $(3): its libraries
 define lane_view
 $(LANE_DIR)/stamps/view_$(1).hash: $(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) FORCE
-	$$(call flow_stamp,$(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) flow/top/abstract.tcl flow/lane/common.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
+	$$(call flow_stamp,$(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) flow/top/abstract.tcl flow/common/stage.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
 
 $(2): $(LANE_DIR)/stamps/view_$(1).hash
 	@mkdir -p $(LANE_DIR)/logs

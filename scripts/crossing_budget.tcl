@@ -1,6 +1,6 @@
 # Crossing budget of the top floorplan
 
-source [file join [file dirname [info script]] .. flow lane common.tcl]
+source [file join [file dirname [info script]] .. flow common stage.tcl]
 source [file join [file dirname [info script]] .. flow top settings.tcl]
 
 read_db [flow::env BUDGET_ODB]

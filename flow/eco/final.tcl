@@ -1,6 +1,6 @@
 # ECO final views and timing
 
-source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
 source [file join [file dirname [info script]] .. top corners.tcl]
 source [file join [file dirname [info script]] common.tcl]

@@ -1,6 +1,6 @@
 # ECO insertion of the changed logic
 
-source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. top settings.tcl]
 source [file join [file dirname [info script]] .. top corners.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]

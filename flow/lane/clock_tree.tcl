@@ -1,6 +1,6 @@
 # Lane clock tree
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 

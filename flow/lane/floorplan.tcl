@@ -1,6 +1,6 @@
 # Lane floorplan
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common floorplan.tcl]
 

@@ -1,6 +1,6 @@
 # Lane picture
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 
 read_lef [flow::env TECH_LEF]
 read_lef [flow::env CELL_LEF]

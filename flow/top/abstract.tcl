@@ -1,6 +1,6 @@
 # Lane abstract
 
-source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 
 set view [flow::env ABSTRACT_VIEW]
 set out_dir [flow::env ABSTRACT_DIR]

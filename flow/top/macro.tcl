@@ -1,6 +1,6 @@
 # Top macro placement
 
-source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common floorplan.tcl]
 

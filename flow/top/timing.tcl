@@ -1,6 +1,6 @@
 # Top placed timing
 
-source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
 
