@@ -101,12 +101,13 @@ $(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_pl
 $(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl))
 $(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb,flow/common/place.tcl))
 $(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt,flow/common/timing.tcl))
-$(eval $(call lane_stage,clock_tree,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/clock_tree.odb,flow/lane/corners.tcl))
-$(eval $(call lane_stage,shift_hold,$(LANE_DIR)/clock_tree.odb,$(LANE_DIR)/shift_hold.odb,flow/lane/corners.tcl $(LANE_SHIFT_SDC)))
-$(eval $(call lane_stage,global_route,$(LANE_DIR)/shift_hold.odb,$(LANE_DIR)/global_route.odb,flow/lane/corners.tcl))
-$(eval $(call lane_stage,detail_route,$(LANE_DIR)/global_route.odb,$(LANE_DIR)/detail_route.odb,flow/lane/corners.tcl))
+LANE_CORNER_SCRIPTS := flow/lane/corners.tcl flow/common/corners.tcl
+$(eval $(call lane_stage,clock_tree,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/clock_tree.odb,$(LANE_CORNER_SCRIPTS)))
+$(eval $(call lane_stage,shift_hold,$(LANE_DIR)/clock_tree.odb,$(LANE_DIR)/shift_hold.odb,flow/common/shift_hold.tcl flow/common/corners.tcl $(LANE_SHIFT_SDC)))
+$(eval $(call lane_stage,global_route,$(LANE_DIR)/shift_hold.odb,$(LANE_DIR)/global_route.odb,$(LANE_CORNER_SCRIPTS)))
+$(eval $(call lane_stage,detail_route,$(LANE_DIR)/global_route.odb,$(LANE_DIR)/detail_route.odb,$(LANE_CORNER_SCRIPTS)))
 
-$(eval $(call lane_stage,final,$(LANE_DIR)/detail_route.odb,$(LANE_DIR)/final.odb,flow/lane/corners.tcl))
+$(eval $(call lane_stage,final,$(LANE_DIR)/detail_route.odb,$(LANE_DIR)/final.odb,$(LANE_CORNER_SCRIPTS)))
 
 # Lane GDS
 # KLayout streams the routed DEF with the cells' and the SRAM's own layouts.

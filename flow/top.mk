@@ -165,9 +165,9 @@ $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detai
 $(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 
 # Clock tree, repair, routing and final views
-TOP_STAGE_INPUTS += flow/top/corners.tcl tools/top_hooks.tcl
+TOP_STAGE_INPUTS += flow/top/corners.tcl flow/common/corners.tcl tools/top_hooks.tcl
 $(eval $(call top_stage,clock_tree,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/clock_tree.odb))
-$(eval $(call top_stage,shift_hold,$(TOP_DIR)/clock_tree.odb,$(TOP_DIR)/shift_hold.odb))
+$(eval $(call top_stage,shift_hold,$(TOP_DIR)/clock_tree.odb,$(TOP_DIR)/shift_hold.odb,flow/common/shift_hold.tcl))
 $(eval $(call top_stage,global_route,$(TOP_DIR)/shift_hold.odb,$(TOP_DIR)/global_route.odb))
 $(eval $(call top_stage,detail_route,$(TOP_DIR)/global_route.odb,$(TOP_DIR)/detail_route.odb))
 $(eval $(call top_stage,eco,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/eco.odb))

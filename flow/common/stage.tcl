@@ -153,3 +153,12 @@ proc require_supplies {} {
   }
   flow::say "every supply pin is connected"
 }
+
+# Legalize and connect supplies
+# Cells that a repair or a stage makes get no supply until the global connections run again.
+proc legalize_and_connect {} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  require_supplies
+}

@@ -626,7 +626,8 @@ proc leaf_parent {net} {
 
 proc leaf_arrival {leaf} {
   set driver [eco::driver $leaf]
-  return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [clock_arrival $pin [get_name [lindex [get_property $pin clocks] 0]] slow]
 }
 
 set leaf_loads [dict create]

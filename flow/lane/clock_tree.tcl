@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage_corners 0
+open_corners [flow::env FLOW_SDC] 0
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 estimate_parasitics -placement
 
@@ -29,22 +29,6 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set ::clock_tree_built 1
 read_constraints [flow::env FLOW_SDC]
 estimate_parasitics -placement
-report_clock_budget [report_path clock_tree_built.rpt]
-
-# Repair both corners
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
-
-# Legalize
-detailed_placement
-check_placement -verbose
-global_connect
-require_supplies
-
-estimate_parasitics -placement
-set failures [report_clock_budget [report_path clock_tree.rpt]]
-report_corner_slack [report_path clock_tree_slack.rpt]
-report_design_area
+repair_clock_tree $cts_setup_margin $cts_hold_margin
 
 save_stage

@@ -1,45 +1,6 @@
-# Corner helpers
+# Lane clock budget
 
-# Load the kit at both corners
-# The kit has no SRAM view at the fast corner's temperature, so FAST_LIBS pairs the cells' fast view with the
-# SRAM's m55C view.
-proc load_corners {} {
-  define_corners slow fast
-  read_lef [flow::env TECH_LEF]
-  read_lef [flow::env CELL_LEF]
-  foreach lef [flow::env MACRO_LEFS] {
-    read_lef $lef
-  }
-  foreach lib [flow::env SLOW_LIBS] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [flow::env FAST_LIBS] {
-    read_liberty -corner fast $lib
-  }
-}
-
-# Open the previous stage at both corners
-proc open_stage_corners {{tree_built 1}} {
-  load_corners
-  read_db [flow::env FLOW_INPUT]
-  set ::clock_tree_built $tree_built
-  read_constraints [flow::env FLOW_SDC]
-  load_parasitic_model
-  set_dont_use $::place_dont_use
-  flow::say "opened [flow::env FLOW_INPUT] at the slow and fast corners"
-}
-
-# Read a clock arrival
-# The time is midway between the early and the late arrival of the rising edge, as the port budgets count it.
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return {}
-  }
-  return [expr {($early + $late) / 2.0}]
-}
+source [file join [file dirname [info script]] .. common corners.tcl]
 
 # Gather the clock sinks
 # Registers and SRAM clock pins are listed apart, and the clock gate is no sink.
@@ -109,37 +70,6 @@ proc report_clock_budget {file} {
     flow::say "clock budget missed: $failure"
   }
   return $failures
-}
-
-# Find the worst slack of a corner
-# The slack-only report lists one line per path group, and the worst of them is taken.
-proc worst_slack {scene delay} {
-  with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -format slack_only]
-  set slacks [lmap {match value} [regexp -all -inline -line {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $text] {set value}]
-  if {![llength $slacks]} {
-    return none
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
-
-# Report slack at both corners
-proc report_corner_slack {file} {
-  set channel [open $file w]
-  foreach scene {slow fast} {
-    foreach delay {max min} {
-      set worst [worst_slack $scene $delay]
-      set line [format "%-5s %-5s worst slack %s" $scene $delay $worst]
-      puts $channel $line
-      flow::say $line
-    }
-  }
-  close $channel
-  foreach scene {slow fast} {
-    foreach delay {max min} {
-      report_checks -scenes $scene -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $file
-    }
-  }
 }
 
 # Run a tool hook

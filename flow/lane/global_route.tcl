@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage_corners
+open_corners [flow::env FLOW_SDC] 1
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 set_routing_layers -clock $clock_layer_bottom-$route_layer_top
 

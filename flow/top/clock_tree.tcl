@@ -313,21 +313,21 @@ proc sinks_behind {net} {
   return $found
 }
 
-proc mean_arrival {net scene} {
-  return [mean [lmap pin [sinks_behind $net] {clock_arrival [get_pins $pin] $scene}]]
+proc mean_arrival {net clock scene} {
+  return [mean [lmap pin [sinks_behind $net] {clock_arrival [get_pins $pin] $clock $scene}]]
 }
 
 # Match the top's insertion to the lanes'
 # A lane register sees the arrival at its lane pin plus the lane's own latency. Each tap of the top and the
 # clk_qtr gate get delay cells ahead of them until their registers' mean arrival at the slow corner meets
 # that. The clk_mgmt tap is then brought to tap 0, which stands beside it on the same path.
-set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] slow}]] + [lane_latency slow]}]
+set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] clk_dev slow}]] + [lane_latency slow]}]
 flow::say [format "lane registers at %.3f ns at the slow corner, %.3f ns of it inside the lane" $lane_target [lane_latency slow]]
 
 set delay_index 0
-proc match_delay {pins measured_net target label} {
+proc match_delay {pins measured_net clock target label} {
   global delay_index match_cells
-  set before [mean_arrival $measured_net slow]
+  set before [mean_arrival $measured_net $clock slow]
   set now $before
   set added 0
   set place [lmap value [center [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]] {flow::microns $value}]
@@ -348,7 +348,7 @@ proc match_delay {pins measured_net target label} {
     incr delay_index
     incr added
     estimate_parasitics -placement
-    set now [mean_arrival $measured_net slow]
+    set now [mean_arrival $measured_net $clock slow]
   }
   flow::say [format "%s: %d delay cells, mean arrival %.3f ns to %.3f ns against %.3f ns" $label $added $before $now $target]
   return $now
@@ -357,20 +357,20 @@ proc match_delay {pins measured_net target label} {
 # Bring the lanes level with clk_qtr
 # The clk_qtr tree spans the whole bank channel from the middle of the clock channel and can end later than
 # the lanes. Each lane leaf then gets the same delay ahead of it, and the target moves with it.
-set qtr_mean [mean_arrival [[$gate findITerm GCLK] getNet] slow]
+set qtr_mean [mean_arrival [[$gate findITerm GCLK] getNet] clk_qtr slow]
 if {$qtr_mean > $lane_target} {
   foreach index [lsort -integer [array names leaf_cells]] {
-    match_delay [list "[$leaf_cells($index) getName]/A"] [[$leaf_cells($index) findITerm X] getNet] \
+    match_delay [list "[$leaf_cells($index) getName]/A"] [[$leaf_cells($index) findITerm X] getNet] clk_dev \
       [expr {$qtr_mean - [lane_latency slow]}] "lane $index leaf"
   }
-  set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] slow}]] + [lane_latency slow]}]
+  set lane_target [expr {[mean [lmap pin $lane_pins {clock_arrival [get_pins [[$pin getInst] getName]/clk_dev] clk_dev slow}]] + [lane_latency slow]}]
 }
 
 foreach index [lsort -integer [array names tap_nets]] {
-  match_delay [list "[$tap_cells($index) getName]/A"] [[$tap_cells($index) findITerm X] getNet] $lane_target "tap $index"
+  match_delay [list "[$tap_cells($index) getName]/A"] [[$tap_cells($index) findITerm X] getNet] clk_dev $lane_target "tap $index"
 }
-match_delay [list "[$gate getName]/CLK"] [[$gate findITerm GCLK] getNet] $lane_target "clk_qtr gate"
-match_delay [list "[$mgmt_tap getName]/A"] $mgmt_tap_net [mean_arrival $tap_nets(0) slow] "clk_mgmt tap"
+match_delay [list "[$gate getName]/CLK"] [[$gate findITerm GCLK] getNet] clk_qtr $lane_target "clk_qtr gate"
+match_delay [list "[$mgmt_tap getName]/A"] $mgmt_tap_net clk_mgmt [mean_arrival $tap_nets(0) clk_dev slow] "clk_mgmt tap"
 
 # Keep the trunk, H-tree and taps as built
 foreach inst $clock_cells {
@@ -380,23 +380,6 @@ foreach net [lrange $clock_nets 1 end] {
   set_dont_touch [get_nets [$net getName]]
 }
 
-report_clock_budget [report_path clock_tree_built.rpt]
-
-# Repair at both corners
-# SRAM inputs need up to 1.38 ns of hold at slow clock slews, so hold is repaired with a margin.
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
-
-# Legalize
-detailed_placement
-check_placement -verbose
-global_connect
-require_supplies
-
-estimate_parasitics -placement
-report_clock_budget [report_path clock_tree.rpt]
-report_corner_slack [report_path clock_tree_slack.rpt]
-report_design_area
+repair_clock_tree $cts_setup_margin $cts_hold_margin
 
 save_stage

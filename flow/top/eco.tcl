@@ -66,7 +66,7 @@ global_route -start_incremental
 # the slow corner against 0.1 ns allowed. Each lane's leaf buffer in turn, twice round, takes the size that
 # narrows the spread most, which leaves it a margin that a new route keeps.
 proc lane_arrivals {} {
-  return [lmap lane [lsort [lmap inst [instances_of $::lane_master] {$inst getName}]] {clock_arrival [get_pins $lane/clk_dev] slow}]
+  return [lmap lane [lsort [lmap inst [instances_of $::lane_master] {$inst getName}]] {clock_arrival [get_pins $lane/clk_dev] clk_dev slow}]
 }
 set arrivals [lane_arrivals]
 flow::say [format "lane clock pins %s ns at slow, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] " "] \

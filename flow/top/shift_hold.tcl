@@ -1,30 +1,4 @@
 # Top shift-mode hold
 
-source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] corners.tcl]
-
-# Open in shift mode
-# scan_clk drives the clk_dev and clk_mgmt trees through the root multiplexers, so every shift path is a
-# path of one clock whose hold depends on how well the trees are matched.
-open_corners [flow::env SHIFT_SDC] 1
-set_routing_layers -signal $route_layer_bottom-$route_layer_top
-estimate_parasitics -placement
-
-# Repair hold
-foreach scene {slow fast} {
-  flow::say "shift hold before repair at $scene: [worst_slack $scene min]"
-}
-repair_timing -hold -hold_margin $shift_hold_margin
-
-# Legalize
-detailed_placement
-check_placement -verbose
-global_connect
-require_supplies
-
-estimate_parasitics -placement
-report_corner_slack [report_path shift_hold_slack.rpt]
-report_design_area
-
-save_stage
+source [file join [file dirname [info script]] .. common shift_hold.tcl]
