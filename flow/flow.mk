@@ -95,7 +95,7 @@ endef
 
 $(eval $(call lane_stage,floorplan,$(LANE_DIR)/synth.v,$(LANE_DIR)/floorplan.odb,flow/common/floorplan.tcl))
 $(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb,flow/common/floorplan.tcl))
-$(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb,flow/common/scan.tcl))
+$(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb,flow/common/scan_swap.tcl flow/common/scan.tcl))
 $(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb))
 $(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl))

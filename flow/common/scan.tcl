@@ -284,3 +284,132 @@ proc link_chain {members tie_suffix lockup_suffix} {
     [$flop findITerm SCD] connect $data
   }
 }
+
+# Sort the trees by size
+# The largest tree comes first, and trees of equal size keep the order in which they were found.
+proc trees_by_size {trees} {
+  set sizes {}
+  dict for {root members} $trees {
+    lappend sizes [list [llength $members] $root]
+  }
+  return [lmap size [lsort -integer -decreasing -index 0 $sizes] {dict get $trees [lindex $size 1]}]
+}
+
+# Keep synchronizers off the chain ends
+proc keep_synchronizers_off_ends {chains patterns} {
+  return [lmap chain $chains {
+    set spot [expr {[llength $chain] - 1}]
+    while {$spot > 0 && [is_synchronizer_input [lindex $chain $spot] $patterns]} {
+      incr spot -1
+    }
+    concat [lreplace $chain $spot $spot] [list [lindex $chain $spot]]
+  }]
+}
+
+# Stitch the chains
+# Chain c runs from scan_in to scan_out at bit first + c. Its output reaches the port only in scan mode, so
+# the port is constant in func. Where the level names a port buffer, the gate drives the port through it,
+# because the gate is logic and a switching port needs a buffer of its own.
+proc stitch_chains {chains first} {
+  global scan_out_gate scan_port_buffer scan_tie_suffix scan_lockup_suffix
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set bit [expr {$first + $chain}]
+    set members [lindex $chains $chain]
+    [[lindex $members 0] findITerm SCD] connect [scan_port_net scan_in\[$bit\]]
+    link_chain $members $scan_tie_suffix $scan_lockup_suffix
+
+    # Gate the scan output
+    set port [$block findBTerm scan_out\[$bit\]]
+    set port_net [$port getNet]
+    set old_driver [driver_of $port_net]
+    if {$old_driver ne "NULL"} {
+      set old_inst [$old_driver getInst]
+      $old_driver disconnect
+      remove_if_dead $old_inst
+    }
+    set box [$port getBBox]
+    set near [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
+    set gate [add_cell $scan_out_gate scan_out_gate_$bit $near]
+    [$gate findITerm A] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm B] connect [chain_output [lindex $members end]]
+    if {$scan_port_buffer eq ""} {
+      [$gate findITerm X] connect $port_net
+    } else {
+      set gated [add_net scan_out_gate_${bit}_out]
+      [$gate findITerm X] connect $gated
+      set buffer [add_cell $scan_port_buffer scan_out_buffer_$bit $near]
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm X] connect $port_net
+    }
+    flow::say "chain $bit: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
+  flow::say "$::lockups lockup latches"
+}
+
+# Buffer the test inputs
+# The scan enables join scan_en only now, so that placement has not buffered that net on its own.
+proc buffer_scan_inputs {flops first count} {
+  global scan_enable_buffer scan_fanout
+  set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+  foreach flop $flops {
+    [$flop findITerm SCE] connect $enable
+  }
+  set depth [buffer_tree scan_en $scan_enable_buffer $scan_fanout]
+  flow::say "scan_en tree of $depth levels"
+  buffer_tree scan_mode $scan_enable_buffer $scan_fanout
+  for {set chain 0} {$chain < $count} {incr chain} {
+    buffer_tree scan_in\[[expr {$first + $chain}]\] $scan_enable_buffer $scan_fanout
+  }
+}
+
+# Check the chains
+# Each chain is walked from its scan input through buffers, latches and its output gate. It must pass every
+# flop once, and no net on the way may lead on to two chain cells.
+proc check_chains {chains flops first} {
+  global scan_flop scan_lockup_latch scan_enable_buffer scan_out_gate scan_port_buffer
+  set block [ord::get_db_block]
+  set seen [dict create]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set bit [expr {$first + $chain}]
+    set net [[$block findBTerm scan_in\[$bit\]] getNet]
+    set count 0
+    while {![llength [$net getBTerms]] || $count == 0} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$master eq $scan_flop && $pin eq "SCD"} {
+          lappend next [[$inst findITerm Q] getNet]
+          dict incr seen $name
+          incr count
+        } elseif {$master eq $scan_lockup_latch && $pin eq "D" && [string match scan_lockup_* $name]} {
+          lappend next [[$inst findITerm Q] getNet]
+        } elseif {$master eq $scan_enable_buffer && $pin eq "A" && [string match scan_in* $name]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {$master eq $scan_out_gate && $pin eq "B" && [string match scan_out_gate_* $name]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {$master eq $scan_port_buffer && $pin eq "A" && [string match scan_out_buffer_* $name]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+      if {[llength $next] != 1 || $count > [llength $flops]} {
+        error "chain $bit breaks or branches at net [$net getName] after $count flops"
+      }
+      set net [lindex $next 0]
+    }
+    if {[[lindex [$net getBTerms] 0] getName] ne "scan_out\[$bit\]"} {
+      error "chain $bit ends at [[lindex [$net getBTerms] 0] getName]"
+    }
+    if {$count != [llength [lindex $chains $chain]]} {
+      error "chain $bit passes $count flops, not [llength [lindex $chains $chain]]"
+    }
+  }
+  if {[dict size $seen] != [llength $flops]} {
+    error "the chains pass [dict size $seen] of [llength $flops] flops"
+  }
+  flow::say "[llength $flops] flops on [llength $chains] chains"
+}

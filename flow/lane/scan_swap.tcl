@@ -1,12 +1,4 @@
-# Scan flop swap
+# Lane scan flop swap
 
-source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] .. common scan.tcl]
-
-open_stage
-
-swap_scan_flops $scan_flop $scan_flop_sources
-require_scan_registers $scan_flop $clock_gate_cell
-
-save_stage
+source [file join [file dirname [info script]] .. common scan_swap.tcl]

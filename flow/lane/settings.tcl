@@ -40,11 +40,14 @@ set clock_gate_cell sg13g2_slgcp_1
 set scan_flop sg13g2_sdfrbp_1
 set scan_flop_sources {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set scan_chains 4
+set scan_first_chain 0
 set scan_lockup_latch sg13g2_dllrq_1
 set scan_tie_high sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
 set scan_enable_buffer sg13g2_buf_4
 set scan_port_buffer sg13g2_buf_2
+set scan_tie_suffix high
+set scan_lockup_suffix q
 set scan_fanout 8
 
 # The first stage of every synchronizer wrapper is the register stage1. A chain must not end there, because

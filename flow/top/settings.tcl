@@ -114,6 +114,12 @@ set scan_lockup_latch sg13g2_dllrq_1
 set scan_tie_high sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
 set scan_enable_buffer sg13g2_buf_4
+set scan_tie_suffix out
+set scan_lockup_suffix out
+
+# The scan output gates drive their ports directly, and the repair on the routed wires gives each of these
+# ports a buffer of its own.
+set scan_port_buffer {}
 set scan_fanout 8
 set scan_band_height 40.0
 
