@@ -97,9 +97,9 @@ $(eval $(call lane_stage,floorplan,$(LANE_DIR)/synth.v,$(LANE_DIR)/floorplan.odb
 $(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb,flow/common/floorplan.tcl))
 $(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb,flow/common/scan_swap.tcl flow/common/scan.tcl))
 $(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb,flow/common/floorplan.tcl))
-$(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb))
+$(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb,flow/common/place.tcl))
 $(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl))
-$(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb,flow/common/place.tcl))
+$(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb,flow/common/detail_place.tcl flow/common/place.tcl flow/common/floorplan.tcl))
 $(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 LANE_CORNER_SCRIPTS := flow/lane/corners.tcl flow/common/corners.tcl
 $(eval $(call lane_stage,clock_tree,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/clock_tree.odb,$(LANE_CORNER_SCRIPTS)))

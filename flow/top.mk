@@ -158,10 +158,10 @@ $(eval $(call top_stage,macro,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/macro.odb,flow
 $(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb,flow/common/scan_swap.tcl flow/common/scan.tcl))
 $(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb,flow/common/floorplan.tcl))
-$(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb))
+$(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb,flow/common/place.tcl))
 $(eval $(call top_stage,pipelines,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/pipelines.odb))
 $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb,flow/common/scan.tcl))
-$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb,flow/common/place.tcl))
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb,flow/common/detail_place.tcl flow/common/place.tcl flow/common/floorplan.tcl))
 $(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 
 # Clock tree, repair, routing and final views

@@ -11,6 +11,70 @@ proc open_netlist {} {
   set_dont_use $::place_dont_use
 }
 
+# Measure the cells
+# Flops of the listed masters are counted at the size of the scan flop that replaces them after the
+# floorplan. Blocks are counted apart, by master.
+proc cell_areas {scan_flop flop_sources} {
+  set scan_master [[ord::get_db] findMaster $scan_flop]
+  set scan_area [expr {[flow::microns [$scan_master getWidth]] * [flow::microns [$scan_master getHeight]]}]
+  set cells 0
+  set flops 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      dict incr macros [$master getName]
+      continue
+    }
+    if {[$master getName] in $flop_sources} {
+      set area $scan_area
+      incr flops
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+  return [dict create cells $cells flops $flops cell_area $cell_area macro_area $macro_area macros $macros]
+}
+
+# Find the core site
+proc core_site {name} {
+  set site NULL
+  foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $name] ne "NULL"} {
+      set site [$lib findSite $name]
+    }
+  }
+  if {$site eq "NULL"} {
+    error "no library holds the site $name"
+  }
+  return $site
+}
+
+# Make routing tracks
+# Every signal layer up to the top layer gets the cell grid in both directions: the site width across and the
+# Metal1 pitch along the rows. The kit's own pitches miss the cell pins and slow the router, and the layers
+# above keep them.
+proc make_cell_grid_tracks {site top_layer} {
+  set tech [[ord::get_db] getTech]
+  set track_x [flow::microns [$site getWidth]]
+  set track_y [flow::microns [[$tech findLayer Metal1] getPitch]]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getRoutingLevel] <= $top_level} {
+      make_tracks [$layer getName] -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+    } else {
+      make_tracks [$layer getName]
+    }
+  }
+}
+
 # List the macros
 proc block_macros {} {
   set macros {}
@@ -52,6 +116,17 @@ proc macro_faults {macros} {
     }
   }
   return $faults
+}
+
+# Check macro placement
+# The level's own faults, such as pins that face the wrong way, are added to those of every macro.
+proc require_legal_macros {faults} {
+  set macros [block_macros]
+  incr faults [macro_faults $macros]
+  if {$faults} {
+    error "$faults macro placement faults"
+  }
+  flow::say "[llength $macros] macros placed legally"
 }
 
 # Connect supplies

@@ -6,41 +6,16 @@ source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_netlist
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
 # Measure the netlist
-# Flops are counted at the size of the scan flop that replaces them after the floorplan.
-set scan_master [$db findMaster $scan_flop]
-set scan_area [expr {[flow::microns [$scan_master getWidth]] * [flow::microns [$scan_master getHeight]]}]
-set logic_area 0.0
-set macro_area 0.0
-set cell_count 0
-set flop_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[$master getName] in $scan_flop_sources} {
-    set area $scan_area
-    incr flop_count
-  }
-  set logic_area [expr {$logic_area + $area}]
-  incr cell_count
-}
+set area [cell_areas $scan_flop $scan_flop_sources]
+set logic_area [dict get $area cell_area]
+set macro_area [dict get $area macro_area]
 flow::say [format "%d cells with %d flops, cell area %.0f um2 with scan flops, macro area %.0f um2" \
-  $cell_count $flop_count $logic_area $macro_area]
+  [dict get $area cells] [dict get $area flops] $logic_area $macro_area]
 
 # Size the core
 set site_name CoreSite
-foreach lib [$db getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} {
-    set site [$lib findSite $site_name]
-  }
-}
+set site [core_site $site_name]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
@@ -63,21 +38,7 @@ flow::say [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" 
   [expr {100.0 * ($logic_area + $macro_area) / ([flow::microns $core_width] * [flow::microns $core_height])}]]
 
 # Make routing tracks
-# Every signal layer gets the cell grid in both directions: the site width across and the Metal1 pitch along
-# the rows. The kit's own pitches miss the cell pins and slow the router.
-set tech [$db getTech]
-set track_x [flow::microns $site_width]
-set track_y [flow::microns [[$tech findLayer Metal1] getPitch]]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
-  }
-  if {[$layer getRoutingLevel] <= [[$tech findLayer $route_layer_top] getRoutingLevel]} {
-    make_tracks [$layer getName] -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
-  } else {
-    make_tracks [$layer getName]
-  }
-}
+make_cell_grid_tracks $site $route_layer_top
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
 # Gather pins by edge
@@ -105,6 +66,7 @@ if {[llength $missing]} {
 
 # Constrain pins to their edges
 # Control pins take a window at the middle of the south edge, where the top delivers the lane clock.
+set tech [[ord::get_db] getTech]
 set pin_pitch [flow::microns [[$tech findLayer [lindex $pin_layer_vertical 0]] getPitch]]
 set die_x [flow::microns $die_width]
 set window [expr {[llength $middle] * $control_pin_tracks * $pin_pitch}]

@@ -55,11 +55,8 @@ set screen [odb::dbBlockage_create $block [expr {[$box xMax] + [flow::dbu $sram_
 $screen setMaxDensity $sram_corner_screen_density
 flow::say [format "cells held to %d%% over %.0f um east of the SRAM's south end" $sram_corner_screen_density $sram_corner_screen_width]
 
-# Check macro placement
-set macros [block_macros]
-set faults [macro_faults $macros]
-
 # Check the pin edge
+set faults 0
 set edge [[$sram getBBox] xMax]
 set astray 0
 foreach iterm [$sram getITerms] {
@@ -72,9 +69,6 @@ if {$astray} {
   incr faults
 }
 
-if {$faults} {
-  error "$faults macro placement faults"
-}
-flow::say "[llength $macros] macros placed legally"
+require_legal_macros $faults
 
 save_stage

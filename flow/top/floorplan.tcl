@@ -6,32 +6,11 @@ source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_netlist
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
 # Count the top's own cells
-# Flops are counted at the size of the scan flop that replaces them after the floorplan.
-set scan_master [$db findMaster $scan_flop]
-set scan_area [expr {[flow::microns [$scan_master getWidth]] * [flow::microns [$scan_master getHeight]]}]
-set cell_count 0
-set flop_count 0
-set cell_area 0.0
-set macros [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict incr macros [$master getName]
-    continue
-  }
-  incr cell_count
-  if {[$master getName] in $scan_flop_sources} {
-    incr flop_count
-    set cell_area [expr {$cell_area + $scan_area}]
-  } else {
-    set cell_area [expr {$cell_area + [flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
-  }
-}
-flow::say [format "%d cells of the top with %d flops, cell area %.0f um2 with scan flops" $cell_count $flop_count $cell_area]
+set area [cell_areas $scan_flop $scan_flop_sources]
+set macros [dict get $area macros]
+flow::say [format "%d cells of the top with %d flops, cell area %.0f um2 with scan flops" \
+  [dict get $area cells] [dict get $area flops] [dict get $area cell_area]]
 dict for {name count} $macros {
   flow::say "$count instances of $name"
 }
@@ -45,6 +24,7 @@ if {[dict get $macros $lane_master] != $lane_count} {
 }
 
 # Measure the blocks
+set db [ord::get_db]
 set lane [$db findMaster $lane_master]
 set lane_width [flow::microns [$lane getWidth]]
 set lane_height [flow::microns [$lane getHeight]]
@@ -58,11 +38,7 @@ if {$lane_channel > $lane_channel_limit} {
 
 # Find the site
 set site_name CoreSite
-foreach lib [$db getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} {
-    set site [$lib findSite $site_name]
-  }
-}
+set site [core_site $site_name]
 set site_width [flow::microns [$site getWidth]]
 set row_height [flow::microns [$site getHeight]]
 
@@ -95,22 +71,9 @@ flow::say [format "core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2)" \
   $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
 # Make routing tracks
-# Metal1 to Metal5 get the cell grid in both directions, as in the lane, so that the lane's pins, which lie
-# on that grid, meet the top's tracks. The two top metals keep the kit's pitch.
-set tech [$db getTech]
-set track_x $site_width
-set track_y [flow::microns [[$tech findLayer Metal1] getPitch]]
-set cell_grid_level [[$tech findLayer $cell_grid_layer_top] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
-  }
-  if {[$layer getRoutingLevel] <= $cell_grid_level} {
-    make_tracks [$layer getName] -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
-  } else {
-    make_tracks [$layer getName]
-  }
-}
+# Metal1 to Metal5 get the cell grid, as in the lane, so that the lane's pins, which lie on that grid, meet
+# the top's tracks. The two top metals keep the kit's pitch.
+make_cell_grid_tracks $site $cell_grid_layer_top
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
 save_stage

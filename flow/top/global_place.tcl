@@ -2,23 +2,12 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common place.tcl]
 
 open_stage
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
-# Buffer the ports
-# Ports under case analysis (scan_en, scan_mode, scan_in) are left alone here and get their trees at scan
-# stitching.
-buffer_ports
-
-# Give every tie load its own tie cell
-# Flops without a reset have RESET_B tied high. Timing-driven placement built buffer trees on the shared
-# ties of the register port and bank, and since constant nets are not timed, no repair saw their 0.98 ns
-# slew at the slow corner.
-foreach {cell port} $tie_cells {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation $tie_separation $library/$cell/$port
-}
+buffer_ports_and_ties $tie_cells $tie_separation
 
 # Keep the lane input buffers in the north strip
 # Each lane input is buffered right above its lane pin. The placer's density bins there are nearly filled
@@ -322,9 +311,6 @@ foreach region [$block getRegions] {
 }
 flow::say "fences lifted after global placement: [join $fences {, }]"
 
-# Report placement timing
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
+report_placed_timing
 
 save_stage

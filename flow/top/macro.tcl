@@ -94,12 +94,9 @@ foreach inst $lanes {
 # Keep cells off the block edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Check macro placement
-set macros [block_macros]
-set faults [macro_faults $macros]
-
 # Check that the SRAM pins face the bank channel
 # Set A must have every signal pin on its south edge and set B on its north edge.
+set faults 0
 dict for {set columns} $banks {
   dict for {column inst} $columns {
     set box [$inst getBBox]
@@ -146,9 +143,6 @@ flow::say [format "clock channel %.2f um, bank channel %.2f um, south strip %.2f
   [flow::microns [expr {[[[dict get $banks a 0] getBBox] xMin] - [$core xMin]}]] \
   [flow::microns [expr {[$core xMax] - [[[dict get $banks a [expr {$bank_columns - 1}]] getBBox] xMax]}]]]
 
-if {$faults} {
-  error "$faults macro placement faults"
-}
-flow::say "[llength $macros] macros placed legally"
+require_legal_macros $faults
 
 save_stage
