@@ -13,7 +13,7 @@ ECO_PREFIX := eco_sysref
 ECO_SOURCE ?= eco-sysref-source
 ECO_RTL_DIR ?= $(BUILD)/eco/$(ECO_NAME)/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
-ECO_SCRIPTS := flow/eco/common.tcl flow/eco/settings.tcl flow/common/stage.tcl flow/top/settings.tcl flow/top/corners.tcl flow/common/corners.tcl \
+ECO_SCRIPTS := flow/eco/common.tcl flow/common/routed.tcl flow/eco/settings.tcl flow/common/stage.tcl flow/top/settings.tcl flow/top/corners.tcl flow/common/corners.tcl \
   flow/common/scan.tcl tools/top_hooks.tcl
 ECO_VIEWS = $(ECO_LANE_LEF) $(ECO_LANE_SLOW_LIB) $(ECO_LANE_FAST_LIB) $(TOP_SDC) constraints/lsync_top.shift.sdc \
   constraints/lsync_common.sdc

@@ -170,7 +170,7 @@ $(eval $(call top_stage,clock_tree,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/clock_
 $(eval $(call top_stage,shift_hold,$(TOP_DIR)/clock_tree.odb,$(TOP_DIR)/shift_hold.odb,flow/common/shift_hold.tcl))
 $(eval $(call top_stage,global_route,$(TOP_DIR)/shift_hold.odb,$(TOP_DIR)/global_route.odb))
 $(eval $(call top_stage,detail_route,$(TOP_DIR)/global_route.odb,$(TOP_DIR)/detail_route.odb))
-$(eval $(call top_stage,eco,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/eco.odb))
+$(eval $(call top_stage,eco,$(TOP_DIR)/detail_route.odb,$(TOP_DIR)/eco.odb,flow/common/routed.tcl))
 $(eval $(call top_stage,final,$(TOP_DIR)/eco.odb,$(TOP_DIR)/final.odb))
 
 # GDS merge

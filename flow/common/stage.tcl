@@ -162,3 +162,11 @@ proc legalize_and_connect {} {
   global_connect
   require_supplies
 }
+
+# Count router violations
+proc route_violations {file} {
+  set channel [open $file]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}

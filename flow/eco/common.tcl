@@ -1,5 +1,7 @@
 # ECO stage helpers
 
+source [file join [file dirname [info script]] .. common routed.tcl]
+
 namespace eval eco {
   variable start_cells [dict create]
 }
@@ -224,22 +226,7 @@ proc eco::distance {a b} {
 # Hold the start cells in place
 # Only the cells that the ECO adds or resizes move when they are legalized.
 proc eco::legalize {} {
-  set block [ord::get_db_block]
-  set locked 0
-  foreach inst [$block getInsts] {
-    if {[eco::is_start $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      incr locked
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[eco::is_start $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  flow::say "legalized with $locked start cells locked"
+  legalize_locked [lmap inst [[ord::get_db_block] getInsts] {expr {[eco::is_start $inst] ? $inst : [continue]}}]
 }
 
 # Keep the nets to route again
@@ -286,44 +273,9 @@ proc eco::unroute {names} {
   return $count
 }
 
-# Open both modes at both corners
-# The func constraints go into a mode named first, because the first mode named replaces the default one.
-# The shift mode gets its scenes before its constraints, whose port budgets measure the clock tree of the
-# mode that is current when they are read.
-proc eco::open_modes {} {
-  load_corners
-  read_db [flow::env FLOW_INPUT]
-  set ::clock_tree_built 1
-  set_mode func
-  read_constraints [flow::env FLOW_SDC]
-  set_mode shift
-  define_scene shift_slow -mode shift -liberty [flow::env SLOW_LIBS]
-  define_scene shift_fast -mode shift -liberty [flow::env FAST_LIBS]
-  read_constraints [flow::env SHIFT_SDC]
-  set_mode func
-  load_parasitic_model
-  set_dont_use $::place_dont_use
-  set_routing_layers -signal $::route_layer_bottom-$::route_layer_top
-  flow::say "opened [flow::env FLOW_INPUT] in both modes at both corners"
-}
-
-proc eco::extract {} {
-  extract_parasitics -for_timing -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
-}
-
-proc eco::report_scenes {label file} {
-  set channel [open [report_path $file] w]
-  foreach scene {slow fast shift_slow shift_fast} {
-    set line [format "%-10s setup %s hold %s" $scene [worst_slack $scene max] [worst_slack $scene min]]
-    puts $channel $line
-    flow::say "$label $line"
-  }
-  close $channel
-}
-
 # Route the changed nets
 # The incremental global route takes the nets whose pins change after it starts, so each listed net has one
-# pin taken off and put back. Antennas are repaired on the new wires as in the release flow.
+# pin taken off and put back.
 proc eco::route {names} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -345,31 +297,11 @@ proc eco::route {names} {
   global_route -end_incremental -allow_congestion
   flow::say "$routed changed nets given new global routes"
 
-  set route_options {}
-  if {[llength [info commands hook_route_options]]} {
-    set route_options [hook_route_options $::route_time_limit]
-  }
-  detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-  flow::say "router violations: [eco::route_violations]"
-  set antenna_nets [check_antennas -report_file [report_path eco_antenna.rpt]]
-  flow::say "$antenna_nets nets break antenna rules"
-  if {$antenna_nets > 0} {
-    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
-    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-    flow::say "router violations after the antenna repair: [eco::route_violations]"
-    flow::say "[check_antennas -report_file [report_path eco_antenna.rpt]] nets break antenna rules after the antenna repair"
-  }
+  route_changed_nets
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       eco::log added $inst "antenna repair on a rerouted net"
     }
   }
   return $routed
-}
-
-proc eco::route_violations {} {
-  set channel [open [report_path eco_drc.rpt]]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
 }

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. top corners.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-eco::open_modes
+open_modes
 eco::read_start_cells [flow::env ECO_START_CELLS]
 eco::clear_log
 set block [ord::get_db_block]
@@ -31,8 +31,8 @@ file rename -force $base.odb.part $base.odb
 flow::say "wrote $base.def, $base.v, $base.sdc and $base.odb"
 
 # Time the extracted layout
-eco::extract
-eco::report_scenes "final" eco_final_slack.rpt
+extract_routed
+report_scenes "final" eco_final_slack.rpt
 report_clock_budget [report_path final_clock.rpt]
 report_corner_slack [report_path final_slack.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path final_electrical.rpt]

@@ -8,9 +8,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 # Time the start database
-eco::open_modes
-eco::extract
-eco::report_scenes "start" eco_start_slack.rpt
+open_modes
+extract_routed
+report_scenes "start" eco_start_slack.rpt
 
 set block [ord::get_db_block]
 eco::write_start_cells [flow::env ECO_START_CELLS]

@@ -9,14 +9,14 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
-eco::open_modes
+open_modes
 eco::read_start_cells [flow::env ECO_START_CELLS]
 eco::clear_log
 eco::clear_touched
 set block [ord::get_db_block]
 
-eco::extract
-eco::report_scenes "routed" eco_routed_slack.rpt
+extract_routed
+report_scenes "routed" eco_routed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical_before.rpt]
 
 # Hold the start design
@@ -108,17 +108,6 @@ proc log_repair {before reason} {
   }
 }
 
-# Repair design rules
-# Scan nets are constant under the modes' case analysis, while sign-off measures their slew, so the func
-# mode drops that case analysis while design rules are repaired.
-proc repair_rules {} {
-  set scan_ports [get_ports {scan_mode scan_en scan_in*}]
-  set_mode func
-  unset_case_analysis $scan_ports
-  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
-  set_case_analysis 0 $scan_ports
-}
-
 # Repair, legalize and route again
 # Nets whose pins changed lose their wires and are routed again, as are the nets of every moved cell.
 proc repair_round {label} {
@@ -179,7 +168,7 @@ proc repair_round {label} {
   eco::add_touched $changed
   flow::say "$label: [llength $changed] nets changed, [eco::unroute $changed] of them lose their wires"
   eco::route $changed
-  eco::extract
+  extract_routed
 }
 
 # Repair until the new logic meets its targets
@@ -206,7 +195,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
 }
 
-eco::report_scenes "repaired" eco_repaired_slack.rpt
+report_scenes "repaired" eco_repaired_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical.rpt]
 
 save_stage

@@ -8,13 +8,6 @@ open_corners [flow::env FLOW_SDC] 1
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 set_routing_layers -clock $clock_layer_bottom-$route_layer_top
 
-proc route_violations {file} {
-  set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
 # Route
 # A call that leaves violations is followed by another, which goes on from its wires. The SRAM's middle
 # pins (addresses, BIST ties and clock) are the last to close. The router cures antennas only once the

@@ -20,13 +20,7 @@ if {[llength [info commands hook_route_options]]} {
 }
 detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_stop_file [report_path stop_route] {*}$route_options
 
-proc route_violations {} {
-  set channel [open [report_path route_drc.rpt]]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-flow::say "router violations after detailed routing: [route_violations]"
+flow::say "router violations after detailed routing: [route_violations [report_path route_drc.rpt]]"
 
 # Repair antennas on the routed wires
 # The router cures antennas only on a clean route, so the nets left over the ratio get diodes here and
@@ -40,7 +34,7 @@ if {$antenna_nets > 0} {
     set route_options [hook_route_options $antenna_route_time_limit]
   }
   detailed_route -output_drc [report_path route_drc.rpt] -verbose 1 -droute_stop_file [report_path stop_route] {*}$route_options
-  flow::say "router violations after the antenna repair: [route_violations]"
+  flow::say "router violations after the antenna repair: [route_violations [report_path route_drc.rpt]]"
   set antenna_nets [check_antennas -report_file [report_path antenna_route.rpt]]
   flow::say "$antenna_nets nets break antenna rules after the antenna repair"
 }

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common routed.tcl]
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -10,36 +11,10 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # Open both modes at both corners
 # The routed clk_dev tree moves against clk_mgmt, so shift hold is repaired here on the extracted wires,
 # with func setup and hold in view of the same repair.
-# The func constraints go into a mode named first, because the first mode named replaces the default one
-# and drops what it holds. The shift mode gets its scenes before its constraints, whose port budgets measure
-# the clock tree of the mode that is current when they are read.
-load_corners
-read_db [flow::env FLOW_INPUT]
-set ::clock_tree_built 1
-set_mode func
-read_constraints [flow::env FLOW_SDC]
-set_mode shift
-define_scene shift_slow -mode shift -liberty [flow::env SLOW_LIBS]
-define_scene shift_fast -mode shift -liberty [flow::env FAST_LIBS]
-read_constraints [flow::env SHIFT_SDC]
-set_mode func
-load_parasitic_model
-set_dont_use $::place_dont_use
-set_routing_layers -signal $route_layer_bottom-$route_layer_top
-set scenes {slow fast shift_slow shift_fast}
+open_modes
 
-proc extract {} {
-  extract_parasitics -for_timing -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
-}
-
-proc report_scenes {label} {
-  foreach scene $::scenes {
-    flow::say "$label $scene: setup [worst_slack $scene max], hold [worst_slack $scene min]"
-  }
-}
-
-extract
-report_scenes "routed"
+extract_routed
+report_scenes "routed" eco_routed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical_before.rpt]
 
 # Hold the routed cells in place
@@ -100,17 +75,6 @@ set arrivals [lane_arrivals]
 flow::say [format "lane clock pins %s ns at slow after the leaves were sized, spread %.3f ns" \
   [join [lmap value $arrivals {format %.3f $value}] " "] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
-# Repair design rules
-# Scan nets are constant under the modes' case analysis, so the timer leaves their slew unrepaired, while
-# sign-off measures it. The func mode drops that case analysis while design rules are repaired.
-proc repair_rules {} {
-  set scan_ports [get_ports {scan_mode scan_en scan_in*}]
-  set_mode func
-  unset_case_analysis $scan_ports
-  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
-  set_case_analysis 0 $scan_ports
-}
-
 # Buffer bare ports
 # Setup repair may take out a port's buffer, and the scan output gates and two lane scan outputs drive
 # their ports directly. Clock ports keep their roots.
@@ -157,28 +121,16 @@ set port_buffers 0
 # Legalize and reroute what changed
 # Every net of a new, resized or moved cell loses its wires and is routed again, and antennas are repaired
 # on the new wires.
-proc route_violations {} {
-  set channel [open [report_path eco_drc.rpt]]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
 proc reroute {placed before} {
   set block [ord::get_db_block]
+  set unchanged {}
   foreach name $placed {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
+  legalize_locked $unchanged
 
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -201,21 +153,7 @@ proc reroute {placed before} {
   }
   flow::say "[dict size $touched] nets of new or changed cells to route again"
   global_route -end_incremental -allow_congestion
-  set route_options {}
-  if {[llength [info commands hook_route_options]]} {
-    set route_options [hook_route_options $::route_time_limit]
-  }
-  detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-  flow::say "router violations after the repair: [route_violations]"
-
-  set antenna_nets [check_antennas -report_file [report_path eco_antenna.rpt]]
-  flow::say "$antenna_nets nets break antenna rules after the repair"
-  if {$antenna_nets > 0} {
-    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
-    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1 {*}$route_options
-    flow::say "router violations after the antenna repair: [route_violations]"
-    flow::say "[check_antennas -report_file [report_path eco_antenna.rpt]] nets break antenna rules after the antenna repair"
-  }
+  route_changed_nets
 }
 
 # Repair on the extracted wires
@@ -228,7 +166,7 @@ reroute $placed $before
 # Repair design rules again on the new wires
 # The first round's buffers and rerouted nets are measured once more, and what still breaks a limit is
 # repaired and routed again.
-extract
+extract_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical_first.rpt]
 lassign [snapshot] placed before
 global_route -start_incremental
@@ -242,8 +180,8 @@ global_connect
 require_supplies
 check_placement -verbose
 
-extract
-report_scenes "repaired"
+extract_routed
+report_scenes "repaired" eco_repaired_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path eco_electrical.rpt]
 
 save_stage
