@@ -209,7 +209,7 @@ handoff-check-bad:
 # The table goes into the section Clocks and insertion, from the insertion that make handoff-check measured
 # on both levels. HANDOFF_RUN names the run that built the databases (HANDOFF_RUN=009).
 HANDOFF_RUN ?=
-HANDOFF_TABLE_GENERATOR := flow/handoff.mk flow/handoff_timing.tcl flow/handoff_table.py
+HANDOFF_TABLE_GENERATOR := flow/handoff.mk flow/handoff_timing.tcl scripts/annotation.tcl flow/handoff_table.py
 .PHONY: handoff-table
 handoff-table:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run of the databases, for example HANDOFF_RUN=009"; exit 1; }

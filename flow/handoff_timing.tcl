@@ -1,6 +1,7 @@
 # Hand-off timing read-back
 
 source [file join [file dirname [info script]] common stage.tcl]
+source [file join [file dirname [info script]] .. scripts annotation.tcl]
 
 set top [flow::env FLOW_TOP]
 set mode [flow::env HANDOFF_MODE]
@@ -18,42 +19,7 @@ read_constraints [flow::env HANDOFF_SDC]
 flow::say "loaded $top for $mode at $corner"
 
 # Check the annotation
-# Every driver with a load must have its extracted wire, or the figures would rest on zero wires. Outputs
-# that drive nothing, such as unused inverted flop outputs, have no wire to annotate.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  error "no count of unannotated drivers in the annotation report"
-}
-set unannotated {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    error "the annotation report names $name, which is no pin of $top"
-  }
-  if {[$pin net] eq "NULL"} {
-    continue
-  }
-  set loads 0
-  set others [$pin connected_pin_iterator]
-  while {[$others has_next]} {
-    set other [$others next]
-    if {[$other is_load] || [$other is_top_level_port]} {
-      incr loads
-    }
-  }
-  $others finish
-  if {$loads} {
-    lappend unannotated $name
-  }
-}
-if {[llength $unannotated]} {
-  puts [join [lrange $unannotated 0 19] \n]
-  error "[llength $unannotated] loaded drivers have no parasitics in [flow::env HANDOFF_SPEF]"
-}
+require_annotated [flow::env HANDOFF_SPEF]
 flow::say "every loaded driver has its parasitics"
 
 # Find the worst slack of each check

@@ -1,44 +1,11 @@
 # Shared loading of the lane view checks
 
 source [file join [file dirname [info script]] flat_timing.load.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 
 # Check that every loaded driver has its wire
-# Unused flop outputs, unused SRAM outputs and unconnected input ports have no wire to annotate.
 proc check_annotation {spef} {
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    error "no count of unannotated drivers after reading $spef"
-  }
-  set bare {}
-  foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-      error "the annotation report names $name, which is no pin of the design"
-    }
-    if {[$pin net] eq "NULL"} {
-      continue
-    }
-    set loads 0
-    set others [$pin connected_pin_iterator]
-    while {[$others has_next]} {
-      set other [$others next]
-      if {$other ne $pin && ([$other is_load] || [$other is_top_level_port])} {
-        incr loads
-      }
-    }
-    $others finish
-    if {$loads} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    puts [join [lrange $bare 0 19] \n]
-    error "[llength $bare] loaded drivers have no parasitics in $spef"
-  }
+  require_annotated $spef
   say "read $spef, every loaded driver annotated"
 }
 
