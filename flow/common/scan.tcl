@@ -45,30 +45,6 @@ proc require_scan_registers {scan_flop clock_gate} {
   }
 }
 
-# Look up cells and nets
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Add scan cells and nets
 set added_cells {}
 proc add_cell {master_name name location} {
@@ -295,32 +271,34 @@ proc trees_by_size {trees} {
   return [lmap size [lsort -integer -decreasing -index 0 $sizes] {dict get $trees [lindex $size 1]}]
 }
 
-# Keep synchronizers off the chain ends
-proc keep_synchronizers_off_ends {chains patterns} {
-  return [lmap chain $chains {
+# Stitch, buffer and check the chains
+# Chain c runs from scan_in to scan_out at bit scan_first_chain + c.
+proc stitch_chains {chains flops} {
+  global scan_first_chain scan_synchronizer_inputs scan_out_gate scan_port_buffer scan_tie_suffix \
+    scan_lockup_suffix scan_enable_buffer scan_fanout scan_flop scan_lockup_latch
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+
+  # Keep synchronizers off the chain ends
+  set chains [lmap chain $chains {
     set spot [expr {[llength $chain] - 1}]
-    while {$spot > 0 && [is_synchronizer_input [lindex $chain $spot] $patterns]} {
+    while {$spot > 0 && [is_synchronizer_input [lindex $chain $spot] $scan_synchronizer_inputs]} {
       incr spot -1
     }
     concat [lreplace $chain $spot $spot] [list [lindex $chain $spot]]
   }]
-}
 
-# Stitch the chains
-# Chain c runs from scan_in to scan_out at bit first + c. Its output reaches the port only in scan mode, so
-# the port is constant in func. Where the level names a port buffer, the gate drives the port through it,
-# because the gate is logic and a switching port needs a buffer of its own.
-proc stitch_chains {chains first} {
-  global scan_out_gate scan_port_buffer scan_tie_suffix scan_lockup_suffix
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  # Link each chain
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set bit [expr {$first + $chain}]
+    set bit [expr {$scan_first_chain + $chain}]
     set members [lindex $chains $chain]
     [[lindex $members 0] findITerm SCD] connect [scan_port_net scan_in\[$bit\]]
     link_chain $members $scan_tie_suffix $scan_lockup_suffix
 
     # Gate the scan output
+    # The chain output reaches the port only in scan mode, so the port is constant in func. Where the level
+    # names a port buffer, the gate drives the port through it, because the gate is logic and a switching
+    # port needs a buffer of its own.
     set port [$block findBTerm scan_out\[$bit\]]
     set port_net [$port getNet]
     set old_driver [driver_of $port_net]
@@ -346,33 +324,26 @@ proc stitch_chains {chains first} {
     flow::say "chain $bit: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
   flow::say "$::lockups lockup latches"
-}
 
-# Buffer the test inputs
-# The scan enables join scan_en only now, so that placement has not buffered that net on its own.
-proc buffer_scan_inputs {flops first count} {
-  global scan_enable_buffer scan_fanout
-  set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+  # Buffer the test inputs
+  # The scan enables join scan_en only now, so that placement has not buffered that net on its own.
+  set enable [[$block findBTerm scan_en] getNet]
   foreach flop $flops {
     [$flop findITerm SCE] connect $enable
   }
   set depth [buffer_tree scan_en $scan_enable_buffer $scan_fanout]
   flow::say "scan_en tree of $depth levels"
   buffer_tree scan_mode $scan_enable_buffer $scan_fanout
-  for {set chain 0} {$chain < $count} {incr chain} {
-    buffer_tree scan_in\[[expr {$first + $chain}]\] $scan_enable_buffer $scan_fanout
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    buffer_tree scan_in\[[expr {$scan_first_chain + $chain}]\] $scan_enable_buffer $scan_fanout
   }
-}
 
-# Check the chains
-# Each chain is walked from its scan input through buffers, latches and its output gate. It must pass every
-# flop once, and no net on the way may lead on to two chain cells.
-proc check_chains {chains flops first} {
-  global scan_flop scan_lockup_latch scan_enable_buffer scan_out_gate scan_port_buffer
-  set block [ord::get_db_block]
+  # Check the chains
+  # Each chain is walked from its scan input through buffers, latches and its output gate. It must pass
+  # every flop once, and no net on the way may lead on to two chain cells.
   set seen [dict create]
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set bit [expr {$first + $chain}]
+    set bit [expr {$scan_first_chain + $chain}]
     set net [[$block findBTerm scan_in\[$bit\]] getNet]
     set count 0
     while {![llength [$net getBTerms]] || $count == 0} {

@@ -115,6 +115,30 @@ proc save_stage {args} {
   flow::say "saved $base.odb after [expr {[clock seconds] - $::flow::started}] s"
 }
 
+# Look up cells and nets
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -113,22 +113,13 @@ proc eco::is_inverter {inst} {
   return [regexp {^sg13g2_inv_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-proc eco::driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc eco::input_net {inst} {
   return [[$inst findITerm A] getNet]
 }
 
 proc eco::root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [eco::driver $net]
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       return $net
     }
@@ -138,7 +129,7 @@ proc eco::root {net} {
       continue
     }
     if {[eco::is_inverter $inst]} {
-      set inner [eco::driver [eco::input_net $inst]]
+      set inner [driver_of [eco::input_net $inst]]
       if {$inner ne "NULL" && [eco::is_inverter [$inner getInst]]} {
         set net [eco::input_net [$inner getInst]]
         continue
@@ -179,9 +170,9 @@ proc eco::buffer_class {net} {
 # Pick the copy of a net nearest to a point
 # Ports count from their pin, other nets from their driver.
 proc eco::net_point {net} {
-  set driver [eco::driver $net]
+  set driver [driver_of $net]
   if {$driver ne "NULL"} {
-    return [eco::center [$driver getInst]]
+    return [center [$driver getInst]]
   }
   set bterm [lindex [$net getBTerms] 0]
   if {$bterm ne ""} {
@@ -201,7 +192,7 @@ proc eco::nearest_copy {net point} {
     if {$place eq ""} {
       continue
     }
-    set driver [eco::driver $candidate]
+    set driver [driver_of $candidate]
     if {$driver ne "NULL" && [info exists ::eco_removing] && [dict exists $::eco_removing [[$driver getInst] getName]]} {
       continue
     }
@@ -212,11 +203,6 @@ proc eco::nearest_copy {net point} {
     }
   }
   return $best
-}
-
-proc eco::center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc eco::distance {a b} {

@@ -164,7 +164,7 @@ foreach entry $eco_cells {
 set changed_registers [dict create]
 foreach entry $eco_reconnect {
   lassign $entry name pin reference
-  dict set changed_registers $name [eco::center [$block findInst $name]]
+  dict set changed_registers $name [center [$block findInst $name]]
   lassign $reference kind net
   if {$kind eq "new"} {
     dict lappend readers $net $name
@@ -225,7 +225,7 @@ dict for {bus members} $buses {
     set place [middle [lmap target $targets {dict get $changed_registers $target}]]
   } else {
     set peers [lsort -unique [concat {*}[lmap member $members {lindex [dict get $entries $member] 4}]]]
-    set place [middle [lmap peer $peers {eco::center [$block findInst $peer]}]]
+    set place [middle [lmap peer $peers {center [$block findInst $peer]}]]
   }
   dict set bus_places $bus $place
   foreach member $members {
@@ -480,7 +480,7 @@ foreach {name place} $positions {
   set best {}
   set best_distance {}
   foreach inst $start_flops {
-    set distance [eco::distance [eco::center $inst] $place]
+    set distance [eco::distance [center $inst] $place]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best [$inst getName]
       set best_distance $distance
@@ -524,7 +524,7 @@ foreach entry $eco_reconnect {
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  set net [resolve_reference $reference [eco::center $inst]]
+  set net [resolve_reference $reference [center $inst]]
   if {$old ne "NULL" && [eco::root $old] eq [eco::root $net]} {
     continue
   }
@@ -561,7 +561,7 @@ while {[llength $sweep]} {
   if {$net eq "NULL" || [live_loads $net] > 0} {
     continue
   }
-  set driver [eco::driver $net]
+  set driver [driver_of $net]
   if {$driver eq "NULL"} {
     continue
   }
@@ -616,7 +616,7 @@ flow::say "the removed cells are the [llength $predicted] that the changed logic
 # Among the groups of the same depth the one nearest to the bus is taken, and each register then takes the
 # nearest leaf of the group.
 proc leaf_parent {net} {
-  set driver [eco::driver $net]
+  set driver [driver_of $net]
   if {$driver eq "NULL"} {
     return {}
   }
@@ -625,7 +625,7 @@ proc leaf_parent {net} {
 }
 
 proc leaf_arrival {leaf} {
-  set driver [eco::driver $leaf]
+  set driver [driver_of $leaf]
   set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   return [clock_arrival $pin [get_name [lindex [get_property $pin clocks] 0]] slow]
 }
@@ -645,7 +645,7 @@ dict for {bus items} $bus_registers {
         continue
       }
       set leaf [[$peer_inst findITerm CLK] getNet]
-      if {[eco::driver $leaf] ne "NULL"} {
+      if {[driver_of $leaf] ne "NULL"} {
         dict set leaves [$leaf getName] $leaf
         if {![dict exists $leaf_loads [$leaf getName]]} {
           dict set leaf_loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
@@ -692,7 +692,7 @@ dict for {bus items} $bus_registers {
       if {[dict get $leaf_loads $name] >= $cts_cluster_size} {
         continue
       }
-      set distance [eco::distance [eco::net_point [dict get $leaves $name]] [eco::center $inst]]
+      set distance [eco::distance [eco::net_point [dict get $leaves $name]] [center $inst]]
       if {$best_distance eq "" || $distance < $best_distance} {
         set best $name
         set best_distance $distance
@@ -731,15 +731,15 @@ proc chain_successor {flop} {
 if {[llength $registers]} {
   set new_flops [lmap item $registers {lindex $item 0}]
   set root [clock_root [lindex $new_flops 0]]
-  set middle [list [expr {round([tcl::mathop::+ {*}[lmap flop $new_flops {lindex [eco::center $flop] 0}]] / double([llength $new_flops]))}] \
-                   [expr {round([tcl::mathop::+ {*}[lmap flop $new_flops {lindex [eco::center $flop] 1}]] / double([llength $new_flops]))}]]
+  set middle [list [expr {round([tcl::mathop::+ {*}[lmap flop $new_flops {lindex [center $flop] 0}]] / double([llength $new_flops]))}] \
+                   [expr {round([tcl::mathop::+ {*}[lmap flop $new_flops {lindex [center $flop] 1}]] / double([llength $new_flops]))}]]
   set anchor {}
   set anchor_distance {}
   foreach flop $start_flops {
     if {[llength [chain_successor $flop]] != 1 || [clock_root $flop] ne $root} {
       continue
     }
-    set distance [eco::distance [eco::center $flop] $middle]
+    set distance [eco::distance [center $flop] $middle]
     if {$anchor_distance eq "" || $distance < $anchor_distance} {
       set anchor $flop
       set anchor_distance $distance
@@ -755,7 +755,7 @@ if {[llength $registers]} {
   while {[llength $left]} {
     set next [lindex $left 0]
     foreach flop $left {
-      if {[eco::distance [eco::center $flop] [eco::center $last]] < [eco::distance [eco::center $next] [eco::center $last]]} {
+      if {[eco::distance [center $flop] [center $last]] < [eco::distance [center $next] [center $last]]} {
         set next $flop
       }
     }
@@ -780,7 +780,7 @@ if {[llength $registers]} {
     set nearest {}
     set nearest_distance {}
     foreach other $start_flops {
-      set distance [eco::distance [eco::center $other] [eco::center $flop]]
+      set distance [eco::distance [center $other] [center $flop]]
       if {$nearest_distance eq "" || $distance < $nearest_distance} {
         set nearest $other
         set nearest_distance $distance
@@ -811,7 +811,7 @@ remove_fillers
 eco::legalize
 set displacement 0
 foreach {name inst} $new_cells {
-  set displacement [expr {max($displacement, [eco::distance [eco::center $inst] [dict get $positions $name]])}]
+  set displacement [expr {max($displacement, [eco::distance [center $inst] [dict get $positions $name]])}]
 }
 flow::say [format "new cells legalized at most %.1f um from their targets" [flow::microns $displacement]]
 

@@ -25,10 +25,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
 
-set chains [keep_synchronizers_off_ends $chains $scan_synchronizer_inputs]
-stitch_chains $chains $scan_first_chain
-buffer_scan_inputs $flops $scan_first_chain $scan_chains
-check_chains $chains $flops $scan_first_chain
+stitch_chains $chains $flops
 
 # Protect the scan cells
 # Repairs may not remove or resize them, or the scan inputs lose their buffers and the scan_en tree is

@@ -15,20 +15,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc center {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Place a fixed clock cell on the nearest row
 proc place_clock_cell {master_name name point} {
   global block db
@@ -85,7 +71,7 @@ proc clock_net {name} {
 set lanes [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} [instances_of $lane_master]]
 set lane_pins [lmap lane $lanes {$lane findITerm clk_dev}]
 set root_net [[lindex $lane_pins 0] getNet]
-set root_driver [net_driver $root_net]
+set root_driver [driver_of $root_net]
 foreach pin $lane_pins {
   if {[$pin getNet] ne $root_net} {
     error "[[$pin getInst] getName] takes its clock from [[$pin getNet] getName], not [$root_net getName]"
@@ -123,13 +109,14 @@ foreach iterm [$root_net getITerms] {
 # Build the trunk
 # The trunk runs north up the west strip and east along the clock channel to its middle, with a repeater
 # at every equal share of its length, the last of them at the middle.
-set start [center [$root_driver getInst]]
-set path [list $start [list $west_x [lindex $start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
-set length 0
-foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-  incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+proc path_length {path} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
 }
-set repeaters [expr {int(ceil(double($length) / [flow::dbu $trunk_spacing]))}]
+
 proc point_on {path arc} {
   foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
     set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
@@ -143,18 +130,30 @@ proc point_on {path arc} {
   return [lindex $path end]
 }
 
+# Repeat a net along a path
+# The repeaters and their nets join the lists of cells and nets that are kept as built, and the last net
+# is returned.
+proc run_trunk {prefix net path repeaters} {
+  global trunk_buffer clock_cells clock_nets
+  set length [path_length $path]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set inst [place_clock_cell $trunk_buffer ${prefix}_$index [point_on $path [expr {$length * $index / $repeaters}]]]
+    [$inst findITerm A] connect $net
+    set net [clock_net ${prefix}_$index]
+    [$inst findITerm X] connect $net
+    lappend clock_cells $inst
+    lappend clock_nets $net
+  }
+  return $net
+}
+
+set start [center [$root_driver getInst]]
+set path [list $start [list $west_x [lindex $start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
+set length [path_length $path]
+set repeaters [expr {int(ceil(double($length) / [flow::dbu $trunk_spacing]))}]
 set clock_cells {}
 set clock_nets [list $root_net]
-set net $root_net
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set inst [place_clock_cell $trunk_buffer clock_trunk_$index [point_on $path [expr {$length * $index / $repeaters}]]]
-  [$inst findITerm A] connect $net
-  set net [clock_net clock_trunk_$index]
-  [$inst findITerm X] connect $net
-  lappend clock_cells $inst
-  lappend clock_nets $net
-}
-set h_root_net $net
+set h_root_net [run_trunk clock_trunk $root_net $path $repeaters]
 flow::say [format "trunk of %.0f um with %d repeaters of %s" [flow::microns $length] $repeaters $trunk_buffer]
 
 # Build the H-tree
@@ -222,7 +221,7 @@ set gate_output [[[$gate findITerm GCLK] getNet] getName]
 # clk_mgmt follows the same path with the same repeaters up to a tap beside tap 0, which clocks the register
 # port's clk_dev side.
 set mgmt_root [$block findNet $mgmt_net]
-set mgmt_driver [net_driver $mgmt_root]
+set mgmt_driver [driver_of $mgmt_root]
 set mgmt_sinks {}
 foreach iterm [$mgmt_root getITerms] {
   if {$iterm ne $mgmt_driver} {
@@ -232,19 +231,8 @@ foreach iterm [$mgmt_root getITerms] {
 }
 set mgmt_start [center [$mgmt_driver getInst]]
 set mgmt_path [list $mgmt_start [list $west_x [lindex $mgmt_start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
-set mgmt_length 0
-foreach a [lrange $mgmt_path 0 end-1] b [lrange $mgmt_path 1 end] {
-  incr mgmt_length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-}
-set net $mgmt_root
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set inst [place_clock_cell $trunk_buffer clock_mgmt_trunk_$index [point_on $mgmt_path [expr {$mgmt_length * $index / $repeaters}]]]
-  [$inst findITerm A] connect $net
-  set net [clock_net clock_mgmt_trunk_$index]
-  [$inst findITerm X] connect $net
-  lappend clock_cells $inst
-  lappend clock_nets $net
-}
+set mgmt_length [path_length $mgmt_path]
+set net [run_trunk clock_mgmt_trunk $mgmt_root $mgmt_path $repeaters]
 set branch_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
 set inst [place_clock_cell $trunk_buffer clock_mgmt_branch [list $branch_x $channel_y]]
 [$inst findITerm A] connect $net

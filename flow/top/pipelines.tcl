@@ -16,21 +16,12 @@ proc is_end {inst} {
   return [expr {[$master isBlock] || [$master getName] in [list $::scan_flop $::clock_gate_cell]}]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc starts_of {net {depth 0}} {
   if {$net eq "NULL" || $depth > 8} {
     return {}
   }
   set found [lmap bterm [$net getBTerms] {$bterm getName}]
-  set driver [net_driver $net]
+  set driver [driver_of $net]
   if {$driver eq "NULL"} {
     return $found
   }
@@ -80,7 +71,7 @@ proc single_register {items} {
   return $inst
 }
 
-proc output_net {inst} {
+proc register_output {inst} {
   return [[$inst findITerm Q] getNet]
 }
 
@@ -88,15 +79,10 @@ proc input_net {inst} {
   return [[$inst findITerm D] getNet]
 }
 
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc centroid {items} {
   set points {}
   foreach item $items {
-    if {[catch {location $item} point]} {
+    if {[catch {center $item} point]} {
       set box [[ord::get_db_block] findBTerm $item]
       if {$box eq "NULL"} {
         continue
@@ -127,7 +113,7 @@ proc trace_outbound {net destination} {
   set own {}
   set register [single_register [starts_of $net]]
   while {$register ne "" && ![string match $::pipeline_shared_pattern [$register getName]] && \
-         ($own eq "" || [llength [ends_of [output_net $register]]] == 1)} {
+         ($own eq "" || [llength [ends_of [register_output $register]]] == 1)} {
     set own [linsert $own 0 $register]
     set register [single_register [starts_of [input_net $register]]]
   }
@@ -142,7 +128,7 @@ proc trace_outbound {net destination} {
   }
   set root [centroid [starts_of [input_net $first]]]
   if {$root eq ""} {
-    set root [location $first]
+    set root [center $first]
   }
   add_chain [concat $shared $own] $root $destination
 }
@@ -153,20 +139,20 @@ proc trace_inbound {net destination} {
   while {$register ne "" && ![string match $::pipeline_shared_pattern [$register getName]] && \
          [llength [starts_of [input_net $register]]] == 1} {
     lappend own $register
-    set register [single_register [ends_of [output_net $register]]]
+    set register [single_register [ends_of [register_output $register]]]
   }
   set shared {}
   while {$register ne "" && [string match $::pipeline_shared_pattern [$register getName]]} {
     lappend shared $register
-    set register [single_register [ends_of [output_net $register]]]
+    set register [single_register [ends_of [register_output $register]]]
   }
   set last [lindex [concat $own $shared] end]
   if {$last eq ""} {
     return
   }
-  set root [centroid [ends_of [output_net $last]]]
+  set root [centroid [ends_of [register_output $last]]]
   if {$root eq ""} {
-    set root [location $last]
+    set root [center $last]
   }
   add_chain [lreverse [concat $own $shared]] $root $destination
 }

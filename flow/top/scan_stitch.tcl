@@ -50,10 +50,7 @@ foreach group $groups share $shares {
   }
 }
 
-set chains [keep_synchronizers_off_ends $chains $scan_synchronizer_inputs]
-stitch_chains $chains $scan_first_chain
-buffer_scan_inputs $flops $scan_first_chain $scan_chains
-check_chains $chains $flops $scan_first_chain
+stitch_chains $chains $flops
 
 require_constrained
 save_stage -netlist
