@@ -194,6 +194,17 @@ proc snake_order {flops band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Cut an order into parts
+# The parts are of equal length but the last, which may be shorter.
+proc cut_order {ordered count} {
+  set length [expr {int(ceil(double([llength $ordered]) / $count))}]
+  set parts {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend parts [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+  }
+  return $parts
+}
+
 # Find synchronizer inputs
 proc is_synchronizer_input {flop patterns} {
   foreach pattern $patterns {

@@ -18,14 +18,8 @@ foreach members [trees_by_size $trees] {
   lappend ordered {*}[snake_order $members $band]
 }
 
-# Cut the order into chains
-set length [expr {int(ceil(double([llength $ordered]) / $scan_chains))}]
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend chains [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-}
-
-stitch_chains $chains $flops
+# Cut the order into chains and stitch them
+stitch_chains [cut_order $ordered $scan_chains] $flops
 
 # Protect the scan cells
 # Repairs may not remove or resize them, or the scan inputs lose their buffers and the scan_en tree is

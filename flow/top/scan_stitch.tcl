@@ -37,19 +37,15 @@ for {set spare [expr {$scan_chains - [llength $groups]}]} {$spare > 0} {incr spa
 # A band about as high as the clock channel walks each channel along its length.
 set band [flow::dbu $scan_band_height]
 
-# Cut each group into its chains
+# Cut each group into its chains and stitch them
 set chains {}
 foreach group $groups share $shares {
   set ordered {}
   foreach tree $group {
     lappend ordered {*}[snake_order $tree $band]
   }
-  set length [expr {int(ceil(double([llength $ordered]) / $share))}]
-  for {set part 0} {$part < $share} {incr part} {
-    lappend chains [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
-  }
+  lappend chains {*}[cut_order $ordered $share]
 }
-
 stitch_chains $chains $flops
 
 require_constrained
