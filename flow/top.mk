@@ -155,7 +155,7 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,macro,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/macro.odb,flow/common/floorplan.tcl))
-$(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb))
+$(eval $(call top_stage,pins,$(TOP_DIR)/macro.odb,$(TOP_DIR)/pins.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb,flow/common/scan_swap.tcl flow/common/scan.tcl))
 $(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb,flow/common/place.tcl))

@@ -75,6 +75,28 @@ proc make_cell_grid_tracks {site top_layer} {
   }
 }
 
+# Gather pins by edge
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# Check that every port has an edge
+proc require_pin_edges {placed} {
+  set missing {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $placed} {
+      lappend missing [get_full_name $port]
+    }
+  }
+  if {[llength $missing]} {
+    error "ports without an edge: $missing"
+  }
+}
+
 # List the macros
 proc block_macros {} {
   set macros {}

@@ -42,27 +42,11 @@ make_cell_grid_tracks $site $route_layer_top
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
 # Gather pins by edge
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
 set north [port_names $pins_north]
 set middle [port_names $pins_south_middle]
 set west [port_names $pins_south_west]
 set east [port_names $pins_south_east]
-set placed [concat $north $middle $west $east]
-set missing {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $placed} {
-    lappend missing [get_full_name $port]
-  }
-}
-if {[llength $missing]} {
-  error "ports without an edge: $missing"
-}
+require_pin_edges [concat $north $middle $west $east]
 
 # Constrain pins to their edges
 # Control pins take a window at the middle of the south edge, where the top delivers the lane clock.

@@ -106,38 +106,14 @@ foreach iterm [$root_net getITerms] {
 }
 [$gate findITerm CLK] disconnect
 
-# Build the trunk
-# The trunk runs north up the west strip and east along the clock channel to its middle, with a repeater
-# at every equal share of its length, the last of them at the middle.
-proc path_length {path} {
-  set length 0
-  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-  }
-  return $length
-}
-
-proc point_on {path arc} {
-  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-    set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-    if {$arc <= $step} {
-      set share [expr {$step ? double($arc) / $step : 0.0}]
-      return [list [expr {round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0]))}] \
-                   [expr {round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1]))}]]
-    }
-    set arc [expr {$arc - $step}]
-  }
-  return [lindex $path end]
-}
-
 # Repeat a net along a path
 # The repeaters and their nets join the lists of cells and nets that are kept as built, and the last net
 # is returned.
 proc run_trunk {prefix net path repeaters} {
   global trunk_buffer clock_cells clock_nets
-  set length [path_length $path]
+  set length [route_length $path]
   for {set index 1} {$index <= $repeaters} {incr index} {
-    set inst [place_clock_cell $trunk_buffer ${prefix}_$index [point_on $path [expr {$length * $index / $repeaters}]]]
+    set inst [place_clock_cell $trunk_buffer ${prefix}_$index [point_at $path [expr {$length * $index / $repeaters}]]]
     [$inst findITerm A] connect $net
     set net [clock_net ${prefix}_$index]
     [$inst findITerm X] connect $net
@@ -147,9 +123,12 @@ proc run_trunk {prefix net path repeaters} {
   return $net
 }
 
+# Build the trunk
+# The trunk runs north up the west strip and east along the clock channel to its middle, with a repeater
+# at every equal share of its length, the last of them at the middle.
 set start [center [$root_driver getInst]]
 set path [list $start [list $west_x [lindex $start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
-set length [path_length $path]
+set length [route_length $path]
 set repeaters [expr {int(ceil(double($length) / [flow::dbu $trunk_spacing]))}]
 set clock_cells {}
 set clock_nets [list $root_net]
@@ -231,7 +210,7 @@ foreach iterm [$mgmt_root getITerms] {
 }
 set mgmt_start [center [$mgmt_driver getInst]]
 set mgmt_path [list $mgmt_start [list $west_x [lindex $mgmt_start 1]] [list $west_x $channel_y] [list $middle_x $channel_y]]
-set mgmt_length [path_length $mgmt_path]
+set mgmt_length [route_length $mgmt_path]
 set net [run_trunk clock_mgmt_trunk $mgmt_root $mgmt_path $repeaters]
 set branch_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
 set inst [place_clock_cell $trunk_buffer clock_mgmt_branch [list $branch_x $channel_y]]

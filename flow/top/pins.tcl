@@ -2,20 +2,13 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 open_stage
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
 
 # Place each lane input over its lane pin
 # The port takes the x and the layer of the lane pin that its net reaches, so that the net runs straight
@@ -69,17 +62,7 @@ set_io_pin_constraint -pin_names $west -region left:$corner_end_y-$lane_foot
 set_io_pin_constraint -pin_names $south \
   -region bottom:[expr {$middle - $south_pin_window / 2}]-[expr {$middle + $south_pin_window / 2}]
 
-# Check that every port has an edge
-set placed [concat $lane_ports $corner_south $corner_west $south $west]
-set missing {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $placed} {
-    lappend missing [get_full_name $port]
-  }
-}
-if {[llength $missing]} {
-  error "ports without an edge: $missing"
-}
+require_pin_edges [concat $lane_ports $corner_south $corner_west $south $west]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance [flow::microns [expr {[$core xMin] - [$die xMin]}]] -min_distance 2 -min_distance_in_tracks

@@ -223,26 +223,6 @@ proc placeable {point} {
   return [info exists ::row_grid($i,$j)]
 }
 
-proc route_length {points} {
-  set length 0
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-  }
-  return $length
-}
-
-proc point_at {points arc} {
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    set step [route_length [list $a $b]]
-    if {$arc <= $step || $b eq [lindex $points end]} {
-      set share [expr {$step ? min(1.0, double($arc) / $step) : 0.0}]
-      return [list [expr {round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0]))}] \
-                   [expr {round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1]))}]]
-    }
-    set arc [expr {$arc - $step}]
-  }
-  return [lindex $points end]
-}
 
 # Walk along a route to the nearest row
 proc settle {points arc} {
