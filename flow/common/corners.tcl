@@ -78,8 +78,7 @@ proc report_corner_slack {file} {
 }
 
 # Repair after the tree
-# Both corners are repaired with the clock tree in place, and hold gets the level's margin because the SRAM
-# inputs need up to 1.38 ns of it at slow clock slews. The clock budget is reported before and after.
+# Both corners are repaired with the clock tree in place, and the clock budget is reported before and after.
 proc repair_clock_tree {setup_margin hold_margin} {
   report_clock_budget [report_path clock_tree_built.rpt]
   repair_design
