@@ -445,16 +445,24 @@ tests above the bench catches these:
 =======  =====================  =====================
 Level    General draw           Control logic draw
 =======  =====================  =====================
-top      26 of 30 (bar 26)      19 of 20 (bar 14)
+top      27 of 30 (bar 26)      19 of 20 (bar 14)
 lane     30 of 30 (bar 26)      18 of 20 (bar 14)
 =======  =====================  =====================
 
-These figures are from sign-off's function checks (``--only
-lock,design,bench,coverage,mutants``) on both levels at commit 2666831.
+These figures are from ``signoff run signoff/lsync_top.toml --only
+bench,mutants`` at commit ec8479a and the same run of
+``signoff/lsync_lane.toml`` at commit 3e5a703. Before the held-request cases of
+the ``resets`` run the top caught 26 of 30 and 19 of 20, and the lane 30 of 30
+and 18 of 20.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for
-it.
+it. Sign-off runs every mutant a second time from all-ones register contents,
+and top mutants 6, 8 and 24 were also run from three random fills on the
+``resets`` run and on ``bringup`` seed 2. The first five stay because a rule of
+the interface keeps their value from every port of the block, and the rule is
+cited with each. Lane mutant 103 changes a lane port that the top leaves
+unread.
 
 .. list-table::
    :header-rows: 1
@@ -466,66 +474,108 @@ it.
    * - top 6
      - ``sysref_sampled`` of a lane's multiframe counter loses its reset
      - Not observable. The register samples ``sysref_pulse`` on every clk_dev
-       edge, also in reset. ``sysref_pulse`` and the lane's ``rst_n`` come
-       from the top through pipelines of the same depth, so a pulse in flight
-       when rst_dev_n asserts reaches the lane before its reset, and the pulse
-       of an aligning edge after a reset reaches the lane only after its reset
-       has ended. The register therefore holds 0 whenever the lane leaves
-       reset. The ``resets`` run asserts rst_dev_n at 0 to 12 edges after a
-       SYSREF edge, and the mutant survives it.
+       edge, also in reset. By *Ugento-LSYNC interface*, section Lane partition
+       ports, a lane sees ``rst_n`` five edges after the top's reset register
+       and ``sysref_pulse`` only at E_s + 7 of an aligning edge, and by section
+       SYSREF no edge is taken until a 0 has been sampled after the reset. The
+       lane therefore samples ``sysref_pulse`` low on at least five edges
+       before its reset ends, and the register holds 0 whenever the lane leaves
+       reset, whatever it held before. The ``resets`` run asserts rst_dev_n at
+       0 to 12 edges after a SYSREF edge, and the mutant survives it.
    * - top 8
      - ``first_time`` of the corner-turn writer loses its reset
-     - Not observable. The register is in the clk_qtr domain, which is stopped
-       from reset until the first alignment, and the aligning edge restarts the
-       corner turn at word 0 of block 0. The register is loaded again before
-       its first use, so its value from before the reset never reaches a port.
-       The ``resets`` and ``registers`` runs read the block times after block
-       0, after traffic and after power-up, and the bench checks that the
+     - Not observable. By *Ugento-LSYNC interface*, section SYSREF, clk_qtr is
+       stopped from reset until the first alignment, and the aligning edge
+       restarts the corner turn so that block 0 starts with multiframe 0. The
+       register loads at word 255 of the lead-in before block 0, and the block
+       times of section Registers come only from blocks whose fill has
+       completed, so its value from before the reset never reaches a port. The
+       ``resets`` and ``registers`` runs read the block times after block 0,
+       after traffic and after power-up, and the bench checks that the
        beamformer port is idle before the first drain.
    * - top 24
      - ``word_ready`` of a lane's delay buffer loses its reset
-     - Not observable. The buffer's clk_half is stopped from reset until the
-       first alignment, and the first sample of a data phase is written at
-       least five multiframes after that alignment. A word left ready from
-       before the reset can therefore only be written before any valid data,
-       to an address that is written again before it is read. Resets at every
-       phase of the multiframe in traffic, each followed by a bring-up, leave
-       it alive.
-   * - top 29
-     - the held write data of the register port loads on every clk_mgmt edge
-     - Not observable. The host holds ``reg_wdata`` while ``reg_req`` is high,
-       and after either reset a new request is held until both sides are idle.
-       The clk_dev side uses the held data once it sees the synchronized
-       request, less than one clk_mgmt period after the edge that loaded it,
-       so a load at a later edge cannot change an access. The ``resets`` run cuts writes with
-       rst_mgmt_n at 0 to 60 ns in 2.5 ns steps, changes the bus at once and
-       follows with a read or a write in the first cycle after the release.
+     - Not observable. ``div_phase`` is 0 while the divided clocks are stopped
+       (*Ugento-LSYNC interface*, section Lane partition ports), which is from
+       reset until the first alignment (section SYSREF), so a word left ready
+       by a reset is written once at the first clk_half edge after the
+       alignment, to word address 0. Only samples of the current data phase
+       are valid (section Delay buffer and release), and that phase starts five
+       multiframes later (section Link start). The buffer restarts its count of
+       written words at the first sample of the phase, so the stale word is
+       rewritten before it can be read as valid. Resets at every phase of the
+       multiframe in traffic, each followed by a bring-up, leave it alive.
    * - top 109
      - the clk_dev side reloads the held address while it is busy
-     - Not observable for the same reason. The held address changes only while
-       both sides are idle, so a reload during an access loads the same value.
+     - Not observable. The held address loads only when the port takes a
+       request, and by *Ugento-LSYNC interface*, section Register port, the
+       host raises ``reg_req`` again only in the cycle after it sees ``reg_ack``
+       low, and after either reset a new request is held until both sides are
+       idle (section Resets). The port's request to the clk_dev side has then
+       been low for at least one clk_mgmt period (20 ns in the specification's
+       clock table), and the clk_dev side stops reloading two clk_dev periods
+       (11.1 ns) after the request falls. Every reload therefore loads the
+       address that the access started with. Only the fault that the
+       ``ack_reset`` run shows (below) takes a request while the clk_dev side is
+       busy, and the design fails that run without the mutant. The mutant
+       survives the
+       held-request cases below, the rst_mgmt_n cuts at 0 to 60 ns and either
+       reset 0 to 8 cycles into an access.
    * - lane 93
      - ``link_sync_last`` of the lane receiver loses its reset
-     - Not observable. ``link_sync_n`` and ``rst_n`` come from the top through
-       pipelines of the same depth, and SYNC~ is low while the clk_dev family
-       is in reset, so the register samples 0 on every edge of a lane reset and
-       holds its reset value when the reset ends.
+     - Not observable. By *Ugento-LSYNC interface*, section Lane partition
+       ports, ``link_sync_n`` and ``rst_n`` reach the lane with the same lag,
+       and by section Link start ``sync_n`` is low while the clk_dev family is
+       in reset. The register samples 0 on every edge of a lane reset and holds
+       its reset value when the reset ends.
    * - lane 103
      - the multiframe-end condition of the packer's release count is stuck at 0
-     - Not observable at the ports of ``lsync_top``. The release count then
-       stays at 0, so the lane never raises ``out_first``. The count is read
-       only by the ``out_first`` register of ``lane_pack``, and ``lsync_top``
-       connects the ``out_first`` of every lane to ``unused_out_first``, which
-       nothing reads. The corner turn finds word 0 of each block from its own
-       fill count and takes the block time from ``out_time`` at that word, so
-       no output of the top depends on ``out_first``. The mutant does change
-       the lane's own ``out_first`` port, so sign-off's proof at the lane level
-       cannot replace it, and no run of the top's bench can catch it.
+     - Not caught. The lane then never raises ``out_first``, which
+       *Ugento-LSYNC interface*, section Lane output, requires on the first
+       word of each released multiframe. ``lsync_top`` leaves every lane's
+       ``out_first`` unread, because by section Corner turn and beamformer port
+       the corner-turn word and block of a lane word follow from its release
+       multiframe and word number alone. The lane's bench is the top's bench,
+       and sign-off's design check fails any reference from the bench into the
+       design (a probe of ``dut.u_lane0.out_first`` in a copy of the bench gave
+       ``fail bench/inside: 1 places where the bench reaches inside the
+       design``). The mutant needs a bench of the lane alone, which the lane's
+       sign-off configuration would have to name.
 
-Five survivors are now caught. Lane mutant 0 (bit 6 of configuration octet
-7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed ILAS.
-Lane mutant 95 (the cable-delay change test inverted) is caught by the rule
-that a new cable delay makes its lane part invalid. Lane mutant 24 (/K/ no
+Top mutant 29 (the held write data of the register port loads on every clk_mgmt
+edge) is now caught by the held-request cases of the ``resets`` run. The host
+may change ``reg_write``, ``reg_addr`` and ``reg_wdata`` once ``reg_ack`` is
+high and lower ``reg_req`` later (*Ugento-LSYNC interface*, section Register
+port). The bench holds ``reg_req`` for three clk_mgmt cycles after the
+acknowledge of a SCRATCH or lane 3 CONFIG write, with the bus already changed to
+a SCRATCH write, and pulses rst_dev_n for 0.2 to 3 ns at 0.1 to 30.1 ns into
+that hold. When the pulse ends before the next clk_mgmt edge, the clk_dev side
+sees the request still high and performs the write again. The bench accepts the
+write as undone by the reset or as performed again, because the access was in
+flight, and fails on any other value. In 9 of the 42 cases the write is
+performed again. The mutant performs it with the changed bus data and fails 9
+checks, for example ``write of 0xf04e8933 to 0x0018, rst_dev_n 10600 ps into the
+acknowledge, left 0x424f6f75``. Run through sign-off's command file for the
+mutant (``mutants/runs/29.log.cmd``), the ``resets`` run fails in the same way.
+
+The same pulse in the clk_mgmt cycle in which the host lowers ``reg_req`` shows
+a fault of the register port, which ``+test=ack_reset`` keeps as a listed miss
+outside the 12 sign-off runs (``make sim-bench-misses``). The run writes lane 3
+CONFIG, lowers ``reg_req`` as soon as it sees ``reg_ack``, pulses rst_dev_n 0.1
+to 20.1 ns after ``reg_ack`` rises, and reads the register in the cycle after it
+sees ``reg_ack`` low. With the pulse in the first 5.6 ns of that cycle the write
+is performed again after the reset while the clk_mgmt side already counts the
+port as idle, so the read is taken during the repeated write and acknowledged
+with the data of the previous read, without being performed. It fails 23 checks
+on the released design, for example ``write of 0x0000026e to 0x1300, rst_dev_n
+600 ps into the acknowledge, left 0x00000018``. The interface requires the
+access that follows a reset to be performed and acknowledged (section Resets),
+so the fault is in the design, which is frozen.
+
+Five earlier survivors are also caught. Lane mutant 0 (bit 6 of configuration
+octet 7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed
+ILAS. Lane mutant 95 (the cable-delay change test inverted) is caught by the
+rule that a new cable delay makes its lane part invalid. Lane mutant 24 (/K/ no
 longer counted as an unexpected control character) had been caught only by
 chance, because /R/ and /Q/ set the same flag in the same check, and is now
 caught by the check of each character alone.
