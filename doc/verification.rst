@@ -450,10 +450,9 @@ lane     30 of 30 (bar 26)      18 of 20 (bar 14)
 =======  =====================  =====================
 
 These figures are from ``signoff run signoff/lsync_top.toml --only
-bench,mutants`` at commit ec8479a and the same run of
-``signoff/lsync_lane.toml`` at commit 3e5a703. Before the held-request cases of
-the ``resets`` run the top caught 26 of 30 and 19 of 20, and the lane 30 of 30
-and 18 of 20.
+bench,mutants`` and the same run of ``signoff/lsync_lane.toml`` at commit
+ec8479a. Before the held-request cases of the ``resets`` run the top caught 26
+of 30 and 19 of 20, and the lane 30 of 30 and 18 of 20.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for
