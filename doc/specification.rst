@@ -1025,7 +1025,7 @@ and reset. The testbench predicts SYSREF_COUNT from the SYSREF edges that it
 drives and the request and acknowledge of each access. Because an access takes
 effect at some edge between the two, the bench accepts every count between the
 two extremes, which still tells a clear that wins from an edge that wins. The
-patched bench keeps the 12 runs and adds these checks to them:
+patched bench keeps the runs of the release and adds these checks to them:
 
 =================  ================================================================
 Run                SYSREF_COUNT checks
@@ -1046,7 +1046,7 @@ resets             a periodic SYSREF in traffic across rst_mgmt_n alone and
 =================  ================================================================
 
 ``make eco-sysref-model`` runs the model's tests and ``make eco-sysref-bench``
-the 12 runs on the patched RTL. ``make eco-sysref-mutants`` runs sign-off's
+every bench run on the patched RTL. ``make eco-sysref-mutants`` runs sign-off's
 mutant check on the patched design.
 
 Physical change and targets

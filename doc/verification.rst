@@ -51,8 +51,11 @@ Run                        Checks                                               
                            with the block times after each
 ``workload``               four blocks of sustained traffic with a fractional-delay filter     0.4
                            on every lane, ``samples_per_lane_cycle``
-``resets``                 each reset alone in traffic, an access in the first cycle after     1.2
-                           each, either reset 0 to 8 cycles into an access (R4), rst_mgmt_n
+``resets``                 each reset alone in traffic, an access in the first cycle after     2.4
+                           each, either reset 0 to 8 cycles into an access (R4), rst_dev_n
+                           pulses of 0.2 to 3 ns while reg_req is held after an acknowledge
+                           with the bus changed, 40 ns rst_dev_n pulses after an acknowledge
+                           with reg_req lowered at once and a read next, rst_mgmt_n
                            cutting a write at 0 to 60 ns with the bus changed at once,
                            rst_dev_n 0 to 12 edges after a SYSREF edge, and the block times
                            of block 0 after the resets
@@ -74,7 +77,18 @@ Run                        Checks                                               
                            alone, an octet slip and SYSREF edges that do not align
 =========================  ==================================================================  ===========
 
-The 12 runs take about 13.5 s together in Verilator, against the 40 s that
+``make sim-bench-misses`` runs the one listed miss, ``ack_reset`` with
+rst_dev_n pulses of 0.2 to 3 ns. It fails on the released design with 23
+errors: the port performs the write again after the reset, takes the read
+while it does, and acknowledges the read with the previous read's data. With
+fixed pulses (``+ack_reset_width_ns``) the same run fails at 4 to 7 ns and
+passes at 8, 9, 10, 20 and 40 ns. The interface therefore asks for pulses of
+at least 40 ns (*Ugento-LSYNC interface*, section Register port, Resets), and
+the ``resets`` run drives the same sequence with 40 ns pulses, since sign-off
+takes at most 12 runs. The miss is listed in ``signoff/pending`` under the key
+``bench-ack-reset`` until the port is corrected by an ECO.
+
+The 12 runs take about 15 s together in Verilator, against the 40 s that
 sign-off allows. The times of ``delays`` and ``errors_link`` are scaled from
 their earlier figures by simulated time (187 and 243 us, up from 181 and
 210 us), because the machine was loaded when their newest checks were run.
@@ -550,16 +564,18 @@ acknowledge of a SCRATCH or lane 3 CONFIG write, with the bus already changed to
 a SCRATCH write, and pulses rst_dev_n for 0.2 to 3 ns at 0.1 to 30.1 ns into
 that hold. When the pulse ends before the next clk_mgmt edge, the clk_dev side
 sees the request still high and performs the write again. The bench accepts the
-write as undone by the reset or as performed again, because the access was in
-flight, and fails on any other value. In 9 of the 42 cases the write is
+write as undone by the reset or as performed again, as the interface allows
+for a reset while ``reg_req`` is still high after the acknowledge (section
+Register port, Resets), and fails on any other value. In 9 of the 42 cases the write is
 performed again. The mutant performs it with the changed bus data and fails 9
 checks, for example ``write of 0xf04e8933 to 0x0018, rst_dev_n 10600 ps into the
 acknowledge, left 0x424f6f75``. Run through sign-off's command file for the
 mutant (``mutants/runs/29.log.cmd``), the ``resets`` run fails in the same way.
 
 The same pulse in the clk_mgmt cycle in which the host lowers ``reg_req`` shows
-a fault of the register port, which ``+test=ack_reset`` keeps as a listed miss
-outside the 12 sign-off runs (``make sim-bench-misses``). The run writes lane 3
+a fault of the register port, which ``+test=ack_reset`` with pulses of 0.2 to
+3 ns keeps as a listed miss outside the 12 sign-off runs (``make
+sim-bench-misses``). The run writes lane 3
 CONFIG, lowers ``reg_req`` as soon as it sees ``reg_ack``, pulses rst_dev_n 0.1
 to 20.1 ns after ``reg_ack`` rises, and reads the register in the cycle after it
 sees ``reg_ack`` low. With the pulse in the first 5.6 ns of that cycle the write

@@ -44,7 +44,7 @@ eco-sysref-model: $(ECO_SYSREF_STAMP)
 	$(MODEL_ENV) $(MODEL_PYTHON) -m pytest -v -p no:cacheprovider \
 	  --junitxml=$(ECO_SYSREF_BUILD)/model-test.xml $(ECO_SYSREF_BUILD)/model/test_model.py
 
-# The 12 bench runs on the patched RTL and bench
+# The bench runs on the patched RTL and bench
 $(ECO_SYSREF_BINARY): $(ECO_SYSREF_STAMP)
 	$(call eco_bench_build,$(ECO_SYSREF_BENCH)/obj,$(ECO_SYSREF_RTL),$(ECO_SYSREF_BENCH_SOURCES),$(ECO_SYSREF_BUILD)/tb)
 
