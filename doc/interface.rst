@@ -294,10 +294,24 @@ two-stage synchronizer in its own domain.
    * - access in flight when ``rst_dev_n`` asserts
      - either acknowledged before the reset (and then undone by it), or
        performed again wholly after the reset ends and acknowledged then
+   * - ``rst_dev_n`` asserts after ``reg_ack`` rose, with ``reg_req`` still
+       high
+     - the access may be performed once more after the reset ends, so a
+       write can survive the reset. Lower ``reg_req`` first if the register
+       must return to its reset value
    * - ``rst_mgmt_n`` asserted
      - ``reg_ack`` low at once, the data path runs on
    * - access in flight when ``rst_mgmt_n`` asserts
      - performed wholly or not at all, never acknowledged, so issue it again
+
+Hold ``rst_dev_n`` low for at least 40 ns (two clk_mgmt periods). A shorter
+pulse that falls in the clk_mgmt cycle in which you lower ``reg_req`` after an
+acknowledge can make the port perform the access again after the reset and
+take your next request while it does. That next access is then acknowledged
+without being performed, and a read returns the previous read's data. This is
+a known fault of the register port, seen with pulses of up to 7 ns at
+clk_mgmt 50 MHz and clk_dev 180 MHz. The block cannot filter a shorter pulse,
+so the rule stands until the port is corrected.
    * - access in the first cycle after either reset ends
      - held until both sides of the port are idle, then performed and
        acknowledged
