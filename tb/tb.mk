@@ -20,6 +20,10 @@ BENCH_SOURCES := \
   tb/reg_driver.sv \
   tb/lsync_tb.sv
 
+# The lane's own sign-off bench adds a second lane outside the design
+LANE_CHECK_SOURCES := tb/lane_port_check.sv
+LANE_CHECK_DEFINES := -DLANE_PORT_CHECK
+
 BENCH_RUNS := \
   test=bringup,seed=1 \
   test=bringup,seed=2 \
@@ -41,14 +45,14 @@ BENCH_MISSES := \
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlsync_tb
 BENCH_RANDOM_BINARY := $(BENCH_BUILD)/random/Vlsync_tb
 BENCH_RANDOM_SEEDS ?= 1 2 3
-BENCH_DEPENDS := $(BENCH_SOURCES) tb/lsync_tests.svh $(wildcard $(shell cat rtl/rtl.f)) rtl/rtl.f
+BENCH_DEPENDS := $(BENCH_SOURCES) $(LANE_CHECK_SOURCES) tb/lsync_tests.svh $(wildcard $(shell cat rtl/rtl.f)) rtl/rtl.f
 bench_comma := ,
 
 # $(1) build folder, $(2) extra options
 define bench_build
 	@mkdir -p $(1)
 	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module lsync_tb $(2) \
-	  -DFUNCTIONAL +incdir+tb -f rtl/rtl.f $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  -DFUNCTIONAL $(LANE_CHECK_DEFINES) +incdir+tb -f rtl/rtl.f $(BENCH_MODELS) $(BENCH_SOURCES) $(LANE_CHECK_SOURCES) \
 	  --Mdir $(1) -o Vlsync_tb > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 endef
 
