@@ -45,7 +45,9 @@ Run                        Checks                                               
 =========================  ==================================================================  ===========
 ``bringup`` seeds 1 to 4   16 bring-ups with random lane skew and reset-to-SYSREF phase, the   0.7 each
                            cases of findings R1, R2 and R5, and resets at any phase of the
-                           multiframe
+                           multiframe. The lane's bench also checks ``out_first``, the output
+                           edges, ``out_time`` and the configuration bus of a second lane
+                           outside the design (see `Mutants`_)
 ``bringup_rearm`` seed 5   re-armed SYSREF edges at -2 to +2 edges from the grid in traffic,   1.4
                            then at 4, 8 or 12 edges while the link is down and during ILAS,
                            with the block times after each
@@ -460,22 +462,22 @@ tests above the bench catches these:
 Level    General draw           Control logic draw
 =======  =====================  =====================
 top      27 of 30 (bar 26)      19 of 20 (bar 14)
-lane     30 of 30 (bar 26)      18 of 20 (bar 14)
+lane     30 of 30 (bar 26)      19 of 20 (bar 14)
 =======  =====================  =====================
 
-These figures are from ``signoff run signoff/lsync_top.toml --only
-bench,mutants`` and the same run of ``signoff/lsync_lane.toml`` at commit
-ec8479a. Before the held-request cases of the ``resets`` run the top caught 26
-of 30 and 19 of 20, and the lane 30 of 30 and 18 of 20.
+The top's figures are from ``signoff run signoff/lsync_top.toml --only
+bench,mutants`` at commit ec8479a, and the lane's from the same run of
+``signoff/lsync_lane.toml`` at commit 7be2d33. Before the held-request cases of
+the ``resets`` run the top caught 26 of 30 and 19 of 20, and before the
+stand-alone lane check (below) the lane caught 30 of 30 and 18 of 20.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for
 it. Sign-off runs every mutant a second time from all-ones register contents,
 and top mutants 6, 8 and 24 were also run from three random fills on the
-``resets`` run and on ``bringup`` seed 2. The first five stay because a rule of
-the interface keeps their value from every port of the block, and the rule is
-cited with each. Lane mutant 103 changes a lane port that the top leaves
-unread.
+``resets`` run and on ``bringup`` seed 2. They stay because a rule of the
+interface keeps their value from every port of the block, and the rule is
+cited with each.
 
 .. list-table::
    :header-rows: 1
@@ -541,19 +543,6 @@ unread.
        and by section Link start ``sync_n`` is low while the clk_dev family is
        in reset. The register samples 0 on every edge of a lane reset and holds
        its reset value when the reset ends.
-   * - lane 103
-     - the multiframe-end condition of the packer's release count is stuck at 0
-     - Not caught. The lane then never raises ``out_first``, which
-       *Ugento-LSYNC interface*, section Lane output, requires on the first
-       word of each released multiframe. ``lsync_top`` leaves every lane's
-       ``out_first`` unread, because by section Corner turn and beamformer port
-       the corner-turn word and block of a lane word follow from its release
-       multiframe and word number alone. The lane's bench is the top's bench,
-       and sign-off's design check fails any reference from the bench into the
-       design (a probe of ``dut.u_lane0.out_first`` in a copy of the bench gave
-       ``fail bench/inside: 1 places where the bench reaches inside the
-       design``). The mutant needs a bench of the lane alone, which the lane's
-       sign-off configuration would have to name.
 
 Top mutant 29 (the held write data of the register port loads on every clk_mgmt
 edge) is now caught by the held-request cases of the ``resets`` run. The host
@@ -586,6 +575,28 @@ on the released design, for example ``write of 0x0000026e to 0x1300, rst_dev_n
 600 ps into the acknowledge, left 0x00000018``. The interface requires the
 access that follows a reset to be performed and acknowledged (section Resets),
 so the fault is in the design, which is frozen.
+
+Lane mutant 103 (the multiframe-end condition of the packer's release count
+stuck at 0) is caught by a second lane that the lane's bench places beside the
+design. The mutant stops ``out_first``, which *Ugento-LSYNC interface*, section
+Lane output, requires on the first word of each released multiframe, and
+``lsync_top`` leaves that output of every lane unread. The lane's sign-off
+bench therefore defines ``LANE_PORT_CHECK``, which adds an ``lsync_lane``
+outside ``dut`` with lane 0's input. The bench drives its other inputs as
+section Lane partition ports describes, from its own reset, aligning edges and
+``sync_n``, and writes a random cable delay and time preset over the lane's
+configuration bus, reading each back. In the four ``bringup`` runs it checks
+that the ``out_*`` outputs change only at edges with (E - E_s) mod 4 = 3, that
+``out_first`` is high on every valid word 0 of a release multiframe and on no
+other word, that ``out_time`` follows the preset, the release multiframe and
+the cable delay, and that ``out_data`` and ``out_time`` are 0 while
+``out_valid`` is low. With the mutant, ``bringup`` seed 1 fails 650 checks,
+for example ``stand-alone lane: out_first low on word 0 of release multiframe
+40``, and sign-off's command file for the mutant (``mutants/runs/103.log.cmd``)
+fails in the same way. A configuration write answered within a few edges of
+the aligning edge leaves ``out_time`` unjudged for that bring-up, because the
+lane may take it on either side, and the run says so. The top's bench does
+not define ``LANE_PORT_CHECK`` and is unchanged.
 
 Five earlier survivors are also caught. Lane mutant 0 (bit 6 of configuration
 octet 7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed
