@@ -458,16 +458,20 @@ Mutants
 Sign-off draws mutants at both levels and runs all 12 runs on each. With the
 tests above the bench catches these:
 
-=======  =====================  =====================
-Level    General draw           Control logic draw
-=======  =====================  =====================
-top      27 of 30 (bar 26)      19 of 20 (bar 14)
-lane     30 of 30 (bar 26)      19 of 20 (bar 14)
-=======  =====================  =====================
+=============  =====================  =====================
+Level          General draw           Control logic draw
+=============  =====================  =====================
+top            27 of 30 (bar 26)      19 of 20 (bar 14)
+ECO'd top      27 of 30 (bar 26)      19 of 20 (bar 14)
+lane           30 of 30 (bar 26)      19 of 20 (bar 14)
+=============  =====================  =====================
 
 The top's figures are from ``signoff run signoff/lsync_top.toml --only
-bench,mutants`` at commit ec8479a, and the lane's from the same run of
-``signoff/lsync_lane.toml`` at commit 7be2d33. Before the held-request cases of
+bench,mutants`` at commit ec8479a, the ECO'd top's from its whole sign-off in
+run 012 (commit e05a846), and the lane's from ``signoff run
+signoff/lsync_lane.toml --only lock,design,bench,coverage,mutants,gatesim`` at
+commit 500d000, which run 012's lane sign-off preceded. The ECO'd top keeps
+the same survivors as the top. Before the held-request cases of
 the ``resets`` run the top caught 26 of 30 and 19 of 20, and before the
 stand-alone lane check (below) the lane caught 30 of 30 and 18 of 20.
 
