@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is the commit tagged ``v1.1.1``. It changes no design: the
+lane, the released top and the ECO'd top are byte-equal to release 1.1's
+(run 012). What changes is the testbench, the records and the scripts.
+
+- The layout scripts hold each step once. The corner setup, scan swap and
+  stitch, detailed placement, shift-mode hold repair, floorplan steps and the
+  repair on the routed top, which the lane, the top and the ECO each had a
+  copy of, stand in ``flow/common/``, and each level keeps its own settings.
+  The three ``final.def`` have the same SHA-256 as in run 011.
+- The testbench drives what the register port's handshake allows during a
+  reset: the bus changed while ``reg_req`` is held after the acknowledge,
+  with short rst_dev_n pulses, and 40 ns pulses with ``reg_req`` lowered at
+  once and a read next. This catches top mutant 29.
+- The lane's sign-off bench adds a second lane outside the design whose own
+  ports are checked in the bring-up runs, so lane mutant 103 (``out_first``
+  never raised) is caught.
+- The crossing-skew report of the ECO'd top at both corners is in ``runs/``,
+  and the bring-up tables were written again with the current delay file.
+- ``signoff/pending`` lists the two open items of the project's own checks
+  and bench.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+Hold ``rst_dev_n`` low for at least 40 ns. A shorter pulse in the clk_mgmt
+cycle in which the host lowers ``reg_req`` after an acknowledge can make the
+register port perform the access again and acknowledge the next access
+without performing it, so that a read returns old data. The fault was found
+by the new bench cases, is seen with pulses of up to 7 ns, and is listed
+until an ECO corrects the port. A reset while ``reg_req`` is still high after
+the acknowledge may perform the access once more (*Ugento-LSYNC interface*,
+section Register port, Resets).
+
+========================  ===============================================
+Level                     Whole sign-off (run 012)
+========================  ===============================================
+``lsync_lane``            ``SIGNOFF PASS lsync_lane: 29 passed``
+ECO'd ``lsync_top``       ``SIGNOFF PASS lsync_top_eco_sysref: 31 passed``
+========================  ===============================================
+
+Timing, area and the other sign-off figures equal release 1.1's. The ECO'd
+top's mutant scores rise to 27 of 30 and 19 of 20, and the lane's control
+score to 19 of 20 (run 012 record).
+
+Open items
+~~~~~~~~~~
+
+- The register port fault above (listed as ``bench-ack-reset``).
+- The 5 shift-mode lane boundary misses (listed as ``check-lane-boundary``),
+  so ``make signoff`` ends with ``FAIL in own-checks``.
+- 26 one-track global-route overflows at the top.
+- Top mutants 6, 8, 24 and 109 and lane mutant 93 survive; the verification
+  guide cites for each the interface rule that keeps it from the ports.
+
 Release 1.1
 -----------
 

@@ -299,8 +299,8 @@ Target                              Checks                                      
                                                                                             killed
 ``eco-sysref-equivalence``          the ECO'd netlist against the patched RTL, scan off     pass
 ``eco-sysref-bringups``             16 bring-ups on the ECO'd netlist at zero delay         pass, 72 cycles
-``eco-sysref-bringups-delays``      the same with slow and fast layout delays               pass at 72 cycles (fast run again
-                                                                                            after the delay file fix)
+``eco-sysref-bringups-delays``      the same with slow and fast layout delays               pass at 72 cycles (run 012, after
+                                                                                            the delay file fix)
 ``eco-sysref-scan``                 every chain shifts, one chain 16 flops longer           pass
 ``eco-sysref-fourstate``            no control output unknown after reset                   pass
 ==================================  ======================================================  ===============================
@@ -399,9 +399,17 @@ edges after reset, and seed 3 uses a periodic SYSREF.
 
 The table below is a generated file, ``doc/bringup_results.rst``, which
 ``make bringups`` writes from its run logs through ``tb/bringup_table.py``. It
-names the commit and the netlists that the runs used.
+names the commit and the netlists that the runs used. It is from run 012, on
+the lane and released top netlists of run 011, which run 012 rebuilt byte for
+byte.
 
 .. include:: bringup_results.rst
+
+The same 16 bring-ups on the ECO'd top of release 1.1 (``make
+eco-sysref-bringups-delays``, run 012 on run 011's ECO netlist) give this
+table, ``doc/bringup_results_eco.rst``:
+
+.. include:: bringup_results_eco.rst
 
 Scan
 ----

@@ -24,6 +24,8 @@ Run   Commit    Level        Stage reached           WNS      TNS     Hold     O
 010   4ae38fa   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
 010   4ae38fa   lsync_top    sign-off PASS           +0.536   0.0     +0.061   26            0       329,448
 011   23671c9   lsync_top    ECO, sign-off PASS      +0.413   0.0     +0.060   n/m           0       331,306
+012   e05a846   lsync_lane   sign-off PASS           +0.489   0.0     +0.062   0             0       294,377
+012   e05a846   lsync_top    ECO, sign-off PASS      +0.413   0.0     +0.060   n/m           0       331,306
 ====  ========  ===========  ======================  =======  ======  =======  ============  ======  ========
 
 n/m: not measured in that run.
@@ -49,3 +51,6 @@ Records
 - `011 <011_release_1_1_eco.rst>`_: release 1.1, the SYSREF counter ECO on the released top's routed database,
   signed off with its frozen figures within their targets (clock report of the ECO'd top:
   `011_clock_report.txt <011_clock_report.txt>`_)
+- `012 <012_release_1_1_1.rst>`_: release 1.1.1, the three layouts of release 1.1 rebuilt byte for byte from
+  scripts that hold each step once, the bench's new register port and lane port cases, signed off from a
+  clean checkout
