@@ -64,7 +64,8 @@ floorplan's opening steps, and the release's repair on the routed top had a
 copy in the ECO's stages. These now stand once in ``flow/common/``, and each
 level keeps its own settings. The hand-off read-back and the lane view checks
 share one parasitic annotation check in ``scripts/annotation.tcl``. The
-duplicates listing went from 161 to 151 pairs. The rows that remain between
+duplicates listing went from 161 to 151 pairs with this change, and is at 157
+after the stand-alone lane check, whose port lists match others by shape. The rows that remain between
 the levels are the opening lines of each stage script, which load the shared
 steps and the level's settings.
 
