@@ -176,6 +176,9 @@ Records
   simulator's variables and the equivalence checker's verdict line through
   ``tools/``.
 
+The test command, ``make ci``, passes in a clean clone of commit e6f5820 with
+an empty home folder: 10 passed, 0 failed, in 10 minutes.
+
 What was not run or stays open
 ------------------------------
 
