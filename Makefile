@@ -1,7 +1,32 @@
 # Ugento-LSYNC build
 
 PDK_ROOT ?= /opt/pdk
-BUILD ?= build
+
+# Speed grade
+# Without GRADE the build is release 1.1 at 180 MHz. GRADE=200 builds the 200 MHz grade of release 1.2 from the
+# same scripts, with its own constraints, settings and sign-off configurations, in a build folder of its own.
+GRADE ?=
+ifneq ($(filter-out 200,$(GRADE)),)
+  $(error GRADE=$(GRADE) is no speed grade of this block: leave it empty for 180 MHz or give 200)
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)$(if $(GRADE),/grade_$(GRADE))
+
+# A grade runs on 7 threads, so that make -j2 signoff fills the machine's 15 cores with release 1.1's 8.
+ifneq ($(GRADE),)
+  TOOL_THREADS ?= 7
+endif
+
+# Levels and their constraints
+# Each level of a grade has constraints/LEVEL.func.sdc and constraints/LEVEL.shift.sdc, which take the periods
+# from the grade table. The clk_dev period is read from that table as well.
+LANE_LEVEL := lsync_lane$(GRADE_SUFFIX)
+TOP_LEVEL := lsync_top$(GRADE_SUFFIX)
+CLK_DEV_PERIOD := $(shell awk '$$1 == "$(or $(GRADE),180)" { gsub(/[{}]/, ""); for (i = 2; i < NF; i++) if ($$i == "clk_dev") print $$(i + 1) }' constraints/lsync_clocks.sdc)
+ifeq ($(CLK_DEV_PERIOD),)
+  $(error the grade table in constraints/lsync_clocks.sdc gives no clk_dev period for grade $(or $(GRADE),180))
+endif
 
 .PHONY: all
 all: signoff

@@ -1,8 +1,11 @@
 # Top level, functional mode
 
+# Speed grade
+source [file join [file dirname [info script]] lsync_clocks.sdc]
+
 # clk_dev
-create_clock -name clk_dev -period 5.555 [get_ports clk_dev]
-set_clock_uncertainty -setup 0.167 [get_clocks clk_dev]
+create_clock -name clk_dev -period [dict get $grade clk_dev] [get_ports clk_dev]
+set_clock_uncertainty -setup [dict get $grade clk_dev_setup] [get_clocks clk_dev]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_dev]
 
 # Find the clk_qtr gate
@@ -13,7 +16,7 @@ if {[llength $qtr_gate] != 1} {
 
 # clk_qtr is clk_dev with three of every four pulses removed by the gate in the middle of the clock channel.
 create_generated_clock -name clk_qtr -source [get_ports clk_dev] -master_clock clk_dev -edges {1 2 9} [get_pins -of_objects $qtr_gate -filter "direction == output"]
-set_clock_uncertainty -setup 0.667 [get_clocks clk_qtr]
+set_clock_uncertainty -setup [dict get $grade clk_qtr_setup] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_qtr]
 
 # clk_mgmt
@@ -66,9 +69,9 @@ set_false_path -hold -from [get_ports {rst_dev_n rst_mgmt_n}]
 # Register port crossings
 # clk_mgmt is asynchronous to the clk_dev family. Its handshake passes two-stage synchronizers, and the held
 # address, data and read data are stable for two capturing cycles before use. One clk_dev period bounds them.
-set_max_delay -ignore_clock_latency 5.555 -from [get_clocks clk_mgmt] -to [get_clocks clk_dev]
+set_max_delay -ignore_clock_latency [dict get $grade crossing] -from [get_clocks clk_mgmt] -to [get_clocks clk_dev]
 # The acknowledge, the clk_dev reset state and the held read data cross back under the same bound.
-set_max_delay -ignore_clock_latency 5.555 -from [get_clocks clk_dev] -to [get_clocks clk_mgmt]
+set_max_delay -ignore_clock_latency [dict get $grade crossing] -from [get_clocks clk_dev] -to [get_clocks clk_mgmt]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_dev]
 # Hold has no meaning between asynchronous clocks.

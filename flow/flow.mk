@@ -43,11 +43,21 @@ define flow_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Constraints that every mode's file reads
+SDC_SHARED := constraints/lsync_clocks.sdc constraints/lsync_common.sdc
+
+# Grade settings
+# A grade's own settings are read after the release's and change only what they name.
+grade_settings = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
+grade_settings_env = $(if $(GRADE),FLOW_GRADE_SETTINGS=$(call grade_settings,$(1)))
+
 # Lane
 LANE_DIR := $(BUILD)/lsync_lane
-LANE_SDC ?= constraints/lsync_lane.func.sdc
-LANE_SHIFT_SDC ?= constraints/lsync_lane.shift.sdc
-LANE_SCRIPTS := flow/common/stage.tcl flow/lane/settings.tcl
+LANE_SDC ?= constraints/$(LANE_LEVEL).func.sdc
+LANE_SHIFT_SDC ?= constraints/$(LANE_LEVEL).shift.sdc
+LANE_SDC_FILES := $(sort $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/lsync_lane.func.sdc constraints/lsync_lane.shift.sdc $(SDC_SHARED))
+LANE_CONFIG := signoff/$(LANE_LEVEL).toml
+LANE_SCRIPTS := flow/common/stage.tcl flow/lane/settings.tcl $(call grade_settings,lane)
 
 LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
   SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
@@ -58,10 +68,10 @@ LANE_ENV = FLOW_TOP=lsync_lane FLOW_DIR=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
   FLOW_NETLIST=$(LANE_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
   MACRO_LEFS="$(FLOW_MACRO_LEFS)" SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
-  SHIFT_SDC=$(LANE_SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOK_DIR)
+  SHIFT_SDC=$(LANE_SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOK_DIR) $(call grade_settings_env,lane)
 
 $(LANE_DIR)/stamps/synth.hash: FORCE
-	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
+	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
 	@mkdir -p $(LANE_DIR)/logs
@@ -78,7 +88,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
 # $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
 define lane_stage
 $(LANE_DIR)/stamps/$(1).hash: $(2) FORCE
-	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC) $(4) $(PNR_HOOKS),$(LANE_ENV) $$(PNR_VERSION))
+	$$(call flow_stamp,$(2) flow/lane/$(1).tcl $(LANE_SCRIPTS) $(LANE_SDC_FILES) $(4) $(PNR_HOOKS),$(LANE_ENV) $$(PNR_VERSION))
 
 $(3): $(LANE_DIR)/stamps/$(1).hash
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
@@ -156,5 +166,5 @@ lane-floorplan: $(LANE_DIR)/grid.odb
 lane-place: $(LANE_DIR)/reports/timing.rpt $(LANE_DIR)/place.png
 lane-route: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
 lane-signoff: lane-route
-	$(SIGNOFF) run signoff/lsync_lane.toml -j $(TOOL_THREADS) --out $(LANE_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(LANE_CONFIG) -j $(TOOL_THREADS) --out $(LANE_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 ci-lane: $(LANE_DIR)/scan_stitch.odb

@@ -69,7 +69,7 @@ handoff-$(1):
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 	@echo "handoff: $(1) $(mode) constraints at $(corner)"
 	@$$(call handoff_run,$(HANDOFF_WORK)/$(1)/logs/sdc_$(mode)_$(corner).log,FLOW_TOP=$(1) HANDOFF_CORNER=$(corner) \
-	  HANDOFF_MODE_SDC=constraints/$(1).$(mode).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
+	  HANDOFF_MODE_SDC=constraints/$(1)$(GRADE_SUFFIX).$(mode).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
 	  MACRO_LEFS="$(4)" $$(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl)
@@ -123,18 +123,18 @@ handoff-check-$(1): handoff-$(1)
 	@$$(SIGNOFF) run $(7) --only slack -j $$(HANDOFF_SIGNOFF_CORES) --out $(HANDOFF_CHECK)/$(1)/signoff \
 	  > $(HANDOFF_CHECK)/$(1)/logs/signoff.log 2>&1; tail -3 $(HANDOFF_CHECK)/$(1)/logs/signoff.log
 	@python3 flow/handoff_compare.py --report $(HANDOFF_CHECK)/$(1)/signoff/report.json \
-	  --figures $(HANDOFF_CHECK)/$(1)/timing_*.tsv --inputs $(2)/final.def constraints/$(1).func.sdc \
-	  constraints/$(1).shift.sdc --tolerance $(HANDOFF_TOLERANCE_NS) --out $(HANDOFF_CHECK)/$(1)/agreement.txt
+	  --figures $(HANDOFF_CHECK)/$(1)/timing_*.tsv --inputs $(2)/final.def constraints/$(1)$(GRADE_SUFFIX).func.sdc \
+	  constraints/$(1)$(GRADE_SUFFIX).shift.sdc --tolerance $(HANDOFF_TOLERANCE_NS) --out $(HANDOFF_CHECK)/$(1)/agreement.txt
 	@echo "handoff: $(1) views read back and agree with sign-off"
 endef
 
 # The top's views come from the released top unless HANDOFF_TOP_DIR and HANDOFF_TOP_CONFIG name an ECO'd
 # top and its sign-off configuration.
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
-HANDOFF_TOP_CONFIG ?= signoff/lsync_top.toml
+HANDOFF_TOP_CONFIG ?= $(TOP_CONFIG)
 
-$(eval $(call handoff_level,lsync_lane,$(LANE_DIR),flow/lane/settings.tcl,$(FLOW_MACRO_LEFS),clk_dev 5.555,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,signoff/lsync_lane.toml))
-$(eval $(call handoff_level,lsync_top,$(HANDOFF_TOP_DIR),flow/top/settings.tcl,$(FLOW_MACRO_LEFS) $(LANE_LEF),clk_dev 5.555 clk_mgmt 20.0 scan_clk 40.0,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(HANDOFF_TOP_CONFIG)))
+$(eval $(call handoff_level,lsync_lane,$(LANE_DIR),flow/lane/settings.tcl,$(FLOW_MACRO_LEFS),clk_dev $(CLK_DEV_PERIOD),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,$(LANE_CONFIG)))
+$(eval $(call handoff_level,lsync_top,$(HANDOFF_TOP_DIR),flow/top/settings.tcl,$(FLOW_MACRO_LEFS) $(LANE_LEF),clk_dev $(CLK_DEV_PERIOD) clk_mgmt 20.0 scan_clk 40.0,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(HANDOFF_TOP_CONFIG)))
 
 .PHONY: handoff handoff-check
 handoff: handoff-lsync_lane handoff-lsync_top
@@ -145,6 +145,7 @@ handoff-check: handoff-check-lsync_lane handoff-check-lsync_top
 # at its gate must fail the insertion, which would leave out the path to the gate, and a fast Liberty view
 # that carries the slow corner's delays must break the corner order.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+HANDOFF_HALF_PERIOD := $(shell echo '2 * $(CLK_DEV_PERIOD)' | bc)
 .PHONY: handoff-check-bad
 handoff-check-bad:
 	@test -f $(HANDOFF_CHECK)/lsync_lane/agreement.txt || { echo "handoff: make handoff-check-lsync_lane must run first"; exit 1; }
@@ -165,7 +166,7 @@ handoff-check-bad:
 	  grep 'FAIL\|largest' $(HANDOFF_BAD)/compare.log; echo "handoff: the comparison rejects constraints without derates, as it must"; \
 	fi
 	@echo "handoff: lane constraints with clk_half made a clock of its own at its gate"
-	@sed 's/^create_generated_clock -name clk_half .* -edges {1 2 5} /create_clock -name clk_half -period 11.11 /' \
+	@sed 's/^create_generated_clock -name clk_half .* -edges {1 2 5} /create_clock -name clk_half -period $(HANDOFF_HALF_PERIOD) /' \
 	  $(HANDOFF_DIR)/lsync_lane/lsync_lane.func.slow_1p08V_125C.sdc > $(HANDOFF_BAD)/lsync_lane.half.sdc
 	@grep -q '^create_clock -name clk_half ' $(HANDOFF_BAD)/lsync_lane.half.sdc \
 	  || { echo "handoff: the lane constraints hold no clk_half generated clock to replace"; exit 1; }
@@ -186,7 +187,7 @@ handoff-check-bad:
 	@sed 's/^library (lsync_lane_slow_1p08V_125C)/library (lsync_lane_fast_1p32V_m40C)/' \
 	  $(HANDOFF_DIR)/lsync_lane/lsync_lane_slow_1p08V_125C.lib > $(HANDOFF_BAD)/views/lsync_lane_fast_1p32V_m40C.lib
 	@if FLOW_TOP=lsync_lane HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  HANDOFF_WRAPPER=$(HANDOFF_CHECK)/lsync_lane/wrapper.v HANDOFF_CLOCKS="clk_dev 5.555" \
+	  HANDOFF_WRAPPER=$(HANDOFF_CHECK)/lsync_lane/wrapper.v HANDOFF_CLOCKS="clk_dev $(CLK_DEV_PERIOD)" \
 	  HANDOFF_LIBERTY_REPORT=$(HANDOFF_BAD)/liberty.txt $(HANDOFF_TIMER) flow/handoff_liberty_check.tcl \
 	  > $(HANDOFF_BAD)/liberty.log 2>&1; then \
 	  grep '^liberty:' $(HANDOFF_BAD)/liberty.log; echo "handoff: the Liberty check passed a fast view with slow delays"; exit 1; \

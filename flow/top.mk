@@ -4,11 +4,17 @@
 
 TOP_THREADS ?= 4
 TOP_DIR := $(BUILD)/lsync_top
-TOP_SDC ?= constraints/lsync_top.func.sdc
-TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl
+TOP_SDC ?= constraints/$(TOP_LEVEL).func.sdc
+TOP_SHIFT_SDC ?= constraints/$(TOP_LEVEL).shift.sdc
+TOP_SDC_FILES := $(sort $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/lsync_top.func.sdc constraints/lsync_top.shift.sdc $(SDC_SHARED))
+TOP_CONFIG := signoff/$(TOP_LEVEL).toml
+TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl $(call grade_settings,top)
 
-# The top reads the lane as a block, so its RTL leaves out the lane's own modules.
-TOP_RTL := $(filter-out rtl/lsync_lane.sv rtl/lane_%.sv rtl/sram_2p_256x32.sv,$(RTL_FILES))
+# The top reads the lane as a block, so its RTL leaves out the lane's own modules. A grade builds the top of
+# release 1.1, whose SYSREF edge counter is patched into a copy of the sources.
+TOP_RTL_SOURCES = $(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES))
+TOP_RTL = $(foreach file,$(TOP_RTL_SOURCES),$(if $(filter lsync_lane.sv lane_%.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
+TOP_RTL_SOURCE_STAMP = $(if $(GRADE),$(ECO_SYSREF_STAMP))
 
 # Lane views
 # They are written from the lane's latest database, the placed one until the lane is routed.
@@ -35,11 +41,11 @@ LANE_ROUTED := $(filter %/final.odb,$(LANE_VIEW_SOURCE))
 lane_view_spef = $(if $(LANE_ROUTED),$(if $(filter lef,$(1)),,$(LANE_EXTRACT_DIR)/parasitics/$(1).spef))
 
 $(LANE_DIR)/stamps/extract.hash: $(LANE_DIR)/final.def FORCE
-	$(call flow_stamp,$(LANE_DIR)/final.def signoff/lsync_lane.toml signoff/lsync_lane.limits.toml design.json designs/lsync_lane.json,$(SIGNOFF_VERSION))
+	$(call flow_stamp,$(LANE_DIR)/final.def $(LANE_CONFIG) signoff/$(LANE_LEVEL).limits.toml design.json designs/$(LANE_LEVEL).json,$(SIGNOFF_VERSION))
 
 $(foreach corner,$(LANE_CORNERS),$(LANE_EXTRACT_DIR)/parasitics/$(corner).spef): $(LANE_DIR)/stamps/extract.hash
 	@echo "flow: lane parasitics by sign-off's extraction"
-	@if $(SIGNOFF) run signoff/lsync_lane.toml --only parasitics -j $(TOOL_THREADS) --out $(LANE_EXTRACT_DIR) \
+	@if $(SIGNOFF) run $(LANE_CONFIG) --only parasitics -j $(TOOL_THREADS) --out $(LANE_EXTRACT_DIR) \
 	  > $(LANE_DIR)/logs/extract.log 2>&1; then \
 	  tail -1 $(LANE_DIR)/logs/extract.log; \
 	else \
@@ -84,7 +90,7 @@ check-lane-extract-bad:
 # $(1): view (lef or a corner), $(2): its file, $(3): its libraries
 define lane_view
 $(LANE_DIR)/stamps/view_$(1).hash: $(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) FORCE
-	$$(call flow_stamp,$(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) flow/top/abstract.tcl flow/common/stage.tcl $(LANE_SDC) constraints/lsync_common.sdc $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
+	$$(call flow_stamp,$(LANE_VIEW_SOURCE) $(call lane_view_spef,$(1)) flow/top/abstract.tcl flow/common/stage.tcl $(LANE_SDC_FILES) $(3),$(VIEW_ENV) ABSTRACT_VIEW=$(1) $$(PNR_VERSION))
 
 $(2): $(LANE_DIR)/stamps/view_$(1).hash
 	@mkdir -p $(LANE_DIR)/logs
@@ -111,8 +117,8 @@ TOP_SYNTH_ENV = SYNTH_TOP=lsync_top SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(TOP
   SYNTH_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
   SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
 
-$(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) FORCE
-	$(call flow_stamp,rtl/rtl.f $(TOP_RTL) $(TOP_SDC) constraints/lsync_common.sdc $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(TOP_SYNTH_ENV) $(SYNTH_VERSION))
+$(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) $(TOP_RTL_SOURCE_STAMP) FORCE
+	$(call flow_stamp,rtl/rtl.f $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(TOP_SYNTH_ENV) $(SYNTH_VERSION))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.hash
 	@mkdir -p $(TOP_DIR)/logs
@@ -131,9 +137,8 @@ TOP_ENV = FLOW_TOP=lsync_top FLOW_DIR=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_NETLIST=$(TOP_DIR)/synth.v PLATFORM_DIR=$(FLOW_PLATFORM) \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
   MACRO_LEFS="$(FLOW_MACRO_LEFS) $(LANE_LEF)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" \
-  FAST_LIBS="$(TOP_FAST_LIBS) $(LANE_FAST_LIB)" SHIFT_SDC=constraints/lsync_top.shift.sdc
-TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SCRIPTS) $(TOP_SDC) \
-  constraints/lsync_top.shift.sdc constraints/lsync_common.sdc
+  FAST_LIBS="$(TOP_FAST_LIBS) $(LANE_FAST_LIB)" SHIFT_SDC=$(TOP_SHIFT_SDC) $(call grade_settings_env,top)
+TOP_STAGE_INPUTS := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(TOP_SCRIPTS) $(TOP_SDC_FILES)
 
 # $(1): stage, $(2): its input, $(3): its result, $(4): other files that it reads
 define top_stage
@@ -203,7 +208,7 @@ TOP_SIGNOFF_ONLY ?=
 .PHONY: top-route top-signoff
 top-route: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-signoff: top-route $(LANE_LIBS)
-	$(SIGNOFF) run signoff/lsync_top.toml -j $(TOOL_THREADS) --out $(TOP_DIR)/signoff $(SIGNOFF_FLAGS) \
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOOL_THREADS) --out $(TOP_DIR)/signoff $(SIGNOFF_FLAGS) \
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY))
 
 # Picture of the placed top

@@ -55,19 +55,20 @@ picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 # Releases from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
-# are read back and compared with sign-off. make signoff gives release 1.1 unless RELEASE names another.
+# are read back and compared with sign-off. make signoff builds and signs off release 1.1 and the 200 MHz
+# grade of release 1.2, which share no build folder, so make -j2 signoff runs them side by side.
 # Release 1.0.1 is the lane and the released top. Release 1.1 adds the SYSREF counter ECO on the released
-# top's routed database, and signs off, checks and hands over the ECO'd top in its place.
+# top's routed database, and signs off, checks and hands over the ECO'd top in its place. Release 1.2 builds
+# the top with the counter from its patched sources and has no ECO stage.
 # Each step is a make of its own, so the top reads the lane's routed views once they exist. The top needs
 # the lane's sign-off, so a failed lane stops the run, as does a top or an ECO that fails to build. After
 # that, every step runs even when one before it failed, and the failed steps are listed at the end.
-RELEASE ?= 1.1
 RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP_DIR=$(ECO_DIR) \
   HANDOFF_TOP_CONFIG=$(ECO_CONFIG) FOURSTATE_BUILD=$(ECO_DIR)/checks/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
   FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
-.PHONY: signoff signoff-1.0.1 signoff-1.1
-signoff: signoff-$(RELEASE)
+.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2
+signoff: signoff-1.1 signoff-1.2
 
 signoff-1.0.1:
 	$(MAKE) lane-signoff
@@ -83,6 +84,25 @@ signoff-1.1:
 	$(MAKE) top-route
 	$(MAKE) eco-sysref-count
 	$(MAKE) signoff-1.1-eco
+
+signoff-1.2:
+	$(MAKE) GRADE=200 signoff-grade
+
+# Sign-off, own checks and hand-off views of a grade's levels, whose top holds the counter from its sources
+GRADE_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
+  FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
+
+.PHONY: signoff-grade
+signoff-grade:
+	@test -n "$(GRADE)" || { echo "signoff-grade: give GRADE"; exit 1; }
+	$(MAKE) lane-signoff
+	$(MAKE) top-route
+	@failed=""; \
+	for target in top-signoff own-checks handoff handoff-check; do \
+	  $(MAKE) $$target $(GRADE_VARS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: grade $(GRADE) FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: grade $(GRADE), both levels, every own check and hand-off view passed"
 
 # Sign-off, own checks and hand-off views of the ECO'd top, once the lane is signed off and the ECO is built
 .PHONY: signoff-1.1-eco

@@ -100,7 +100,7 @@ endif
 define flat_timing_run
 	log=$(CHECKS_DIR)/flat_timing/$(1).$(2).log; \
 	echo "flat_timing: timing $(1) at $(2), log in $$log"; \
-	$(call check_env,$(2),constraints/lsync_top.$(1).sdc) CHECK_MODE=$(1) \
+	$(call check_env,$(2),constraints/$(TOP_LEVEL).$(1).sdc) CHECK_MODE=$(1) \
 	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	grep -E '^flat_timing: (mode=|parasitics (level=|fault|PASS|FAIL)|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; };
 endef
@@ -121,7 +121,7 @@ check-flat-timing-bad: check-estimates
 	@sed '/^\*NAME_MAP/,/^\*PORTS/ s/^\(\*[0-9][0-9]* \)/\1lost_/' \
 	  $(call check_spef,$(CHECK_LANE),slow_1p08V_125C,$(CHECK_LANE_SOURCE)) > $(CHECKS_DIR)/bad/lane_renamed.spef
 	@echo "flat_timing: timing with a lane SPEF whose names match nothing, expected to fail"
-	@if $(call check_env,slow_1p08V_125C,constraints/lsync_top.func.sdc) CHECK_MODE=func \
+	@if $(call check_env,slow_1p08V_125C,$(TOP_SDC)) CHECK_MODE=func \
 	  CHECK_LANE_SPEF=$(CHECKS_DIR)/bad/lane_renamed.spef \
 	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/bad/flat_timing.log 2>&1; then \
 	  echo "flat_timing: a lane without parasitics passed"; exit 1; \
@@ -135,7 +135,7 @@ check-flat-timing-spef-bad: check-estimates
 	@net=$$(tclsh scripts/flat_timing.drop_net.tcl $(call check_spef,$(CHECK_LANE),slow_1p08V_125C,$(CHECK_LANE_SOURCE)) \
 	  $(CHECKS_DIR)/bad/lane_one_net.spef) || exit 1; \
 	echo "flat_timing: timing with a lane SPEF without net $$net, expected to fail"; \
-	if $(call check_env,slow_1p08V_125C,constraints/lsync_top.func.sdc) CHECK_MODE=func \
+	if $(call check_env,slow_1p08V_125C,$(TOP_SDC)) CHECK_MODE=func \
 	  CHECK_LANE_SPEF=$(CHECKS_DIR)/bad/lane_one_net.spef \
 	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/bad/flat_timing_spef.log 2>&1; then \
 	  echo "flat_timing: a lane net without parasitics passed"; exit 1; \
@@ -158,8 +158,7 @@ CLOCK_TOP_COMMIT ?=
 CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
 CLOCK_SUMMARY := $(CHECKS_DIR)/clock_summary.txt
 CLOCK_RECORD := $(if $(CLOCK_RUN),runs/$(CLOCK_RUN)_clock_report.txt)
-CLOCK_GENERATOR := scripts/own_checks.mk scripts/clock_report.tcl scripts/flat_timing.load.tcl \
-  constraints/lsync_top.func.sdc constraints/lsync_common.sdc
+CLOCK_GENERATOR := scripts/own_checks.mk scripts/clock_report.tcl scripts/flat_timing.load.tcl $(TOP_SDC_FILES)
 
 # $(1): level folder
 clock_signoff_current = $(if $(call check_routed,$(1)),$(shell cmp -s $(1)/final.def $(1)/signoff/layout/final.def && echo yes))
@@ -199,7 +198,7 @@ clock_env = CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(call check_libs,$(1))
 define clock_report_run
 	log=$(CHECKS_DIR)/clock_report/$(1).log; \
 	echo "clock_report: measuring $(1) in a session of its own, log in $$log"; \
-	$(call clock_env,$(1),constraints/lsync_top.func.sdc,$(CHECKS_DIR)/clock_report/$(1).txt) \
+	$(call clock_env,$(1),$(TOP_SDC),$(CHECKS_DIR)/clock_report/$(1).txt) \
 	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
 	grep -E '^clock_report: (one scene|corner=|FAIL|PASS)' $$log || { tail -5 $$log; failed=1; }; \
 	test -f $(CHECKS_DIR)/clock_report/$(1).txt || { echo "clock_report: $(1) wrote no section"; failed=1; };
@@ -277,8 +276,8 @@ check-clocks-bad: check-estimates
 	  'set late_driver [get_pins -of_objects [get_nets -of_objects [get_pins u_lane3/clk_dev]] -filter "direction == output"]' \
 	  'set late_input [get_pins -of_objects [get_cells -of_objects $$late_driver] -filter "direction == input"]' \
 	  'set_assigned_delay -cell -from $$late_input -to $$late_driver 0.8' >> $(CLOCK_BAD_SDC)/late_lane/lsync_top.func.sdc
-	@cp constraints/lsync_common.sdc $(CLOCK_BAD_SDC)/no_qtr/
-	@cp constraints/lsync_common.sdc $(CLOCK_BAD_SDC)/late_lane/
+	@cp $(SDC_SHARED) $(CLOCK_BAD_SDC)/no_qtr/
+	@cp $(SDC_SHARED) $(CLOCK_BAD_SDC)/late_lane/
 	@echo "clock_report: measuring with constraints that lack clk_qtr, expected to fail"
 	@if $(call clock_env,slow_1p08V_125C,$(CLOCK_BAD_SDC)/no_qtr/lsync_top.func.sdc,$(CLOCK_BAD_SDC)/no_qtr/report.txt) \
 	  $(CHECK_TIMER_RUN) scripts/clock_report.tcl > $(CLOCK_BAD_SDC)/no_qtr/clock_report.log 2>&1; then \

@@ -108,3 +108,9 @@ set route_rounds 3
 set clock_insertion_limit 2.2
 set clock_skew_limit 0.3
 set clock_crossing_limit 0.6
+
+# Speed grade
+# A grade other than the release's reads its own settings last, and they replace what they name.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

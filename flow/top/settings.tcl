@@ -213,3 +213,9 @@ set lane_leaf_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16}
 
 # Antennas left by the detailed route are repaired on its wires and routed again within this bound.
 set antenna_route_time_limit 90
+
+# Speed grade
+# A grade other than the release's reads its own settings last, and they replace what they name.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -1,0 +1,4 @@
+# Lane partition, functional mode, 200 MHz grade
+
+set lsync_grade 200
+source [file join [file dirname [info script]] lsync_lane.func.sdc]

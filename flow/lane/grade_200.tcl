@@ -1,0 +1,1 @@
+# Lane settings, 200 MHz grade

@@ -1,0 +1,1 @@
+# Top settings, 200 MHz grade
