@@ -14,7 +14,6 @@ TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl $(call grade_settings
 # release 1.1, whose SYSREF edge counter is patched into a copy of the sources.
 TOP_RTL_SOURCES = $(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES))
 TOP_RTL = $(foreach file,$(TOP_RTL_SOURCES),$(if $(filter lsync_lane.sv lane_%.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
-TOP_RTL_SOURCE_STAMP = $(if $(GRADE),$(ECO_SYSREF_STAMP))
 
 # Lane views
 # They are written from the lane's latest database, the placed one until the lane is routed.
@@ -117,7 +116,7 @@ TOP_SYNTH_ENV = SYNTH_TOP=lsync_top SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(TOP
   SYNTH_LIBS="$(TOP_SLOW_LIBS) $(LANE_SLOW_LIB)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
   SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
 
-$(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) $(TOP_RTL_SOURCE_STAMP) FORCE
+$(TOP_DIR)/stamps/synth.hash: $(LANE_SLOW_LIB) FORCE
 	$(call flow_stamp,rtl/rtl.f $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_SLOW_LIB) $(SYNTH_SCRIPT),$(TOP_SYNTH_ENV) $(SYNTH_VERSION))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.hash

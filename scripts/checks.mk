@@ -6,7 +6,7 @@ CHECK_LANE_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early
+.PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-grade
 
 # Sign-off's function checks on the sources, both levels side by side
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -42,8 +42,13 @@ ci-early: ci-lane lane-views top-synth
 	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
 	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
 
+# The 200 MHz grade's lane through placement, and its constraints and taps before routing
+ci-grade:
+	$(MAKE) GRADE=200 ci-lane
+	$(SIGNOFF) run signoff/lsync_lane_200.toml --early $(BUILD_ROOT)/grade_200/lsync_lane/scan_stitch.def
+
 ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
-  equivalence-lane ci-early
+  equivalence-lane ci-early ci-grade
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 

@@ -56,3 +56,8 @@ eco-sysref-mutants: $(ECO_SYSREF_STAMP)
 	@test -f $(ECO_SYSREF_CONFIG) || { echo "eco-sysref-mutants: configuration $(ECO_SYSREF_CONFIG) is missing"; exit 1; }
 	$(SIGNOFF) run $(ECO_SYSREF_CONFIG) --only mutants -j $(ECO_SYSREF_CORES) --out $(ECO_SYSREF_MUTANTS) \
 	  $(if $(ECO_SYSREF_SEED),--seed $(ECO_SYSREF_SEED))
+
+# A grade's top is synthesized from the patched sources
+ifneq ($(GRADE),)
+$(TOP_DIR)/stamps/synth.hash: $(ECO_SYSREF_STAMP)
+endif
