@@ -235,6 +235,13 @@ proc scan_port_net {name} {
   return $net
 }
 
+# Find the core spot nearest a port
+proc port_spot {port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$port getBBox]
+  return [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
+}
+
 # Make a tie cell for a lockup reset
 set tie_index 0
 proc tie_high_net {near suffix} {
@@ -288,7 +295,6 @@ proc stitch_chains {chains flops} {
   global scan_first_chain scan_synchronizer_inputs scan_out_gate scan_port_buffer scan_tie_suffix \
     scan_lockup_suffix scan_enable_buffer scan_fanout scan_flop scan_lockup_latch
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
 
   # Keep synchronizers off the chain ends
   set chains [lmap chain $chains {
@@ -318,8 +324,7 @@ proc stitch_chains {chains flops} {
       $old_driver disconnect
       remove_if_dead $old_inst
     }
-    set box [$port getBBox]
-    set near [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
+    set near [port_spot $port]
     set gate [add_cell $scan_out_gate scan_out_gate_$bit $near]
     [$gate findITerm A] connect [[$block findBTerm scan_mode] getNet]
     [$gate findITerm B] connect [chain_output [lindex $members end]]

@@ -21,6 +21,23 @@ foreach members [trees_by_size $trees] {
 # Cut the order into chains and stitch them
 stitch_chains [cut_order $ordered $scan_chains] $flops
 
+# Move the scan input buffers to their pins
+# The lane's timing view lumps the whole net behind an input pin into its capacitance, and a scan input's
+# buffer stands at its chain head, up to a millimetre away. With the buffer at the pin, the top sees the same
+# load stand-alone as flat.
+if {$scan_input_buffer_at_pin} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [[ord::get_db_block] findBTerm scan_in\[[expr {$scan_first_chain + $chain}]\]]
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "[$port getName] drives [llength $loads] pins, not its buffer alone"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    $buffer setLocation {*}[port_spot $port]
+    flow::say "[$buffer getName] moved to [$port getName]"
+  }
+}
+
 # Protect the scan cells
 # Repairs may not remove or resize them, or the scan inputs lose their buffers and the scan_en tree is
 # rebuilt. Their nets stay free, so that hold repair can still pad the shift paths.

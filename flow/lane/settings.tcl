@@ -49,6 +49,7 @@ set scan_port_buffer sg13g2_buf_2
 set scan_tie_suffix high
 set scan_lockup_suffix q
 set scan_fanout 8
+set scan_input_buffer_at_pin 0
 
 # The first stage of every synchronizer wrapper is the register stage1. A chain must not end there, because
 # the scan output would then be a second reader of a metastable node.
