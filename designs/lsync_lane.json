@@ -44,7 +44,6 @@
       "rtl/ct_read.sv",
       "rtl/lsync_top.sv",
       "tb/lsync_tb_pkg.sv",
-      "tb/lane_port_check.sv",
       "tb/jesd_tx.sv",
       "tb/lsync_scoreboard.sv",
       "tb/reg_driver.sv",
@@ -52,9 +51,6 @@
     ],
     "inc": [
       "tb"
-    ],
-    "defines": [
-      "LANE_PORT_CHECK"
     ],
     "data": [
       "tests/cases/fir_cases.memh"

@@ -593,8 +593,17 @@ stuck at 0) is caught by a second lane that the lane's bench places beside the
 design. The mutant stops ``out_first``, which *Ugento-LSYNC interface*, section
 Lane output, requires on the first word of each released multiframe, and
 ``lsync_top`` leaves that output of every lane unread. The lane's sign-off
-bench therefore defines ``LANE_PORT_CHECK``, which adds an ``lsync_lane``
-outside ``dut`` with lane 0's input. The bench drives its other inputs as
+therefore runs the four ``bringup`` runs once more as a bench of its own
+(``[[extra_bench]]`` in the lane's configuration), which defines
+``LANE_PORT_CHECK`` and adds an ``lsync_lane`` outside ``dut`` with lane 0's
+input. It is not defined in the main bench, because the extra lane's clock
+runs only in ``bringup``: in the ``workload`` run that sign-off takes power
+from, a lane whose clock stands still made the power check fail ("no clock of
+the mode func runs in the workload"), and the IR check with it. Release 1.1.1
+defined it in the main bench, so its lane sign-off fails these two checks.
+The sign-off of run 012 ran before the port check was added and the later
+function-only run left power out, so this was first seen on the 200 MHz
+grade (run 013). The bench drives its other inputs as
 section Lane partition ports describes, from its own reset, aligning edges and
 ``sync_n``, and writes a random cable delay and time preset over the lane's
 configuration bus, reading each back. In the four ``bringup`` runs it checks
@@ -608,7 +617,8 @@ for example ``stand-alone lane: out_first low on word 0 of release multiframe
 fails in the same way. A configuration write answered within a few edges of
 the aligning edge leaves ``out_time`` unjudged for that bring-up, because the
 lane may take it on either side, and the run says so. The top's bench does
-not define ``LANE_PORT_CHECK`` and is unchanged.
+not define ``LANE_PORT_CHECK``, and ``make sim-bench`` defines it in every
+run.
 
 Five earlier survivors are also caught. Lane mutant 0 (bit 6 of configuration
 octet 7 stuck at 0 in the ILAS capture) is caught by the read-back of a failed

@@ -85,3 +85,38 @@ reason = "a scan chain that passes from the clk_dev tree to the clk_half tree ge
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "div_phase[1]"]
 reason = "the configuration bus carries byte addresses of 32-bit registers, so bits 1:0 are not decoded, and the lane takes only bit 0 of the divider phase, which marks the clk_half edge"
+
+# Stand-alone lane port check
+# A second lane outside the design, with lane 0's input, has its own ports judged in the bring-up runs. It
+# runs in a bench of its own, because its clock stands still in the other runs, and sign-off's power check
+# would then take the workload run for one in which the lane's clock does not run.
+[[extra_bench]]
+top = "lsync_tb"
+files = [
+  "rtl/clock_mux.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/sram_1p_256x64.sv",
+  "rtl/top_clocks.sv",
+  "rtl/sysref_capture.sv",
+  "rtl/reg_port.sv",
+  "rtl/reg_bank.sv",
+  "rtl/sync_out.sv",
+  "rtl/ct_write.sv",
+  "rtl/ct_read.sv",
+  "rtl/lsync_top.sv",
+  "tb/lsync_tb_pkg.sv",
+  "tb/lane_port_check.sv",
+  "tb/jesd_tx.sv",
+  "tb/lsync_scoreboard.sv",
+  "tb/reg_driver.sv",
+  "tb/lsync_tb.sv",
+]
+inc = ["tb"]
+defines = ["LANE_PORT_CHECK"]
+plusargs = [
+  "+test=bringup +seed=1 +period_ns=5.0",
+  "+test=bringup +seed=2 +period_ns=5.0",
+  "+test=bringup +seed=3 +period_ns=5.0",
+  "+test=bringup +seed=4 +period_ns=5.0",
+]
