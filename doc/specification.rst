@@ -1167,3 +1167,100 @@ corner, the ECO'd top's views differed from sign-off by up to 8.5 ps at the
 typical and fast corners, because the register nearest the mean arrival is
 ``sysref_count[2]`` at the slow corner and a ``time_hold`` register at the
 others.
+
+200 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is a speed grade of release 1.1 for 400 MS/s converters. clk_dev
+runs at 200 MHz, and each lane still carries two samples per clk_dev cycle.
+The function is that of release 1.1, SYSREF_COUNT included, and the ports,
+registers and latency in cycles do not change. The grade has the levels
+``lsync_lane_200`` and ``lsync_top_200``. Release 1.1 at 180 MHz stays as
+released, and both are built from the same sources and layout scripts.
+
+``make GRADE=200 TARGET`` runs any target of release 1.1 on the grade, in
+``build/grade_200/``. The grade differs from release 1.1 only in the following
+files, which the build reads when ``GRADE`` is given:
+
+===============================================  ================================================
+File                                             Content
+===============================================  ================================================
+``constraints/lsync_clocks.sdc``                 the grade table: periods, setup uncertainties,
+                                                 the crossing bound and the lane's port budgets
+                                                 of both grades
+``constraints/lsync_lane_200.{func,shift}.sdc``  the grade's constraints, which name the grade and
+``constraints/lsync_top_200.{func,shift}.sdc``   read the release's files
+``flow/lane/grade_200.tcl``                      the grade's lane settings, read after the
+``flow/top/grade_200.tcl``                       release's
+``designs/lsync_lane_200.json``                  design files, with the 5.0 ns period and the
+``designs/lsync_top_200.json``                   bench at +period_ns=5.0
+``signoff/lsync_lane_200.toml``,                 sign-off configurations, which include the locked
+``signoff/lsync_top_200.toml``                   limits of the grade
+===============================================  ================================================
+
+The lane is built from ``rtl/``. The top is built from the copy of the sources
+that carries release 1.1's patch (``make eco-sysref-source``), so it is
+synthesized with the counter, and there is no ECO stage. The FIR keeps 8 taps
+per phase, and synthesis targets 5.0 ns.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  =======  =====================  =====================
+Clock      Period (ns)  MHz      Setup uncertainty      Hold uncertainty
+=========  ===========  =======  =====================  =====================
+clk_dev    5.0          200      0.15 ns                50 ps
+clk_half   10.0         100      0.30 ns                50 ps
+clk_qtr    20.0         50       0.60 ns                50 ps
+clk_mgmt   20.0         50       0.6 ns                 50 ps
+scan_clk   40.0         25       1.2 ns, shift only     50 ps
+=========  ===========  =======  =====================  =====================
+
+A multiframe is 16 clk_dev cycles, or 80 ns. The register port's held address,
+data and read data get a maximum delay of one clk_dev period, 5.0 ns, as at
+180 MHz. The top's port budgets keep their values in nanoseconds (section
+Ports), because the PHY, the SYSREF source and the beamformer keep their
+timing.
+
+Lane budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane budget is made of clock-to-output, wire, setup and skew of the top's
+registers beside the lane (section Ports, Lane partition), and none of these
+follows the period. The budgets therefore keep their values, and the lane's
+own paths from its inputs get 0.555 ns less.
+
+=====================  ==========  ==========  =========================================================
+Budget                 180 MHz     200 MHz     What is left inside the lane at 200 MHz
+=====================  ==========  ==========  =========================================================
+rx inputs, max         2.8 ns      2.8 ns      2.05 ns to the first register, after 0.15 ns of
+                                               uncertainty (2.59 ns at 180 MHz)
+rx inputs, min         0.3 ns      0.3 ns      hold is met by the input register's own delay
+control inputs, max    1.5 ns      1.5 ns      3.35 ns, for the reset and the configuration bus
+control inputs, min    0.0 ns      0.0 ns      hold met inside the lane
+outputs, max           2.0 ns      2.0 ns      2.85 ns from the clock pin to the output pin
+outputs, min           0.0 ns      0.0 ns      the top register's hold is met by clock-to-output
+=====================  ==========  ==========  =========================================================
+
+The top side of each budget was measured flat at 180 MHz (run 008): a
+configuration input reached its lane pin 0.75 ns after the clock, and the
+slowest output path, ``out_time`` to ``first_time``, used 1.73 ns of its
+2.0 ns and met clk_qtr with 2.481 ns to spare. At 200 MHz that path loses
+0.555 ns of its clk_dev period and keeps about 1.9 ns.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the outline, floorplan, pins, macro placement, power grid and
+clock structure of release 1.1. Its layout settings differ only where a report
+showed a cause.
+
+Each lane scan input is buffered at its pin (``scan_input_buffer_at_pin``).
+The stitch gives each scan input a tree of one buffer, which release 1.1
+placed at its chain's head, up to about 1 mm from the four pins in the
+southwest corner of the lane. The lane's Liberty view then lumps that wire
+into the pin, 61.5 to 65.9 fF on ``scan_in[1]`` to ``scan_in[3]`` at the slow
+corner, and the top's stand-alone timing read the shift paths through these
+pins up to 19.8 ps more pessimistic than flat timing at 180 MHz. With the
+buffer beside the pin each view shows 4.8 to 5.3 fF, and the wire is timed
+inside the lane behind the buffer.
