@@ -6,23 +6,32 @@ BRINGUP_JOBS ?= 4
 BRINGUP_LANE_DIR ?= $(BUILD)/lsync_lane
 BRINGUP_TOP_DIR ?= $(BUILD)/lsync_top
 BRINGUP_CONFIGS ?= rtl lane lane_slow lane_fast top top_slow top_fast
-BRINGUP_TABLE ?= doc/bringup_results.rst
+BRINGUP_TABLE ?= doc/bringup_results$(GRADE_SUFFIX).rst
 BRINGUP_NETLISTS := $(BRINGUP_BUILD)/netlists
 BRINGUP_SDF := $(BRINGUP_BUILD)/sdf
 
 # Sources of each configuration
+# A grade builds the top of release 1.1 with the SYSREF edge counter, so its bring-ups run the patched copy of
+# the RTL and of the bench, also under the lane netlist.
+ifeq ($(GRADE),)
 BRINGUP_RTL := $(shell cat rtl/rtl.f)
 BRINGUP_TOP_RTL := $(filter-out rtl/lane_% rtl/lsync_lane.sv rtl/sram_2p_256x32.sv,$(BRINGUP_RTL))
+BRINGUP_BENCH = $(BENCH_SOURCES)
+else
+BRINGUP_RTL = $(ECO_SYSREF_RTL)
+BRINGUP_TOP_RTL = $(foreach file,$(BRINGUP_RTL),$(if $(filter lane_%.sv lsync_lane.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
+BRINGUP_BENCH = $(ECO_SYSREF_BENCH_SOURCES)
+endif
 BRINGUP_LANE_GATES := $(BRINGUP_NETLISTS)/lsync_lane_gates.v tb/gate/lsync_lane_shim.sv
 BRINGUP_TOP_GATES := rtl/lsync_pkg.sv $(BRINGUP_NETLISTS)/lsync_top_gates.v tb/gate/lsync_top_shim.sv $(BRINGUP_LANE_GATES)
 
-BRINGUP_SOURCES_rtl := $(BENCH_MODELS) $(BRINGUP_RTL) $(BENCH_SOURCES)
-BRINGUP_SOURCES_lane := $(BENCH_MODELS) $(BRINGUP_TOP_RTL) $(BRINGUP_LANE_GATES) $(BENCH_SOURCES)
-BRINGUP_SOURCES_top := $(BENCH_MODELS) $(BRINGUP_TOP_GATES) $(BENCH_SOURCES)
-BRINGUP_SOURCES_lane_slow := $(BRINGUP_SOURCES_lane)
-BRINGUP_SOURCES_lane_fast := $(BRINGUP_SOURCES_lane)
-BRINGUP_SOURCES_top_slow := $(BRINGUP_SOURCES_top)
-BRINGUP_SOURCES_top_fast := $(BRINGUP_SOURCES_top)
+BRINGUP_SOURCES_rtl = $(BENCH_MODELS) $(BRINGUP_RTL) $(BRINGUP_BENCH)
+BRINGUP_SOURCES_lane = $(BENCH_MODELS) $(BRINGUP_TOP_RTL) $(BRINGUP_LANE_GATES) $(BRINGUP_BENCH)
+BRINGUP_SOURCES_top = $(BENCH_MODELS) $(BRINGUP_TOP_GATES) $(BRINGUP_BENCH)
+BRINGUP_SOURCES_lane_slow = $(BRINGUP_SOURCES_lane)
+BRINGUP_SOURCES_lane_fast = $(BRINGUP_SOURCES_lane)
+BRINGUP_SOURCES_top_slow = $(BRINGUP_SOURCES_top)
+BRINGUP_SOURCES_top_fast = $(BRINGUP_SOURCES_top)
 
 BRINGUP_OPTIONS_rtl = $(SIM_ZERO_DELAY)
 BRINGUP_OPTIONS_lane = $(SIM_ZERO_DELAY)
@@ -68,7 +77,7 @@ BRINGUP_DROP_lsync_top := lsync_lane
 # on D of each synchronizer's first stage, and recovery and removal of each reset synchronizer stage. The cell
 # model would turn such a miss into an unknown that the next stage carries on, where the silicon settles.
 BRINGUP_CROSSINGS_lsync_lane ?=
-BRINGUP_CROSSINGS_lsync_top ?= signoff/lsync_top.toml
+BRINGUP_CROSSINGS_lsync_top ?= signoff/lsync_top$(GRADE_SUFFIX).toml
 
 # Capacitance of each corner against the kit's nominal extraction, as in the hand-off views
 BRINGUP_CAP_SCALE_slow_1p08V_125C := 1.12
@@ -100,6 +109,8 @@ bringup-netlists:
 	@git rev-parse --short HEAD > $(BRINGUP_NETLISTS)/commit
 	@git status --porcelain rtl tb | grep -q . && echo "with uncommitted changes in rtl/ or tb/" \
 	  >> $(BRINGUP_NETLISTS)/commit || true
+	$(if $(GRADE),@git status --porcelain $(ECO_SYSREF) | grep -q . && echo "with uncommitted changes in $(ECO_SYSREF)/" \
+	  >> $(BRINGUP_NETLISTS)/commit || true)
 
 # $(1): level, $(2): corner
 define bringup_sdf_level
@@ -108,7 +119,7 @@ define bringup_sdf_level
 	  echo "bringups: writing the SDF of $(1) at $(2)"; \
 	  SDF_WORK=$(BRINGUP_SDF)/$(1)/$(2) SDF_CORNER=$(2) SDF_TECH_LEF=$(FLOW_TECH_LEF) \
 	  SDF_LIBS="$(call bringup_libs_$(1),$(2))" SDF_DB=$(BRINGUP_NETLISTS)/$(1).odb \
-	  SDF_SDC=constraints/$(1).func.sdc SDF_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  SDF_SDC=constraints/$(1)$(GRADE_SUFFIX).func.sdc SDF_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	  SDF_CAP_SCALE=$(BRINGUP_CAP_SCALE_$(2)) SDF_OUT=$(BRINGUP_SDF)/$(1)/$(2).sdf SDF_CLOCKS="$(BRINGUP_CLOCKS_$(1))" \
 	  SDF_DROP_CELLS="$(BRINGUP_DROP_$(1))" SDF_OPTIONS="$(SDF_OPTIONS)" \
 	  $(SDF_RUN) tb/gate/write_sdf.tcl > $(BRINGUP_SDF)/$(1)/$(2).log 2>&1 \
@@ -148,7 +159,16 @@ endef
 
 $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),$(eval $(call bringup_run,$(config),$(seed)))))
 
+# Patch a grade's copy first, and include its bench folder
+ifneq ($(GRADE),)
+$(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed))): \
+  SIM_BENCH_INCLUDE = $(ECO_SYSREF_BUILD)/tb
+BRINGUP_TABLE_NOTE = The RTL and the bench are release 1.1's with the SYSREF edge counter patched in, \
+  and clk_dev runs at a period of $(BENCH_PERIOD_NS) ns.
+endif
+
 bringup-runs:
+	$(if $(GRADE),@$(MAKE) --no-print-directory eco-sysref-source)
 	@$(MAKE) --no-print-directory -k -j $(BRINGUP_JOBS) \
 	  $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed)))
 
@@ -161,7 +181,8 @@ bringups:
 	@$(MAKE) --no-print-directory bringup-runs
 	python3 tb/bringup_table.py --runs $(BRINGUP_BUILD)/runs --netlists $(BRINGUP_NETLISTS) \
 	  --configs $(BRINGUP_CONFIGS) --seeds $(BRINGUP_SEEDS) --period-ns $(BENCH_PERIOD_NS) \
-	  --violation '$(SIM_VIOLATION_PATTERN)' --tick-ps $(SIM_TICK_PS) --table $(BRINGUP_TABLE)
+	  --violation '$(SIM_VIOLATION_PATTERN)' --tick-ps $(SIM_TICK_PS) --table $(BRINGUP_TABLE) \
+	  $(if $(GRADE),--command 'make GRADE=$(GRADE) bringups' --note "$(strip $(BRINGUP_TABLE_NOTE))")
 
 # The RTL runs with one latency raised to 73 and one bring-up removed must fail
 bringups-bad:
