@@ -45,3 +45,4 @@ all: signoff
 -include eco/sysref_count/eco.mk
 -include eco/sysref_count/verify.mk
 -include tests/clock_spacing/clock_spacing.mk
+-include tb/grade_checks.mk
