@@ -52,6 +52,21 @@ ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-str
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
+# Run checks in turn
+# Every check runs even after a failure, with its time, and the misses are listed at the end.
+# $(1): name in the log lines, $(2): targets
+define run_checks
+	@failed=""; \
+	for target in $(2); do \
+	  start=$$(date +%s); \
+	  echo "$(1): $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "$(1): $$target took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL$$failed"; exit 1; fi; \
+	echo "$(1): PASS, $(2)"
+endef
+
 # Small layout picture for a run record: make picture PICTURE_DEF=... PICTURE_OUT=... PICTURE_LEFS="..."
 PICTURE_WIDTH ?= 600
 .PHONY: picture

@@ -120,24 +120,10 @@ grade-bringups-bad:
 	@$(MAKE) --no-print-directory bringups-bad
 
 # All checks, and their bad twins
-# Every check runs even after a failure, with its time, and the misses are listed at the end.
-# $(1): targets
-define grade_check_all
-	@failed=""; \
-	for target in $(1); do \
-	  start=$$(date +%s); \
-	  echo "grade checks: $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	  echo "grade checks: $$target took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "grade checks: FAIL$$failed"; exit 1; fi; \
-	echo "grade checks: PASS, $(1)"
-endef
-
 grade-checks:
-	$(call grade_check_all,grade-equivalence-lane grade-equivalence-top grade-bringups)
+	$(call run_checks,grade checks,grade-equivalence-lane grade-equivalence-top grade-bringups)
 
 grade-checks-bad:
-	$(call grade_check_all,grade-equivalence-lane-bad grade-equivalence-top-bad grade-bringups-bad)
+	$(call run_checks,grade checks,grade-equivalence-lane-bad grade-equivalence-top-bad grade-bringups-bad)
 
 endif

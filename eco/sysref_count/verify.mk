@@ -214,22 +214,8 @@ eco-sysref-fourstate-bad: $(ECO_VERIFY_STAMP) $(ECO_SYSREF_STAMP)
 	@echo "eco verify: the unknown outputs are found, as they must be"
 
 # All four checks, and their bad twins
-# Every check runs even after a failure, with its time, and the misses are listed at the end.
-# $(1): targets
-define eco_verify_all
-	@failed=""; \
-	for target in $(1); do \
-	  start=$$(date +%s); \
-	  echo "eco verify: $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	  echo "eco verify: $$target took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco verify: FAIL$$failed"; exit 1; fi; \
-	echo "eco verify: PASS, $(1)"
-endef
-
 eco-sysref-verify: $(ECO_VERIFY_STAMP)
-	$(call eco_verify_all,eco-sysref-equivalence eco-sysref-bringups eco-sysref-scan eco-sysref-fourstate)
+	$(call run_checks,eco verify,eco-sysref-equivalence eco-sysref-bringups eco-sysref-scan eco-sysref-fourstate)
 
 eco-sysref-verify-bad: $(ECO_VERIFY_STAMP)
-	$(call eco_verify_all,eco-sysref-equivalence-bad eco-sysref-bringups-bad eco-sysref-scan-bad eco-sysref-fourstate-bad)
+	$(call run_checks,eco verify,eco-sysref-equivalence-bad eco-sysref-bringups-bad eco-sysref-scan-bad eco-sysref-fourstate-bad)
