@@ -25,6 +25,13 @@ order). For chip integration you need the ``lsync_top`` files alone. Release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
 HANDOFF_TOP_CONFIG=signoff/lsync_top_eco_sysref.toml``.
 
+The 200 MHz grade of release 1.2 has the same ports, pins, outline and set of
+views. ``make GRADE=200 handoff`` (or ``make signoff-1.2``) writes them into
+``build/grade_200/handoff/``, with the same file names, because the cells are
+still ``lsync_top`` and ``lsync_lane``. Its constraints carry the 5.0 ns
+clk_dev period, and its Liberty views are timed for it. Use the views of one
+grade only: the two grades' lanes are different layouts.
+
 =====================================  =================================================================
 File                                   Contents and use
 =====================================  =================================================================

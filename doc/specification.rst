@@ -1264,3 +1264,25 @@ corner, and the top's stand-alone timing read the shift paths through these
 pins up to 19.8 ps more pessimistic than flat timing at 180 MHz. With the
 buffer beside the pin each view shows 4.8 to 5.3 fF, and the wire is timed
 inside the lane behind the buffer.
+
+The top keeps the settings of release 1.1. Its global route reaches detailed
+routing with 8 gcell edges over the router's adjusted capacity by one track
+each, against 26 at 180 MHz. They are listed in ``signoff/pending`` under
+``grade-200-global-route``, with their places and cause, and run 014 records
+the placement trials that moved them but did not remove them.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The targets are those of section Targets, at the grade's periods. Setup is
+met at the slow corner with 5% OCV in both modes, and hold at the slow and
+fast corners. Skew stays within 0.6 ns in each domain and on every crossing
+between clk_dev and the divided clocks at both corners, and insertion within
+5.1 ns to every functional sink. The lane keeps its outline at 52%
+utilization, the channels between lanes stay at 30 um or less, and the static
+IR drop summed over both levels stays within 3% per rail. Latency at zero
+cable delay is at most 80 clk_dev cycles, the same on all 16 bring-ups, and
+each lane delivers 2 samples per clk_dev cycle. DRC, LVS and the strict
+antenna check are clean, and the cells as placed are counted against the
+planned 17,000 a lane and 10,000 at the top. Power is taken at 200 MHz from
+sign-off.

@@ -308,6 +308,31 @@ Target                              Checks                                      
 ``make eco-sysref-verify`` runs the netlist checks but the bring-ups with
 delays, which take about an hour.
 
+Checks of the 200 MHz grade
+---------------------------
+
+The grade of release 1.2 (*Ugento-LSYNC specification*, section 200 MHz
+grade) runs every check of this guide with ``make GRADE=200``, at a 5.0 ns
+clk_dev period. Its lane is the RTL of ``rtl/`` and its top the patched RTL of
+release 1.1, so its top-level bench is the patched bench, as for the ECO. Two
+more targets check its routed netlists, each with a bad twin that must fail:
+
+==================================  ======================================================  ==============================
+Target                              Checks                                                  Bad twin
+==================================  ======================================================  ==============================
+``grade-equivalence-lane``          the routed lane against ``rtl/``, scan off              one NAND turned into a NOR
+``grade-equivalence-top``           the routed top against the patched RTL, the lanes at    one NAND turned into a NOR
+                                    their pins through the grade's slow lane view
+``grade-bringups``                  the 16 bring-ups at RTL and on both routed netlists     results of another latency
+                                    with and without layout delays, at 72 cycles
+==================================  ======================================================  ==============================
+
+``make GRADE=200 grade-checks`` runs the three, and ``grade-checks-bad`` the
+twins. The bring-up table of the grade is the generated file
+``doc/bringup_results_200.rst``:
+
+.. include:: bringup_results_200.rst
+
 Bring-ups at RTL and gate level
 -------------------------------
 
