@@ -14,6 +14,21 @@ lsync_lane,setup_slack_ns,0.488945
 lsync_lane,synth_cells,14192
 lsync_lane,timed_endpoints,9963
 lsync_lane,wire_length_um,744605
+lsync_lane_200,bench_latency_cycles,72
+lsync_lane_200,bench_latency_spread_cycles,0
+lsync_lane_200,bench_samples_per_lane_cycle,2
+lsync_lane_200,cell_area_um2,295918
+lsync_lane_200,core_area_um2,692212
+lsync_lane_200,die_area_um2,718375
+lsync_lane_200,excepted_endpoints,0
+lsync_lane_200,exceptions,2
+lsync_lane_200,hold_slack_ns,0.057744
+lsync_lane_200,period_ns,5
+lsync_lane_200,power_mw,39.6358
+lsync_lane_200,setup_slack_ns,0.500899
+lsync_lane_200,synth_cells,14285
+lsync_lane_200,timed_endpoints,9963
+lsync_lane_200,wire_length_um,759356
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
 lsync_top,bench_samples_per_lane_cycle,2
@@ -31,6 +46,23 @@ lsync_top,setup_slack_ns,0.536327
 lsync_top,synth_cells,6847
 lsync_top,timed_endpoints,14897
 lsync_top,wire_length_um,2.93001e+06
+lsync_top_200,bench_latency_cycles,72
+lsync_top_200,bench_latency_spread_cycles,0
+lsync_top_200,bench_samples_per_lane_cycle,2
+lsync_top_200,cell_area_um2,334566
+lsync_top_200,core_area_um2,5.59691e+06
+lsync_top_200,die_area_um2,5.70703e+06
+lsync_top_200,excepted_endpoints,176
+lsync_top_200,exceptions,9
+lsync_top_200,hold_slack_ns,0.054095
+lsync_top_200,latency_spread_across_runs_cycles,0
+lsync_top_200,max_delays_ns,5
+lsync_top_200,period_ns,5
+lsync_top_200,power_mw,192.964
+lsync_top_200,setup_slack_ns,0.326069
+lsync_top_200,synth_cells,6934
+lsync_top_200,timed_endpoints,14977
+lsync_top_200,wire_length_um,2.96119e+06
 lsync_top_eco_sysref,bench_latency_cycles,72
 lsync_top_eco_sysref,bench_latency_spread_cycles,0
 lsync_top_eco_sysref,bench_samples_per_lane_cycle,2
