@@ -28,6 +28,11 @@ Run   Commit   Level           Stage reached          WNS     TNS    Hold    Ove
 012   e05a846  lsync_top       ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
 013   f721c5c  lsync_lane_200  sign-off FAIL          +0.446  0.0    +0.051  0            0      294,856
 013   7f12273  lsync_top_200   routed, partial        +0.302  0.0    +0.046  17           0      n/m
+014   990d014  lsync_top_200   routed, trials         n/m     n/m    n/m     3-36 edges   0      n/m
+015   fe235be  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+015   fe235be  lsync_top       ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
+015   fe235be  lsync_lane_200  sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
+015   fe235be  lsync_top_200   sign-off PASS          +0.326  0.0    +0.054  8            0      334,566
 ====  =======  ==============  =====================  ======  =====  ======  ===========  =====  =======
 
 n/m: not measured in that run.
@@ -58,3 +63,8 @@ Records
   clean checkout
 - `013 <013_grade_200_first_build.rst>`_: the 200 MHz grade's first build with the release's settings, timing
   met at 5.0 ns, the lane's power check failure and the top's overflowing gcell edges found
+- `014 <014_grade_200_global_route.rst>`_: placement trials on the grade's top global route, which moved its
+  overflowing edges but did not remove them, and were not taken
+- `015 <015_release_1_2.rst>`_: release 1.2, both releases built and signed off side by side from a clean
+  checkout, release 1.1's layouts byte-equal to run 011's, the grade's own checks, hand-off, netlist proofs and
+  bring-ups passed (crossing-skew report of the grade: `015_200_clock_report.txt <015_200_clock_report.txt>`_)
