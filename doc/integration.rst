@@ -20,7 +20,7 @@ Views
 into ``build/handoff/lsync_top/`` and ``build/handoff/lsync_lane/``. Each
 level must have been routed first (``make signoff`` builds everything in
 order). For chip integration you need the ``lsync_top`` files alone. Release
-1.1 hands off the ECO'd top: ``make signoff`` writes its views from
+1.1 hands off the ECO'd top: ``make signoff-1.1`` writes its views from
 ``build/lsync_top_eco/``, and ``make handoff`` alone writes those of release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
 HANDOFF_TOP_CONFIG=signoff/lsync_top_eco_sysref.toml``.

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``. It adds a 200 MHz speed grade of
+release 1.1 for 400 MS/s converters, with the levels ``lsync_lane_200`` and
+``lsync_top_200``. Release 1.1.1 at 180 MHz stays as released: its lane,
+released top and ECO'd top are byte-equal to run 011's (run 015).
+
+- The grade has release 1.1's function, SYSREF_COUNT included, its ports,
+  registers, outline and floorplan, and its latency of 72 cycles. Its top is
+  synthesized from the patched sources, with no ECO stage.
+- Every period and every bound derived from one come from the grade table in
+  ``constraints/lsync_clocks.sdc``. ``make GRADE=200 TARGET`` builds any
+  target of the grade in ``build/grade_200/``, and ``make signoff`` builds and
+  signs off both releases.
+- The lanes' scan inputs are buffered at their pins in the grade, so the
+  lane's views carry about 5 fF on each scan input and the lane boundaries
+  agree with flat timing within 10 ps in every mode and corner.
+- The lane's stand-alone port check now runs as a bench of its own in the
+  lane's sign-off. In release 1.1.1 it ran in the main bench, where its
+  clock stood still in the workload run, and the lane's power and IR checks
+  failed. Release 1.1's lane sign-off passes again with this change.
+- The grade's netlists are proved equal to their RTL, and its 16 bring-ups
+  run at 5.0 ns at RTL and on both routed netlists with and without layout
+  delays (``make GRADE=200 grade-checks``).
+
+========================  ===============================================
+Level                     Whole sign-off (run 015)
+========================  ===============================================
+``lsync_lane_200``        ``SIGNOFF PASS lsync_lane_200: 29 passed``
+``lsync_top_200``         ``SIGNOFF PASS lsync_top_200: 30 passed``
+``lsync_lane``            ``SIGNOFF PASS lsync_lane: 29 passed``
+ECO'd ``lsync_top``       ``SIGNOFF PASS lsync_top_eco_sysref: 31 passed``
+========================  ===============================================
+
+The grade's setup slack is +0.501 ns in the lane, +0.326 ns at the top and
++0.325 ns flat, and its hold slack +0.058, +0.054 and +0.024 ns. A lane draws
+39.6 mW and the top with its lanes 193.0 mW at the typical corner in the
+workload run (35.7 and 173.9 mW at 180 MHz).
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+clk_dev runs at up to 200 MHz (5.0 ns) in the grade. The port budgets keep
+their values in nanoseconds, and clk_mgmt and scan_clk are unchanged. The
+register port fault of release 1.1.1 and its 40 ns reset rule carry over
+unchanged.
+
+Open items
+~~~~~~~~~~
+
+- The grade's top reaches detailed routing with 8 one-track global-route
+  overflows (``grade-200-global-route``), against 26 at 180 MHz. The
+  detailed route is clean.
+- The register port fault (``bench-ack-reset``), in both grades.
+- At 180 MHz the 5 shift-mode lane boundary misses stay
+  (``check-lane-boundary``), so ``make signoff-1.1`` ends with ``FAIL in
+  own-checks``.
+- Top mutants 6, 8, 24 and 109 and lane mutant 93 survive in both grades.
+
 Release 1.1.1
 -------------
 

@@ -274,9 +274,13 @@ setup through the lanes' ``scan_in`` pins reads up to 19.8 ps (slow, 3 paths)
 and 10.6 ps (fast, 2 paths) more pessimistic stand-alone than flat, because
 the lane's Liberty view lumps the 700 ohm, 86 fF wire behind ``scan_in[3]``
 into the pin. Sign-off passes both levels, but ``make own-checks`` and ``make
-signoff`` end with this failure. It is listed in ``signoff/pending`` under the
-key ``check-lane-boundary``, and stays there until the lane's scan tree roots
-are moved to their pins.
+signoff-1.1`` end with this failure. It is listed in ``signoff/pending`` under
+the key ``check-lane-boundary``. The 200 MHz grade buffers each scan input at
+its pin, and its lane boundaries agree with flat timing within 8.2 ps in every
+mode and corner (run 015). The margin left is 1.8 ps, on lane outputs in
+``func`` at the slow corner, where the lane's clock pin lumps its own wire in
+the view (72 fF in the grade, 52 fF at 180 MHz) and moves every figure at
+that corner by about 3 ps.
 
 Flat timing reads each level's netlist and SPEF, the lane's once for each
 instance with its coupling capacitance kept. Nets that carry no load are left
