@@ -44,5 +44,6 @@ all: signoff
 -include flow/eco.mk
 -include eco/sysref_count/eco.mk
 -include eco/sysref_count/verify.mk
+-include eco/register_port/eco.mk
 -include tests/clock_spacing/clock_spacing.mk
 -include tb/grade_checks.mk
