@@ -296,25 +296,32 @@ two-stage synchronizer in its own domain.
        performed again wholly after the reset ends and acknowledged then
    * - ``rst_dev_n`` asserts after ``reg_ack`` rose, with ``reg_req`` still
        high
-     - the access may be performed once more after the reset ends, so a
-       write can survive the reset. Lower ``reg_req`` first if the register
-       must return to its reset value
+     - release 1.3: the access is undone by the reset and never performed
+       again. Releases 1.1 and 1.2: the access may be performed once more
+       after the reset ends, so a write can survive the reset. Lower
+       ``reg_req`` first if the register must return to its reset value
    * - ``rst_mgmt_n`` asserted
      - ``reg_ack`` low at once, the data path runs on
    * - access in flight when ``rst_mgmt_n`` asserts
      - performed wholly or not at all, never acknowledged, so issue it again
-
-Hold ``rst_dev_n`` low for at least 40 ns (two clk_mgmt periods). A shorter
-pulse that falls in the clk_mgmt cycle in which you lower ``reg_req`` after an
-acknowledge can make the port perform the access again after the reset and
-take your next request while it does. That next access is then acknowledged
-without being performed, and a read returns the previous read's data. This is
-a known fault of the register port, seen with pulses of up to 7 ns at
-clk_mgmt 50 MHz and clk_dev 180 MHz. The block cannot filter a shorter pulse,
-so the rule stands until the port is corrected.
    * - access in the first cycle after either reset ends
      - held until both sides of the port are idle, then performed and
        acknowledged
+
+The shortest reset pulse depends on the release. Releases 1.1 and 1.2 need
+``rst_dev_n`` held low for at least 40 ns (two clk_mgmt periods). A shorter
+pulse in the clk_mgmt cycle in which you lower ``reg_req`` after an acknowledge
+can make the port perform the access again after the reset and take your next
+request meanwhile. That request is then acknowledged without being performed,
+and a read returns the previous read's data. This is a known fault of those
+releases.
+
+Release 1.3 accepts pulses of 2 ns and longer on ``rst_dev_n`` and on
+``rst_mgmt_n``, and has no such fault. A shorter pulse may clear the reset
+synchronizers only in part, so it is not allowed. The outcome of each reset,
+and of both together, in every clk_mgmt cycle of an access is tabulated in
+*Ugento-LSYNC specification*, section Register port correction (release 1.3),
+Reset outcomes.
 
 The held address, data, direction and read data have no reset and load only
 while the port is idle.
