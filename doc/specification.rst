@@ -1286,3 +1286,318 @@ each lane delivers 2 samples per clk_dev cycle. DRC, LVS and the strict
 antenna check are clean, and the cells as placed are counted against the
 planned 17,000 a lane and 10,000 at the top. Power is taken at 200 MHz from
 sign-off.
+
+Register port correction (release 1.3)
+--------------------------------------
+
+Release 1.3 corrects the register port of releases 1.1 and 1.2, which can
+perform an access again after a short rst_dev_n pulse and then acknowledge your
+next request without performing it. The ports, registers and latency do not
+change. The correction is a functional ECO on the routed top of each grade.
+``lsync_top_eco_port`` at 180 MHz starts from the ECO'd top of release 1.1, and
+``lsync_top_200_eco_port`` at 200 MHz starts from the top of release 1.2.
+
+The released RTL, model and testbench stay as they are. The change is kept as a
+patch in ``eco/register_port/``. ``make eco-port-source`` copies the SYSREF
+counter's patched sources to ``build/eco/register_port/`` and applies it there,
+and ``make GRADE=200 eco-port-source`` does the same under
+``build/grade_200/eco/register_port/``.
+
+Fault and change
+~~~~~~~~~~~~~~~~
+
+In releases 1.1 and 1.2 the clk_dev side's request synchronizer
+(``u_request_sync``) is reset by the synchronized clk_dev reset, but the
+clk_mgmt side's request flop is cleared only at the first clk_mgmt edge after
+``u_dev_up_sync`` has seen that reset. rst_dev_sync_n follows the pin and is
+released two clk_dev edges after it. A short pulse on rst_dev_n can therefore
+end, and the clk_dev side leave reset, while the request of an access that was
+already acknowledged is still high. The clk_dev side then performs that access
+again. Its busy flag, cleared by the reset and set again by the repeated
+access, can read idle at clk_mgmt for one cycle. The port then takes your next
+request, takes the repeated access's acknowledge for it and returns the old
+read data.
+
+In release 1.3 the request flop has its own asynchronous clear,
+``request_rst_n``, which is the AND of the port's clk_mgmt reset
+(rst_mgmt_sync_n at the top) and ``dev_up``, the output of ``u_dev_up_sync``.
+A clk_dev reset clears the request within a few gate delays of its assertion,
+while ``u_request_sync`` is still held in reset. The request stays low until
+``u_dev_up_sync`` releases, two clk_mgmt edges after the clk_dev side has left
+reset, so the clk_dev side never sees a request that was raised before its
+reset.
+
+After the reset the clk_mgmt side issues the access again only if it was not
+yet acknowledged, and only once the busy and acknowledge flags read idle. They
+must read idle by then, because both synchronizers have sampled the cleared
+flags at two clk_mgmt edges. The acknowledge needs ``pending``, ``dev_up``,
+the request and the synchronized acknowledge.
+
+``request_rst_n`` is released on a clk_mgmt edge, because both of its inputs
+are outputs of reset synchronizers clocked by clk_mgmt. Its recovery and
+removal are therefore timed like those of every other reset. In scan both
+inputs are held inactive by scan_mode.
+
+========  ======================================================================
+Unit      Change
+========  ======================================================================
+reg_port  the request flop leaves the block of ``pending`` and ``reg_ack`` and
+          gets its own asynchronous clear, ``request_rst_n``, one AND gate of
+          rst_mgmt_sync_n and ``dev_up``. ``pending`` and ``reg_ack`` keep
+          rst_mgmt_sync_n.
+========  ======================================================================
+
+Reset outcomes
+~~~~~~~~~~~~~~
+
+The table gives the outcome of a reset pulse for every clk_mgmt cycle of a
+write and of a read handshake. The cycles are these:
+
+- request rising, from the rise of ``reg_req`` to the edge at which the port
+  takes the access;
+- waiting, from that edge to the edge at which ``reg_ack`` rises;
+- acknowledge, while ``reg_ack`` and ``reg_req`` are both high;
+- request falling, from the fall of ``reg_req`` to the edge at which
+  ``reg_ack`` falls;
+- idle, from that edge on, while the clk_dev side ends its handshake and
+  after.
+
+Each row holds for a short pulse (2 ns up to one clk_dev period), a medium one
+(up to one clk_mgmt period) and a long one. The outcome is one of the two of
+*Ugento-LSYNC interface*, section Register port, Resets. N means that the
+access is not acknowledged and was performed wholly or not at all. A means
+that it was performed exactly once since the last rst_dev_n assertion before
+``reg_ack`` rose, and acknowledged with that access's read data. "Both" means
+two pulses that overlap, in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 13 8 8 8 26 26
+
+   * - Reset
+     - Asserted in
+     - Short
+     - Medium
+     - Long
+     - A write leaves the register at
+     - A read returns
+   * - rst_dev_n
+     - request rising
+     - A
+     - A
+     - A
+     - the new value, written once after the reset
+     - the value after the reset
+   * - rst_dev_n
+     - waiting
+     - A
+     - A
+     - A
+     - the new value. A write performed before the reset is undone by it and
+       written once more after it
+     - the value after the reset
+   * - rst_dev_n
+     - acknowledge
+     - A
+     - A
+     - A
+     - the reset value. The write is undone and never performed again
+     - the value before the reset
+   * - rst_dev_n
+     - request falling
+     - A
+     - A
+     - A
+     - the reset value, as above
+     - the value before the reset
+   * - rst_dev_n
+     - idle
+     - A
+     - A
+     - A
+     - the reset value, as above
+     - the value before the reset
+   * - rst_mgmt_n
+     - request rising
+     - N
+     - N
+     - N
+     - the old value
+     - no data. The register is unchanged
+   * - rst_mgmt_n
+     - waiting
+     - N
+     - N
+     - N
+     - the old or the new value
+     - no data. The register is unchanged
+   * - rst_mgmt_n
+     - acknowledge
+     - A
+     - A
+     - A
+     - the new value. ``reg_ack`` falls at once
+     - the value on ``reg_rdata`` before the reset
+   * - rst_mgmt_n
+     - request falling
+     - A
+     - A
+     - A
+     - the new value. ``reg_ack`` falls at once
+     - the value on ``reg_rdata`` before the reset
+   * - rst_mgmt_n
+     - idle
+     - A
+     - A
+     - A
+     - the new value
+     - the value on ``reg_rdata`` before the reset
+   * - both
+     - request rising
+     - N
+     - N
+     - N
+     - the reset value
+     - no data
+   * - both
+     - waiting
+     - N
+     - N
+     - N
+     - the reset value
+     - no data
+   * - both
+     - acknowledge
+     - A
+     - A
+     - A
+     - the reset value. ``reg_ack`` falls at once
+     - the value before the reset
+   * - both
+     - request falling
+     - A
+     - A
+     - A
+     - the reset value. ``reg_ack`` falls at once
+     - the value before the reset
+   * - both
+     - idle
+     - A
+     - A
+     - A
+     - the reset value
+     - the value before the reset
+
+The table follows these rules:
+
+1. rst_dev_n asserted before ``reg_ack`` rises gives A after the reset. An
+   access performed before the reset is undone by it and performed once more
+   when the reset has ended.
+2. rst_dev_n asserted after ``reg_ack`` rose leaves the acknowledged access
+   undone by the reset, and it is never performed again.
+3. rst_mgmt_n asserted before ``reg_ack`` rises gives N, with ``reg_ack`` low
+   during the reset. The clk_dev side completes an access that it has already
+   taken, or performs none.
+4. rst_mgmt_n asserted after ``reg_ack`` rose drops ``reg_ack`` at once. The
+   access has been performed once.
+5. Both resets together follow rst_mgmt_n for the acknowledge and rst_dev_n
+   for the registers.
+6. The width of a pulse of 2 ns or more changes no outcome. It moves only the
+   time at which an access is performed.
+7. The next access after any reset is held until both sides of the port are
+   idle, and then has outcome A.
+
+No row acknowledges an access that was not performed. Note that the host is
+reset with the clk_mgmt domain and lowers ``reg_req``. A request that is still
+high when rst_mgmt_n ends is taken as a new access.
+
+A reset that meets the clk_mgmt edge at which ``reg_ack`` rises gives the
+outcome of either adjacent row, waiting or acknowledge, and one that meets the
+edge at which the port takes the access gives that of request rising or
+waiting. The first boundary holds when ``pending``, ``reg_ack`` and
+``reg_rdata`` resolve alike at that edge. A clk_dev reset clears ``dev_up`` and the request asynchronously, and both feed the term
+that loads these flops. An assertion that reaches them inside their setup and
+hold window can leave them apart. ``reg_ack`` can then rise with ``pending``
+still set, after which the access is issued again and acknowledged a second
+time, or with part of ``reg_rdata`` not loaded. Neither static timing nor the
+testbench covers this window. rst_mgmt_n clears the three flops together and
+has no such window.
+
+Shortest reset pulse
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin drives the two flops of its synchronizer at the corner
+(``u_clocks.u_rst_dev_sync`` and ``u_clocks.u_rst_mgmt_sync``) through its
+input buffer and the OR gate that holds the reset inactive in scan. In both
+grades these flops are ``sg13g2_sdfrbp_1``. The Liberty view of the slow
+corner (1.08 V, 125 C) gives the minimum pulse width of their RESET_B pin
+against its input transition:
+
+===========================  =======================
+RESET_B transition (ns)      Minimum pulse (ns)
+===========================  =======================
+0.019                        0.17
+0.516                        0.85
+0.6 (interpolated)           0.99
+1.263                        2.08
+===========================  =======================
+
+The common constraints limit every transition to 0.6 ns. Release 1.3 therefore
+accepts pulses of 2 ns and longer on rst_dev_n and rst_mgmt_n, twice the
+minimum at that transition. The margin also covers the narrowing of the pulse
+through the input buffer and the OR gate.
+
+A pulse that clears both synchronizer flops holds rst_dev_sync_n low until the
+second clk_dev edge after the pin's release. That is at least one more
+clk_dev period, so every other flop of the clk_dev family sees a full reset.
+The same holds for rst_mgmt_sync_n with a clk_mgmt period. Releases 1.1 and
+1.2 keep their rule of 40 ns on rst_dev_n.
+
+Spare cells
+~~~~~~~~~~~
+
+Neither ``lsync_top_eco`` nor ``lsync_top_200`` holds spare cells, so no
+metal-only change could have made this correction, and it is made with new
+cells on the routed database. A later derivative that must allow metal-only
+ECOs needs spare cells placed with the logic:
+
+- NAND2, NOR2, AND-OR, MUX2, inverters and buffers, and one scan flop with
+  reset in each group;
+- a few of each kind per group, scattered at a spacing that keeps one within
+  100 to 200 um of any logic;
+- inputs tied to VSS or VDD through tie cells;
+- scan flops left out of the scan chains, or stitched into a chain of their
+  own;
+- covered by the power grid like every other cell, and counted in the IR drop
+  and the leakage.
+
+Physical change and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as a functional ECO on the routed database of each grade,
+as that of release 1.1 is. The figures and the targets of ``[frozen]`` follow
+from the changed logic report of each grade.
+
+===============  ========================  ========================
+Figure           ``lsync_top_eco_port``    ``lsync_top_200_eco_port``
+===============  ========================  ========================
+cells_added      to be filled              to be filled
+cells_removed    to be filled              to be filled
+cells_resized    to be filled              to be filled
+cells_moved      to be filled              to be filled
+nets_rerouted    to be filled              to be filled
+===============  ========================  ========================
+
+Verification
+~~~~~~~~~~~~
+
+The correction is checked by these runs:
+
+- the locked bench with its ``ack_reset`` run on the patched RTL, at clk_dev
+  periods of 5.555 ns and 5.0 ns (``make eco-port-ack-reset``);
+- the reset sweep, a bench test (``reset_sweep``) that drives the rows of the
+  table above at random phase and checks each access by its outcome, and that
+  is seen to fail on the released port;
+- equivalence of each ECO'd routed netlist with the patched RTL, together with
+  a bad twin that must fail;
+- the 16 bring-ups on each ECO'd level.
