@@ -1330,8 +1330,16 @@ reset.
 After the reset the clk_mgmt side issues the access again only if it was not
 yet acknowledged, and only once the busy and acknowledge flags read idle. They
 must read idle by then, because both synchronizers have sampled the cleared
-flags at two clk_mgmt edges. The acknowledge needs ``pending``, ``dev_up``,
-the request and the synchronized acknowledge.
+flags at two clk_mgmt edges.
+
+A clk_dev reset clears ``dev_up`` and the request at any time, also inside the
+setup and hold window of a clk_mgmt edge. In release 1.3 only ``reg_ack``
+decides on them, so that no two flops can resolve such an assertion apart.
+``pending`` is cleared in the cycle after ``reg_ack`` rises, and ``reg_rdata``
+loads while ``pending``, the synchronized acknowledge and a low ``reg_ack`` hold,
+which are all stable at the edge. ``access_rdata`` has no reset and keeps the
+performed read's data through a clk_dev reset, so the data that ``reg_rdata``
+holds when ``reg_ack`` rises is always that of the performed access.
 
 ``request_rst_n`` is released on a clk_mgmt edge, because both of its inputs
 are outputs of reset synchronizers clocked by clk_mgmt. Its recovery and
@@ -1344,7 +1352,9 @@ Unit      Change
 reg_port  the request flop leaves the block of ``pending`` and ``reg_ack`` and
           gets its own asynchronous clear, ``request_rst_n``, one AND gate of
           rst_mgmt_sync_n and ``dev_up``. ``pending`` and ``reg_ack`` keep
-          rst_mgmt_sync_n.
+          rst_mgmt_sync_n, and ``pending`` falls one cycle after ``reg_ack``
+          rises. ``reg_rdata`` loads on ``pending``, the synchronized
+          acknowledge and a low ``reg_ack``.
 ========  ======================================================================
 
 Reset outcomes
@@ -1514,14 +1524,13 @@ high when rst_mgmt_n ends is taken as a new access.
 A reset that meets the clk_mgmt edge at which ``reg_ack`` rises gives the
 outcome of either adjacent row, waiting or acknowledge, and one that meets the
 edge at which the port takes the access gives that of request rising or
-waiting. The first boundary holds when ``pending``, ``reg_ack`` and
-``reg_rdata`` resolve alike at that edge. A clk_dev reset clears ``dev_up`` and the request asynchronously, and both feed the term
-that loads these flops. An assertion that reaches them inside their setup and
-hold window can leave them apart. ``reg_ack`` can then rise with ``pending``
-still set, after which the access is issued again and acknowledged a second
-time, or with part of ``reg_rdata`` not loaded. Neither static timing nor the
-testbench covers this window. rst_mgmt_n clears the three flops together and
-has no such window.
+waiting. Only ``reg_ack`` reads the asynchronously cleared ``dev_up`` and
+request, so at the first boundary the port either acknowledges the access
+performed before the reset, with its data, or issues it again after the
+reset. A reset that meets that edge inside the flop's setup and hold window
+can leave ``reg_ack`` metastable for part of the cycle. It resolves to one of
+the two outcomes before the host samples it at the next edge, as a
+synchronizer stage does.
 
 Shortest reset pulse
 ~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ ECO_PORT_BUILD := $(BUILD)/eco/register_port
 ECO_PORT_PATCHES := $(wildcard $(addprefix $(ECO_PORT)/,rtl.patch model.patch tb.patch))
 ECO_PORT_STAMP := $(ECO_PORT_BUILD)/patched
 
-ECO_PORT_RTL = $(addprefix $(ECO_PORT_BUILD)/,$(shell cat rtl/rtl.f))
+ECO_PORT_FULL_RTL = $(addprefix $(ECO_PORT_BUILD)/,$(shell cat rtl/rtl.f))
 ECO_PORT_BENCH_SOURCES = $(addprefix $(ECO_PORT_BUILD)/,$(BENCH_SOURCES))
 ECO_PORT_BENCH := $(ECO_PORT_BUILD)/bench
 ECO_PORT_BINARY := $(ECO_PORT_BENCH)/obj/Vlsync_tb
@@ -35,7 +35,7 @@ $(ECO_PORT_STAMP): $(ECO_SYSREF_STAMP) $(ECO_PORT_PATCHES)
 
 # The bench on the patched RTL and bench, at the grade's clk_dev period
 $(ECO_PORT_BINARY): $(ECO_PORT_STAMP)
-	$(call eco_bench_build,$(ECO_PORT_BENCH)/obj,$(ECO_PORT_RTL),$(ECO_PORT_BENCH_SOURCES),$(ECO_PORT_BUILD)/tb)
+	$(call eco_bench_build,$(ECO_PORT_BENCH)/obj,$(ECO_PORT_FULL_RTL),$(ECO_PORT_BENCH_SOURCES),$(ECO_PORT_BUILD)/tb)
 
 eco-port-bench: $(ECO_PORT_BINARY)
 	$(call bench_runs,$(ECO_PORT_BINARY),$(ECO_PORT_BENCH)/runs,,$(BENCH_RUNS) $(ECO_PORT_RESET_RUNS) $(ECO_PORT_SWEEP_RUNS))
@@ -49,3 +49,16 @@ eco-port-ack-reset:
 
 eco-port-ack-reset-grade: $(ECO_PORT_BINARY)
 	$(call bench_runs,$(ECO_PORT_BINARY),$(ECO_PORT_BENCH)/ack_reset,,$(ECO_PORT_RESET_RUNS))
+
+# Layout
+# At 180 MHz the ECO starts from release 1.1's ECO'd top, and in the 200 MHz grade from release 1.2's top.
+# Each grade has its own level and sign-off configuration.
+ECO_PORT_DIR := $(BUILD)/lsync_top_eco_port
+ECO_PORT_START_DIR ?= $(if $(GRADE),$(TOP_DIR),$(ECO_DIR))
+ECO_PORT_LANE_DIR ?= $(LANE_DIR)
+ECO_PORT_RTL = $(foreach file,$(TOP_RTL),$(ECO_PORT_BUILD)/rtl/$(notdir $(file)))
+ECO_PORT_SOURCE ?= eco-port-source
+ECO_PORT_PREFIX := eco_port
+ECO_PORT_LEVEL := $(TOP_LEVEL)_eco_port
+ECO_PORT_CONFIG := signoff/$(ECO_PORT_LEVEL).toml
+$(eval $(call eco_procedure,ECO_PORT,eco-port))

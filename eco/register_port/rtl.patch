@@ -8,7 +8,7 @@
  
    // synchronize the clk_dev reset state
    reset_sync u_dev_up_sync (
-@@ -83,32 +84,44 @@
+@@ -83,38 +84,53 @@
      end
    end
  
@@ -26,6 +26,7 @@
 -      request <= dev_up;
        pending <= 1'b1;
      end else if (reg_ack) begin
++      pending <= 1'b0;
        if (!reg_req) begin
 -        request <= 1'b0;
          reg_ack <= 1'b0;
@@ -35,7 +36,6 @@
 -    end else if (pending) begin
 -      if (!dev_up) begin
 +    end else if (pending && dev_up && request && ack_seen) begin
-+      pending <= 1'b0;
 +      reg_ack <= 1'b1;
 +    end
 +  end
@@ -67,3 +67,14 @@
      end
    end
  
+-  // capture read data on acknowledge
++  // Capture read data while the acknowledge is on its way. A clk_dev reset
++  // clears dev_up and request at any time, so only reg_ack decides on them,
++  // and pending and the read data never see them. access_rdata has no reset
++  // and holds the performed read's data.
+   always_ff @(posedge clk_mgmt) begin
+-    if (pending && dev_up && request && ack_seen) begin
++    if (pending && !reg_ack && ack_seen) begin
+       reg_rdata <= access_rdata;
+     end
+   end
