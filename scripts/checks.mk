@@ -87,8 +87,23 @@ RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP
   HANDOFF_TOP_CONFIG=$(ECO_CONFIG) FOURSTATE_BUILD=$(ECO_DIR)/checks/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
   FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
-.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2
-signoff: signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200
+signoff: signoff-180 signoff-200
+
+# Each grade's releases share its build folder, so they run in turn, and the two grades side by side.
+signoff-180:
+	@failed=""; \
+	for target in signoff-1.1 signoff-1.3-180; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: 180 MHz FAIL in$$failed"; exit 1; fi
+
+signoff-200:
+	@failed=""; \
+	for target in signoff-1.2 signoff-1.3-200; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: 200 MHz FAIL in$$failed"; exit 1; fi
 
 signoff-1.0.1:
 	$(MAKE) lane-signoff
@@ -133,3 +148,32 @@ signoff-1.1-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.1 FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release 1.1, the lane, the ECO'd top, every own check and hand-off view passed"
+
+# Release 1.3 corrects the register port by an ECO on each grade's routed top, release 1.1's ECO'd top at
+# 180 MHz and release 1.2's top at 200 MHz. make -j2 signoff-1.3 runs both grades side by side.
+.PHONY: signoff-1.3-180 signoff-1.3-200 signoff-port
+signoff-1.3: signoff-1.3-180 signoff-1.3-200
+
+signoff-1.3-180:
+	$(MAKE) signoff-port
+
+signoff-1.3-200:
+	$(MAKE) GRADE=200 signoff-port
+
+# Sign-off, own checks, hand-off views and netlist checks of a grade's ECO'd top, whose views go to a folder of
+# their own
+ECO_PORT_RELEASE_VARS = CHECK_TOP=$(ECO_PORT_DIR) CHECKS_DIR=$(ECO_PORT_DIR)/checks HANDOFF_TOP_DIR=$(ECO_PORT_DIR) \
+  HANDOFF_TOP_CONFIG=$(ECO_PORT_CONFIG) HANDOFF_DIR=$(ECO_PORT_DIR)/handoff FOURSTATE_BUILD=$(ECO_PORT_DIR)/checks/fourstate \
+  FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
+
+signoff-port:
+	$(MAKE) lane-signoff
+	$(MAKE) top-route
+	$(if $(GRADE),,$(MAKE) eco-sysref-count)
+	$(MAKE) eco-port-count
+	@failed=""; \
+	for target in eco-port-frozen-check eco-port-signoff own-checks handoff-lsync_top handoff-check-lsync_top eco-port-checks; do \
+	  $(MAKE) $$target $(ECO_PORT_RELEASE_VARS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.3 at $(or $(GRADE),180) MHz FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release 1.3 at $(or $(GRADE),180) MHz, the ECO'd top, every own check, hand-off view and netlist check passed"

@@ -6,14 +6,19 @@ GRADE_CHECK_TARGETS := grade-checks grade-checks-bad grade-equivalence grade-equ
   grade-equivalence-lane-bad grade-equivalence-top grade-equivalence-top-bad grade-bringups grade-bringups-bad
 .PHONY: $(GRADE_CHECK_TARGETS)
 
-ifeq ($(GRADE),)
+# The checks serve a speed grade, or any routed top that GRADE_CHECKS_TOP_DIR names with GRADE_CHECKS_TOP_RTL and
+# GRADE_CHECKS_SOURCE_STAMP, such as an ECO'd top.
+ifeq ($(GRADE)$(GRADE_CHECKS_TOP_DIR),)
 
 $(GRADE_CHECK_TARGETS):
 	@echo "grade checks: $@ checks a speed grade, run it as make GRADE=200 $@"; exit 1
 
 else
 
-GRADE_CHECKS_BUILD := $(BUILD)/grade_checks
+GRADE_CHECKS_BUILD ?= $(BUILD)/grade_checks
+GRADE_CHECKS_TOP_DIR ?= $(TOP_DIR)
+GRADE_CHECKS_TOP_RTL ?= $(TOP_RTL)
+GRADE_CHECKS_SOURCE_STAMP ?= $(ECO_SYSREF_STAMP)
 GRADE_CHECKS_COPY := $(GRADE_CHECKS_BUILD)/netlists
 
 # A bring-up keeps release 1.1's latency at every grade.
@@ -42,7 +47,7 @@ endef
 GRADE_LANE_COPY := $(GRADE_CHECKS_COPY)/lsync_lane
 GRADE_TOP_COPY := $(GRADE_CHECKS_COPY)/lsync_top
 $(eval $(call grade_copy,$(GRADE_LANE_COPY),$(LANE_DIR)/final.v,$(LANE_DIR)/stages))
-$(eval $(call grade_copy,$(GRADE_TOP_COPY),$(TOP_DIR)/final.v $(LANE_SLOW_LIB),$(TOP_DIR)/stages))
+$(eval $(call grade_copy,$(GRADE_TOP_COPY),$(GRADE_CHECKS_TOP_DIR)/final.v $(LANE_SLOW_LIB),$(GRADE_CHECKS_TOP_DIR)/stages))
 
 # Change one gate of a netlist
 # The first two-input NAND becomes a NOR, which differs whenever its inputs differ.
@@ -82,18 +87,18 @@ grade-equivalence-lane-bad: $(GRADE_LANE_COPY)/copied
 # The lanes are compared at their pins through the grade's own slow lane view.
 GRADE_TOP_LIBS = $(TOP_SLOW_LIBS) $(GRADE_TOP_COPY)/$(notdir $(LANE_SLOW_LIB))
 
-grade-equivalence-top: $(GRADE_TOP_COPY)/copied $(ECO_SYSREF_STAMP)
-	@echo "grade checks: proving $(GRADE_TOP_COPY)/final.v against $(ECO_SYSREF_BUILD)/rtl, log in $(GRADE_CHECKS_BUILD)/equivalence_top.log"
-	@$(call eco_equivalence,$(GRADE_TOP_COPY)/final.v,$(GRADE_CHECKS_BUILD)/equivalence_top,$(TOP_RTL),$(GRADE_TOP_LIBS),$(GRADE_TOP_COPY)/stages) \
+grade-equivalence-top: $(GRADE_TOP_COPY)/copied $(GRADE_CHECKS_SOURCE_STAMP)
+	@echo "grade checks: proving $(GRADE_TOP_COPY)/final.v against $(dir $(firstword $(GRADE_CHECKS_TOP_RTL))), log in $(GRADE_CHECKS_BUILD)/equivalence_top.log"
+	@$(call eco_equivalence,$(GRADE_TOP_COPY)/final.v,$(GRADE_CHECKS_BUILD)/equivalence_top,$(GRADE_CHECKS_TOP_RTL),$(GRADE_TOP_LIBS),$(GRADE_TOP_COPY)/stages) \
 	  > $(GRADE_CHECKS_BUILD)/equivalence_top.log 2>&1; status=$$?; \
 	$(call eco_equivalence_verdict,$(GRADE_CHECKS_BUILD)/equivalence_top.log); \
 	exit $$status
 
-grade-equivalence-top-bad: $(GRADE_TOP_COPY)/copied $(ECO_SYSREF_STAMP)
+grade-equivalence-top-bad: $(GRADE_TOP_COPY)/copied $(GRADE_CHECKS_SOURCE_STAMP)
 	@mkdir -p $(GRADE_CHECKS_BUILD)/bad
 	$(call grade_change_gate,$(GRADE_TOP_COPY)/final.v,$(GRADE_CHECKS_BUILD)/bad/lsync_top.v)
 	@echo "grade checks: proving the top with one gate changed against the patched RTL, expected to fail"
-	@if $(call eco_equivalence,$(GRADE_CHECKS_BUILD)/bad/lsync_top.v,$(GRADE_CHECKS_BUILD)/equivalence_top_bad,$(TOP_RTL),$(GRADE_TOP_LIBS),$(GRADE_TOP_COPY)/stages) \
+	@if $(call eco_equivalence,$(GRADE_CHECKS_BUILD)/bad/lsync_top.v,$(GRADE_CHECKS_BUILD)/equivalence_top_bad,$(GRADE_CHECKS_TOP_RTL),$(GRADE_TOP_LIBS),$(GRADE_TOP_COPY)/stages) \
 	  > $(GRADE_CHECKS_BUILD)/equivalence_top_bad.log 2>&1; then \
 	  echo "grade checks: the changed top passed"; exit 1; \
 	fi

@@ -6,7 +6,7 @@ ECO_SYSREF := eco/sysref_count
 ECO_SYSREF_BUILD := $(BUILD)/eco/sysref_count
 ECO_SYSREF_PATCHES := $(ECO_SYSREF)/rtl.patch $(ECO_SYSREF)/model.patch $(ECO_SYSREF)/tb.patch
 ECO_SYSREF_STAMP := $(ECO_SYSREF_BUILD)/patched
-ECO_SYSREF_RELEASE := $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*')
+ECO_SYSREF_RELEASE := $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*' -not -name '*.mk')
 
 ECO_SYSREF_RTL = $(addprefix $(ECO_SYSREF_BUILD)/,$(shell cat rtl/rtl.f))
 ECO_SYSREF_BENCH_SOURCES = $(addprefix $(ECO_SYSREF_BUILD)/,$(BENCH_SOURCES))
