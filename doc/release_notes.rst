@@ -1,5 +1,69 @@
-Release notes
-=============
+Ugento-LSYNC release notes
+==========================
+
+Release 1.3
+-----------
+
+Release 1.3 will be the commit tagged ``v1.3``, at a commit to be filled, and
+its figures will come from run 016, also to be filled. It corrects the
+register port fault of releases 1.1 and 1.2 in both grades, as a functional
+ECO on each grade's routed top (*Ugento-LSYNC specification*, section
+Register port correction (release 1.3)). The ports, registers, outline and
+latency do not change.
+
+- The register port's request flop gets its own asynchronous clear,
+  ``request_rst_n``, the AND of the port's clk_mgmt reset and ``dev_up``. A
+  clk_dev reset therefore clears the request before the clk_dev side leaves
+  reset, and that side never performs a request raised before the reset.
+  Only ``reg_ack`` reads the asynchronously cleared ``dev_up`` and request.
+  ``pending`` falls one cycle after ``reg_ack`` rises, and ``reg_rdata``
+  loads on ``pending``, the synchronized acknowledge and a low ``reg_ack``.
+- The change is the patch ``eco/register_port/rtl.patch``. ``make
+  eco-port-source`` applies it to a copy of the SYSREF counter's patched
+  sources, so release 1.3 holds both ECOs, and ``rtl/`` stays as released.
+  ``make eco-port-ack-reset`` runs the locked bench's ``ack_reset`` run on
+  the patched RTL at 5.555 ns and 5.0 ns.
+- Every ECO of the top is built by one procedure in ``flow/eco.mk``. It makes
+  the start copy, the changed logic, the layout stages, the GDS, the change
+  list, the frozen list, the sign-off and the picture of an ECO from that
+  ECO's own variables, and reads the grade's constraints and settings. The
+  SYSREF counter ECO of release 1.1 is built by it as well.
+- Two sign-off levels are added, each with the locked limits of its grade's
+  top, a ``[frozen]`` table and its own targets. ``lsync_top_eco_port``
+  starts from release 1.1's ECO'd top at 180 MHz, in
+  ``build/lsync_top_eco_port/``. ``lsync_top_200_eco_port`` starts from
+  release 1.2's top at 200 MHz, in ``build/grade_200/lsync_top_eco_port/``.
+- ``make signoff-1.3`` builds and signs off both levels, runs the own checks
+  and ``make eco-port-checks`` on each and writes each ECO'd top's hand-off
+  views into its own build folder. ``make -j2 signoff-1.3`` runs the two
+  grades side by side. ``make signoff`` now runs each grade's releases in
+  turn (1.1 and 1.3 at 180 MHz, 1.2 and 1.3 at 200 MHz), and ``make -j2
+  signoff`` runs the two grades side by side.
+
+============================  ===========================================
+Level                         Whole sign-off (run 016)
+============================  ===========================================
+``lsync_top_eco_port``        to be filled
+``lsync_top_200_eco_port``    to be filled
+============================  ===========================================
+
+The ECO's cell and net counts, its timing, power and IR figures and its
+results against the specification's targets are to be filled.
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 accepts reset pulses of 2 ns and longer on ``rst_dev_n`` and on
+``rst_mgmt_n``. Releases 1.1 and 1.2 keep their rule of 40 ns on
+``rst_dev_n``. A clk_dev reset asserted after ``reg_ack`` rose, with
+``reg_req`` still high, now undoes the access, which is never performed
+again. In releases 1.1 and 1.2 the access may be performed once more after
+that reset (*Ugento-LSYNC interface*, section Register port, Resets).
+
+Open items
+~~~~~~~~~~
+
+To be filled from run 016.
 
 Release 1.2
 -----------
@@ -35,6 +99,12 @@ Level                     Whole sign-off (run 015)
 ``lsync_lane``            ``SIGNOFF PASS lsync_lane: 29 passed``
 ECO'd ``lsync_top``       ``SIGNOFF PASS lsync_top_eco_sysref: 31 passed``
 ========================  ===============================================
+
+Run 015 built both releases from a clean checkout beside a copy of the locked
+limits, as ``make -j2 signoff``, with release 1.1 on 8 threads and the grade
+on 7. It took 131 minutes on 15 cores. The grade's own checks all pass, its
+lane boundaries within 8.2 ps of flat timing, and its hand-off views agree
+with sign-off within 0.5 ps.
 
 The grade's setup slack is +0.501 ns in the lane, +0.326 ns at the top and
 +0.325 ns flat, and its hold slack +0.058, +0.054 and +0.024 ns. A lane draws
@@ -104,6 +174,10 @@ Level                     Whole sign-off (run 012)
 ECO'd ``lsync_top``       ``SIGNOFF PASS lsync_top_eco_sysref: 31 passed``
 ========================  ===============================================
 
+Run 012 signed the lane off before its stand-alone port check joined the
+bench. With that check in the main bench, as tagged, the lane's power and IR
+checks fail (see release 1.2).
+
 Timing, area and the other sign-off figures equal release 1.1's. The ECO'd
 top's mutant scores rise to 27 of 30 and 19 of 20, and the lane's control
 score to 19 of 20 (run 012 record).
@@ -112,8 +186,9 @@ Open items
 ~~~~~~~~~~
 
 - The register port fault above (listed as ``bench-ack-reset``).
-- The 5 shift-mode lane boundary misses (listed as ``check-lane-boundary``),
-  so ``make signoff`` ends with ``FAIL in own-checks``.
+- The 5 shift-mode lane boundary misses, up to 19.8 ps against 10 ps (listed
+  as ``check-lane-boundary``), so ``make signoff`` ends with ``FAIL in
+  own-checks``.
 - 26 one-track global-route overflows at the top.
 - Top mutants 6, 8, 24 and 109 and lane mutant 93 survive; the verification
   guide cites for each the interface rule that keeps it from the ports.
@@ -132,7 +207,7 @@ figures come from run 011.
 Release                    Database                        Make target
 =========================  ==============================  ===========================================
 1.0.1                      ``build/lsync_top/``            ``make top-route``, ``make signoff-1.0.1``
-1.1                        ``build/lsync_top_eco/``        ``make eco-sysref-count``, ``make signoff``
+1.1                        ``build/lsync_top_eco/``        ``make eco-sysref-count``, ``make signoff-1.1``
 =========================  ==============================  ===========================================
 
 ========================  ===============================================
@@ -172,7 +247,7 @@ Release 1.0.1
 Release 1.0.1 is the commit tagged ``v1.0.1``. Its figures come from run 010,
 in which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt both levels from a
 clean checkout beside a copy of the locked limits. That run is now ``make
-signoff-1.0.1``, since ``make signoff`` gives release 1.1. The layouts are those of release 1.0 at the lane and a top
+signoff-1.0.1``, since ``make signoff`` gives the later releases. The layouts are those of release 1.0 at the lane and a top
 rebuilt against the new lane views. The release changes what integration
 receives and the checks behind it:
 
