@@ -18,8 +18,10 @@ Views
 
 ``make handoff`` writes the views of both levels from their routed databases
 into ``build/handoff/lsync_top/`` and ``build/handoff/lsync_lane/``. Each
-level must have been routed first (``make signoff`` builds everything in
-order). For chip integration you need the ``lsync_top`` files alone. Release
+level must have been routed first. ``make lane-route`` routes the lane to
+``build/lsync_lane/final.gds`` and ``make top-route`` the top of release
+1.0.1 to ``build/lsync_top/final.gds``, and ``make signoff`` builds everything
+in order. For chip integration you need the ``lsync_top`` files alone. Release
 1.1 hands off the ECO'd top: ``make signoff-1.1`` writes its views from
 ``build/lsync_top_eco/``, and ``make handoff`` alone writes those of release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
