@@ -12,9 +12,12 @@ had no part in it and was given only the requirements and the changed plan.
 H1 to H5 come from a read of the integration notes, the hand-off flow, the
 project's own checks and the records of runs 008 and 009, with one flat timing
 report on the databases of release 1.0. Each was checked against the project's
-own data before it was fixed. Every fix is in the specification. The last column names the
-testbench run, check or layout run that covers each case, and the state of the
-layout and sign-off runs is in the README.
+own data before it was fixed. Every fix is in the specification. P1 to P4
+come from a review of the register port correction of release 1.3, which
+worked reset cases through the patched RTL at clk_dev periods of 5.555 ns and
+5.0 ns. Their fixes are proposed and not yet in the documents. The last column
+names the testbench run, check or layout run that covers each case, and the
+state of the layout and sign-off runs is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +392,57 @@ layout and sign-off runs is in the README.
        what is left out is listed by kind (unused Q_N outputs, unloaded SRAM
        read bits and ports). A SPEF with one loaded net removed fails.
      - make check-flat-timing and check-flat-timing-spef-bad (run 010)
+   * - P1
+     - A write with clk_dev at 5.555 ns or 5.0 ns, its edges 0.1 ns after
+       those of clk_mgmt. ``reg_ack`` rises at 450 ns and a 2 ns rst_mgmt_n
+       pulse starts at 455 ns, while ``reg_ack`` and ``reg_req`` are both
+       high. ``reg_ack`` falls at once, so you never sample it high. The
+       write was performed once and is not acknowledged, which is N. The
+       specification's rows for rst_mgmt_n and for both resets in the
+       acknowledge cycle give A, and the interface guide says never
+       acknowledged.
+     - moderate
+     - Text. The acknowledge cycle starts at the first edge after ``reg_ack``
+       rises, when you have sampled it. rst_mgmt_n, alone or with rst_dev_n,
+       asserted between the rise of ``reg_ack`` and that edge gives N with
+       the access performed once. A write then leaves the new value, or the
+       reset value with both resets.
+     - to be filled (reset sweep, rst_mgmt_n and both, 2 ns and 30 ns pulses
+       asserted 0.1 to 19.9 ns after the edge at which ``reg_ack`` rises,
+       at both clk_dev periods)
+   * - P2
+     - The interface guide states no rule for ``reg_req`` while rst_mgmt_n
+       is asserted, and the outcome table assumes that you lower it. With
+       the clocks and reset of P1 and ``reg_req`` held high, the write is
+       performed at 397.3 ns, ``reg_ack`` falls at 455 ns, the port takes the
+       same request again at 550 ns and performs it again at 597.3 ns, and
+       acknowledges it at 650 ns. A write to SYSREF_ARM or to a W1C field is
+       then performed twice with one acknowledge.
+     - moderate
+     - Text in the interface guide, section Resets. You must lower
+       ``reg_req`` while rst_mgmt_n is asserted. A request that is still
+       high when the reset ends is taken as a new access.
+     - to be filled (reset sweep with ``reg_req`` held through rst_mgmt_n,
+       expecting the access to be performed again and acknowledged once)
+   * - P3
+     - The interface guide says that the read data loads only while the
+       port is idle. A read at 5.555 ns with a 2 ns rst_dev_n pulse 0.05 ns
+       before the edge at which ``reg_ack`` would rise loads ``reg_rdata``
+       with the read performed before the reset at 450 ns, while
+       ``reg_ack`` is low. The read is performed again, and ``reg_rdata``
+       takes the value after the reset at 590 ns together with
+       ``reg_ack``. The value at the acknowledge is right.
+     - minor
+     - Text. ``reg_rdata`` has no reset. It is valid while ``reg_ack`` is
+       high and can change while an access waits for its acknowledge.
+     - to be filled (reset sweep, rst_dev_n 2 ns before the edge at which
+       ``reg_ack`` rises, read)
+   * - P4
+     - The interface guide's row for an access in flight when rst_dev_n
+       asserts says that it is performed again after the reset. An access
+       that the clk_dev side had not yet taken, for example one reset in
+       the request rising cycle, is performed for the first time.
+     - minor
+     - Text. The access is performed once after the reset ends, and any
+       performance before the reset is undone by it.
+     - to be filled (reset sweep, rst_dev_n in the request rising cycle)
