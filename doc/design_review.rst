@@ -15,7 +15,8 @@ report on the databases of release 1.0. Each was checked against the project's
 own data before it was fixed. Every fix is in the specification. P1 to P4
 come from a review of the register port correction of release 1.3, which
 worked reset cases through the patched RTL at clk_dev periods of 5.555 ns and
-5.0 ns. Their fixes are proposed and not yet in the documents. The last column
+5.0 ns. They are faults of the documents, and their fixes are in the interface
+guide and the specification. The last column
 names the testbench run, check or layout run that covers each case, and the
 state of the layout and sign-off runs is in the README.
 

@@ -293,7 +293,8 @@ two-stage synchronizer in its own domain.
      - not acknowledged until the reset has ended, then performed once
    * - access in flight when ``rst_dev_n`` asserts
      - either acknowledged before the reset (and then undone by it), or
-       performed again wholly after the reset ends and acknowledged then
+       performed once after the reset ends and acknowledged then. A
+       performance before the reset is undone by it
    * - ``rst_dev_n`` asserts after ``reg_ack`` rose, with ``reg_req`` still
        high
      - release 1.3: the access is undone by the reset and never performed
@@ -301,8 +302,11 @@ two-stage synchronizer in its own domain.
        after the reset ends, so a write can survive the reset. Lower
        ``reg_req`` first if the register must return to its reset value
    * - ``rst_mgmt_n`` asserted
-     - ``reg_ack`` low at once, the data path runs on
-   * - access in flight when ``rst_mgmt_n`` asserts
+     - ``reg_ack`` low at once, the data path runs on. Lower ``reg_req``
+       while the reset is asserted, because a request that is still high
+       when it ends is taken as a new access
+   * - access in flight when ``rst_mgmt_n`` asserts, ``reg_ack`` seen high
+       at no clk_mgmt edge
      - performed wholly or not at all, never acknowledged, so issue it again
    * - access in the first cycle after either reset ends
      - held until both sides of the port are idle, then performed and
@@ -323,8 +327,9 @@ and of both together, in every clk_mgmt cycle of an access is tabulated in
 *Ugento-LSYNC specification*, section Register port correction (release 1.3),
 Reset outcomes.
 
-The held address, data, direction and read data have no reset and load only
-while the port is idle.
+The held address, data and direction have no reset and load only while the
+port is idle. ``reg_rdata`` has no reset either. It is valid while ``reg_ack``
+is high and may change while an access waits for its acknowledge.
 
 Registers
 ~~~~~~~~~

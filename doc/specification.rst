@@ -1366,9 +1366,10 @@ write and of a read handshake. The cycles are these:
 - request rising, from the rise of ``reg_req`` to the edge at which the port
   takes the access;
 - waiting, from that edge to the edge at which ``reg_ack`` rises;
-- acknowledge, while ``reg_ack`` and ``reg_req`` are both high;
-- request falling, from the fall of ``reg_req`` to the edge at which
-  ``reg_ack`` falls;
+- acknowledge, the clk_mgmt cycle in which ``reg_ack`` rises, before you see
+  it high at the next edge;
+- request falling, from the edge at which you see ``reg_ack`` high to the edge
+  at which ``reg_ack`` falls after you lower ``reg_req``;
 - idle, from that edge on, while the clk_dev side ends its handshake and
   after.
 
@@ -1443,11 +1444,11 @@ two pulses that overlap, in either order.
      - no data. The register is unchanged
    * - rst_mgmt_n
      - acknowledge
-     - A
-     - A
-     - A
-     - the new value. ``reg_ack`` falls at once
-     - the value on ``reg_rdata`` before the reset
+     - N
+     - N
+     - N
+     - the new value, written once. ``reg_ack`` falls before you see it
+     - no data
    * - rst_mgmt_n
      - request falling
      - A
@@ -1478,11 +1479,11 @@ two pulses that overlap, in either order.
      - no data
    * - both
      - acknowledge
-     - A
-     - A
-     - A
-     - the reset value. ``reg_ack`` falls at once
-     - the value before the reset
+     - N
+     - N
+     - N
+     - the reset value. ``reg_ack`` falls before you see it
+     - no data
    * - both
      - request falling
      - A
@@ -1508,8 +1509,10 @@ The table follows these rules:
 3. rst_mgmt_n asserted before ``reg_ack`` rises gives N, with ``reg_ack`` low
    during the reset. The clk_dev side completes an access that it has already
    taken, or performs none.
-4. rst_mgmt_n asserted after ``reg_ack`` rose drops ``reg_ack`` at once. The
-   access has been performed once.
+4. rst_mgmt_n asserted after you have seen ``reg_ack`` high drops it at once.
+   The access has been performed once and acknowledged. Asserted in the cycle
+   in which ``reg_ack`` rises, it gives N, and the access has been performed
+   once.
 5. Both resets together follow rst_mgmt_n for the acknowledge and rst_dev_n
    for the registers.
 6. The width of a pulse of 2 ns or more changes no outcome. It moves only the
@@ -1517,9 +1520,11 @@ The table follows these rules:
 7. The next access after any reset is held until both sides of the port are
    idle, and then has outcome A.
 
-No row acknowledges an access that was not performed. Note that the host is
-reset with the clk_mgmt domain and lowers ``reg_req``. A request that is still
-high when rst_mgmt_n ends is taken as a new access.
+No row acknowledges an access that was not performed. The table assumes that
+you lower ``reg_req`` while rst_mgmt_n is asserted, as *Ugento-LSYNC
+interface*, section Register port, Resets, asks. A request that is still high
+when rst_mgmt_n ends is taken as a new access, so an access held through the
+reset is performed a second time.
 
 A reset that meets the clk_mgmt edge at which ``reg_ack`` rises gives the
 outcome of either adjacent row, waiting or acknowledge, and one that meets the
