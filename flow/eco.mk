@@ -8,6 +8,7 @@
 #   RTL        the patched sources, and SOURCE the target that writes them
 #   PREFIX     the name prefix of the cells and nets that it adds
 #   CONFIG     its sign-off configuration
+#   SETTINGS   a file of its own settings, read after flow/eco/settings.tcl, or nothing
 # The grade's constraints and settings come with GRADE, as for the release's own stages.
 ECO_SCRIPTS := flow/eco/common.tcl flow/common/routed.tcl flow/eco/settings.tcl flow/common/stage.tcl flow/top/settings.tcl \
   flow/top/corners.tcl flow/common/corners.tcl flow/common/scan.tcl tools/top_hooks.tcl $(call grade_settings,top)
@@ -21,7 +22,7 @@ $(1)_LANE_LEF = $$($(1)_LANE_DIR)/lsync_lane.lef
 $(1)_LANE_SLOW_LIB = $$($(1)_LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
 $(1)_LANE_FAST_LIB = $$($(1)_LANE_DIR)/lsync_lane_fast_1p32V_m40C.lib
 $(1)_VIEWS = $$($(1)_LANE_LEF) $$($(1)_LANE_SLOW_LIB) $$($(1)_LANE_FAST_LIB) $$(TOP_SDC) $$(TOP_SHIFT_SDC) \
-  constraints/lsync_common.sdc
+  constraints/lsync_common.sdc $$($(1)_SETTINGS)
 
 # Copy the start
 # The start is copied once, so that a rebuild of the release leaves this ECO's start as it was until the
@@ -69,7 +70,8 @@ $(1)_ENV = FLOW_TOP=lsync_top FLOW_DIR=$$($(1)_DIR) FLOW_SDC=$$(TOP_SDC) SHIFT_S
   PLATFORM_DIR=$$(FLOW_PLATFORM) TECH_LEF=$$(FLOW_TECH_LEF) CELL_LEF=$$(FLOW_CELL_LEF) \
   MACRO_LEFS="$$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF)" SLOW_LIBS="$$(TOP_SLOW_LIBS) $$($(1)_LANE_SLOW_LIB)" \
   FAST_LIBS="$$(TOP_FAST_LIBS) $$($(1)_LANE_FAST_LIB)" ECO_PATCH=$$($(1)_DIR)/patch.tcl \
-  ECO_START_CELLS=$$($(1)_DIR)/start_cells.txt ECO_START_FILL=$$($(1)_DIR)/start_fill.txt$$(if $$(GRADE), $$(call grade_settings_env,top))
+  ECO_START_CELLS=$$($(1)_DIR)/start_cells.txt ECO_START_FILL=$$($(1)_DIR)/start_fill.txt$$(if $$(GRADE), $$(call grade_settings_env,top))$$(if \
+  $$($(1)_SETTINGS), ECO_SETTINGS=$$($(1)_SETTINGS))
 
 $$(eval $$(call eco_stage,$(1),insert,$$($(1)_DIR)/start.odb,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/patch.tcl))
 $$(eval $$(call eco_stage,$(1),route,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/route.odb))

@@ -61,6 +61,7 @@ ECO_PORT_SOURCE ?= eco-port-source
 ECO_PORT_PREFIX := eco_port
 ECO_PORT_LEVEL := $(TOP_LEVEL)_eco_port
 ECO_PORT_CONFIG := signoff/$(ECO_PORT_LEVEL).toml
+ECO_PORT_SETTINGS := eco/register_port/settings.tcl
 $(eval $(call eco_procedure,ECO_PORT,eco-port))
 
 # Netlist checks of the ECO'd top

@@ -242,7 +242,12 @@ proc eco::read_touched {stage} {
 }
 
 # Remove the wires of changed nets
+# With eco_keep_wires set they keep them, and the incremental global route takes off only the parts that the
+# new pins no longer need, so that the detailed route goes on from the rest.
 proc eco::unroute {names} {
+  if {$::eco_keep_wires} {
+    return 0
+  }
   set block [ord::get_db_block]
   set count 0
   foreach name $names {

@@ -455,8 +455,67 @@ foreach entry $eco_cells {
     dict set cell_outputs [lindex $entry 0] $net 1
   }
 }
+
+# Put each new cone's last gate where the old one stood
+# A gate that drives a changed register input takes the place of the start cell that drove that input, when
+# the change removes it, so that the new cone's wires follow the old cone's routes. The other gates of the
+# cone then settle among their neighbours around it.
+set held_gates [dict create]
+if {$eco_place_at_old_driver} {
+  set drivers_of [dict create]
+  dict for {name outputs} $cell_outputs {
+    foreach net [dict keys $outputs] {
+      dict set drivers_of $net $name
+    }
+  }
+  foreach entry $eco_reconnect {
+    lassign $entry name pin reference
+    lassign $reference kind net_name
+    set old [[[$block findInst $name] findITerm $pin] getNet]
+    if {$kind ne "new" || ![dict exists $drivers_of $net_name] || $old eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $old]
+    if {$driver eq "NULL" || ![dict exists $eco_removing [[$driver getInst] getName]]} {
+      continue
+    }
+    set gate [dict get $drivers_of $net_name]
+    if {[lindex [dict get $entries $gate] 2] ne "register" && ![dict exists $held_gates $gate]} {
+      dict set positions $gate [center [$driver getInst]]
+      dict set held_gates $gate 1
+    }
+  }
+
+  # Gates that feed only held gates go with them, so each bit's cone stays together.
+  set growing 1
+  while {$growing} {
+    set growing 0
+    foreach entry $eco_cells {
+      set name [lindex $entry 0]
+      if {[lindex $entry 2] eq "register" || [dict exists $held_gates $name]} {
+        continue
+      }
+      set loads {}
+      foreach net [outputs_of $entry] {
+        if {[dict exists $readers $net]} {
+          lappend loads {*}[lsearch -all -inline -not -exact [dict get $readers $net] $name]
+        }
+      }
+      if {[llength $loads] && [llength [lmap load $loads {expr {[dict exists $held_gates $load] ? [continue] : $load}}]] == 0} {
+        dict set positions $name [middle [lmap load $loads {dict get $positions $load}]]
+        dict set held_gates $name 1
+        set growing 1
+      }
+    }
+  }
+  flow::say "[dict size $held_gates] gates placed where the cells that they replace stood, or beside them"
+}
+
 for {set round 0} {$round < $eco_place_rounds} {incr round} {
   foreach entry $floating {
+    if {[dict exists $held_gates [lindex $entry 0]]} {
+      continue
+    }
     set points [neighbour_points $entry]
     if {![llength $points]} {
       continue
