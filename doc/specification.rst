@@ -1346,6 +1346,11 @@ are outputs of reset synchronizers clocked by clk_mgmt. Its recovery and
 removal are therefore timed like those of every other reset. In scan both
 inputs are held inactive by scan_mode.
 
+Synthesis warns that the clk_dev reset and rst_mgmt_n meet in the request's
+clear and may leave a pulse on it. Such a pulse can only be a short release of
+the clear while one input rises just after a clk_mgmt edge and the other
+falls, and no clk_mgmt edge falls inside it, so the request keeps its value.
+
 ========  ======================================================================
 Unit      Change
 ========  ======================================================================
@@ -1589,18 +1594,71 @@ Physical change and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change is made as a functional ECO on the routed database of each grade,
-as that of release 1.1 is. The figures and the targets of ``[frozen]`` follow
-from the changed logic report of each grade.
+by the stages of release 1.1's ECO (section ECO, Physical change and targets),
+which ``flow/eco.mk`` makes for any ECO of the top. ``make eco-port-count``
+starts from release 1.1's ECO'd top (``build/lsync_top_eco``) and builds
+``build/lsync_top_eco_port``, and ``make GRADE=200 eco-port-count`` starts
+from release 1.2's top and builds ``build/grade_200/lsync_top_eco_port``. No
+start cell moves or changes size, and both lanes stay as they are.
 
-===============  ========================  ========================
-Figure           ``lsync_top_eco_port``    ``lsync_top_200_eco_port``
-===============  ========================  ========================
-cells_added      to be filled              to be filled
-cells_removed    to be filled              to be filled
-cells_resized    to be filled              to be filled
-cells_moved      to be filled              to be filled
-nets_rerouted    to be filled              to be filled
-===============  ========================  ========================
+The changed logic step compares all 10,567 inputs of registers, macros and
+output ports of the patched top with the start. It finds no new register and
+35 changed inputs: D of ``pending`` and of the 32 bits of ``reg_rdata``, and D
+and RESET_B of the request. ``reg_ack`` keeps its function. The new cones hold
+73 gates at 180 MHz and 74 at 200 MHz, most of them one AND-OR-inverter and one
+inverter for each read data bit, and the rest the new terms of ``pending``, of
+the read data enable and of the request's input and clear. The old cones that they replace hold 153 start cells at
+180 MHz and 91 at 200 MHz, of which 110 and 50 are buffers and inverters,
+because the two tops' repair had buffered the old read data multiplexers
+differently.
+
+Each new read data cone replaces an old one of the same shape that differs only
+in its select. The ECO's settings (``eco/register_port/settings.tcl``)
+therefore put the gate that drives each changed input where the removed cell
+that drove it stood, with the gates that feed only that gate, and they let the
+changed start nets keep their wires, so that the incremental global route
+takes off only the parts that the new pins no longer need and the detailed
+route goes on from the rest. With the new gates at the middle of their
+registers and every changed net unrouted, the 200 MHz top's incremental global
+route left 20 gcell edges over their adjusted capacity by 23 tracks, all beside
+the register port, where the detailed route of the release had used the tracks
+that the global route keeps in reserve. With these settings neither grade's
+incremental global routes, in the route and in the repair stage, leave any
+gcell edge over its adjusted capacity, and the detailed routes end with no
+violation. The SYSREF counter ECO of release 1.1 keeps the default settings,
+and its layout is unchanged.
+
+==========  =====================================================  ========  ========
+Stage       Work                                                   180 MHz   200 MHz
+==========  =====================================================  ========  ========
+synthesis   patched top with the grade's synthesis settings        2 s       2 s
+cones       changed inputs, new cones and predicted removals       8 s       8 s
+insert      new cells in place of the old cones, legalization      9 s       10 s
+route       incremental global and detailed route                  7 s       7 s
+repair      design rules, hold and setup of the new logic          24 s      23 s
+final       fill, DEF, netlist, SDC and database                   12 s      10 s
+==========  =====================================================  ========  ========
+
+The targets of ``[frozen]`` follow from the changed logic report by the
+formulas of release 1.1 (section ECO, Physical change and targets), with R the
+new registers, G the copied gates, T the tie cells, D the predicted removals,
+B the buffers and inverters among them, N the start nets that go with them and
+P the start nets whose pins change. ``make eco-port-frozen`` writes them into
+each grade's configuration, and ``make eco-port-frozen-check`` fails when they
+are stale.
+
+===============  ===========================================  =============================  =============================
+Figure           Target                                       ``lsync_top_eco_port``         ``lsync_top_200_eco_port``
+===============  ===========================================  =============================  =============================
+R, G, T          new registers, copied gates, tie cells       0, 73, 0                       0, 74, 0
+D, B, N, P       removed cells, their buffers, nets, pins     153, 110, 153, 84              91, 50, 91, 106
+cells_added      R + G + T + B + (R + G + T) / 2, rounded up  220                            161
+cells_removed    D                                            153                            91
+cells_resized    0                                            0                              0
+cells_moved      0                                            0                              0
+nets_rerouted    R + G + T + B + (R + G + T) / 2 + N          545                            468
+                 + 2 (P + 2R + 2)
+===============  ===========================================  =============================  =============================
 
 Verification
 ~~~~~~~~~~~~
