@@ -166,14 +166,19 @@ ECO_PORT_RELEASE_VARS = CHECK_TOP=$(ECO_PORT_DIR) CHECKS_DIR=$(ECO_PORT_DIR)/che
   HANDOFF_TOP_CONFIG=$(ECO_PORT_CONFIG) HANDOFF_DIR=$(ECO_PORT_DIR)/handoff FOURSTATE_BUILD=$(ECO_PORT_DIR)/checks/fourstate \
   FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
 
+# The netlist checks need only the ECO'd netlist, so they run beside sign-off and the checks that read its files.
 signoff-port:
 	$(MAKE) lane-signoff
 	$(MAKE) top-route
 	$(if $(GRADE),,$(MAKE) eco-sysref-count)
 	$(MAKE) eco-port-count
-	@failed=""; \
-	for target in eco-port-frozen-check eco-port-signoff own-checks handoff-lsync_top handoff-check-lsync_top eco-port-checks; do \
+	@mkdir -p $(ECO_PORT_DIR)/logs
+	@$(MAKE) eco-port-checks > $(ECO_PORT_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	failed=""; \
+	for target in eco-port-frozen-check eco-port-signoff own-checks handoff-lsync_top handoff-check-lsync_top; do \
 	  $(MAKE) $$target $(ECO_PORT_RELEASE_VARS) || failed="$$failed $$target"; \
 	done; \
+	wait $$checks || failed="$$failed eco-port-checks"; \
+	tail -3 $(ECO_PORT_DIR)/logs/netlist_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.3 at $(or $(GRADE),180) MHz FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release 1.3 at $(or $(GRADE),180) MHz, the ECO'd top, every own check, hand-off view and netlist check passed"
