@@ -85,3 +85,63 @@ eco-port-checks-run:
 
 eco-port-checks-bad-run:
 	$(call run_checks,eco port checks,grade-equivalence-top-bad)
+
+# The reset sweep of the patched bench, two seeds at each clk_dev period
+.PHONY: eco-port-sweep-grade
+eco-port-sweep:
+	$(MAKE) --no-print-directory eco-port-sweep-grade
+	$(MAKE) --no-print-directory GRADE=200 eco-port-sweep-grade
+
+eco-port-sweep-grade: $(ECO_PORT_BINARY)
+	$(call bench_runs,$(ECO_PORT_BINARY),$(ECO_PORT_BENCH)/sweep,,$(ECO_PORT_SWEEP_RUNS))
+
+# The released port under the same bench: the SYSREF counter's sources with this ECO's tb.patch and without its
+# rtl.patch. The sweep must fail there with one of the port's known misses.
+ECO_PORT_RELEASED := $(ECO_PORT_BUILD)/released
+ECO_PORT_RELEASED_STAMP := $(ECO_PORT_RELEASED)/patched
+ECO_PORT_RELEASED_BINARY := $(ECO_PORT_RELEASED)/bench/obj/Vlsync_tb
+ECO_PORT_RELEASED_LOGS := $(ECO_PORT_RELEASED)/sweep
+ECO_PORT_MISSES := write acknowledged without being performed|read returned another access's data|write performed again after an acknowledge
+
+$(ECO_PORT_RELEASED_STAMP): $(ECO_SYSREF_STAMP) $(ECO_PORT)/tb.patch
+	@rm -rf $(addprefix $(ECO_PORT_RELEASED)/,rtl model tb tests) $@
+	@mkdir -p $(ECO_PORT_RELEASED)
+	@cp -r $(addprefix $(ECO_SYSREF_BUILD)/,rtl model tb tests) $(ECO_PORT_RELEASED)/
+	@echo "applying $(ECO_PORT)/tb.patch to $(ECO_PORT_RELEASED)"
+	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $(ECO_PORT_RELEASED) \
+	  < $(ECO_PORT)/tb.patch || { echo "eco-port-sweep-bad: $(ECO_PORT)/tb.patch does not apply"; exit 1; }
+	@touch $@
+
+$(ECO_PORT_RELEASED_BINARY): $(ECO_PORT_RELEASED_STAMP)
+	$(call eco_bench_build,$(ECO_PORT_RELEASED)/bench/obj,$(addprefix $(ECO_PORT_RELEASED)/,$(shell cat rtl/rtl.f)),$(addprefix $(ECO_PORT_RELEASED)/,$(BENCH_SOURCES)),$(ECO_PORT_RELEASED)/tb)
+
+# The sweep fails on the released port at a clk_dev period when one of its runs fails there with a known miss. Each
+# run's failed checks are listed with their counts.
+.PHONY: eco-port-sweep-bad-grade
+eco-port-sweep-bad:
+	$(MAKE) --no-print-directory eco-port-sweep-bad-grade
+	$(MAKE) --no-print-directory GRADE=200 eco-port-sweep-bad-grade
+
+eco-port-sweep-bad-grade: $(ECO_PORT_RELEASED_BINARY)
+	@mkdir -p $(ECO_PORT_RELEASED_LOGS)
+	@caught=0; \
+	for run in $(ECO_PORT_SWEEP_RUNS); do \
+	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(ECO_PORT_RELEASED_LOGS)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(ECO_PORT_RELEASED_BINARY) $$args > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  misses=$$(grep -c -E "^BENCH FAIL: .*reset sweep: ($(ECO_PORT_MISSES))" $$log); \
+	  if [ "$$last" = "BENCH PASS" ]; then \
+	    verdict="passed on the released port"; \
+	  elif [ "$$misses" -eq 0 ]; then \
+	    verdict="failed with no known miss"; \
+	  else \
+	    verdict="failed with $$misses known misses"; caught=$$((caught + 1)); \
+	  fi; \
+	  printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$verdict"; \
+	  grep '^BENCH FAIL: ' $$log | grep -o -E 'reset sweep: [^:;(]+' | sort | uniq -c | sed 's/^/  /'; \
+	done; \
+	echo "$$caught runs caught the released port at $(BENCH_PERIOD_NS) ns, logs in $(ECO_PORT_RELEASED_LOGS)"; \
+	test $$caught -gt 0
