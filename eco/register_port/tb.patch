@@ -1,4 +1,3 @@
-diff -ruN a/tb/lsync_tb.sv b/tb/lsync_tb.sv
 --- a/tb/lsync_tb.sv
 +++ b/tb/lsync_tb.sv
 @@ -925,7 +925,13 @@
@@ -54,10 +53,9 @@ diff -ruN a/tb/lsync_tb.sv b/tb/lsync_tb.sv
  
    // stop a run that hangs
    initial begin
-diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 --- a/tb/lsync_tests.svh
 +++ b/tb/lsync_tests.svh
-@@ -1653,6 +1653,512 @@
+@@ -1653,6 +1653,651 @@
      progress($sformatf("%0d writes performed again after the reset", again));
    endtask
  
@@ -244,8 +242,9 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +
 +  // One step: an access of one register, a reset pulse or an overlapping pair
 +  // started in a given clk_mgmt cycle of its handshake, and the reads that
-+  // follow. Cycle 0 is the one in which reg_req rises.
-+  task automatic sweep_step(sweep_kind_t kind, int band, bit write, int cycle_index, int target);
++  // follow. Cycle 0 is the one in which reg_req rises. An aimed step starts
++  // its first pulse 0.1 to 6 ns after reg_ack rises instead.
++  task automatic sweep_step(sweep_kind_t kind, int band, bit write, int cycle_index, int target, bit aim = 1'b0);
 +    logic [15:0] addr = sweep_address(target);
 +    logic [31:0] old_value;
 +    logic [31:0] new_value = '0;
@@ -276,6 +275,9 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +    string what;
 +    string fault = "";
 +
++    if (aim)
++      offset = real'(pick(100, 6000)) / 1000.0;
++
 +    // a read needs contents that differ from the reset value
 +    old_value = sweep_value[target];
 +    if (!write && old_value == 32'h0) begin
@@ -296,7 +298,12 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +      begin
 +        wait (reg_req === 1'b1);
 +        request_time = $realtime;
-+        first_start = sweep_off_edges(request_time + SWEEP_MGMT_PERIOD * cycle_index + offset);
++        if (aim) begin
++          wait (reg_ack === 1'b1);
++          first_start = sweep_off_edges($realtime + offset);
++          cycle_index = int'($floor((first_start - request_time) / SWEEP_MGMT_PERIOD));
++        end else
++          first_start = sweep_off_edges(request_time + SWEEP_MGMT_PERIOD * cycle_index + offset);
 +        if (mgmt_first) begin
 +          mgmt_start = first_start;
 +          mgmt_stop = sweep_off_edges(mgmt_start + width);
@@ -339,9 +346,9 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +    sweep_steps[kind][phase]++;
 +    sweep_band_steps[band]++;
 +
-+    what = $sformatf("%s of %s, %s %0.3f ns wide at %0.3f ns in cycle %0d (%s)", write ? "write" : "read",
-+                     sweep_register_name(target), sweep_kind_names[kind], width, offset, cycle_index,
-+                     sweep_phase_names[phase]);
++    what = $sformatf("%s of %s, %s %0.3f ns wide at %0.3f ns %s in cycle %0d (%s)", write ? "write" : "read",
++                     sweep_register_name(target), sweep_kind_names[kind], width, offset,
++                     aim ? "after reg_ack rose" : "into the cycle", cycle_index, sweep_phase_names[phase]);
 +    if (kind == SWEEP_BOTH)
 +      what = {what, $sformatf(", %s %0.3f ns later for %0.3f ns", mgmt_first ? "rst_dev_n" : "rst_mgmt_n",
 +                              lag, second_width)};
@@ -497,6 +504,98 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +      sweep_value[0] = '0;
 +  endtask
 +
++  // One step with reg_req held high through a rst_mgmt_n pulse, as a host
++  // that does not lower it would do. The interface takes a request that is
++  // still high when the reset ends as a new access: it must be acknowledged
++  // once after the reset, a write must leave its value and a read must return
++  // the register, which rst_mgmt_n alone does not change.
++  int sweep_held_steps = 0;
++
++  task automatic sweep_held_step(int band, bit write, int cycle_index, int target);
++    logic [15:0] addr = sweep_address(target);
++    logic [31:0] old_value;
++    logic [31:0] new_value = '0;
++    logic [31:0] before_step;
++    logic [31:0] data;
++    logic [31:0] held;
++    logic [31:0] after;
++    bit done;
++    string check;
++    real width = sweep_width(band);
++    real offset = real'(pick(100, 19900)) / 1000.0;
++    realtime request_time;
++    realtime start;
++    realtime stop;
++    string what;
++    string fault = "";
++
++    old_value = sweep_value[target];
++    if (!write && old_value == 32'h0) begin
++      old_value = sweep_fresh(target);
++      sweep_access(1'b1, target, old_value, held, "write before the step");
++    end
++    if (write)
++      new_value = sweep_fresh(target);
++    before_step = sweep_last_read;
++
++    sweep_ack_rose = 1'b0;
++    sweep_ack_in_mgmt_reset = 0;
++    sweep_ack_high_at_release = 0;
++    sweep_watch = 1'b1;
++    fork
++      regs.access(write, addr, new_value, data, done);
++      begin
++        wait (reg_req === 1'b1);
++        request_time = $realtime;
++        start = sweep_off_edges(request_time + SWEEP_MGMT_PERIOD * cycle_index + offset);
++        stop = sweep_off_edges(start + width);
++        #(start - $realtime);
++        rst_mgmt_n = 1'b0;
++        #(stop - 0.001 - $realtime);
++        if (reg_ack !== 1'b0)
++          sweep_ack_high_at_release++;
++        #0.001;
++        rst_mgmt_n = 1'b1;
++      end
++    join
++    sweep_watch = 1'b0;
++    sweep_held_steps++;
++    sweep_band_steps[band]++;
++
++    what = $sformatf("%s of %s with reg_req held, rst_mgmt_n %0.3f ns wide at %0.3f ns in cycle %0d",
++                     write ? "write" : "read", sweep_register_name(target), width, offset, cycle_index);
++    what = {what, reg_req === 1'b1 ? ", reg_req still high" : ""};
++
++    if (sweep_ack_in_mgmt_reset != 0 || sweep_ack_high_at_release != 0)
++      fault = "reg_ack high during rst_mgmt_n";
++    if (!regs.acknowledged && fault == "")
++      fault = "held request not acknowledged after rst_mgmt_n";
++    if (regs.acknowledged && !write) begin
++      sweep_last_read = data;
++      if (data !== old_value && fault == "")
++        fault = sweep_read_fault(data, before_step);
++    end
++
++    // the reads that follow: ID first, then the register
++    begin
++      logic [31:0] allowed [$];
++      allowed.push_back(ID_VALUE);
++      sweep_expect(SWEEP_ID, allowed, "read of ID after the step", held, check);
++      if (check != "" && fault == "")
++        fault = check;
++    end
++    sweep_access(1'b0, target, '0, after, "read of the register after the step");
++    if (fault == "" && after !== (write ? new_value : old_value))
++      fault = write ? "write acknowledged without being performed" : "read changed the register";
++
++    if (fault != "") begin
++      sweep_failed_steps++;
++      bench_error($sformatf("reset sweep: %s: %s; read 0x%08h, register 0x%08h after, old 0x%08h, new 0x%08h",
++                            fault, what, data, after, old_value, new_value));
++    end
++    sweep_value[target] = after;
++  endtask
++
 +  // Reset pulses of each kind and width band, started in every clk_mgmt cycle
 +  // of a write and a read handshake, each access judged from the ports alone
 +  task automatic test_reset_sweep();
@@ -546,6 +645,44 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
 +                           band, step, sweep_failed_steps - failed_before));
 +      end
 +
++    // Add short rst_dev_n pulses in the cycle in which reg_ack rises and in the
++    // next one, where the released port took a request up again, and as many
++    // aimed at 0.1 to 6 ns after the rise of reg_ack.
++    begin
++      int failed_before = sweep_failed_steps;
++      for (int repeat_index = 0; repeat_index < 6; repeat_index++)
++        for (int write = 1; write >= 0; write--) begin
++          int target = (repeat_index + write + seed) % 2;
++          for (int cycle_index = sweep_ack_cycle[target][write]; cycle_index <= sweep_ack_cycle[target][write] + 1;
++               cycle_index++) begin
++            sweep_step(SWEEP_DEV, repeat_index % 2, write, cycle_index, target);
++            step++;
++            sweep_step(SWEEP_DEV, repeat_index % 2, write, cycle_index, target, 1'b1);
++            step++;
++          end
++        end
++      progress($sformatf("reset sweep: short rst_dev_n pulses around the acknowledge, %0d steps so far, %0d failed", step,
++                         sweep_failed_steps - failed_before));
++    end
++
++    // rst_mgmt_n with reg_req held high through it, in every cycle up to the
++    // one after reg_ack rises, each width band
++    begin
++      int failed_before = sweep_failed_steps;
++      for (int band = 0; band < SWEEP_BANDS; band++)
++        for (int write = 1; write >= 0; write--) begin
++          int target = (band + write + seed) % 2;
++          for (int cycle_index = 0; cycle_index <= sweep_ack_cycle[target][write] + 1; cycle_index++) begin
++            sweep_held_step(band, write, cycle_index, target);
++            step++;
++          end
++        end
++      progress($sformatf("reset sweep: rst_mgmt_n with reg_req held, %0d steps, %0d steps so far, %0d failed",
++                         sweep_held_steps, step, sweep_failed_steps - failed_before));
++      if (sweep_held_steps == 0)
++        bench_error("reset sweep: no step with reg_req held");
++    end
++
 +    // counts by kind and phase
 +    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
 +      string line = $sformatf("reset sweep: %-11s", sweep_kind_names[kind]);
@@ -570,7 +707,6 @@ diff -ruN a/tb/lsync_tests.svh b/tb/lsync_tests.svh
    // Short bring-up for the four-state simulation, where every control output
    // must be known once reset has acted
    task automatic test_fourstate();
-diff -ruN a/tb/reg_driver.sv b/tb/reg_driver.sv
 --- a/tb/reg_driver.sv
 +++ b/tb/reg_driver.sv
 @@ -83,6 +83,9 @@
