@@ -8,17 +8,19 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-grade
 
-# Sign-off's function checks on the sources, both levels side by side
+# Sign-off's function checks on the sources, both levels and release 1.3's patched top side by side
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-ci-function:
+ci-function: eco-port-source
 	@mkdir -p $(CI_DIR)
 	@$(SIGNOFF) run signoff/lsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_function \
 	  > $(CI_DIR)/lane_function.log 2>&1 & lane=$$!; \
 	$(SIGNOFF) run signoff/lsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function \
 	  > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
-	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
-	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log; \
-	test $$lane_status -eq 0 -a $$top_status -eq 0
+	$(SIGNOFF) run $(ECO_PORT_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/port_function \
+	  > $(CI_DIR)/port_function.log 2>&1 & port=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; wait $$port; port_status=$$?; \
+	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log $(CI_DIR)/port_function.log; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$port_status -eq 0
 
 # Hold the placed lane to its floorplan and scan targets
 ci-floorplan: ci-lane
@@ -166,19 +168,31 @@ ECO_PORT_RELEASE_VARS = CHECK_TOP=$(ECO_PORT_DIR) CHECKS_DIR=$(ECO_PORT_DIR)/che
   HANDOFF_TOP_CONFIG=$(ECO_PORT_CONFIG) HANDOFF_DIR=$(ECO_PORT_DIR)/handoff FOURSTATE_BUILD=$(ECO_PORT_DIR)/checks/fourstate \
   FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
 
-# The netlist checks need only the ECO'd netlist, so they run beside sign-off and the checks that read its files.
+# The netlist checks need only the ECO'd netlist, and the reset sweep on the patched and the released port only
+# the sources, so they run beside sign-off and the checks that read its files. The bad twin of the equivalence
+# follows the netlist checks, whose copy of the netlist it reads.
+ECO_PORT_BENCH_CHECKS := eco-port-sweep-grade eco-port-sweep-bad-grade
 signoff-port:
 	$(MAKE) lane-signoff
 	$(MAKE) top-route
 	$(if $(GRADE),,$(MAKE) eco-sysref-count)
 	$(MAKE) eco-port-count
 	@mkdir -p $(ECO_PORT_DIR)/logs
-	@$(MAKE) eco-port-checks > $(ECO_PORT_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	@( $(MAKE) eco-port-checks; good=$$?; $(MAKE) eco-port-checks-bad; bad=$$?; \
+	  if [ $$good -ne 0 -o $$bad -ne 0 ]; then echo "netlist checks: FAIL (checks $$good, bad twin $$bad)"; exit 1; fi; \
+	  echo "netlist checks: the checks and the bad twin of the equivalence passed" ) \
+	  > $(ECO_PORT_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	( failed=""; \
+	  for target in $(ECO_PORT_BENCH_CHECKS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	  if [ -n "$$failed" ]; then echo "port checks: FAIL in$$failed"; exit 1; fi; \
+	  echo "port checks: $(ECO_PORT_BENCH_CHECKS) passed" ) > $(ECO_PORT_DIR)/logs/port_checks.log 2>&1 & port=$$!; \
 	failed=""; \
-	for target in eco-port-frozen-check eco-port-signoff own-checks handoff-lsync_top handoff-check-lsync_top; do \
+	for target in eco-port-frozen-check eco-port-frozen-check-bad eco-port-signoff own-checks handoff-lsync_top handoff-check-lsync_top; do \
 	  $(MAKE) $$target $(ECO_PORT_RELEASE_VARS) || failed="$$failed $$target"; \
 	done; \
 	wait $$checks || failed="$$failed eco-port-checks"; \
-	tail -3 $(ECO_PORT_DIR)/logs/netlist_checks.log; \
+	wait $$port || failed="$$failed port-checks"; \
+	tail -4 $(ECO_PORT_DIR)/logs/netlist_checks.log; \
+	tail -1 $(ECO_PORT_DIR)/logs/port_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.3 at $(or $(GRADE),180) MHz FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release 1.3 at $(or $(GRADE),180) MHz, the ECO'd top, every own check, hand-off view and netlist check passed"
