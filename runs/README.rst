@@ -8,32 +8,34 @@ ns where the run measured it. Overflow is global-route overflow in tracks, and
 DRC the router's violation count. Area is the standard-cell area in um2,
 SRAMs excluded.
 
-====  =======  ==============  =====================  ======  =====  ======  ===========  =====  =======
-Run   Commit   Level           Stage reached          WNS     TNS    Hold    Overflow     DRC    Area
-====  =======  ==============  =====================  ======  =====  ======  ===========  =====  =======
-001   a432892  lsync_lane      detailed placement     +0.586  0.0    n/m     n/m          n/m    284,594
-002   2f4a93f  lsync_top       detailed placement     +1.539  0.0    -0.70   n/m          n/m    n/m
-003   6f707ec  lsync_lane      sign-off PASS          +0.332  0.0    +0.051  0            0      306,256
-004   c7152ef  lsync_top       routed, sign-off FAIL  -0.270  -0.44  -0.175  40-66 edges  8,171  322,067
-005   663fb8b  lsync_top       routed, partial        +0.432  0.0    -0.253  35 edges     1,817  n/m
-006   1d811e4  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
-007   824aa5a  lsync_top       routed, sign-off FAIL  +0.089  0.0    n/m     8            0      331,743
-008   0017463  lsync_top       routed, sign-off FAIL  +0.706  0.0    +0.063  21           0      n/m
-009   12541ea  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
-009   12541ea  lsync_top       sign-off PASS          +0.697  0.0    +0.037  21           0      328,640
-010   4ae38fa  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
-010   4ae38fa  lsync_top       sign-off PASS          +0.536  0.0    +0.061  26           0      329,448
-011   23671c9  lsync_top       ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
-012   e05a846  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
-012   e05a846  lsync_top       ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
-013   f721c5c  lsync_lane_200  sign-off FAIL          +0.446  0.0    +0.051  0            0      294,856
-013   7f12273  lsync_top_200   routed, partial        +0.302  0.0    +0.046  17           0      n/m
-014   990d014  lsync_top_200   routed, trials         n/m     n/m    n/m     3-36 edges   0      n/m
-015   fe235be  lsync_lane      sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
-015   fe235be  lsync_top       ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
-015   fe235be  lsync_lane_200  sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
-015   fe235be  lsync_top_200   sign-off PASS          +0.326  0.0    +0.054  8            0      334,566
-====  =======  ==============  =====================  ======  =====  ======  ===========  =====  =======
+====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
+Run   Commit   Level                   Stage reached          WNS     TNS    Hold    Overflow     DRC    Area
+====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
+001   a432892  lsync_lane              detailed placement     +0.586  0.0    n/m     n/m          n/m    284,594
+002   2f4a93f  lsync_top               detailed placement     +1.539  0.0    -0.70   n/m          n/m    n/m
+003   6f707ec  lsync_lane              sign-off PASS          +0.332  0.0    +0.051  0            0      306,256
+004   c7152ef  lsync_top               routed, sign-off FAIL  -0.270  -0.44  -0.175  40-66 edges  8,171  322,067
+005   663fb8b  lsync_top               routed, partial        +0.432  0.0    -0.253  35 edges     1,817  n/m
+006   1d811e4  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+007   824aa5a  lsync_top               routed, sign-off FAIL  +0.089  0.0    n/m     8            0      331,743
+008   0017463  lsync_top               routed, sign-off FAIL  +0.706  0.0    +0.063  21           0      n/m
+009   12541ea  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+009   12541ea  lsync_top               sign-off PASS          +0.697  0.0    +0.037  21           0      328,640
+010   4ae38fa  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+010   4ae38fa  lsync_top               sign-off PASS          +0.536  0.0    +0.061  26           0      329,448
+011   23671c9  lsync_top               ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
+012   e05a846  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+012   e05a846  lsync_top               ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
+013   f721c5c  lsync_lane_200          sign-off FAIL          +0.446  0.0    +0.051  0            0      294,856
+013   7f12273  lsync_top_200           routed, partial        +0.302  0.0    +0.046  17           0      n/m
+014   990d014  lsync_top_200           routed, trials         n/m     n/m    n/m     3-36 edges   0      n/m
+015   fe235be  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+015   fe235be  lsync_top               ECO, sign-off PASS     +0.413  0.0    +0.060  n/m          0      331,306
+015   fe235be  lsync_lane_200          sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
+015   fe235be  lsync_top_200           sign-off PASS          +0.326  0.0    +0.054  8            0      334,566
+016   228ab08  lsync_top_eco_port      ECO, trials            +0.413  0.0    +0.060  0            0      331,240
+016   228ab08  lsync_top_200_eco_port  ECO, trials            +0.326  0.0    +0.054  0            0      334,620
+====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
 
 n/m: not measured in that run.
 
@@ -68,3 +70,6 @@ Records
 - `015 <015_release_1_2.rst>`_: release 1.2, both releases built and signed off side by side from a clean
   checkout, release 1.1's layouts byte-equal to run 011's, the grade's own checks, hand-off, netlist proofs and
   bring-ups passed (crossing-skew report of the grade: `015_200_clock_report.txt <015_200_clock_report.txt>`_)
+- `016 <016_port_eco_trials.rst>`_: the register port ECO of release 1.3 on both grades in the working build,
+  the settings that keep its incremental global routes within capacity, and the reset sweep strengthened until it
+  catches the released port in every run
