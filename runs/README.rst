@@ -35,9 +35,14 @@ Run   Commit   Level                   Stage reached          WNS     TNS    Hol
 015   fe235be  lsync_top_200           sign-off PASS          +0.326  0.0    +0.054  8            0      334,566
 016   228ab08  lsync_top_eco_port      ECO, trials            +0.413  0.0    +0.060  0            0      331,240
 016   228ab08  lsync_top_200_eco_port  ECO, trials            +0.326  0.0    +0.054  0            0      334,620
+017   e2e7cb8  lsync_lane              sign-off PASS          +0.489  0.0    +0.062  0            0      294,377
+017   e2e7cb8  lsync_top_eco_port      ECO, sign-off PASS     +0.413  0.0    +0.060  0            0      331,237
+017   e2e7cb8  lsync_lane_200          sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
+017   e2e7cb8  lsync_top_200_eco_port  ECO, sign-off PASS     +0.326  0.0    +0.054  0            0      334,621
 ====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
 
-n/m: not measured in that run.
+n/m: not measured in that run. For the register port ECO (runs 016 and 017) the overflow is that of the
+ECO's incremental global routes when they end; the starts keep their own (26 edges at 180 MHz, 8 at 200 MHz).
 
 Records
 -------
@@ -73,3 +78,7 @@ Records
 - `016 <016_port_eco_trials.rst>`_: the register port ECO of release 1.3 on both grades in the working build,
   the settings that keep its incremental global routes within capacity, and the reset sweep strengthened until it
   catches the released port in every run
+- `017 <017_release_1_3.rst>`_: release 1.3, the register port ECO on both grades signed off from a clean checkout
+  at the tagged commit, the five earlier layouts byte-equal to run 015's, own checks, hand-off views, netlist
+  checks and reset sweeps (crossing-skew reports: `017_clock_report.txt <017_clock_report.txt>`_ and
+  `017_200_clock_report.txt <017_200_clock_report.txt>`_)

@@ -63,6 +63,40 @@ lsync_top_200,setup_slack_ns,0.326069
 lsync_top_200,synth_cells,6934
 lsync_top_200,timed_endpoints,14977
 lsync_top_200,wire_length_um,2.96119e+06
+lsync_top_200_eco_port,bench_latency_cycles,72
+lsync_top_200_eco_port,bench_latency_spread_cycles,0
+lsync_top_200_eco_port,bench_samples_per_lane_cycle,2
+lsync_top_200_eco_port,cell_area_um2,334621
+lsync_top_200_eco_port,core_area_um2,5.59691e+06
+lsync_top_200_eco_port,die_area_um2,5.70703e+06
+lsync_top_200_eco_port,excepted_endpoints,176
+lsync_top_200_eco_port,exceptions,9
+lsync_top_200_eco_port,hold_slack_ns,0.054236
+lsync_top_200_eco_port,latency_spread_across_runs_cycles,0
+lsync_top_200_eco_port,max_delays_ns,5
+lsync_top_200_eco_port,period_ns,5
+lsync_top_200_eco_port,power_mw,192.967
+lsync_top_200_eco_port,setup_slack_ns,0.326074
+lsync_top_200_eco_port,synth_cells,6947
+lsync_top_200_eco_port,timed_endpoints,14977
+lsync_top_200_eco_port,wire_length_um,2.96447e+06
+lsync_top_eco_port,bench_latency_cycles,72
+lsync_top_eco_port,bench_latency_spread_cycles,0
+lsync_top_eco_port,bench_samples_per_lane_cycle,2
+lsync_top_eco_port,cell_area_um2,331237
+lsync_top_eco_port,core_area_um2,5.59691e+06
+lsync_top_eco_port,die_area_um2,5.70703e+06
+lsync_top_eco_port,excepted_endpoints,176
+lsync_top_eco_port,exceptions,9
+lsync_top_eco_port,hold_slack_ns,0.059876
+lsync_top_eco_port,latency_spread_across_runs_cycles,0
+lsync_top_eco_port,max_delays_ns,10.555
+lsync_top_eco_port,period_ns,5.555
+lsync_top_eco_port,power_mw,173.923
+lsync_top_eco_port,setup_slack_ns,0.413279
+lsync_top_eco_port,synth_cells,6948
+lsync_top_eco_port,timed_endpoints,14977
+lsync_top_eco_port,wire_length_um,2.92396e+06
 lsync_top_eco_sysref,bench_latency_cycles,72
 lsync_top_eco_sysref,bench_latency_spread_cycles,0
 lsync_top_eco_sysref,bench_samples_per_lane_cycle,2
