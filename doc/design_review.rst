@@ -408,9 +408,11 @@ state of the layout and sign-off runs is in the README.
        asserted between the rise of ``reg_ack`` and that edge gives N with
        the access performed once. A write then leaves the new value, or the
        reset value with both resets.
-     - to be filled (reset sweep, rst_mgmt_n and both, 2 ns and 30 ns pulses
-       asserted 0.1 to 19.9 ns after the edge at which ``reg_ack`` rises,
-       at both clk_dev periods)
+     - make eco-port-sweep: rst_mgmt_n alone and with rst_dev_n in the
+       cycle in which ``reg_ack`` rises, in each width band from 2 ns to
+       75 ns at 0.1 to 19.9 ns into the cycle; a cut write whose
+       ``reg_ack`` rose before the reset must hold its new value, or the
+       reset value with both resets (run 017, both clk_dev periods)
    * - P2
      - The interface guide states no rule for ``reg_req`` while rst_mgmt_n
        is asserted, and the outcome table assumes that you lower it. With
@@ -423,8 +425,12 @@ state of the layout and sign-off runs is in the README.
      - Text in the interface guide, section Resets. You must lower
        ``reg_req`` while rst_mgmt_n is asserted. A request that is still
        high when the reset ends is taken as a new access.
-     - to be filled (reset sweep with ``reg_req`` held through rst_mgmt_n,
-       expecting the access to be performed again and acknowledged once)
+     - make eco-port-sweep: rst_mgmt_n with ``reg_req`` held high through
+       it, in every cycle up to the one after ``reg_ack`` rises and in each
+       width band; the access must be acknowledged once after the reset,
+       with the written value in the register or the register's value as
+       the read data, and no ``reg_ack`` without a request (run 017, both
+       clk_dev periods)
    * - P3
      - The interface guide says that the read data loads only while the
        port is idle. A read at 5.555 ns with a 2 ns rst_dev_n pulse 0.05 ns
@@ -436,8 +442,10 @@ state of the layout and sign-off runs is in the README.
      - minor
      - Text. ``reg_rdata`` has no reset. It is valid while ``reg_ack`` is
        high and can change while an access waits for its acknowledge.
-     - to be filled (reset sweep, rst_dev_n 2 ns before the edge at which
-       ``reg_ack`` rises, read)
+     - make eco-port-sweep: rst_dev_n reads in the waiting and acknowledge
+       cycles, each width band; ``reg_rdata`` is judged only at the
+       acknowledge, where it must hold the read's value (run 017, both
+       clk_dev periods)
    * - P4
      - The interface guide's row for an access in flight when rst_dev_n
        asserts says that it is performed again after the reset. An access
@@ -446,4 +454,7 @@ state of the layout and sign-off runs is in the README.
      - minor
      - Text. The access is performed once after the reset ends, and any
        performance before the reset is undone by it.
-     - to be filled (reset sweep, rst_dev_n in the request rising cycle)
+     - make eco-port-sweep: rst_dev_n in the request rising cycle, each
+       width band; the access must be acknowledged after the reset with the
+       value of a single performance after it (run 017, both clk_dev
+       periods)

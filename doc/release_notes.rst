@@ -4,8 +4,9 @@ Ugento-LSYNC release notes
 Release 1.3
 -----------
 
-Release 1.3 will be the commit tagged ``v1.3``, at a commit to be filled, and
-its figures will come from run 016, also to be filled. It corrects the
+Release 1.3 is the commit tagged ``v1.3`` (e2e7cb8), and its figures come
+from run 017, which built and signed off both grades at that commit in one
+clean clone. It corrects the
 register port fault of releases 1.1 and 1.2 in both grades, as a functional
 ECO on each grade's routed top (*Ugento-LSYNC specification*, section
 Register port correction (release 1.3)). The ports, registers, outline and
@@ -40,15 +41,30 @@ latency do not change.
   turn (1.1 and 1.3 at 180 MHz, 1.2 and 1.3 at 200 MHz), and ``make -j2
   signoff`` runs the two grades side by side.
 
+- The bench patch ``eco/register_port/tb.patch`` adds the ``reset_sweep``
+  test, which each ECO level's sign-off runs with ``ack_reset`` inside its
+  ``resets`` run. ``make eco-port-sweep`` runs it on the patched RTL at both
+  periods, and ``make eco-port-sweep-bad`` holds it to fail on the released
+  port.
+
 ============================  ===========================================
-Level                         Whole sign-off (run 016)
+Level                         Whole sign-off (run 017)
 ============================  ===========================================
-``lsync_top_eco_port``        to be filled
-``lsync_top_200_eco_port``    to be filled
+``lsync_lane``                ``SIGNOFF PASS``, 29 passed
+``lsync_top_eco_port``        ``SIGNOFF PASS``, 31 passed
+``lsync_lane_200``            ``SIGNOFF PASS``, 29 passed
+``lsync_top_200_eco_port``    ``SIGNOFF PASS``, 31 passed
 ============================  ===========================================
 
-The ECO's cell and net counts, its timing, power and IR figures and its
-results against the specification's targets are to be filled.
+The ECO adds 147 logic cells and removes 153 at 180 MHz, and adds 99 and
+removes 91 at 200 MHz, within the goals of 220, 153, 161 and 91 that the
+specification derives; no start cell moves or changes size, and its
+incremental global routes leave no gcell edge over capacity. Setup and hold
+slack, insertion, skew, IR drop and power are those of the starts within
+1 ps and 0.1 mW: +0.413 ns and +0.060 ns at 180 MHz, +0.326 ns and +0.054 ns
+at 200 MHz, 173.9 mW and 193.0 mW for the top with its lanes. Every bring-up
+keeps 72 cycles, and the hand-off views agree with sign-off within 0.5 ps.
+The README's table gives each target against its result.
 
 Interface changes
 ~~~~~~~~~~~~~~~~~
@@ -63,7 +79,19 @@ that reset (*Ugento-LSYNC interface*, section Register port, Resets).
 Open items
 ~~~~~~~~~~
 
-To be filled from run 016.
+- ``check-lane-boundary`` at 180 MHz: the top reads release 1.1's lane, so
+  the project's lane boundary check misses on the same 5 shift-mode paths
+  (19.8 ps slow, 10.6 ps fast, against 10 ps), and ``make signoff-1.3`` ends
+  with ``FAIL in own-checks`` at 180 MHz. Sign-off passes.
+- The starts' global routes keep their overflow (26 one-track edges at
+  180 MHz, 8 at 200 MHz, ``grade-200-global-route``); the ECO adds none.
+- Top mutants 5, 8, 24, 28 and 109 of the ECO levels survive, each hidden by
+  a rule of the interface (*Ugento-LSYNC verification*, section Mutants).
+  The general draw is at its bar, 26 of 30.
+- The reset sweep hits a window of a few ns only by chance, and no step aims
+  at the edges of the port's synchronizers (*Ugento-LSYNC verification*,
+  section Checks of release 1.3).
+- ``make -j2 signoff`` was not run as a whole for this release.
 
 Release 1.2
 -----------

@@ -1625,18 +1625,23 @@ the register port, where the detailed route of the release had used the tracks
 that the global route keeps in reserve. With these settings neither grade's
 incremental global routes, in the route and in the repair stage, leave any
 gcell edge over its adjusted capacity, and the detailed routes end with no
-violation. The SYSREF counter ECO of release 1.1 keeps the default settings,
-and its layout is unchanged.
+violation (run 017). At 180 MHz the repair stage's incremental global route
+starts from routes that overflow their gcell edges by one track in all
+(GRT-1276), and reports no edge over its adjusted capacity when it ends. The SYSREF counter ECO of release 1.1 keeps
+the default settings, and its layout is unchanged.
+
+The run times below are those of run 017, with both grades built side by side
+on 15 cores.
 
 ==========  =====================================================  ========  ========
 Stage       Work                                                   180 MHz   200 MHz
 ==========  =====================================================  ========  ========
-synthesis   patched top with the grade's synthesis settings        2 s       2 s
-cones       changed inputs, new cones and predicted removals       8 s       8 s
-insert      new cells in place of the old cones, legalization      9 s       10 s
-route       incremental global and detailed route                  7 s       7 s
-repair      design rules, hold and setup of the new logic          24 s      23 s
-final       fill, DEF, netlist, SDC and database                   12 s      10 s
+synthesis   patched top with the grade's synthesis settings        2 s       3 s
+cones       changed inputs, new cones and predicted removals       9 s       14 s
+insert      new cells in place of the old cones, legalization      6 s       11 s
+route       incremental global and detailed route                  5 s       7 s
+repair      design rules, hold and setup of the new logic          16 s      24 s
+final       fill, DEF, netlist, SDC and database                   9 s       11 s
 ==========  =====================================================  ========  ========
 
 The targets of ``[frozen]`` follow from the changed logic report by the
@@ -1668,8 +1673,14 @@ The correction is checked by these runs:
 - the locked bench with its ``ack_reset`` run on the patched RTL, at clk_dev
   periods of 5.555 ns and 5.0 ns (``make eco-port-ack-reset``);
 - the reset sweep, a bench test (``reset_sweep``) that drives the rows of the
-  table above at random phase and checks each access by its outcome, and that
-  is seen to fail on the released port;
+  table above at random phase and checks each access by its outcome, with
+  pulses aimed just after ``reg_ack`` rises and with ``reg_req`` held through
+  rst_mgmt_n, and that is seen to fail on the released port (``make
+  eco-port-sweep`` and ``eco-port-sweep-bad``); each ECO level's sign-off
+  bench runs it and ``ack_reset`` inside its ``resets`` run;
 - equivalence of each ECO'd routed netlist with the patched RTL, together with
   a bad twin that must fail;
 - the 16 bring-ups on each ECO'd level.
+
+*Ugento-LSYNC verification*, section Checks of release 1.3, gives the targets,
+and section Mutants the survivors of the ECO levels.

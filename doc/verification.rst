@@ -337,6 +337,68 @@ twins. The bring-up table of the grade is the generated file
 
 .. include:: bringup_results_200.rst
 
+Checks of release 1.3
+---------------------
+
+The register port correction (*Ugento-LSYNC specification*, section Register
+port correction (release 1.3)) is checked on the patched sources, which hold
+release 1.1's SYSREF counter as well, and on each grade's ECO'd routed top.
+The bench patch adds the ``reset_sweep`` test, and the sign-off configuration
+of each ECO level runs it and the locked ``ack_reset`` run inside its
+``resets`` run, so that sign-off's bench, gate simulation and mutants see
+both. ``make signoff-1.3`` runs every target below at both grades but
+``eco-port-ack-reset``, which ran in the working build at commit a474cd7.
+
+==================================  ======================================================  ==============================
+Target                              Checks                                                  Bad twin
+==================================  ======================================================  ==============================
+``eco-port-ack-reset``              the locked bench's ``ack_reset`` run on the patched     ``make sim-bench-misses``: the
+                                    RTL at 5.555 ns and 5.0 ns                              same run on the released port
+``eco-port-sweep``                  ``reset_sweep`` seeds 1 and 2 on the patched RTL at     ``eco-port-sweep-bad``: the
+                                    both periods                                            same runs on the released port
+                                                                                            must fail with one of its
+                                                                                            known misses
+``eco-port-frozen-check``           the except list and goals of the configuration          a list without one removed
+                                    against the changed logic report                        cell
+``eco-port-checks``                 the ECO'd routed top against the patched RTL, and the   ``eco-port-checks-bad``: one
+                                    16 bring-ups at RTL and on the ECO'd netlist at zero    NAND turned into a NOR
+                                    delay and with slow and fast layout delays, at 72
+                                    cycles
+==================================  ======================================================  ==============================
+
+The reset sweep drives rst_dev_n, rst_mgmt_n and both, overlapping, in five
+width bands (2 ns, above 2 ns and below one clk_dev period, up to one clk_mgmt
+period, about 1.5 and about 3.5 clk_mgmt periods), started at a random time
+in every clk_mgmt cycle of a write and of a read handshake, from the cycle in
+which ``reg_req`` rises to two idle cycles after ``reg_ack`` falls. Two
+registers take turns, SCRATCH and lane 3 CONFIG, whose handshakes take
+different numbers of cycles. Each step is judged from the ports alone by the
+rows of the specification's reset table: a write lands once or not at all and
+is never performed again after its acknowledge, a read is acknowledged with
+its own data, and a read of ID after the step must return ID, so that a read
+acknowledged with another access's data is caught. Three kinds of step were
+added once the first sweep caught the released port's fault only in one or two
+steps a run (run 016): short rst_dev_n pulses in and after the acknowledge
+cycle, steps whose pulse starts 0.1 to 6 ns after ``reg_ack`` rises, and
+rst_mgmt_n pulses with ``reg_req`` held high through them, which must be
+acknowledged once after the reset. A run has about 440 steps and takes about
+12 s. In run 017 the patched port passed both seeds at both periods, and the
+released port failed 12 and 9 steps at 5.555 ns and 23 and 16 at 5.0 ns.
+
+The bring-up tables of the ECO levels are the generated files
+``doc/bringup_results_port.rst`` (180 MHz) and
+``doc/bringup_results_port_200.rst`` (200 MHz), from run 017:
+
+.. include:: bringup_results_port.rst
+
+.. include:: bringup_results_port_200.rst
+
+A weakness stays: the sweep starts each pulse at a random time, so a window of
+a few ns is hit only by chance in a run. The aimed steps make that likely for
+the window after ``reg_ack`` rises, but no step aims at the edges of the port's
+synchronizers, and RTL simulation shows no metastability there. Those windows
+are covered only by the specification's reasoning on the reset table.
+
 Bring-ups at RTL and gate level
 -------------------------------
 
@@ -500,6 +562,7 @@ Level          General draw           Control logic draw
 =============  =====================  =====================
 top            27 of 30 (bar 26)      19 of 20 (bar 14)
 ECO'd top      27 of 30 (bar 26)      19 of 20 (bar 14)
+port ECO top   26 of 30 (bar 26)      19 of 20 (bar 14)
 lane           30 of 30 (bar 26)      19 of 20 (bar 14)
 =============  =====================  =====================
 
@@ -510,7 +573,11 @@ signoff/lsync_lane.toml --only lock,design,bench,coverage,mutants,gatesim`` at
 commit 500d000, which run 012's lane sign-off preceded. The ECO'd top keeps
 the same survivors as the top. Before the held-request cases of
 the ``resets`` run the top caught 26 of 30 and 19 of 20, and before the
-stand-alone lane check (below) the lane caught 30 of 30 and 18 of 20.
+stand-alone lane check (below) the lane caught 30 of 30 and 18 of 20. The port
+ECO top of release 1.3 (both grades, from their sign-off in run 017) draws from
+the patched sources, so its numbers differ: its survivors 5, 8 and 24 are the
+top's 6, 8 and 24, its 109 is the top's 109, and 28 is new. It is at the bar of
+the general draw, so one more survivor there fails its sign-off.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for
@@ -576,7 +643,30 @@ cited with each.
        busy, and the design fails that run without the mutant. The mutant
        survives the
        held-request cases below, the rst_mgmt_n cuts at 0 to 60 ns and either
-       reset 0 to 8 cycles into an access.
+       reset 0 to 8 cycles into an access. On the port ECO top (its mutant 109,
+       the same change) the fault is gone, and the mutant survives sign-off's
+       ``resets`` run with ``ack_reset`` and ``reset_sweep`` (seed 1) added,
+       at both grades (run 017): the corrected port
+       takes a request only while ``busy_seen`` and ``ack_seen`` are low, so
+       it never loads the held address while the clk_dev side is busy.
+   * - port ECO top 28
+     - the port's held access loads on every clk_mgmt edge, not only when the
+       port takes a request (``accept`` stuck at 1 for ``held_wdata``)
+     - Not observable. The clk_dev side copies the held access when the
+       request arrives, within three clk_dev periods (16.7 ns at 5.555 ns)
+       of the edge that loaded it and so before the next clk_mgmt edge, and
+       again only when it issues the request again after a clk_dev reset,
+       while the access is pending and not acknowledged. By *Ugento-LSYNC
+       interface*, section Register port, you hold ``reg_write``, ``reg_addr``
+       and ``reg_wdata`` steady until ``reg_ack`` is high, so every load
+       takes the access's own values; by section Resets the corrected port
+       never performs an access again once ``reg_ack`` has risen, and
+       rst_mgmt_n ends the pending access. On the released port the same
+       change was top mutant 29, caught because that port performed a write
+       again after its acknowledge with the changed bus (below). The mutant
+       survives sign-off's ``resets`` run with its held-request cases, the
+       added ``ack_reset`` run and the added ``reset_sweep`` (seed 1, with
+       its held-request steps), at both grades (run 017).
    * - lane 93
      - ``link_sync_last`` of the lane receiver loses its reset
      - Not observable. By *Ugento-LSYNC interface*, section Lane partition
