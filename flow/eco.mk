@@ -17,6 +17,17 @@ ECO_START_FILES := final.odb final.def final.v synth.v
 -include tools/eco.mk
 
 # $(1): key, $(2): target stem
+# Patch a copy of sources. No fuzz is allowed, so a hunk whose context has moved fails instead of landing
+# somewhere else.
+# $(1): the copy, $(2): patches, $(3): the target that reports a failure, $(4): what the patches apply to
+define eco_apply_patches
+	@for patch in $(2); do \
+	  echo "applying $$patch to $(1)"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $(1) < $$patch \
+	    || { echo "$(3): $$patch does not apply to $(4)"; exit 1; }; \
+	done
+endef
+
 define eco_procedure
 $(1)_LANE_LEF = $$($(1)_LANE_DIR)/lsync_lane.lef
 $(1)_LANE_SLOW_LIB = $$($(1)_LANE_DIR)/lsync_lane_slow_1p08V_125C.lib

@@ -92,20 +92,22 @@ RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP
 .PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200
 signoff: signoff-180 signoff-200
 
-# Each grade's releases share its build folder, so they run in turn, and the two grades side by side.
-signoff-180:
+# Each grade's releases share its build folder, so they run in turn, and the two grades side by side. Every
+# release of a grade runs even after another has failed.
+# $(1): the grade in the verdict, $(2): its release targets in turn
+define grade_releases
 	@failed=""; \
-	for target in signoff-1.1 signoff-1.3-180; do \
+	for target in $(2); do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: 180 MHz FAIL in$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: $(1) FAIL in$$failed"; exit 1; fi
+endef
+
+signoff-180:
+	+$(call grade_releases,180 MHz,signoff-1.1 signoff-1.3-180)
 
 signoff-200:
-	@failed=""; \
-	for target in signoff-1.2 signoff-1.3-200; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: 200 MHz FAIL in$$failed"; exit 1; fi
+	+$(call grade_releases,200 MHz,signoff-1.2 signoff-1.3-200)
 
 signoff-1.0.1:
 	$(MAKE) lane-signoff

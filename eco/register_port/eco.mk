@@ -26,11 +26,7 @@ $(ECO_PORT_STAMP): $(ECO_SYSREF_STAMP) $(ECO_PORT_PATCHES)
 	@rm -rf $(ECO_PORT_BUILD)/rtl $(ECO_PORT_BUILD)/model $(ECO_PORT_BUILD)/tb $(ECO_PORT_BUILD)/tests $@
 	@mkdir -p $(ECO_PORT_BUILD)
 	@cp -r $(addprefix $(ECO_SYSREF_BUILD)/,rtl model tb tests) $(ECO_PORT_BUILD)/
-	@for patch in $(ECO_PORT_PATCHES); do \
-	  echo "applying $$patch to $(ECO_PORT_BUILD)"; \
-	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $(ECO_PORT_BUILD) < $$patch \
-	    || { echo "eco-port-source: $$patch does not apply to the SYSREF counter's patched sources"; exit 1; }; \
-	done
+	$(call eco_apply_patches,$(ECO_PORT_BUILD),$(ECO_PORT_PATCHES),eco-port-source,the SYSREF counter's patched sources)
 	@touch $@
 
 # The bench on the patched RTL and bench, at the grade's clk_dev period

@@ -32,11 +32,7 @@ $(ECO_SYSREF_STAMP): $(ECO_SYSREF_PATCHES) $(ECO_SYSREF_RELEASE)
 	@mkdir -p $(ECO_SYSREF_BUILD)/tests
 	@cp -r rtl model tb $(ECO_SYSREF_BUILD)/
 	@cp -r tests/cases $(ECO_SYSREF_BUILD)/tests/
-	@for patch in $(ECO_SYSREF_PATCHES); do \
-	  echo "applying $$patch to $(ECO_SYSREF_BUILD)"; \
-	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $(ECO_SYSREF_BUILD) < $$patch \
-	    || { echo "eco-sysref-source: $$patch does not apply to the release sources"; exit 1; }; \
-	done
+	$(call eco_apply_patches,$(ECO_SYSREF_BUILD),$(ECO_SYSREF_PATCHES),eco-sysref-source,the release sources)
 	@touch $@
 
 # Reference model tests on the patched model
