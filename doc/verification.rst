@@ -347,7 +347,8 @@ The bench patch adds the ``reset_sweep`` test, and the sign-off configuration
 of each ECO level runs it and the locked ``ack_reset`` run inside its
 ``resets`` run, so that sign-off's bench, gate simulation and mutants see
 both. ``make signoff-1.3`` runs every target below at both grades but
-``eco-port-ack-reset``, which ran in the working build at commit a474cd7.
+``eco-port-ack-reset``, which ran in run 017's clone at e2e7cb8 once the run
+had ended, and passed at both periods.
 
 ==================================  ======================================================  ==============================
 Target                              Checks                                                  Bad twin

@@ -141,8 +141,10 @@ The mutants of both ECO levels are the same: survivors 5, 8 and 24 (the top's
 which gives the interface rule that hides each). The general draw is at its
 bar of 26.
 
-``make eco-port-ack-reset`` passed in the working build at a474cd7, at both
-periods. ``make ci`` passed in a clean clone of e2e7cb8 with an empty HOME,
+Once the run had ended, ``make eco-port-ack-reset`` passed in the same clone at
+both periods, and ``make sim-bench-misses`` and ``make GRADE=200
+sim-bench-misses`` there still failed the locked ``ack_reset`` run on the
+released port, with 23 errors at 5.555 ns and 32 at 5.0 ns. ``make ci`` passed in a clean clone of e2e7cb8 with an empty HOME,
 11 passed and 0 failed, in 25 minutes, with the patched top's function checks
 among them.
 
