@@ -146,7 +146,8 @@ both periods, and ``make sim-bench-misses`` and ``make GRADE=200
 sim-bench-misses`` there still failed the locked ``ack_reset`` run on the
 released port, with 23 errors at 5.555 ns and 32 at 5.0 ns. ``make ci`` passed in a clean clone of e2e7cb8 with an empty HOME,
 11 passed and 0 failed, in 25 minutes, with the patched top's function checks
-among them.
+among them, and again in 23 minutes at c332c3e, which moved the ECOs' patch
+step and the grades' release chains into one definition each.
 
 .. image:: img/017_top_port_180.png
    :width: 600
