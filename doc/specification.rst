@@ -1684,3 +1684,249 @@ The correction is checked by these runs:
 
 *Ugento-LSYNC verification*, section Checks of release 1.3, gives the targets,
 and section Mutants the survivors of the ECO levels.
+
+Full-layer respin (release 2.0)
+-------------------------------
+
+Release 2.0 is the next full-layer tape-out of the 180 MHz block. Its function
+is that of release 1.3: ``rtl/`` with the SYSREF counter patch
+(``eco/sysref_count/rtl.patch``) and the register port patch
+(``eco/register_port/rtl.patch``) applied to a copy, which is synthesized
+whole. The ports, registers, clocks, modes and latency do not change, and the
+clock table, port budgets and targets are those of release 1.3 at 180 MHz. The
+levels are ``lsync_lane_r2`` and ``lsync_top_r2``. Their sign-off
+configurations include the locked limits of ``lsync_lane`` and ``lsync_top``.
+
+The respin differs from release 1.3 in three ways. Both levels hold spare cells,
+so that a later correction can be a metal-only change. Each lane scan input is
+buffered at its pin, as in the 200 MHz grade (section Layout of the grade). The
+top's floorplan is changed where release 1.1's global route overflowed (section
+Top floorplan of the respin).
+
+``make RESPIN=r2 TARGET`` runs any target of the build on the respin, in
+``build/r2/``. The respin reads these files besides the release's:
+
+===============================================  ================================================
+File                                             Content
+===============================================  ================================================
+``flow/lane/respin_r2.tcl``                      the respin's lane and top settings, read after
+``flow/top/respin_r2.tcl``                       the release's, beside the 200 MHz grade's
+``flow/common/spares.tcl``                       the spare groups, added at scan stitching
+``designs/lsync_lane_r2.json``                   design files, on the patched copy of the RTL
+``designs/lsync_top_r2.json``                    and of the bench
+``signoff/lsync_lane_r2.toml``,                  sign-off configurations, which include the locked
+``signoff/lsync_top_r2.toml``                    limits of release 1.3 at 180 MHz
+===============================================  ================================================
+
+The bench is the locked testbench with ``eco/register_port/tb.patch``, so the
+reset sweep and the locked ``ack_reset`` run are part of sign-off's bench, of
+the gate-level runs and of the mutants. ``rtl/`` and the locked files stay as
+they are.
+
+The lane keeps the die of release 1.3, 693.60 x 1,035.72 um (0.718 mm2),
+inside the locked die-area goal of 698,000 to 733,000 um2. The floorplan
+measures the netlist without spares, at 51.8% utilization, because the spares
+are created only after global placement. With 3% of spares in the netlist,
+the same 52% would have grown the die to 701.76 x 1,047.06 um
+(734,785 um2), over the goal.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds one cell of each kind that a correction of this logic is
+likely to need, and the two tie cells that hold its inputs:
+
+=========  =================  ===============  ==========================================
+Part       Cell               Area (um2)       Use
+=========  =================  ===============  ==========================================
+inv1,      sg13g2_inv_2       7.26 each        inverting a bit, or a register's storage
+inv2
+buf        sg13g2_buf_2       9.07             driving a longer new wire
+nand2      sg13g2_nand2_2     10.89            gating, decoding
+nor2       sg13g2_nor2_2      10.89            gating, decoding
+aoi21      sg13g2_a21oi_1     9.07             a new term of an AND-OR
+mux2       sg13g2_mux2_1      18.14            a register's load enable, a select
+flop       sg13g2_sdfrbp_1    68.95            a new register bit, with reset
+tielo      sg13g2_tielo       7.26             every gate input and the flop's D
+tiehi      sg13g2_tiehi       7.26             the flop's RESET_B
+=========  =================  ===============  ==========================================
+
+A group takes 156.05 um2 in 10 cells. The spares and their ties of a level may
+take 3% of the level's standard-cell area as routed in release 1.3, 8,831 um2
+at the lane (of 294,377 um2) and 9,937 um2 at the top (of 331,237 um2), and the
+build stops when they take more.
+
+Count and spacing
+^^^^^^^^^^^^^^^^^
+
+The groups follow the logic after global placement. While a logic cell (a
+standard cell other than a tie, fill or antenna diode) lies beyond the
+placement spacing from every group, a group goes to the centre of the
+uncovered cells within half that spacing of the farthest such cell. That
+brings the cell within the spacing, and the count follows from how the logic
+is spread rather than from a grid. Legalization then moves each cell of a
+group by a few rows, so the checked bound is 20 um above the placement
+spacing.
+
+The lane's logic fills its core evenly, and a placement spacing of 130 um gives
+it 39 groups. The top's logic lies in channels 140 um high and in the row of
+lane input buffers along the north edge, so the same 130 um would take 149
+groups there (7% of its cell area) and 200 um 74 (3.5%). The top therefore
+places at 250 um, which gives about 52 groups, and is checked at 280 um. The
+figures of each build are in its run record.
+
+``make RESPIN=r2 spare-checks`` measures, on each routed level, the Manhattan
+distance from every logic cell to the nearest spare of each kind (the two
+inverters are one kind) and fails when one is beyond the bound, when a group
+lacks a part, or when a kind has no spare. On each level it then removes the
+group whose loss leaves the largest gap and must see the check fail.
+
+Ties, clock, reset and scan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every input of a group's gates and its flop's D share the group's low tie, and
+the flop's RESET_B its high tie. A tied pin carries no timing path, so the
+rule that gives every tied pin of the logic its own tie cell (section Cell
+count) does not apply to spares.
+
+The spare flop is a scan flop, as every register of the block. It takes the
+clock net of the nearest flop on the clk_dev tree (the lane's ``clk_dev``
+port, and the top's clk_dev multiplexer), so the tree builder clocks it like
+any other sink of that tree. Because it is created before the chains are
+stitched, the stitch orders it by location into the chain of its tree like any
+other flop. The number of chains, the scan ports and the pin lists stay as
+they are, and a chain grows by the spares along it (at the lane by about 10
+flops, from 543 to 553). Sign-off's scan check, the project's scan shift run through
+every chain, and the floorplan check's rule that every scan flop is on a chain
+therefore hold unchanged. A spare flop with its own chain would have added
+scan ports, and one with a tied clock would have stopped its chain.
+
+The spares are created in the layout, after synthesis, so synthesis cannot
+remove them. The gates and the ties are marked dont_touch, so that repair
+neither removes nor sizes nor buffers them. The spare flops are not, because a
+dont_touch flop stops the clock tree builder; repair removes no register, and
+the layout's dont-use list leaves sg13g2_sdfrbp_1 as the only flop it may
+choose.
+
+Sign-off's checks stay as they are without an entry for the spares. A spare
+gate drives nothing and its inputs are constant, so it adds no timing path,
+no output and no state. A spare flop's Q reaches only the next chain
+element's scan input, which the functional mode holds off by scan_en = 0, or
+a scan output, which the proofs leave out, so the equivalence checks and the
+RTL check see no difference. In the four-state run the spare flop stays
+unknown after reset, because its reset is tied off, and it reaches no control
+output while scan_en is 0. The spare flops are clocked, so they add their
+clock pins' power to the typical-corner figure, which the run record states
+apart.
+
+Antennas on a metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal-only change cannot add diodes, since diodes are base-layer devices.
+The new wires of a claimed spare are repaired by metal bridges alone: the
+global route's antenna repair with bridges only, and the detailed router's
+own bridges, which take a long lower-metal run up to a higher layer next to
+the gate. A spare within the spacing bound gives wires short enough for that.
+Where a bridge cannot cure a net, the spare buffer of the same group is put in
+the net beside the gate, so that the gate sees only the short wire behind the
+buffer. The strict antenna check of the GDS (section Antenna check) and
+sign-off's antenna check judge the result.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts from a copy of the routed level and changes only the
+metal and via layers, Metal1 to TopMetal2 and Via1 to TopVia2. Every cell,
+fill cell included, keeps its master and place, and Cont, Activ, GatPoly,
+the implants and the wells stay as they are. The procedure is:
+
+1. Patch a copy of the respin's sources with the change (an RTL patch in
+   ``eco/``) and synthesize it, to see which registers, gates and pins the
+   new function needs.
+2. Claim for each new gate the nearest unclaimed spare of its kind to the pins
+   that it joins, and for a new register the nearest spare flop. Disconnect the
+   claimed pins from the group's tie nets; the tie cells stay, with fewer
+   loads or none. Disconnect the old pins that the change takes over.
+3. Connect the claimed spares and the old pins to the changed nets, as the new
+   function gives them. No cell is added, removed, moved or resized, and
+   neither repair nor fill may run.
+4. Remove the wires of every changed net, route them by an incremental global
+   route and a detailed route, with every other net's wires kept, and with
+   antenna repair by metal bridges alone.
+5. Prove the change. Sign-off's logic, timing, layout and decks groups run on
+   the changed level, with ``[frozen]`` keeping ``base_layers``, ``pins`` and
+   ``outline`` against the start, the equivalence against the patched RTL with
+   a bad twin that must fail, and the claimed spares listed under ``except``
+   with their reason.
+
+The trial of this procedure is the level ``lsync_top_r2_trial`` (section
+Trial metal-only change).
+
+Top floorplan of the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the floorplan of release 1.1 (section Floorplan, Top) but for two
+pieces, which the respin's settings widen by 20 um each. The first 2.0 top,
+built on release 1.1's floorplan with the spares and the lanes' buffered scan
+inputs, reached detailed routing with 6 gcell edges over the global router's
+adjusted capacity (run 018), where release 1.1's top had 26. Four lay at the
+top of the clock channel under lanes 1 and 2, where the register bank's
+request and answer chains run along the lanes' south edges and the landing
+time buses turn west, and the last, two tracks over, in the west strip beside
+set A's north-west corner, where the register port's and the pipelines' wires
+pass the SRAM's edge.
+
+=============  ===========  ===========  ==========================================================
+Piece          Release 1.1  Release 2.0  Reason
+=============  ===========  ===========  ==========================================================
+clock channel  140 um       160 um       about five more gcell rows of Metal3 and Metal5 where the
+                                         configuration chains run under the lanes
+west strip     140.16 um    160.16 um    about five more gcell columns of Metal2 and Metal4 beside
+                                         set A's west end
+=============  ===========  ===========  ==========================================================
+
+The die grows to 3,390.24 x 1,712.34 um (5.81 mm2), from 3,370.08 x
+1,693.44 um, since each piece is rounded to whole sites and rows. Every other piece, the lane row, the SRAM columns and the
+channels between lanes (20.16 um, within the 30 um target) keep their sizes.
+
+Trial metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial ``lsync_top_r2_trial`` shows on a copy of the routed 2.0 top that
+the spares can be claimed with the base layers unchanged. Its RTL patch
+(``eco/trial_spare/rtl.patch``) inverts one status bit of the register bank
+and changes one register's reset value, and its layout stage makes the change
+on spares alone by the procedure above. It passes sign-off's logic, timing,
+layout and decks groups, with ``[frozen]`` keeping ``base_layers``, ``pins``
+and ``outline``, and its routed netlist is proved equal to the RTL with the
+trial's patch, with a bad twin that must fail. The function group is not run,
+because the locked bench and model hold the released behaviour. The trial is
+built by ``make RESPIN=r2 eco-trial``, outside ``make signoff``, and is not
+shipped.
+
+Targets of the respin
+~~~~~~~~~~~~~~~~~~~~~
+
+The targets are those of release 1.3 at 180 MHz (section Targets), with no
+listed miss at either 2.0 level:
+
+- SIGNOFF PASS for ``lsync_lane_r2`` and ``lsync_top_r2``;
+- every own check (``make own-checks``): flat timing in both modes at both
+  corners, skew in each domain and on every crossing within 0.6 ns at both
+  corners, insertion within 5.1 ns, lane clock pins within 0.1 ns, the lane
+  boundaries stand-alone against flat within 10 ps in both modes and at both
+  corners, outline and channels, summed static IR drop within 3% per rail, the
+  scan shift through every chain, the four-state run and the strict antenna
+  check of both GDS;
+- a global route with no gcell edge over capacity before detailed routing at
+  both levels, and no router violation after it;
+- the spare checks of both levels (section Spare cells), and spares in the
+  netlist and the GDS that pass LVS;
+- the top's placed cells without spares, their ties and fill at or below
+  release 1.3's 19,286, and the typical-corner power of the top with its lanes
+  at or below release 1.3's 173.9 mW plus the spares' own power;
+- latency of 72 cycles on the 16 bring-ups at RTL and on both routed netlists
+  at zero delay and with slow and fast layout delays, equivalence of each
+  routed netlist with the patched RTL with a bad twin, and the reset sweep on
+  the routed netlists in sign-off's bench;
+- hand-off views of both levels read back against sign-off.
