@@ -10,8 +10,23 @@ ifneq ($(filter-out 200,$(GRADE)),)
   $(error GRADE=$(GRADE) is no speed grade of this block: leave it empty for 180 MHz or give 200)
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
+# Respin
+# RESPIN=r2 builds release 2.0, the full-layer respin at 180 MHz with spare cells, from the same scripts, with
+# its own settings, levels and sign-off configurations, in a build folder of its own. It reads the 180 MHz
+# constraints.
+RESPIN ?=
+ifneq ($(filter-out r2,$(RESPIN)),)
+  $(error RESPIN=$(RESPIN) is no respin of this block: leave it empty or give r2)
+endif
+ifneq ($(GRADE),)
+  ifneq ($(RESPIN),)
+    $(error release 2.0 has no speed grade: give GRADE or RESPIN, not both)
+  endif
+endif
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(if $(RESPIN),_$(RESPIN))
 BUILD_ROOT ?= build
-BUILD := $(BUILD_ROOT)$(if $(GRADE),/grade_$(GRADE))
+BUILD := $(BUILD_ROOT)$(if $(GRADE),/grade_$(GRADE))$(if $(RESPIN),/$(RESPIN))
 
 # A grade runs on 7 threads, so that make -j2 signoff fills the machine's 15 cores with release 1.1's 8.
 ifneq ($(GRADE),)
@@ -20,9 +35,10 @@ endif
 
 # Levels and their constraints
 # Each level of a grade has constraints/LEVEL.func.sdc and constraints/LEVEL.shift.sdc, which take the periods
-# from the grade table. The clk_dev period is read from that table as well.
-LANE_LEVEL := lsync_lane$(GRADE_SUFFIX)
-TOP_LEVEL := lsync_top$(GRADE_SUFFIX)
+# from the grade table. The clk_dev period is read from that table as well. A respin's levels read the
+# constraints of the grade that they are built for.
+LANE_LEVEL := lsync_lane$(LEVEL_SUFFIX)
+TOP_LEVEL := lsync_top$(LEVEL_SUFFIX)
 CLK_DEV_PERIOD := $(shell awk '$$1 == "$(or $(GRADE),180)" { gsub(/[{}]/, ""); for (i = 2; i < NF; i++) if ($$i == "clk_dev") print $$(i + 1) }' constraints/lsync_clocks.sdc)
 ifeq ($(CLK_DEV_PERIOD),)
   $(error the grade table in constraints/lsync_clocks.sdc gives no clk_dev period for grade $(or $(GRADE),180))
@@ -47,3 +63,5 @@ all: signoff
 -include eco/register_port/eco.mk
 -include tests/clock_spacing/clock_spacing.mk
 -include tb/grade_checks.mk
+-include scripts/spares.mk
+-include scripts/rebuild.mk

@@ -46,21 +46,23 @@ endef
 # Constraints that every mode's file reads
 SDC_SHARED := constraints/lsync_clocks.sdc constraints/lsync_common.sdc
 
-# Grade settings
-# A grade's own settings are read after the release's and change only what they name.
-grade_settings = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
-grade_settings_env = $(if $(GRADE),FLOW_GRADE_SETTINGS=$(call grade_settings,$(1)))
+# Grade and respin settings
+# A grade's or a respin's own settings are read after the release's and change only what they name.
+grade_settings = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)$(if $(RESPIN),flow/$(1)/respin_$(RESPIN).tcl)
+grade_settings_env = $(if $(GRADE)$(RESPIN),FLOW_GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # Lane
 LANE_DIR := $(BUILD)/lsync_lane
-LANE_SDC ?= constraints/$(LANE_LEVEL).func.sdc
-LANE_SHIFT_SDC ?= constraints/$(LANE_LEVEL).shift.sdc
+LANE_SDC ?= constraints/lsync_lane$(GRADE_SUFFIX).func.sdc
+LANE_SHIFT_SDC ?= constraints/lsync_lane$(GRADE_SUFFIX).shift.sdc
 LANE_SDC_FILES := $(sort $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/lsync_lane.func.sdc constraints/lsync_lane.shift.sdc $(SDC_SHARED))
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml
 LANE_SCRIPTS := flow/common/stage.tcl flow/lane/settings.tcl $(call grade_settings,lane)
 
+# A respin synthesizes the patched copy of the sources that its release holds.
+LANE_RTL = $(if $(RESPIN),$(ECO_PORT_FULL_RTL),$(RTL_FILES))
 LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
-  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
   SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE)
 
@@ -71,7 +73,7 @@ LANE_ENV = FLOW_TOP=lsync_lane FLOW_DIR=$(LANE_DIR) FLOW_SDC=$(LANE_SDC) \
   SHIFT_SDC=$(LANE_SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOK_DIR) $(call grade_settings_env,lane)
 
 $(LANE_DIR)/stamps/synth.hash: FORCE
-	$(call flow_stamp,rtl/rtl.f $(RTL_FILES) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
+	$(call flow_stamp,rtl/rtl.f $(LANE_RTL) $(LANE_SDC_FILES) $(SYNTH_SCRIPT),$(LANE_SYNTH_ENV) $(SYNTH_VERSION))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth.hash
 	@mkdir -p $(LANE_DIR)/logs
@@ -108,7 +110,7 @@ $(eval $(call lane_stage,macro,$(LANE_DIR)/floorplan.odb,$(LANE_DIR)/macro.odb,f
 $(eval $(call lane_stage,scan_swap,$(LANE_DIR)/macro.odb,$(LANE_DIR)/scan_swap.odb,flow/common/scan_swap.tcl flow/common/scan.tcl))
 $(eval $(call lane_stage,grid,$(LANE_DIR)/scan_swap.odb,$(LANE_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call lane_stage,global_place,$(LANE_DIR)/grid.odb,$(LANE_DIR)/global_place.odb,flow/common/place.tcl))
-$(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl))
+$(eval $(call lane_stage,scan_stitch,$(LANE_DIR)/global_place.odb,$(LANE_DIR)/scan_stitch.odb,flow/common/scan.tcl flow/common/spares.tcl))
 $(eval $(call lane_stage,detail_place,$(LANE_DIR)/scan_stitch.odb,$(LANE_DIR)/detail_place.odb,flow/common/detail_place.tcl flow/common/place.tcl flow/common/floorplan.tcl))
 $(eval $(call lane_stage,timing,$(LANE_DIR)/detail_place.odb,$(LANE_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 LANE_CORNER_SCRIPTS := flow/lane/corners.tcl flow/common/corners.tcl

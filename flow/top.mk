@@ -4,15 +4,16 @@
 
 TOP_THREADS ?= 4
 TOP_DIR := $(BUILD)/lsync_top
-TOP_SDC ?= constraints/$(TOP_LEVEL).func.sdc
-TOP_SHIFT_SDC ?= constraints/$(TOP_LEVEL).shift.sdc
+TOP_SDC ?= constraints/lsync_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC ?= constraints/lsync_top$(GRADE_SUFFIX).shift.sdc
 TOP_SDC_FILES := $(sort $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/lsync_top.func.sdc constraints/lsync_top.shift.sdc $(SDC_SHARED))
 TOP_CONFIG := signoff/$(TOP_LEVEL).toml
 TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl $(call grade_settings,top)
 
 # The top reads the lane as a block, so its RTL leaves out the lane's own modules. A grade builds the top of
-# release 1.1, whose SYSREF edge counter is patched into a copy of the sources.
-TOP_RTL_SOURCES = $(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES))
+# release 1.1, whose SYSREF edge counter is patched into a copy of the sources, and a respin the top of
+# release 1.3, with the register port correction patched in as well.
+TOP_RTL_SOURCES = $(if $(RESPIN),$(ECO_PORT_FULL_RTL),$(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES)))
 TOP_RTL = $(foreach file,$(TOP_RTL_SOURCES),$(if $(filter lsync_lane.sv lane_%.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
 
 # Lane views
@@ -40,7 +41,7 @@ LANE_ROUTED := $(filter %/final.odb,$(LANE_VIEW_SOURCE))
 lane_view_spef = $(if $(LANE_ROUTED),$(if $(filter lef,$(1)),,$(LANE_EXTRACT_DIR)/parasitics/$(1).spef))
 
 $(LANE_DIR)/stamps/extract.hash: $(LANE_DIR)/final.def FORCE
-	$(call flow_stamp,$(LANE_DIR)/final.def $(LANE_CONFIG) signoff/$(LANE_LEVEL).limits.toml design.json designs/$(LANE_LEVEL).json,$(SIGNOFF_VERSION))
+	$(call flow_stamp,$(LANE_DIR)/final.def $(LANE_CONFIG) signoff/lsync_lane$(GRADE_SUFFIX).limits.toml design.json designs/$(LANE_LEVEL).json,$(SIGNOFF_VERSION))
 
 $(foreach corner,$(LANE_CORNERS),$(LANE_EXTRACT_DIR)/parasitics/$(corner).spef): $(LANE_DIR)/stamps/extract.hash
 	@echo "flow: lane parasitics by sign-off's extraction"
@@ -164,7 +165,7 @@ $(eval $(call top_stage,scan_swap,$(TOP_DIR)/pins.odb,$(TOP_DIR)/scan_swap.odb,f
 $(eval $(call top_stage,grid,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/grid.odb,flow/common/floorplan.tcl))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/grid.odb,$(TOP_DIR)/global_place.odb,flow/common/place.tcl))
 $(eval $(call top_stage,pipelines,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/pipelines.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/pipelines.odb,$(TOP_DIR)/scan_stitch.odb,flow/common/scan.tcl flow/common/spares.tcl))
 $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/detail_place.odb,flow/common/detail_place.tcl flow/common/place.tcl flow/common/floorplan.tcl))
 $(eval $(call top_stage,timing,$(TOP_DIR)/detail_place.odb,$(TOP_DIR)/reports/timing.rpt,flow/common/timing.tcl))
 

@@ -10,6 +10,7 @@ proc kind_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   switch -glob -- $name {
+    spare_* { return "spare cells and their ties" }
     rebuffer* - split* - remap* { return "setup repair" }
     load_slew* - fanout* - max_cap* - max_length* - wire* { return "slew, capacitance and fanout repair" }
     hold* { return "hold repair" }

@@ -6,20 +6,22 @@ CHECK_LANE_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-grade
+.PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-respin
 
-# Sign-off's function checks on the sources, both levels and release 1.3's patched top side by side
+# Sign-off's function checks on the sources, both levels and release 2.0's top side by side
+# The 2.0 top's design is release 1.3's patched RTL and bench, which the superseded port ECO level shares.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-ci-function: eco-port-source
+ci-function:
+	@$(MAKE) --no-print-directory RESPIN=r2 eco-port-source
 	@mkdir -p $(CI_DIR)
 	@$(SIGNOFF) run signoff/lsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_function \
 	  > $(CI_DIR)/lane_function.log 2>&1 & lane=$$!; \
 	$(SIGNOFF) run signoff/lsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function \
 	  > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run $(ECO_PORT_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/port_function \
-	  > $(CI_DIR)/port_function.log 2>&1 & port=$$!; \
+	$(SIGNOFF) run signoff/lsync_top_r2.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_r2_function \
+	  > $(CI_DIR)/top_r2_function.log 2>&1 & port=$$!; \
 	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; wait $$port; port_status=$$?; \
-	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log $(CI_DIR)/port_function.log; \
+	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log $(CI_DIR)/top_r2_function.log; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$port_status -eq 0
 
 # Hold the placed lane to its floorplan and scan targets
@@ -44,13 +46,13 @@ ci-early: ci-lane lane-views top-synth
 	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
 	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
 
-# The 200 MHz grade's lane through placement, and its constraints and taps before routing
-ci-grade:
-	$(MAKE) GRADE=200 ci-lane
-	$(SIGNOFF) run signoff/lsync_lane_200.toml --early $(BUILD_ROOT)/grade_200/lsync_lane/scan_stitch.def
+# Release 2.0's lane through placement, with its spares, and its constraints and taps before routing
+ci-respin:
+	$(MAKE) RESPIN=r2 ci-lane
+	$(SIGNOFF) run signoff/lsync_lane_r2.toml --early $(BUILD_ROOT)/r2/lsync_lane/scan_stitch.def
 
 ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
-  equivalence-lane ci-early ci-grade
+  equivalence-lane ci-early ci-respin
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
@@ -77,8 +79,10 @@ picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 # Releases from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
-# are read back and compared with sign-off. make signoff builds and signs off release 1.1 and the 200 MHz
-# grade of release 1.2, which share no build folder, so make -j2 signoff runs them side by side.
+# are read back and compared with sign-off. make signoff builds and signs off the releases that ship,
+# release 2.0 at 180 MHz and release 1.3 in the 200 MHz grade, which share no build folder, so make -j2
+# signoff runs them side by side. The superseded releases keep their own targets: signoff-180 builds releases
+# 1.1 and 1.3 at 180 MHz, and signoff-200 releases 1.2 and 1.3 at 200 MHz.
 # Release 1.0.1 is the lane and the released top. Release 1.1 adds the SYSREF counter ECO on the released
 # top's routed database, and signs off, checks and hands over the ECO'd top in its place. Release 1.2 builds
 # the top with the counter from its patched sources and has no ECO stage.
@@ -89,8 +93,8 @@ RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP
   HANDOFF_TOP_CONFIG=$(ECO_CONFIG) FOURSTATE_BUILD=$(ECO_DIR)/checks/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
   FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
-.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200
-signoff: signoff-180 signoff-200
+.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200 signoff-2.0
+signoff: signoff-2.0 signoff-1.3-200
 
 # Each grade's releases share its build folder, so they run in turn, and the two grades side by side. Every
 # release of a grade runs even after another has failed.
@@ -198,3 +202,32 @@ signoff-port:
 	tail -1 $(ECO_PORT_DIR)/logs/port_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.3 at $(or $(GRADE),180) MHz FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release 1.3 at $(or $(GRADE),180) MHz, the ECO'd top, every own check, hand-off view and netlist check passed"
+
+# Release 2.0, the full-layer respin at 180 MHz with spare cells
+# Both levels are built from release 1.3's patched sources. The netlist checks need only the routed netlists,
+# so they run beside sign-off and the checks that read its files.
+RESPIN_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" \
+  FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
+RESPIN_NETLIST_VARS = GRADE_CHECKS_TOP_RTL="$(ECO_PORT_RTL)" SIM_BENCH_INCLUDE=$(ECO_PORT_BUILD)/tb
+RESPIN_CHECKS := top-signoff own-checks spare-checks handoff handoff-check
+
+.PHONY: signoff-respin
+signoff-2.0:
+	$(MAKE) RESPIN=r2 signoff-respin
+
+signoff-respin:
+	@test -n "$(RESPIN)" || { echo "signoff-respin: give RESPIN"; exit 1; }
+	$(MAKE) lane-signoff
+	$(MAKE) top-route
+	@mkdir -p $(TOP_DIR)/logs
+	@( $(MAKE) grade-checks $(RESPIN_NETLIST_VARS); good=$$?; $(MAKE) grade-checks-bad $(RESPIN_NETLIST_VARS); bad=$$?; \
+	  if [ $$good -ne 0 -o $$bad -ne 0 ]; then echo "netlist checks: FAIL (checks $$good, bad twins $$bad)"; exit 1; fi; \
+	  echo "netlist checks: the checks and their bad twins passed" ) > $(TOP_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	failed=""; \
+	for target in $(RESPIN_CHECKS); do \
+	  $(MAKE) $$target $(RESPIN_VARS) || failed="$$failed $$target"; \
+	done; \
+	wait $$checks || failed="$$failed netlist-checks"; \
+	tail -4 $(TOP_DIR)/logs/netlist_checks.log; \
+	if [ -n "$$failed" ]; then echo "signoff: release 2.0 FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release 2.0, both levels, every own check, spare check, hand-off view and netlist check passed"

@@ -100,7 +100,7 @@ endif
 define flat_timing_run
 	log=$(CHECKS_DIR)/flat_timing/$(1).$(2).log; \
 	echo "flat_timing: timing $(1) at $(2), log in $$log"; \
-	$(call check_env,$(2),constraints/$(TOP_LEVEL).$(1).sdc) CHECK_MODE=$(1) \
+	$(call check_env,$(2),constraints/lsync_top$(GRADE_SUFFIX).$(1).sdc) CHECK_MODE=$(1) \
 	  $(CHECK_TIMER_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	grep -E '^flat_timing: (mode=|parasitics (level=|fault|PASS|FAIL)|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; };
 endef

@@ -62,11 +62,11 @@ define lane_views_run
 	echo "lane_views: $(2) at $(3)"; \
 	$(call views_session,lane_views,$(1)/netlist.$(2).$(3).log,VIEWS_SIDE=netlist VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
 	  VIEWS_LIBS="$(call flow_libs,$(3))" VIEWS_NETLIST=$$lane_data/layout/final.v \
-	  VIEWS_SPEF=$$lane_data/parasitics/$(3).spef VIEWS_SDC=constraints/$(LANE_LEVEL).$(2).sdc \
+	  VIEWS_SPEF=$$lane_data/parasitics/$(3).spef VIEWS_SDC=constraints/lsync_lane$(GRADE_SUFFIX).$(2).sdc \
 	  VIEWS_FIGURES=$(1)/netlist.$(2).$(3).tsv,scripts/lane_views.tcl) \
 	$(call views_session,lane_views,$(1)/view.$(2).$(3).log,VIEWS_SIDE=view VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
 	  VIEWS_LIBS="$(call flow_cell_lib,$(3)) $(strip $(4))" VIEWS_NETLIST=$(1)/wrapper.v VIEWS_WRAPPER_TOP=handoff_wrapper \
-	  VIEWS_SDC=constraints/$(LANE_LEVEL).$(2).sdc VIEWS_FIGURES=$(1)/view.$(2).$(3).tsv,scripts/lane_views.tcl)
+	  VIEWS_SDC=constraints/lsync_lane$(GRADE_SUFFIX).$(2).sdc VIEWS_FIGURES=$(1)/view.$(2).$(3).tsv,scripts/lane_views.tcl)
 endef
 
 # $(1): work folder
@@ -148,7 +148,7 @@ define lane_boundary_run
 	  VIEWS_MODE=$(2) VIEWS_CORNER=$(3) CHECK_LIBS="$(call flow_libs,$(3))" VIEWS_LANE_LIB=$(strip $(4)) \
 	  CHECK_TOP_NETLIST=$(VIEWS_TOP)/signoff/layout/final.v CHECK_TOP_SPEF=$(VIEWS_TOP)/signoff/parasitics/$(3).spef \
 	  CHECK_LANE_NETLIST=$$lane_data/layout/final.v CHECK_LANE_SPEF=$$lane_data/parasitics/$(3).spef \
-	  CHECK_PARASITICS=extracted CHECK_PROPAGATED=1 CHECK_SDC=constraints/$(TOP_LEVEL).$(2).sdc \
+	  CHECK_PARASITICS=extracted CHECK_PROPAGATED=1 CHECK_SDC=constraints/lsync_top$(GRADE_SUFFIX).$(2).sdc \
 	  VIEWS_REFERENCES=$(1)/references.$(2).$(3).txt VIEWS_FIGURES=$(1)/$(side).$(2).$(3).tsv,scripts/lane_boundary.tcl))
 endef
 

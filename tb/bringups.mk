@@ -6,14 +6,18 @@ BRINGUP_JOBS ?= 4
 BRINGUP_LANE_DIR ?= $(BUILD)/lsync_lane
 BRINGUP_TOP_DIR ?= $(BUILD)/lsync_top
 BRINGUP_CONFIGS ?= rtl lane lane_slow lane_fast top top_slow top_fast
-BRINGUP_TABLE ?= doc/bringup_results$(GRADE_SUFFIX).rst
+BRINGUP_TABLE ?= doc/bringup_results$(LEVEL_SUFFIX).rst
 BRINGUP_NETLISTS := $(BRINGUP_BUILD)/netlists
 BRINGUP_SDF := $(BRINGUP_BUILD)/sdf
 
 # Sources of each configuration
 # A grade builds the top of release 1.1 with the SYSREF edge counter, so its bring-ups run the patched copy of
-# the RTL and of the bench, also under the lane netlist.
-ifeq ($(GRADE),)
+# the RTL and of the bench, also under the lane netlist. A respin runs release 1.3's copy, with both patches.
+ifneq ($(RESPIN),)
+BRINGUP_RTL = $(ECO_PORT_FULL_RTL)
+BRINGUP_TOP_RTL = $(foreach file,$(BRINGUP_RTL),$(if $(filter lane_%.sv lsync_lane.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
+BRINGUP_BENCH = $(ECO_PORT_BENCH_SOURCES)
+else ifeq ($(GRADE),)
 BRINGUP_RTL := $(shell cat rtl/rtl.f)
 BRINGUP_TOP_RTL := $(filter-out rtl/lane_% rtl/lsync_lane.sv rtl/sram_2p_256x32.sv,$(BRINGUP_RTL))
 BRINGUP_BENCH = $(BENCH_SOURCES)
@@ -77,7 +81,7 @@ BRINGUP_DROP_lsync_top := lsync_lane
 # on D of each synchronizer's first stage, and recovery and removal of each reset synchronizer stage. The cell
 # model would turn such a miss into an unknown that the next stage carries on, where the silicon settles.
 BRINGUP_CROSSINGS_lsync_lane ?=
-BRINGUP_CROSSINGS_lsync_top ?= signoff/lsync_top$(GRADE_SUFFIX).toml
+BRINGUP_CROSSINGS_lsync_top ?= signoff/lsync_top$(LEVEL_SUFFIX).toml
 
 # Capacitance of each corner against the kit's nominal extraction, as in the hand-off views
 BRINGUP_CAP_SCALE_slow_1p08V_125C := 1.12
@@ -109,8 +113,8 @@ bringup-netlists:
 	@git rev-parse --short HEAD > $(BRINGUP_NETLISTS)/commit
 	@git status --porcelain rtl tb | grep -q . && echo "with uncommitted changes in rtl/ or tb/" \
 	  >> $(BRINGUP_NETLISTS)/commit || true
-	$(if $(GRADE),@git status --porcelain $(ECO_SYSREF) | grep -q . && echo "with uncommitted changes in $(ECO_SYSREF)/" \
-	  >> $(BRINGUP_NETLISTS)/commit || true)
+	$(if $(GRADE)$(RESPIN),@git status --porcelain $(ECO_SYSREF)$(if $(RESPIN), $(ECO_PORT)) | grep -q . \
+	  && echo "with uncommitted changes in $(ECO_SYSREF)/$(if $(RESPIN), or $(ECO_PORT)/)" >> $(BRINGUP_NETLISTS)/commit || true)
 
 # $(1): level, $(2): corner
 define bringup_sdf_level
@@ -166,9 +170,16 @@ $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(co
 BRINGUP_TABLE_NOTE = The RTL and the bench are release 1.1's with the SYSREF edge counter patched in, \
   and clk_dev runs at a period of $(BENCH_PERIOD_NS) ns.
 endif
+ifneq ($(RESPIN),)
+$(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed))): \
+  SIM_BENCH_INCLUDE = $(ECO_PORT_BUILD)/tb
+BRINGUP_TABLE_NOTE = The RTL and the bench are release 1.3's, with the SYSREF edge counter and the register port \
+  correction patched in, and clk_dev runs at a period of $(BENCH_PERIOD_NS) ns.
+endif
 
 bringup-runs:
 	$(if $(GRADE),@$(MAKE) --no-print-directory eco-sysref-source)
+	$(if $(RESPIN),@$(MAKE) --no-print-directory eco-port-source)
 	@$(MAKE) --no-print-directory -k -j $(BRINGUP_JOBS) \
 	  $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed)))
 
@@ -182,7 +193,8 @@ bringups:
 	python3 tb/bringup_table.py --runs $(BRINGUP_BUILD)/runs --netlists $(BRINGUP_NETLISTS) \
 	  --configs $(BRINGUP_CONFIGS) --seeds $(BRINGUP_SEEDS) --period-ns $(BENCH_PERIOD_NS) \
 	  --violation '$(SIM_VIOLATION_PATTERN)' --tick-ps $(SIM_TICK_PS) --table $(BRINGUP_TABLE) \
-	  $(if $(GRADE),--command 'make GRADE=$(GRADE) bringups' --note "$(strip $(BRINGUP_TABLE_NOTE))")
+	  $(if $(GRADE)$(RESPIN),--command 'make $(if $(GRADE),GRADE=$(GRADE))$(if $(RESPIN),RESPIN=$(RESPIN)) bringups' \
+	  --note "$(strip $(BRINGUP_TABLE_NOTE))")
 
 # The RTL runs with one latency raised to 73 and one bring-up removed must fail
 bringups-bad:

@@ -6,9 +6,9 @@ GRADE_CHECK_TARGETS := grade-checks grade-checks-bad grade-equivalence grade-equ
   grade-equivalence-lane-bad grade-equivalence-top grade-equivalence-top-bad grade-bringups grade-bringups-bad
 .PHONY: $(GRADE_CHECK_TARGETS)
 
-# The checks serve a speed grade, or any routed top that GRADE_CHECKS_TOP_DIR names with GRADE_CHECKS_TOP_RTL and
-# GRADE_CHECKS_SOURCE_STAMP, such as an ECO'd top.
-ifeq ($(GRADE)$(GRADE_CHECKS_TOP_DIR),)
+# The checks serve a speed grade or a respin, or any routed top that GRADE_CHECKS_TOP_DIR names with
+# GRADE_CHECKS_TOP_RTL and GRADE_CHECKS_SOURCE_STAMP, such as an ECO'd top.
+ifeq ($(GRADE)$(RESPIN)$(GRADE_CHECKS_TOP_DIR),)
 
 $(GRADE_CHECK_TARGETS):
 	@echo "grade checks: $@ checks a speed grade, run it as make GRADE=200 $@"; exit 1
@@ -18,7 +18,7 @@ else
 GRADE_CHECKS_BUILD ?= $(BUILD)/grade_checks
 GRADE_CHECKS_TOP_DIR ?= $(TOP_DIR)
 GRADE_CHECKS_TOP_RTL ?= $(TOP_RTL)
-GRADE_CHECKS_SOURCE_STAMP ?= $(ECO_SYSREF_STAMP)
+GRADE_CHECKS_SOURCE_STAMP ?= $(if $(RESPIN),$(ECO_PORT_STAMP),$(ECO_SYSREF_STAMP))
 GRADE_CHECKS_COPY := $(GRADE_CHECKS_BUILD)/netlists
 
 # A bring-up keeps release 1.1's latency at every grade.

@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 
 open_stage
 
+# Add the spare groups
+# Only a respin's settings name them. They come after global placement, so that the floorplan and the
+# placement of the logic are those of the netlist alone, and before stitching, so that the spare flops join
+# the chains of their clock tree.
+if {[info exists spare_cells]} {
+  source [file join [file dirname [info script]] .. common spares.tcl]
+  add_spare_groups [instances_of $scan_flop]
+}
+
 # Gather flops by clock tree
 set flops [instances_of $scan_flop]
 set trees [clock_trees $flops]
