@@ -209,7 +209,7 @@ signoff-port:
 RESPIN_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" \
   FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
 RESPIN_NETLIST_VARS = GRADE_CHECKS_TOP_RTL="$(ECO_PORT_RTL)" SIM_BENCH_INCLUDE=$(ECO_PORT_BUILD)/tb
-RESPIN_CHECKS := top-signoff own-checks spare-checks handoff handoff-check
+RESPIN_CHECKS := top-signoff own-checks spare-checks census handoff handoff-check
 
 .PHONY: signoff-respin
 signoff-2.0:

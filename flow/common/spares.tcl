@@ -20,11 +20,28 @@ proc spare_logic_cells {} {
 # Find the group spots
 # While a logic cell lies beyond the spacing from every spot, a spot goes to the centre of the uncovered cells
 # within half the spacing of the farthest one, which brings that cell within the spacing. The count then
-# follows from how the logic is spread, and the first spots go to the cells farthest from the rest.
+# follows from how the logic is spread, and the first spots go to the cells farthest from the rest. The ports
+# count as cells, because repair and the trees later put buffers beside them, along the edges where the
+# placed logic is sparse. Where the settings ask for it, every 20 um of every row counts too, so that a cell
+# that a later stage puts anywhere has a group within the spacing.
 proc spare_spots {cells spacing} {
   set spots {}
   set bound [flow::dbu $spacing]
   set points [lmap inst $cells {center $inst}]
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] eq "SIGNAL"} {
+      lappend points [port_spot $port]
+    }
+  }
+  if {[info exists ::spare_cover_rows] && $::spare_cover_rows} {
+    set step [flow::dbu 20.0]
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+        lappend points [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
   set nearest [lmap point $points {expr {1 << 60}}]
   set fresh {}
   while {1} {
@@ -66,8 +83,8 @@ proc spare_spots {cells spacing} {
 }
 
 # Pick the clock of each spare flop
-# A spare flop takes the clock net of the nearest flop on the named tree, so that it joins that tree
-# wherever it stands, and the chains pass it like any other flop of the tree.
+# A spare flop takes the clock net of the nearest flop on a tree that the pattern names, so that it joins the
+# tree of the logic around it, and the chains pass it like any other flop of that tree.
 proc spare_clock_flops {flops tree_pattern} {
   set members {}
   foreach flop $flops {
@@ -97,7 +114,8 @@ proc nearest_clock_net {members spot} {
 }
 
 # Add one group
-# The cells stand side by side from the spot eastwards and are legalized with the rest. Every input of the
+# The cells stand side by side in one row centred on the spot, the flop in the middle, and are legalized with
+# the rest. Every input of the
 # gates and the flop's data input share the group's low tie, and the flop's reset its high tie, because a
 # tied pin carries no timing path. The gates and ties are kept from repair, and the flop stays free, so that
 # the tree builder can clock it.
@@ -109,11 +127,20 @@ proc add_spare_group {index spot clock_net} {
   set placed {}
   set low [odb::dbNet_create $block spare_${index}_low_net]
   set high [odb::dbNet_create $block spare_${index}_high_net]
-  foreach {part master_name} [concat $spare_cells [list flop $spare_flop tielo $spare_tie_low tiehi $spare_tie_high]] {
+  set half [expr {[llength $spare_cells] / 4 * 2}]
+  set parts [concat [lrange $spare_cells 0 [expr {$half - 1}]] [list flop $spare_flop] [lrange $spare_cells $half end] \
+    [list tielo $spare_tie_low tiehi $spare_tie_high]]
+  set width 0
+  foreach {part master_name} $parts {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "the kit has no spare cell $master_name"
     }
+    incr width [$master getWidth]
+  }
+  set x [expr {$x - $width / 2}]
+  foreach {part master_name} $parts {
+    set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${index}_$part]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

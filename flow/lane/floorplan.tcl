@@ -80,7 +80,7 @@ set_io_pin_constraint -pin_names $middle -region bottom:$window_west-$window_eas
 set_io_pin_constraint -pin_names $west -region bottom:$edge_clearance-$window_west
 set_io_pin_constraint -pin_names $east -region bottom:$window_east-[expr {$die_x - $edge_clearance}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $edge_clearance -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance $edge_clearance -min_distance $pin_min_distance_tracks -min_distance_in_tracks
 flow::say [format "pins: %d north, %d south in a %.1f um middle window, %d south-west, %d south-east, %d spread" \
   [llength $north] [llength $middle] $window [llength $west] [llength $east] [llength $spread]]
 

@@ -1,5 +1,12 @@
 # Lane settings, release 2.0
 
+# Pins
+# The configuration and time buses keep eight tracks between pins. At two, the placer packed 66 configuration
+# pins into 32 um beside the middle window, and at the top the register bank's chains that end there
+# overflowed the clock channel's horizontal tracks under lanes 1 and 2 by one track (run 019). At six they
+# took 95 um and one such edge was left under lane 1 (run 020).
+set pin_min_distance_tracks 8
+
 # Scan
 # Each scan input is buffered at its pin rather than at its chain head, as in the 200 MHz grade, so the pin's
 # capacitance in the lane's timing view is one buffer input and not the wire across the lane.

@@ -18,6 +18,7 @@ set pins_south_east {out_* sync_req}
 # The middle window of the south edge gives each control pin this many vertical tracks, which keeps the clock
 # pin clear of the bus pins on either side.
 set control_pin_tracks 8
+set pin_min_distance_tracks 2
 
 # The data and valid outputs are spread evenly along the whole south edge, outside the middle window, so that
 # each of them runs straight down across the corner-turn SRAMs at the top on a TopMetal1 track of its own.

@@ -74,6 +74,15 @@ flow::say [format "core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2)" \
 # Metal1 to Metal5 get the cell grid, as in the lane, so that the lane's pins, which lie on that grid, meet
 # the top's tracks. The two top metals keep the kit's pitch.
 make_cell_grid_tracks $site $cell_grid_layer_top
+
+# Space the tracks of the layers that the settings name at the pitch that they give
+foreach {layer_name pitch} $track_pitches {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $layer]
+  set offset [flow::microns [$layer getWidth]]
+  make_tracks $layer_name -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+  flow::say "$layer_name tracks $pitch um apart"
+}
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 
 save_stage

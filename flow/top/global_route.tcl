@@ -54,6 +54,10 @@ foreach {layer share} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Clear the reports of an earlier run
+# The router writes a congestion report only where it finds congestion.
+file delete -force [report_path congestion.rpt] [report_path congestion_repaired.rpt]
+
 # Route
 # A few dozen gcell edges over set A stay short by a track or so, which is left to the detailed router.
 # The log keeps the overflow report.

@@ -159,6 +159,7 @@ proc trace_inbound {net destination} {
 
 foreach lane [instances_of $lane_master] {
   set name [$lane getName]
+  set chain_index 0
   foreach iterm [$lane getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     set wanted 0
@@ -171,9 +172,13 @@ foreach lane [instances_of $lane_master] {
       continue
     }
 
-    # End each chain just south of its lane pin
+    # End each chain south of its lane pin
+    # The chains of one lane take the offsets in turn, so that their runs along the clock channel are spread
+    # over its depth.
+    set offset [lindex $pipeline_lane_offsets [expr {$chain_index % [llength $pipeline_lane_offsets]}]]
+    incr chain_index
     set box [$iterm getBBox]
-    set destination [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [flow::dbu $pipeline_lane_offset]}]]
+    set destination [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [flow::dbu $offset]}]]
     if {[$iterm getNet] eq "NULL"} {
       continue
     }

@@ -41,6 +41,7 @@ set row_min_width 20.0
 # Routing
 set route_layer_bottom Metal1
 set route_layer_top TopMetal2
+set track_pitches {}
 set cell_grid_layer_top Metal5
 
 # Corner-turn orientations
@@ -145,7 +146,7 @@ set report_path_count 10
 set pipeline_lane_pins {rst_n div_phase* sysref_pulse link_sync_n cfg_valid cfg_write cfg_addr* cfg_wdata* sync_req cfg_rvalid cfg_rdata*}
 set pipeline_shared_pattern {*_shared*}
 set pipeline_lane_stages {*_lane*}
-set pipeline_lane_offset 15.0
+set pipeline_lane_offsets {15.0}
 set pipeline_hop_limit 1000.0
 
 # Gates up to this many levels from a stage, with no other neighbours, move with the stages.
