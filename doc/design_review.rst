@@ -16,7 +16,15 @@ own data before it was fixed. Every fix is in the specification. P1 to P4
 come from a review of the register port correction of release 1.3, which
 worked reset cases through the patched RTL at clk_dev periods of 5.555 ns and
 5.0 ns. They are faults of the documents, and their fixes are in the interface
-guide and the specification. The last column
+guide and the specification. Q1 to Q5 come from a review of the plan of the
+full-layer respin (release 2.0) before its layout, and V1 to V7 from a review
+of its spare cells and metal-only procedure by a reviewer who did not write
+them, who worked an inverted status bit of the register bank, a changed
+register reset value and a changed lane status bit onto the nearest spares of
+the routed 2.0 top of run 020 and lane of run 021, with each new wire's length from the
+layout and each changed path timed at 180 MHz at the slow and fast corners.
+Every changed path kept at least 2.8 ns of setup slack and 0.21 ns of hold
+slack. The last column
 names the testbench run, check or layout run that covers each case, and the
 state of the layout and sign-off runs is in the README.
 
@@ -458,3 +466,163 @@ state of the layout and sign-off runs is in the README.
        width band; the access must be acknowledged after the reset with the
        value of a single performance after it (run 017, both clk_dev
        periods)
+   * - Q1
+     - Spares in the netlist grow the lane's die past the locked goal. The
+       floorplan sizes the core from the netlist at 52%, and with 3% of spares
+       in the synthesized netlist the die becomes 701.76 x 1,047.06 um
+       (734,785 um2), over the 733,000 um2 bound.
+     - serious
+     - The lane keeps release 1.3's die. The floorplan measures the netlist
+       without spares, and the spares are created after global placement.
+     - the floorplan of every 2.0 lane build, 693.60 x 1,035.72 um at 51.8%
+       (runs 018 to 026), and sign-off's goals check on ``lsync_lane_r2``
+       (run 026)
+   * - Q2
+     - No stated option for the spare flops passes as the project stood. A
+       flop with a tied clock stalls its chain, one outside the chains fails
+       the floorplan check's rule that every scan flop is on a chain, and a
+       chain of their own adds scan pins.
+     - serious
+     - Each spare flop is clocked from the clk_dev tree and created before
+       stitching, so the stitch puts it into the chain of that tree. The
+       scan ports and pin lists stay as they are.
+     - the scan shift run through every chain and sign-off's scan check on
+       both 2.0 levels (run 026)
+   * - Q3
+     - A cell and power bound that counts spare ties cannot hold. Every tied
+       pin has its own tie cell since run 008, and spare groups at the top
+       would add about 1,300 ties. The census quoted mixed release 1.1's
+       total with run 007's breakdown, and ``make census`` read release
+       1.0.1's top.
+     - serious
+     - Spares and their ties are counted apart, a group's tied pins share two
+       ties, the bound is 19,286 placed cells on the 2.0 top's census, and
+       power is bounded by 173.9 mW plus the spares' own power.
+     - the census of the 2.0 top, ``make RESPIN=r2 census`` (run 026)
+   * - Q4
+     - ``make signoff`` could never pass at 2.0. It built releases 1.1 and 1.3
+       at 180 MHz, which keep the lane boundary miss, and all four releases
+       take about 7.7 hours.
+     - serious
+     - ``make signoff`` builds the releases that ship, 2.0 at 180 MHz and 1.3
+       at 200 MHz. The superseded releases keep their own targets, and
+       ``make rebuild-1.3`` rebuilds run 017's layouts and compares their
+       checksums.
+     - the release run and the rebuild of run 017's layouts (run 026)
+   * - Q5
+     - The spares are checked only by distance and a paper review. The port
+       ECO routed only because its gates took removed cells' places and
+       kept their wires, and a metal-only change has neither, nor can it add
+       antenna diodes.
+     - serious
+     - A trial metal-only change on a copy of the routed 2.0 top, routed with
+       cell and diode insertion off and proved with ``[frozen]`` keeping
+       ``base_layers``, ``pins`` and ``outline``.
+     - the trial's sign-off of the logic, timing, layout and decks groups
+       (run 027)
+   * - V1
+     - The spare check fails on both routed levels. At the top, 24 logic cells
+       lie more than 280 um from the nearest spare inverter, up to 360.4 um
+       (``load_slew9251`` at 1,054.56, 1,687.77 um), and 22 to 27 cells for
+       every other kind, up to 359.5 um. All 24 are buffers that the layout
+       stages insert after global placement (repair, hold repair, the clock
+       tree and the scan trees), while the spots are chosen from the cells
+       present at scan stitching. Eleven stand in the north strip, nine in the
+       bottom row of the south strip and four at the east edge. In the lane,
+       ``rebuffer2200`` is 111.5 um from the nearest group's inverter but 150.4
+       um from its flop, over the 150 um bound. The cells of a group stand in a
+       row east of the spot, and the flop's centre lies a median 28.5 um east
+       of it (up to 101.9 um away at the top), which the 20 um allowance for
+       legalization leaves out. A later lane build puts a hold buffer
+       (``hold4084``) 166.6 um from a spare flop.
+     - serious
+     - Each group stands in one row centred on its spot with the flop in the
+       middle, and the top-level ports count as cells when the spots are
+       chosen, because repair and the trees later put buffers beside them. The
+       area bound leaves no room for groups added after hold repair.
+     - ``make RESPIN=r2 spare-checks`` and its bad twins on both routed levels
+       (run 026)
+   * - V2
+     - The trial inverts one status bit of the register bank and leaves out the
+       function group because the locked bench holds the released behaviour.
+       The layout group's power check still runs the locked workload on the
+       trial's routed netlist and fails when that run fails, and the IR check
+       takes its power from it. In traffic the workload reads STATUS every 200
+       clk_dev edges and expects bit 0 (``aligned``) at 1. With STATUS bit 0
+       inverted, as in the first case of this review, every such read is a
+       bench error, so the power and IR checks fail and the trial cannot pass
+       its layout group.
+     - moderate
+     - The trial inverts ERRORS bit 0 (``SYSREF_PHASE``) and changes SCRATCH bit
+       0's reset value, which the workload does not read. The specification
+       asks that of every metal-only change, or a bench patch with it.
+     - sign-off's layout group on ``lsync_top_r2_trial``, with the power and IR
+       checks on the locked workload (run 027)
+   * - V3
+     - Step 5 of the metal-only procedure lists the claimed spares under
+       ``except`` in ``[frozen]``. With ``keep`` at ``base_layers``, ``pins``
+       and ``outline``, a claimed spare keeps its master and place and is no
+       change. Its name in ``except`` then matches nothing that changed, which
+       fails the ``listed`` item of sign-off's frozen check. Claiming
+       ``spare_56_inv2`` for the STATUS bit is one case.
+     - minor
+     - Text. A change that keeps the base layers has no ``except`` list.
+     - sign-off's logic group on ``lsync_top_r2_trial``, frozen check (run
+       027)
+   * - V4
+     - A metal-only change in the lane, for example lane STATUS bit 0
+       (``cgs_done``) inverted on ``spare_24_nand2``, changes all four lanes at
+       once because they are one placed block. The plan has no level that ships
+       it. The top's GDS merges the routed 2.0 lane's GDS, and the top's
+       synthesis and every top layout stage depend on the lane's LEF and
+       Liberty views, which are written again from the changed lane's
+       extraction. Pointing the top at the changed lane rebuilds the top from
+       synthesis whenever any figure of those views differs, which changes the
+       top's base layers. Keeping the top as it is ships the old lane.
+     - moderate
+     - Text. The specification gives the two levels of a lane change, a lane
+       level and a top that starts from the routed 2.0 top unchanged. Release
+       2.0 builds no lane change, so neither level exists yet.
+     - not run; a lane change's first use must build both levels
+   * - V5
+     - Where metal bridges cannot cure a new wire, the plan puts the group's
+       spare buffer beside the gate. The long wire then ends on the buffer's
+       input, whose gate area in the kit's LEF is 0.2132 um2, against 0.4836
+       um2 for the inverter and 0.4784 um2 for each NAND2 input. A wire that
+       fails at an inverter input carries more than 96.7 um2 of unprotected
+       metal (about 484 um of 0.2 um wire) and reads at least 454 at the
+       buffer, against the accepted 200. The AOI21 input (0.2418 um2) and the
+       flop's D (0.2262 um2) reach 200 at about 242 um and 226 um of such wire,
+       less than the top's 280 um bound.
+     - moderate
+     - Text. A net that no bridge cures is split by two spare inverters or a
+       spare NAND2 with both inputs joined. The spare buffer serves drive
+       strength only.
+     - the strict antenna check and sign-off's antenna check of the trial (run
+       027)
+   * - V6
+     - Every spare flop is on the clk_dev tree (59 of 59 at the top, 36 of 36
+       in the lane). At the top, 1,308 of the 2,630 logic registers are on
+       clk_qtr and 92 on clk_mgmt, and in the lane 82 are on clk_half. A
+       correction that needs one more register in the corner turn, or on the
+       clk_mgmt side of the register port that release 1.3 corrected, must move
+       a spare flop's clock pin to another tree in metal. Its chain then
+       changes tree without a lockup latch, which the Test section forbids, and
+       metal cannot add a latch.
+     - moderate
+     - None. Spare flops on the tree of their nearest register were built in
+       run 023: the clk_qtr tree then reached spares at the die's edges, its
+       insertion rose by 0.29 ns at the slow corner and hold repair added
+       about 600 buffers. The spare flops stay on clk_dev, and the
+       specification says that a correction that needs a new register on
+       another tree takes a full-layer change.
+     - run 023 (the trial of spare flops on every tree)
+   * - V7
+     - The specification says that in the four-state run a spare flop stays
+       unknown after reset because its reset is tied off. Its D is on the
+       group's low tie, so with scan_en at 0 it loads 0 at the first clk_dev
+       edge and is known from then on.
+     - minor
+     - Text. A spare flop is unknown until the first edge of its clock and then
+       holds 0.
+     - the four-state run on both routed 2.0 netlists (run 026)

@@ -1764,16 +1764,25 @@ standard cell other than a tie, fill or antenna diode) lies beyond the
 placement spacing from every group, a group goes to the centre of the
 uncovered cells within half that spacing of the farthest such cell. That
 brings the cell within the spacing, and the count follows from how the logic
-is spread rather than from a grid. Legalization then moves each cell of a
-group by a few rows, so the checked bound is 20 um above the placement
-spacing.
+is spread rather than from a grid. The level's ports count as cells, because
+repair and the clock tree later put buffers beside them. Each group stands in
+one row centred on its spot, with the flop in the middle, and legalization
+moves its cells by a few rows, so the checked bound is 20 um to 30 um above
+the placement spacing.
 
-The lane's logic fills its core evenly, and a placement spacing of 130 um gives
-it 39 groups. The top's logic lies in channels 140 um high and in the row of
-lane input buffers along the north edge, so the same 130 um would take 149
-groups there (7% of its cell area) and 200 um 74 (3.5%). The top therefore
-places at 250 um, which gives about 52 groups, and is checked at 280 um. The
-figures of each build are in its run record.
+The lane's logic fills its rows evenly. A placement spacing of 130 um gives it
+38 groups, checked at 150 um. The top's logic lies in channels 140 um high and
+in four clusters of lane input buffers along the north edge, and the clock
+tree and repair later put cells where no logic stood at stitching, in the
+north and east strips and the south strip's last row. Groups placed for the
+logic alone left such cells up to 453 um from a spare (run 024). The top's
+groups therefore cover every 20 um of every row as well as the logic, at a
+placement spacing of 270 um, and are checked at 300 um. A spacing of 130 um
+there would take about 150 groups (7% of the top's cell area). At 300 um a new
+wire of a metal-only change is about 52 fF at the kit's 0.173 fF/um. In the
+cases worked by the review of the spares (*Ugento-LSYNC design review*, V1 to
+V7), new wires of up to 190 um cost the changed paths up to 0.4 ns, and each
+kept at least 2.8 ns of setup slack.
 
 ``make RESPIN=r2 spare-checks`` measures, on each routed level, the Manhattan
 distance from every logic cell to the nearest spare of each kind (the two
@@ -1790,11 +1799,18 @@ rule that gives every tied pin of the logic its own tie cell (section Cell
 count) does not apply to spares.
 
 The spare flop is a scan flop, as every register of the block. It takes the
-clock net of the nearest flop on the clk_dev tree (the lane's ``clk_dev``
-port, and the top's clk_dev multiplexer), so the tree builder clocks it like
-any other sink of that tree. Because it is created before the chains are
-stitched, the stitch orders it by location into the chain of its tree like any
-other flop. The number of chains, the scan ports and the pin lists stay as
+clock net of the nearest flop on the clk_dev tree (the lane's ``clk_dev`` port
+and the top's clk_dev multiplexer), so the tree builder clocks it like any
+other sink of that tree. With each spare flop on the tree of its nearest
+register instead, the top's clk_qtr tree had to reach spares at the die's
+edges, its insertion rose by 0.29 ns at the slow corner, and hold repair added
+600 buffers (run 023). A correction that needs a new register on clk_qtr,
+clk_half or clk_mgmt therefore has no spare flop of its own tree. Moving a
+spare flop's clock to another tree would take its chain across trees without
+a lockup latch, which metal cannot add, so such a correction takes a
+full-layer change. Because the spare flop is created
+before the chains are stitched, the stitch orders it by location into the
+chain of its tree like any other flop. The number of chains, the scan ports and the pin lists stay as
 they are, and a chain grows by the spares along it (at the lane by about 10
 flops, from 543 to 553). Sign-off's scan check, the project's scan shift run through
 every chain, and the floorplan check's rule that every scan flop is on a chain
@@ -1813,9 +1829,9 @@ gate drives nothing and its inputs are constant, so it adds no timing path,
 no output and no state. A spare flop's Q reaches only the next chain
 element's scan input, which the functional mode holds off by scan_en = 0, or
 a scan output, which the proofs leave out, so the equivalence checks and the
-RTL check see no difference. In the four-state run the spare flop stays
-unknown after reset, because its reset is tied off, and it reaches no control
-output while scan_en is 0. The spare flops are clocked, so they add their
+RTL check see no difference. In the four-state run a spare flop is unknown
+until the first edge of its clock and then holds 0, its D being on the low tie,
+and it reaches no control output while scan_en is 0. The spare flops are clocked, so they add their
 clock pins' power to the typical-corner figure, which the run record states
 apart.
 
@@ -1827,9 +1843,11 @@ The new wires of a claimed spare are repaired by metal bridges alone: the
 global route's antenna repair with bridges only, and the detailed router's
 own bridges, which take a long lower-metal run up to a higher layer next to
 the gate. A spare within the spacing bound gives wires short enough for that.
-Where a bridge cannot cure a net, the spare buffer of the same group is put in
-the net beside the gate, so that the gate sees only the short wire behind the
-buffer. The strict antenna check of the GDS (section Antenna check) and
+Where a bridge cannot cure a net, its long run is split by gates whose input
+is at least as large as the gate's, two spare inverters near the middle of the
+run or a spare NAND2 with both inputs joined (0.957 um2 of gate), so that each
+part stays within the ratio. The spare buffer is no cure, because its input
+(0.213 um2) takes less than half the wire that an inverter's (0.484 um2) does. The strict antenna check of the GDS (section Antenna check) and
 sign-off's antenna check judge the result.
 
 Metal-only ECO
@@ -1855,9 +1873,20 @@ the implants and the wells stay as they are. The procedure is:
    antenna repair by metal bridges alone.
 5. Prove the change. Sign-off's logic, timing, layout and decks groups run on
    the changed level, with ``[frozen]`` keeping ``base_layers``, ``pins`` and
-   ``outline`` against the start, the equivalence against the patched RTL with
-   a bad twin that must fail, and the claimed spares listed under ``except``
-   with their reason.
+   ``outline`` against the start, and the equivalence against the patched RTL
+   with a bad twin that must fail. A claimed spare keeps its master and place,
+   so it is no change to those three and needs no ``except`` entry.
+
+A change must leave the registers that sign-off's workload reads as they are,
+or come with a bench patch, because the layout group's power and IR checks run
+the locked workload on the changed netlist.
+
+A change inside the lane changes all four placed copies at once. It takes two
+levels: the lane, changed by this procedure against the routed 2.0 lane, and a
+top that starts from the routed 2.0 top unchanged, merges the changed lane's
+GDS, reads its new views and keeps ``netlist``, ``base_layers``, ``pins`` and
+``outline`` against the 2.0 top. Release 2.0 builds no such pair; its trial
+changes the top alone.
 
 The trial of this procedure is the level ``lsync_top_r2_trial`` (section
 Trial metal-only change).
@@ -1865,29 +1894,32 @@ Trial metal-only change).
 Top floorplan of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top keeps the floorplan of release 1.1 (section Floorplan, Top) but for two
-pieces, which the respin's settings widen by 20 um each. The first 2.0 top,
-built on release 1.1's floorplan with the spares and the lanes' buffered scan
-inputs, reached detailed routing with 6 gcell edges over the global router's
-adjusted capacity (run 018), where release 1.1's top had 26. Four lay at the
-top of the clock channel under lanes 1 and 2, where the register bank's
-request and answer chains run along the lanes' south edges and the landing
-time buses turn west, and the last, two tracks over, in the west strip beside
-set A's north-west corner, where the register port's and the pipelines' wires
-pass the SRAM's edge.
+The top keeps the floorplan of release 1.1 (section Floorplan, Top), its die of
+3,370.08 x 1,693.44 um and every piece of it. Release 1.1's top reached
+detailed routing with 26 gcell edges over the global router's adjusted
+capacity. The 2.0 layouts change three things where the global routes of runs
+018 to 025 showed the cause:
 
-=============  ===========  ===========  ==========================================================
-Piece          Release 1.1  Release 2.0  Reason
-=============  ===========  ===========  ==========================================================
-clock channel  140 um       160 um       about five more gcell rows of Metal3 and Metal5 where the
-                                         configuration chains run under the lanes
-west strip     140.16 um    160.16 um    about five more gcell columns of Metal2 and Metal4 beside
-                                         set A's west end
-=============  ===========  ===========  ==========================================================
+- The lane's configuration and time pins stand eight tracks apart
+  (``pin_min_distance_tracks``). At two, the pin placer packed the 66
+  configuration pins into 32 um beside the middle window, and every chain of
+  the register bank ended within that width under each lane.
+- TopMetal1, the one layer that crosses an SRAM row north to south, gets
+  tracks at its wire pitch of 3.28 um with a 10% reserve
+  (``track_pitches``). On the kit's 2.28 um tracks with a 30% reserve the
+  router allowed one wire in each 7.2 um gcell column, and a register bank
+  net in a lane data column overflowed it along the whole SRAM.
+- The configuration chains of each lane end at 35, 55, 75 and 95 um under the
+  lane in turn (``pipeline_lane_offsets``). All of them used to run east along
+  one line 15 um under the lanes, where their last stages stood.
 
-The die grows to 3,390.24 x 1,712.34 um (5.81 mm2), from 3,370.08 x
-1,693.44 um, since each piece is rounded to whole sites and rows. Every other piece, the lane row, the SRAM columns and the
-channels between lanes (20.16 um, within the 30 um target) keep their sizes.
+A clock channel and west strip 20 um wider (runs 019 and 022) removed the
+edges in one build, but added about 600 repair buffers, and their extra rows
+took 67 spare groups at 270 um, over the spares' area bound, so the floorplan
+keeps its sizes. The global
+routes of these builds vary by a few one-track edges between builds that
+differ only in the spares' places (run 025 and its variants), and run 026
+gives the figure of the release.
 
 Trial metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~

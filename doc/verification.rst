@@ -400,6 +400,41 @@ the window after ``reg_ack`` rises, but no step aims at the edges of the port's
 synchronizers, and RTL simulation shows no metastability there. Those windows
 are covered only by the specification's reasoning on the reset table.
 
+Checks of release 2.0
+---------------------
+
+The full-layer respin (*Ugento-LSYNC specification*, section Full-layer
+respin (release 2.0)) is built from release 1.3's patched sources, so its
+bench is the patched bench of release 1.3, and the sign-off configurations of
+both 2.0 levels run the reset sweep and the locked ``ack_reset`` run inside
+their ``resets`` run. ``make RESPIN=r2 ...`` runs every check of this guide on
+the 2.0 levels, in ``build/r2/``. ``make signoff-2.0`` runs these beside
+sign-off and the own checks:
+
+==================================  ======================================================  ==============================
+Target                              Checks                                                  Bad twin
+==================================  ======================================================  ==============================
+``grade-equivalence-lane``          the routed 2.0 lane against the RTL, scan off, with     one NAND turned into a NOR
+                                    its spares
+``grade-equivalence-top``           the routed 2.0 top against the patched RTL, the lanes   one NAND turned into a NOR
+                                    at their pins through the lane's slow view
+``grade-bringups``                  the 16 bring-ups at RTL and on both routed netlists     results of another latency
+                                    with and without layout delays, at 72 cycles
+``spare-checks``                    every logic cell of each routed level within the        the level without the group
+                                    level's bound of a spare of each kind, every group      whose loss leaves the largest
+                                    complete                                                gap
+==================================  ======================================================  ==============================
+
+The bring-up table of release 2.0 is the generated file
+``doc/bringup_results_r2.rst``.
+
+The trial metal-only change (``make RESPIN=r2 eco-trial``) is checked by
+``eco-trial-checks``, the equivalence of its routed netlist with the RTL that
+carries the trial's patch, with a bad twin, and by sign-off's logic, timing,
+layout and decks groups (``eco-trial-signoff``). Its function group is not
+run, because the locked bench holds the released behaviour of the two
+registers that the trial changes.
+
 Bring-ups at RTL and gate level
 -------------------------------
 
@@ -564,6 +599,7 @@ Level          General draw           Control logic draw
 top            27 of 30 (bar 26)      19 of 20 (bar 14)
 ECO'd top      27 of 30 (bar 26)      19 of 20 (bar 14)
 port ECO top   26 of 30 (bar 26)      19 of 20 (bar 14)
+2.0 top        26 of 30 (bar 26)      19 of 20 (bar 14)
 lane           30 of 30 (bar 26)      19 of 20 (bar 14)
 =============  =====================  =====================
 
@@ -578,7 +614,11 @@ stand-alone lane check (below) the lane caught 30 of 30 and 18 of 20. The port
 ECO top of release 1.3 (both grades, from their sign-off in run 017) draws from
 the patched sources, so its numbers differ: its survivors 5, 8 and 24 are the
 top's 6, 8 and 24, its 109 is the top's 109, and 28 is new. It is at the bar of
-the general draw, so one more survivor there fails its sign-off.
+the general draw, so one more survivor there fails its sign-off. The 2.0 top
+draws from the same patched sources and keeps the same five survivors
+(``signoff run signoff/lsync_top_r2.toml --only
+lock,design,bench,coverage,mutants`` at commit ec2b966 with the working
+changes of run 024).
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for

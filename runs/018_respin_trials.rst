@@ -1,5 +1,5 @@
-018 to 023: the 2.0 layouts to zero global-route overflow
-=========================================================
+018 to 025: the 2.0 layouts and the top's global route
+====================================================
 
 These runs built release 2.0 (``make RESPIN=r2``) in the working build, each
 from the commit or settings named, and judged each change at the global route
@@ -38,6 +38,8 @@ release 1.1 (010)   no spares, lanes' scan inputs buffered at the chain heads   
 021                 eight tracks apart, TopMetal1 tracks at 3.28 um             3      6        n/m
 022                 chains ending at four depths, with 019's widening           0      0        +0.04
 023                 022 without the widening, spare flops on the nearest tree   13     4        +0.37
+024                 023 with the spare flops on clk_dev again                   0      2        +0.67
+025                 chains from 35 um, the top's groups covering every row      1      2        +0.99
 ==================  ==========================================================  =====  =======  =========
 
 Run 018's six edges lay at the top of the clock channel under lanes 1 and 2
@@ -80,7 +82,28 @@ clock tree stage against 34 in 018::
   flow: clock clk_qtr   slow    1345    3.149    3.187    3.279    0.129
   [INFO RSZ-0032] Inserted 1217 hold buffers.
 
-Four edges came back. The spare flops went back to the clk_dev tree, and run
-024 builds the settings that follow.
+Four edges came back. The spare flops went back to the clk_dev tree (024).
+That top held 19,462 placed cells without spares, with its remaining two edges
+on the 15 um line under lanes 1 and 2, but the spare check failed there: the
+clock tree and repair had put cells in the north and east strips, where no
+logic stood at stitching, up to 453 um from a group::
+
+  spare spacing: FAIL kind inv: 6 logic cells over 280 um, up to 452.9 um
+     452.9 um  (  3178.32,   1135.89)  clkbuf_2_1_0_clock_tap_2_out
+
+Run 025 moved the chains' first depth to 35 um and let the top's groups cover
+every 20 um of every row at 270 um. Both levels then pass the spare check
+(lane 144.3 um of 150, top 268.1 um of 300), and the route ends with no
+violation and +0.99 ns of slow setup slack, but two one-track edges stay at
+the top of the clock channel under lane 1, and the top holds 20,143 placed
+cells without spares, 3,043 of them hold buffers. The remaining edges and
+the cell count are listed in ``signoff/pending``. Two variants were built
+beside it in scratch folders: 025 with the 20 um wider clock channel and west
+strip stopped at stitching, because covering the wider rows took 67 groups,
+over the spares' area bound, and 025 with the groups for the logic alone
+reached detailed routing with no edge over capacity but failed the spare check
+at 605 um and held 19,589 cells without spares. The edge counts of these
+builds move by one or two between builds that differ only in the spares'
+places. Run 025's settings are those of release 2.0.
 
 Not run: sign-off of any of these layouts, and the census of 019 to 021.
