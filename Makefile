@@ -61,6 +61,7 @@ all: signoff
 -include eco/sysref_count/eco.mk
 -include eco/sysref_count/verify.mk
 -include eco/register_port/eco.mk
+-include eco/trial_spare/eco.mk
 -include tests/clock_spacing/clock_spacing.mk
 -include tb/grade_checks.mk
 -include scripts/spares.mk
