@@ -72,10 +72,12 @@ define run_checks
 endef
 
 # Small layout picture for a run record: make picture PICTURE_DEF=... PICTURE_OUT=... PICTURE_LEFS="..."
+# PICTURE_AREA="x0 y0 x1 y1" in um draws an area alone.
 PICTURE_WIDTH ?= 600
 .PHONY: picture
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(PICTURE_OUT) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_AREA="$(PICTURE_AREA)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 # Releases from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which

@@ -6,5 +6,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Save a small picture
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+# Save a small picture, of the whole layout or of an area in um
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+} else {
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+}
