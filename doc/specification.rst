@@ -1870,7 +1870,10 @@ the implants and the wells stay as they are. The procedure is:
    neither repair nor fill may run.
 4. Remove the wires of every changed net, route them by an incremental global
    route and a detailed route, with every other net's wires kept, and with
-   antenna repair by metal bridges alone.
+   antenna repair by metal bridges alone. The router may still move another
+   net's wire aside. A route that does so within 2 um of a claimed spare is
+   taken back and tried again with the next spare of the kind, if one lies
+   within 100 um more wire, and the try with the fewest moved nets is kept.
 5. Prove the change. Sign-off's logic, timing, layout and decks groups run on
    the changed level, with ``[frozen]`` keeping ``base_layers``, ``pins`` and
    ``outline`` against the start, and the equivalence against the patched RTL
