@@ -27,6 +27,15 @@ in order. For chip integration you need the ``lsync_top`` files alone. Release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
 HANDOFF_TOP_CONFIG=signoff/lsync_top_eco_sysref.toml``.
 
+Release 2.0 at 180 MHz and release 1.3 in the 200 MHz grade are the releases
+that ship. ``make RESPIN=r2 handoff`` (or ``make signoff-2.0``) writes release
+2.0's views into ``build/r2/handoff/``, with the same file names, ports, pins
+and outline as release 1.3. Its netlists and GDS hold the spare cells (cells
+named ``spare_<group>_<part>``), which are tied off and drive nothing, and its
+lane is a new layout, so its views replace release 1.3's at 180 MHz as a whole.
+Release 1.3 at 200 MHz writes its views into
+``build/grade_200/lsync_top_eco_port/handoff/`` (``make signoff-1.3-200``).
+
 The 200 MHz grade of release 1.2 has the same ports, pins, outline and set of
 views. ``make GRADE=200 handoff`` (or ``make signoff-1.2``) writes them into
 ``build/grade_200/handoff/``, with the same file names, because the cells are

@@ -1,6 +1,103 @@
 Ugento-LSYNC release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the commit tagged ``v2.0`` (94647a7), and its figures come
+from run 026, which built and signed off it and release 1.3's 200 MHz grade
+side by side from one clean clone at that commit. It is the next full-layer
+tape-out of the 180 MHz block (*Ugento-LSYNC specification*, section
+Full-layer respin (release 2.0)). Its function, ports, registers, clocks,
+latency and targets are release 1.3's at 180 MHz, and it supersedes releases
+1.1 and 1.3 at 180 MHz, which keep their own targets and listed misses.
+
+- Both levels are new, ``lsync_lane_r2`` and ``lsync_top_r2``, built by
+  ``make RESPIN=r2`` in ``build/r2/`` from ``rtl/`` with the SYSREF counter
+  and register port patches applied to a copy and synthesized whole. The
+  bench is the locked testbench with the register port's bench patch, so
+  sign-off's bench, gate simulation and mutants run the reset sweep.
+- Spare groups of ten cells (two inverters, a buffer, NAND2, NOR2, AOI21,
+  MUX2, a scan flop with reset and two ties) stand where the logic is, 38 in
+  the lane and 58 at the top, created after global placement. The spare flops
+  are clocked from the clk_dev tree and ride in the existing scan chains.
+  ``make RESPIN=r2 spare-checks`` holds every logic cell within 150 um (lane)
+  and 300 um (top) of a spare of each kind.
+- The lane keeps release 1.3's die. Its scan inputs are buffered at their
+  pins, and its configuration and time pins stand eight tracks apart.
+- The top keeps its floorplan. TopMetal1 gets tracks at its wire pitch, and
+  the register bank's configuration chains end at four depths under each
+  lane. The top reaches detailed routing with 2 one-track global-route edges,
+  where release 1.1's top had 26.
+- A trial metal-only change (``make RESPIN=r2 eco-trial``, level
+  ``lsync_top_r2_trial``) inverts one status bit and changes one reset value
+  on spares alone. It is recorded in run 027 and not shipped.
+- ``make signoff`` builds and signs off the releases that ship, 2.0 at
+  180 MHz and 1.3 at 200 MHz, and ``make -j2 signoff`` runs them side by side.
+  ``make rebuild-1.3`` rebuilds the seven layouts of run 017 and compares
+  their SHA-256 with the run record.
+
+==============================  ===========================================
+Level                           Whole sign-off (run 026)
+==============================  ===========================================
+``lsync_lane_r2``               ``SIGNOFF PASS``, 29 passed
+``lsync_top_r2``                ``SIGNOFF PASS``, 30 passed
+``lsync_lane_200``              ``SIGNOFF PASS``, 29 passed
+``lsync_top_200_eco_port``      ``SIGNOFF PASS``, 31 passed
+``lsync_top_r2_trial``          logic, timing, layout and decks: 23 passed
+                                (run 027; the function group not run)
+==============================  ===========================================
+
+Against release 1.3 at 180 MHz the 2.0 top keeps its die and gains setup
+slack (+0.815 ns against +0.413 ns) and hold slack (+0.073 ns against
++0.060 ns). The lane boundaries agree with flat timing within 8.9 ps, where
+release 1.3 at 180 MHz missed by 19.8 ps. The spares take 5,930 um2 in each
+lane (2.0% of release 1.3's lane cell area) and 9,050 um2 at the top (2.7%),
+and draw 1.7 mW of the top's 178.5 mW. The README's table gives each target
+against its result.
+
+Open items
+~~~~~~~~~~
+
+- The top reaches detailed routing with 2 gcell edges over the global router's
+  adjusted capacity by one track each (1 in the route before repair), where
+  the specification asks for none. Both are horizontal, at the top of the
+  clock channel under lane 1, west of its configuration pins, where the
+  register bank's answer chains of lanes 1 to 3 run west. The detailed route
+  ends with no violation. Builds that differ only in the spares' places ended
+  with 0 to 4 such edges (runs 024 and 025), and a clock channel and west strip
+  20 um wider removed them at the cost of about 600 repair buffers
+  (*Ugento-LSYNC specification*, section Top floorplan of the respin).
+- The top holds 20,143 placed cells without its 580 spare cells and ties and
+  fill (``make RESPIN=r2 census``), against release 1.3's 19,286. Hold repair
+  has 3,043 cells against 2,220 and slew and fanout repair 3,157 against
+  2,716, setup repair 3,311 against 3,952, and clock distribution 940 against
+  812, of which the 58 spare flops on the clk_dev tree are the cause. Hold
+  repair after detailed routing moved by about 400 buffers between builds
+  that differ only in the spares' places, and no change that brought the
+  count under 19,286 was found.
+- The top with its lanes draws 178.5 mW at the typical corner in sign-off's
+  workload run, against release 1.3's 173.9 mW and the spares' own 1.7 mW
+  (0.45 mW at the top and 0.32 mW in each lane, from sign-off's power of each
+  instance). The lanes draw 0.21 mW each more than release 1.3's beside their
+  spares, and the top's own cells 2.0 mW more, most of it in the extra hold,
+  slew and clock buffers above.
+- None of the three misses stands in ``signoff/pending``. Sign-off takes a level's row
+  only where it names one of that level's checks, and the lock admits no
+  other new row, so the three are listed here, in the README and in the records
+  of runs 018 and 026.
+- A correction that needs a new register on clk_qtr, clk_half or clk_mgmt has
+  no spare flop of its own tree and takes a full-layer change
+  (*Ugento-LSYNC design review*, V6).
+- A lane change has no metal-only path to the shipped top yet; the
+  specification gives the two levels that it needs, and none is built
+  (*Ugento-LSYNC design review*, V4).
+- Top mutants 5, 8, 24, 28 and 109 survive at the top and mutant 93 in the
+  lane, each hidden by a rule of the interface (*Ugento-LSYNC verification*,
+  section Mutants). The top's general draw is at its bar, 26 of 30.
+- The reset sweep hits a window of a few ns only by chance (*Ugento-LSYNC
+  verification*, section Checks of release 1.3).
+
 Release 1.3
 -----------
 
@@ -400,3 +497,163 @@ Open items
   the slow corner, because the latency report counts the path to the clk_qtr
   gate twice. The flat clock report's figure, 3.051 ns for the largest
   insertion, stands for it in the integration notes.
+
+Figures of earlier releases
+---------------------------
+
+The targets are the specification's, at each grade's clk_dev period. The
+figures of each column come from these runs:
+
+- Release 1.1 at 180 MHz is run 011, whose layouts were built at commit
+  0a8f33c and checked at 23671c9. Run 012 at e05a846 and run 015 rebuilt
+  them byte for byte. The latency and power are run 012's (its bring-ups ran
+  at a895287 on run 011's netlists), and the global route count is run 010's
+  at 4ae38fa, from the top that the ECO starts from. The release is tag
+  ``v1.1.1`` at d54fa41.
+- Release 1.2 at 200 MHz is run 015, whose layouts and sign-off ran at
+  fe235be and whose own checks and hand-off views ran at 952fbed. The
+  release is tag ``v1.2`` at 25b5803.
+- Release 1.3 at 180 MHz and at 200 MHz is run 017, whose layouts, sign-off,
+  own checks, hand-off views and netlist checks ran at e2e7cb8 in one clean
+  clone. The release is tag ``v1.3`` at e2e7cb8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Target
+     - Specification
+     - 1.1, 180 MHz
+     - 1.2, 200 MHz
+     - 1.3, 180 MHz
+     - 1.3, 200 MHz
+   * - setup, slow corner with 5% OCV, both modes
+     - slack >= 0
+     - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
+     - lane +0.501 ns, top +0.326 ns, flat +0.325 ns
+     - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
+     - lane +0.501 ns, top +0.326 ns, flat +0.325 ns
+   * - hold, slow and fast, both modes
+     - slack >= 0
+     - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
+     - lane +0.058 ns, top +0.054 ns, flat +0.024 ns (fast)
+     - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
+     - lane +0.058 ns, top +0.054 ns, flat +0.024 ns (fast)
+   * - uncertainty
+     - 3% setup, 50 ps hold
+     - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
+     - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
+     - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
+     - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
+   * - insertion to every functional sink
+     - <= 5.1 ns
+     - 2.967 ns slow, 1.258 ns fast, flat
+     - 3.036 ns slow, 1.313 ns fast, flat
+     - 2.967 ns slow, 1.259 ns fast, flat
+     - 3.036 ns slow, 1.313 ns fast, flat
+   * - skew within each domain
+     - <= 0.6 ns
+     - 0.163 ns slow (clk_dev)
+     - 0.297 ns slow (clk_dev)
+     - 0.163 ns slow (clk_dev)
+     - 0.297 ns slow (clk_dev)
+   * - skew on clk_dev and divided-clock crossings
+     - <= 0.6 ns, both corners
+     - 0.196 ns slow, 0.065 ns fast
+     - 0.246 ns slow, 0.089 ns fast
+     - 0.196 ns slow, 0.065 ns fast
+     - 0.246 ns slow, 0.089 ns fast
+   * - lane clock pins
+     - within 0.1 ns
+     - 0.030 ns slow, 0.009 ns fast
+     - 0.034 ns slow, 0.015 ns fast
+     - 0.030 ns slow, 0.009 ns fast
+     - 0.034 ns slow, 0.015 ns fast
+   * - lane boundaries, stand-alone against flat
+     - within 10 ps
+     - 19.8 ps (5 shift-mode misses, listed)
+     - 8.2 ps
+     - 19.8 ps (5 shift-mode misses, listed)
+     - 8.2 ps
+   * - partition utilization and outline
+     - 52%, 2:3
+     - 51.8% at the floorplan, 56.4% routed, 693.60 x 1,035.72 um
+     - 51.8% at the floorplan, 56.7% routed, the same outline
+     - the lane of release 1.1, unchanged
+     - the lane of release 1.2, unchanged
+   * - top channels between partitions
+     - <= 30 um
+     - 20.16 um
+     - 20.16 um
+     - 20.16 um
+     - 20.16 um
+   * - routing layers
+     - lane Metal1 to Metal5 with its supply on TopMetal1, top up to
+       TopMetal2
+     - both levels routed without violations
+     - both levels routed without violations
+     - the ECO routed without violations
+     - the ECO routed without violations
+   * - global route of the top before detailed routing
+     - no overflow
+     - 26 one-track edges (open)
+     - 8 one-track edges (listed)
+     - no edge over capacity in the ECO's incremental routes; the start keeps
+       its 26
+     - no edge over capacity in the ECO's incremental routes; the start keeps
+       its 8
+   * - static IR drop per rail
+     - <= 3% (1.5% per level)
+     - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
+     - VDD 0.260%, VSS 0.232% summed (lane 0.139%, top 0.121%)
+     - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
+     - VDD 0.260%, VSS 0.232% summed (lane 0.139%, top 0.121%)
+   * - latency at zero cable delay
+     - <= 80 cycles, the same on every bring-up
+     - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
+       netlists with and without layout delays
+     - 72 cycles, spread 0 over 16 bring-ups in the same 7 configurations
+     - 72 cycles, spread 0 over 16 bring-ups at RTL and on the ECO'd netlist
+       with and without layout delays
+     - 72 cycles, spread 0 over 16 bring-ups in the same 4 configurations
+   * - throughput
+     - 2 samples per lane per clk_dev cycle
+     - 2.000
+     - 2.000
+     - 2.000
+     - 2.000
+   * - size
+     - about 78,000 cells and 12 SRAMs (17,000 a lane, 10,000 at the top)
+     - lane 17,739 placed (14,192 synthesized), top 19,292 placed (6,949
+       synthesized), 12 SRAMs
+     - lane 17,952 placed (14,285 synthesized), top 19,527 placed (6,934
+       synthesized), 12 SRAMs
+     - lane as 1.1, top 6,948 synthesized, 147 logic cells added and 153
+       removed by the ECO, 12 SRAMs
+     - lane as 1.2, top 6,947 synthesized, 99 logic cells added and 91 removed
+       by the ECO, 12 SRAMs
+   * - power, typical corner, workload run
+     - from sign-off
+     - lane 35.7 mW, top with its lanes 173.9 mW
+     - lane 39.6 mW, top with its lanes 193.0 mW
+     - lane 35.7 mW, top with its lanes 173.9 mW
+     - lane 39.6 mW, top with its lanes 193.0 mW
+   * - DRC and LVS
+     - clean
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
+   * - register port reset behaviour
+     - every row of the reset outcome table in *Ugento-LSYNC
+       specification*, section Register port correction (release 1.3)
+     - listed fault, rst_dev_n pulses of 40 ns and more
+     - listed fault, rst_dev_n pulses of 40 ns and more
+     - corrected: pulses of 2 ns and more; the reset sweep and the locked
+       ack_reset run pass, and the sweep fails on the released port
+     - corrected: pulses of 2 ns and more; the reset sweep and the locked
+       ack_reset run pass, and the sweep fails on the released port

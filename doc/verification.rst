@@ -408,8 +408,8 @@ respin (release 2.0)) is built from release 1.3's patched sources, so its
 bench is the patched bench of release 1.3, and the sign-off configurations of
 both 2.0 levels run the reset sweep and the locked ``ack_reset`` run inside
 their ``resets`` run. ``make RESPIN=r2 ...`` runs every check of this guide on
-the 2.0 levels, in ``build/r2/``. ``make signoff-2.0`` runs these beside
-sign-off and the own checks:
+the 2.0 levels, in ``build/r2/``. ``make signoff-2.0`` runs these with
+sign-off and the own checks, the netlist checks beside them:
 
 ==================================  ======================================================  ==============================
 Target                              Checks                                                  Bad twin
@@ -426,7 +426,9 @@ Target                              Checks                                      
 ==================================  ======================================================  ==============================
 
 The bring-up table of release 2.0 is the generated file
-``doc/bringup_results_r2.rst``.
+``doc/bringup_results_r2.rst``, from run 026:
+
+.. include:: bringup_results_r2.rst
 
 The trial metal-only change (``make RESPIN=r2 eco-trial``) is checked by
 ``eco-trial-checks``, the equivalence of its routed netlist with the RTL that
@@ -616,9 +618,7 @@ the patched sources, so its numbers differ: its survivors 5, 8 and 24 are the
 top's 6, 8 and 24, its 109 is the top's 109, and 28 is new. It is at the bar of
 the general draw, so one more survivor there fails its sign-off. The 2.0 top
 draws from the same patched sources and keeps the same five survivors
-(``signoff run signoff/lsync_top_r2.toml --only
-lock,design,bench,coverage,mutants`` at commit ec2b966 with the working
-changes of run 024).
+(its sign-off in run 026).
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for

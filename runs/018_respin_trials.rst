@@ -1,5 +1,5 @@
 018 to 025: the 2.0 layouts and the top's global route
-====================================================
+======================================================
 
 These runs built release 2.0 (``make RESPIN=r2``) in the working build, each
 from the commit or settings named, and judged each change at the global route
@@ -97,7 +97,10 @@ every 20 um of every row at 270 um. Both levels then pass the spare check
 violation and +0.99 ns of slow setup slack, but two one-track edges stay at
 the top of the clock channel under lane 1, and the top holds 20,143 placed
 cells without spares, 3,043 of them hold buffers. The remaining edges and
-the cell count are listed in ``signoff/pending``. Two variants were built
+the cell count are listed misses of release 2.0 (*Ugento-LSYNC release
+notes*, Release 2.0). Sign-off takes a level's pending row only where it names
+one of that level's checks, and the lock admits no other new row, so they are
+not in ``signoff/pending``. Two variants were built
 beside it in scratch folders: 025 with the 20 um wider clock channel and west
 strip stopped at stitching, because covering the wider rows took 67 groups,
 over the spares' area bound, and 025 with the groups for the logic alone

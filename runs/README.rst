@@ -39,10 +39,28 @@ Run   Commit   Level                   Stage reached          WNS     TNS    Hol
 017   e2e7cb8  lsync_top_eco_port      ECO, sign-off PASS     +0.413  0.0    +0.060  0            0      331,237
 017   e2e7cb8  lsync_lane_200          sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
 017   e2e7cb8  lsync_top_200_eco_port  ECO, sign-off PASS     +0.326  0.0    +0.054  0            0      334,621
+018   713f4f2  lsync_lane_r2           routed, trials         +0.67   0.0    +0.05   0            0      n/m
+018   713f4f2  lsync_top_r2            routed, trials         +0.41   0.0    +0.09   6            0      342,836
+019   713f4f2  lsync_top_r2            routed, trials         n/m     n/m    n/m     4            n/m    n/m
+020   713f4f2  lsync_top_r2            routed, trials         +0.57   0.0    +0.09   13           0      n/m
+021   713f4f2  lsync_top_r2            global route, trials   n/m     n/m    n/m     6            n/m    n/m
+022   713f4f2  lsync_top_r2            routed, trials         +0.04   0.0    +0.09   0            0      349,791
+023   713f4f2  lsync_top_r2            routed, trials         +0.37   0.0    +0.09   4            0      350,711
+024   713f4f2  lsync_top_r2            routed, trials         +0.67   0.0    +0.10   2            0      346,017
+025   97509e2  lsync_lane_r2           routed                 +0.72   0.0    +0.08   0            0      299,641
+025   97509e2  lsync_top_r2            routed                 +0.99   0.0    +0.09   2            0      353,394
+026   94647a7  lsync_lane_r2           sign-off PASS          +0.632  0.0    +0.078  0            0      300,416
+026   94647a7  lsync_top_r2            sign-off PASS          +0.815  0.0    +0.073  2            0      353,394
+026   94647a7  lsync_lane_200          sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
+026   94647a7  lsync_top_200_eco_port  ECO, sign-off PASS     +0.326  0.0    +0.054  0            0      334,621
+027   ebf0707  lsync_top_r2_trial      four groups PASS       +0.815  0.0    +0.073  n/m          0      353,394
 ====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
 
 n/m: not measured in that run. For the register port ECO (runs 016 and 017) the overflow is that of the
 ECO's incremental global routes when they end; the starts keep their own (26 edges at 180 MHz, 8 at 200 MHz).
+Runs 018 to 025 give the layout flow's own slacks, which read sign-off's parasitics only from run 026 on, and
+the top's overflow of the route that detailed routing starts from. Their working commits carried settings not
+yet committed, which the record of runs 018 to 025 gives.
 
 Records
 -------
@@ -82,3 +100,8 @@ Records
   at the tagged commit, the five earlier layouts byte-equal to run 015's, own checks, hand-off views, netlist
   checks and reset sweeps (crossing-skew reports: `017_clock_report.txt <017_clock_report.txt>`_ and
   `017_200_clock_report.txt <017_200_clock_report.txt>`_)
+- `018 <018_respin_trials.rst>`_: runs 018 to 025, the 2.0 layouts with spares, the top's global route taken
+  from 26 to 2 one-track edges, and the spares' count and places
+- `026 <026_release_2_0.rst>`_: release 2.0 and release 1.3's 200 MHz grade built and signed off side by side
+  from one clean clone, and run 017's layouts rebuilt byte-equal from a second one
+- `027 <027_trial_metal_only.rst>`_: the trial metal-only change on the 2.0 top's spares

@@ -29,6 +29,21 @@ lsync_lane_200,setup_slack_ns,0.500899
 lsync_lane_200,synth_cells,14285
 lsync_lane_200,timed_endpoints,9963
 lsync_lane_200,wire_length_um,759356
+lsync_lane_r2,bench_latency_cycles,72
+lsync_lane_r2,bench_latency_spread_cycles,0
+lsync_lane_r2,bench_samples_per_lane_cycle,2
+lsync_lane_r2,cell_area_um2,300416
+lsync_lane_r2,core_area_um2,692212
+lsync_lane_r2,die_area_um2,718375
+lsync_lane_r2,excepted_endpoints,0
+lsync_lane_r2,exceptions,2
+lsync_lane_r2,hold_slack_ns,0.077634
+lsync_lane_r2,period_ns,5.555
+lsync_lane_r2,power_mw,36.2525
+lsync_lane_r2,setup_slack_ns,0.631655
+lsync_lane_r2,synth_cells,14192
+lsync_lane_r2,timed_endpoints,10039
+lsync_lane_r2,wire_length_um,760033
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
 lsync_top,bench_samples_per_lane_cycle,2
@@ -114,3 +129,20 @@ lsync_top_eco_sysref,setup_slack_ns,0.413374
 lsync_top_eco_sysref,synth_cells,6949
 lsync_top_eco_sysref,timed_endpoints,14977
 lsync_top_eco_sysref,wire_length_um,2.92209e+06
+lsync_top_r2,bench_latency_cycles,72
+lsync_top_r2,bench_latency_spread_cycles,0
+lsync_top_r2,bench_samples_per_lane_cycle,2
+lsync_top_r2,cell_area_um2,353394
+lsync_top_r2,core_area_um2,5.59691e+06
+lsync_top_r2,die_area_um2,5.70703e+06
+lsync_top_r2,excepted_endpoints,176
+lsync_top_r2,exceptions,9
+lsync_top_r2,hold_slack_ns,0.072948
+lsync_top_r2,latency_spread_across_runs_cycles,0
+lsync_top_r2,max_delays_ns,10.555
+lsync_top_r2,period_ns,5.555
+lsync_top_r2,power_mw,178.48
+lsync_top_r2,setup_slack_ns,0.815493
+lsync_top_r2,synth_cells,6940
+lsync_top_r2,timed_endpoints,15093
+lsync_top_r2,wire_length_um,2.94448e+06
