@@ -333,8 +333,10 @@ response to SYNC~ low    back to /K/ within 15 cycles
 scrambler history        the last 15 sent bits, ILAS included
 =======================  ==================================================================
 
-A link delay past 22 cycles shows as LATE in the lane's ERRORS register, and
-the late samples are marked invalid.
+Every sample is in time up to a link delay D of 54 + 4 ceil(d / 4) octets,
+where d is the lane's cable delay, and late from D = 55 + 4 ceil(d / 4)
+(*Ugento-LSYNC interface*, section Alignment events). Late samples show as LATE
+in the lane's ERRORS register and are marked invalid.
 
 Scan
 ----

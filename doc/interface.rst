@@ -76,9 +76,13 @@ Link start
 ~~~~~~~~~~
 
 1. ``sync_n`` is low while the clk_dev family is in reset, until the first
-   aligning SYSREF edge, while a re-alignment is in progress, and while any
-   enabled lane requests sync (``sync_req``). After each fall it stays low for at
-   least 32 cycles.
+   aligning SYSREF edge, while an alignment is in progress, and while any
+   enabled lane requests sync (``sync_req``). An alignment is in progress until
+   edge E_s + 11. ``sync_n`` falls within 12 cycles of the octet that returns an
+   enabled lane to CGS. It follows the lanes' requests 5 cycles late, so it can
+   rise just after a lane has returned to CGS and fall again at once. After each
+   fall it stays low for at least 32 cycles, and the end of a reset counts as a
+   fall.
 2. ``sync_n`` rises only after an edge B_n (the output register changes at
    edge B_n).
 3. The transmitter must see ``sync_n`` high within 15 cycles, and starts ILAS at
@@ -90,6 +94,8 @@ Link start
 5. After every fall of ``sync_n`` the transmitter must return to /K/ within 15
    cycles. Each lane ignores its input for 40 cycles after it sees the fall, so
    that characters sent before the transmitter saw the fall are never counted.
+   A lane stops taking octets 5 cycles after ``sync_n`` falls at the port. A /K/
+   that reaches a lane in DATA before then sets UNEXPECTED_K.
 
 Code-group sync, ILAS and the data phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,6 +113,9 @@ WAIT          first octet that is not /K/ after ``sync_n`` was seen high: to
 ILAS          four multiframes checked: to DATA. Any check failing: ILAS error
 DATA          see the error table
 ============  ==============================================================
+
+A control character is taken by its value and K flag whatever its error flag.
+Only CGS asks for /K/ without error.
 
 The slot in which /R/ arrives sets the lane's octet alignment. In ILAS
 multiframe i (0 to 3) octet 0 must be /R/ and octet 31 must be /A/. In
@@ -142,7 +151,8 @@ Errors:
 =====================  ===================================================  ==========================
 Event                  Where                                                Effect
 =====================  ===================================================  ==========================
-code error             ``laneN_err`` set on an octet, any state             CODE_ERROR, count
+code error             ``laneN_err`` set on an octet, any state except the  CODE_ERROR, count
+                       hold-off
 four code errors       four consecutive octets with errors, WAIT to DATA    back to CGS
 ILAS error             a failed ILAS check, or a first octet that is not    ILAS_ERROR, back to CGS
                        /R/
@@ -166,8 +176,9 @@ delay d (``CABLE_DELAY``, 0 to 959 samples). The lanes are read in step, so the
 sample released by every lane at a given edge has the same sample time when
 their cable delays are equal.
 
-A write to CABLE_DELAY takes effect at once. Words in flight at that moment
-are released as invalid, and the filter history restarts from zeros.
+A write that changes CABLE_DELAY takes effect at once. Words in flight at that
+moment are released as invalid, and the filter history restarts from zeros. A
+write of the value held has no effect.
 
 A sample is valid when the lane is in DATA at its read time, the sample belongs
 to the current data phase (its sample time is not before the first sample of
@@ -181,14 +192,15 @@ Each output sample is y[t] = sat8(round(sum over k of c[k] x[t-k] / 256)) for
 k = 0 to TAPS-1, where x[t] is the signed input sample with sample time t, c[k]
 are the active 10-bit signed coefficients, round() rounds half away from zero
 and sat8() limits to -128 to 127. An output keeps the sample time of its newest
-input x[t]. TAPS is 8. After reset c[0] is 256 and every other coefficient is
-0, so the filter passes samples unchanged.
+input x[t], and it is valid when x[t] is valid. TAPS is 8. After reset c[0] is
+256 and every other coefficient is 0, so the filter passes samples unchanged.
 
 Coefficients are written to a shadow set. A commit copies the shadow set into
 the active set at the next receive multiframe boundary. Every output of a
 released multiframe is computed wholly with one set: multiframes released
-before the copy use the old set, those released after it the new set. Before
-the first alignment there is no boundary, so a commit stays pending until the
+before the copy use the old set, those released after it the new set. The
+multiframe released at the boundary of the copy uses the new set. Before the
+first alignment there is no boundary, so a commit stays pending until the
 first boundary after it.
 
 Lane output
@@ -223,10 +235,12 @@ after edge W_k + 1029 + 256 l + w, so each block leaves
 as 1,024 consecutive words, lane 0 first and each lane's words in order.
 ``bf_start`` is high with word 0 of each lane's part, and ``bf_lane`` names the
 lane on every drained word. ``bf_valid`` is high on a lane's part only when all
-256 of its words were valid (``out_valid``) and the lane is enabled
-(``LANE_ENABLE``). ``bf_data`` is 0 while ``bf_valid`` is low. Before the first
-block after an alignment is drained, and while the clk_dev family is in reset,
-all ``bf_*`` outputs are 0.
+256 of its words were valid (``out_valid``) and the lane was enabled
+(``LANE_ENABLE``) as each of them was written. ``bf_data`` is 0 while
+``bf_valid`` is low. From edge E_s + 2 of an aligning edge until the first
+block after it is drained, and from the start of a reset of the clk_dev family
+until the first block after the next alignment is drained, all ``bf_*``
+outputs are 0.
 
 Throughput is two samples per lane per clk_dev cycle (64 bits a cycle at the
 port) in steady state.
@@ -334,6 +348,8 @@ is high and may change while an access waits for its acknowledge.
 Registers
 ~~~~~~~~~
 
+Bits outside the listed fields read 0, and writes to them have no effect.
+
 Global registers:
 
 =======  ==============  ====  ==========  ========================================
@@ -341,13 +357,18 @@ Address  Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ========================================
 0x0000   ID              RO    0x4C530100  identification
 0x0004   CONTROL         RW    0x0000000F  [3:0] LANE_ENABLE
-0x0008   SYSREF_ARM      RW1   0           [0] write 1 to arm; reads 1 until the
-                                           next SYSREF edge has aligned the block
-0x000C   STATUS          RO    0           [0] ALIGNED, [1] SYNC (``sync_n``),
-                                           [7:4] SYNC_REQ of lanes 0 to 3
+0x0008   SYSREF_ARM      RW1   0           [0] write 1 to arm, a write of 0 has no
+                                           effect; reads 1 until the next SYSREF
+                                           edge has aligned the block
+0x000C   STATUS          RO    0           [0] ALIGNED, 0 until the first
+                                           alignment and from edge E_s + 1 to
+                                           E_s + 11 of each aligning edge,
+                                           [1] SYNC (``sync_n``), [7:4] SYNC_REQ of
+                                           lanes 0 to 3
 0x0010   ERRORS          W1C   0           [0] SYSREF_PHASE, [7:4] BLOCK_INVALID of
                                            lanes 0 to 3
-0x0014   BLOCK_COUNT     RO    0           blocks filled since the last alignment
+0x0014   BLOCK_COUNT     RO    0           blocks filled since the last alignment,
+                                           restarting from 0 at E_s + 12
 0x0018   SCRATCH         RW    0           no function
 0x001C   SYSREF_COUNT    RW    0           [15:0] SYSREF edges, saturating; any
                                            write clears; added in release 1.1
@@ -362,14 +383,15 @@ Address  Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ========================================
 
 BLOCK_TIMEl holds the sample time of the first sample of lane l's part of the
-last block whose fill has completed (``out_time`` of its word 0). A read of
-0x0020 copies all four 48-bit times into a holding register in one cycle, and
-every read of 0x0020 to 0x003C returns that holding register. Read 0x0020 first
-to get a consistent set.
+last block whose fill has completed (``out_time`` of its word 0, so 0 when that
+word is invalid). A read of 0x0020 copies all four 48-bit times into a holding
+register in one cycle, and every read of 0x0020 to 0x003C returns that holding
+register. Read 0x0020 first to get a consistent set.
 
-BLOCK_INVALID of lane l is set when a block is filled with at least one invalid
-word of lane l. In every W1C field a hardware set and a software clear in the
-same cycle leave the field set.
+BLOCK_INVALID of lane l is set for every filled block whose lane l part leaves
+with ``bf_valid`` low: an invalid word, or the lane disabled as any word was
+written. In every W1C field a hardware set and a software clear in the same
+cycle leave the field set.
 
 SYSREF_COUNT was added in release 1.1. It counts every rising edge that the
 ``sysref`` input register takes (see `SYSREF`_) after ``rst_dev_n`` ends,
@@ -386,8 +408,9 @@ Lane registers stand at 0x1000 + 0x100 l + offset for lane l (0 to 3):
 =======  ===============  ====  ==========  ======================================
 Offset   Name             Type  Reset       Fields
 =======  ===============  ====  ==========  ======================================
-0x00     CONFIG           RW    0           [9:0] CABLE_DELAY; a write above 959
-                                            stores 959
+0x00     CONFIG           RW    0           [9:0] CABLE_DELAY; a value above 959
+                                            in [9:0] stores 959, and bits 31:10
+                                            are ignored
 0x04     STATUS           RO    0           [0] CGS_DONE, [1] DATA, [2] OUT_VALID
                                             (last word), [3] SYNC_REQ,
                                             [4] COMMIT_PENDING
@@ -401,15 +424,16 @@ Offset   Name             Type  Reset       Fields
 0x14     ILAS_CONFIG1     RO    0           octets 4 to 7
 0x18     ILAS_CONFIG2     RO    0           octets 8 to 11
 0x1C     ILAS_CONFIG3     RO    0           octets 12 and 13 in [15:0]
-0x20     COEF_COMMIT      RW1   0           [0] write 1 to commit; reads 1 until
-                                            the copy
+0x20     COEF_COMMIT      RW1   0           [0] write 1 to commit, a write of 0
+                                            has no effect; reads 1 until the copy
 0x24     TIME_PRESET_LO   RW    0           [31:5]; [4:0] read 0
 0x28     TIME_PRESET_HI   RW    0           [15:0]
 0x40+4k  COEF_SHADOWk     RW    see above   [9:0] signed, k = 0 to TAPS-1
 0x80+4k  COEF_ACTIVEk     RO    see above   [9:0] signed
 =======  ===============  ====  ==========  ======================================
 
-The ILAS registers keep the configuration of the last ILAS received. A write to
+The ILAS registers take each configuration octet as it arrives, also from an
+ILAS that then fails, so read them once the lane is in DATA. A write to
 COEF_SHADOWk while a commit is pending is included in that commit. A new
 TIME_PRESET takes effect at the next aligning SYSREF edge.
 

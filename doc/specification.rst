@@ -283,7 +283,8 @@ read register (clk_qtr) to ``bf_data`` (clk_dev) has one clk_dev period and a
 two-bit word select.
 
 One valid bit per lane and block is set at the start of the fill and cleared by
-any word of that lane without ``out_valid``. It drives ``bf_valid`` for the
+any word of that lane that is written without ``out_valid`` or while the lane
+is disabled (``LANE_ENABLE``). It drives ``bf_valid`` for the
 lane's part, and ``bf_data`` is 0 while ``bf_valid`` is low.
 
 Memories

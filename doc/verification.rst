@@ -104,15 +104,10 @@ Rules the bench applies
 The interface document leaves a few outcomes open, and the bench accepts each
 outcome that it allows:
 
-- A write of CABLE_DELAY with the value already held may leave the data valid
-  or release the words in flight as invalid. A write of a new value while a
-  lane part leaves the lane must make that part invalid.
 - Words that leave a lane from the request of a CABLE_DELAY write until 24
   edges after its acknowledge are not compared, because the document does not
   say how many words are in flight. A word leaves at most 24 edges after its
   first sample is read, so every later word must use the new delay.
-- BLOCK_TIMEl of a block whose word 0 is invalid may read 0 or the sample
-  time of that word.
 - A failed ILAS is taken as received, so ILAS_CONFIGn must hold its octets.
 - Configuration bits outside the listed fields are neither checked nor summed
   into FCHK, and must read back as sent.
