@@ -12,18 +12,37 @@ endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 # Respin
-# RESPIN=r2 builds release 2.0, the full-layer respin at 180 MHz with spare cells, from the same scripts, with
-# its own settings, levels and sign-off configurations, in a build folder of its own. It reads the 180 MHz
-# constraints.
+# RESPIN names a full-layer layout built from patched copies of the sources, with its own settings, levels and
+# sign-off configurations, in a build folder of its own. RESPIN=r2 builds release 2.0, the respin at 180 MHz
+# with spare cells, from release 1.3's sources. RESPIN=r21 builds release 2.1, the same layout with the code
+# error run correction. GRADE=200 RESPIN=r14 builds release 1.4, the 200 MHz grade of release 1.3 laid out
+# again with that correction. Each reads the constraints of its grade.
 RESPIN ?=
-ifneq ($(filter-out r2,$(RESPIN)),)
-  $(error RESPIN=$(RESPIN) is no respin of this block: leave it empty or give r2)
+ifneq ($(filter-out r2 r21 r14,$(RESPIN)),)
+  $(error RESPIN=$(RESPIN) is no respin of this block: leave it empty or give r2, r21 or r14)
 endif
-ifneq ($(GRADE),)
+ifeq ($(RESPIN),r14)
+  ifneq ($(GRADE),200)
+    $(error release 1.4 is a 200 MHz grade: give GRADE=200 RESPIN=r14)
+  endif
+else ifneq ($(GRADE),)
   ifneq ($(RESPIN),)
-    $(error release 2.0 has no speed grade: give GRADE or RESPIN, not both)
+    $(error releases 2.0 and 2.1 have no speed grade: give GRADE or RESPIN, not both)
   endif
 endif
+
+# Sources of a respin
+# Release 2.0 holds the SYSREF counter and the register port correction, and releases 2.1 and 1.4 also the
+# code error run correction, each patched into a copy of the sources.
+RESPIN_SOURCES := $(if $(filter r21 r14,$(RESPIN)),ECO_RUN,ECO_PORT)
+RESPIN_FULL_RTL = $($(RESPIN_SOURCES)_FULL_RTL)
+RESPIN_RTL = $($(RESPIN_SOURCES)_RTL)
+RESPIN_BENCH_SOURCES = $($(RESPIN_SOURCES)_BENCH_SOURCES)
+RESPIN_SOURCE_BUILD = $($(RESPIN_SOURCES)_BUILD)
+RESPIN_SOURCE_STAMP = $($(RESPIN_SOURCES)_STAMP)
+RESPIN_SOURCE_TARGET := $(if $(filter r21 r14,$(RESPIN)),eco-run-source,eco-port-source)
+RESPIN_RELEASE := $(if $(filter r2,$(RESPIN)),2.0,$(if $(filter r21,$(RESPIN)),2.1,$(if $(filter r14,$(RESPIN)),1.4)))
+
 LEVEL_SUFFIX := $(GRADE_SUFFIX)$(if $(RESPIN),_$(RESPIN))
 BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)$(if $(GRADE),/grade_$(GRADE))$(if $(RESPIN),/$(RESPIN))
@@ -61,6 +80,7 @@ all: signoff
 -include eco/sysref_count/eco.mk
 -include eco/sysref_count/verify.mk
 -include eco/register_port/eco.mk
+-include eco/error_run/eco.mk
 -include eco/trial_spare/eco.mk
 -include tests/clock_spacing/clock_spacing.mk
 -include tb/grade_checks.mk
