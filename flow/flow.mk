@@ -47,8 +47,9 @@ endef
 SDC_SHARED := constraints/lsync_clocks.sdc constraints/lsync_common.sdc
 
 # Grade and respin settings
-# A grade's or a respin's own settings are read after the release's and change only what they name.
-grade_settings = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)$(if $(RESPIN),flow/$(1)/respin_$(RESPIN).tcl)
+# A grade's or a respin's own settings are read after the release's and change only what they name. A respin
+# of a grade reads the grade's settings from its own file.
+grade_settings = $(if $(RESPIN),flow/$(1)/respin_$(RESPIN).tcl,$(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl))
 grade_settings_env = $(if $(GRADE)$(RESPIN),FLOW_GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # Lane
@@ -60,7 +61,7 @@ LANE_CONFIG := signoff/$(LANE_LEVEL).toml
 LANE_SCRIPTS := flow/common/stage.tcl flow/lane/settings.tcl $(call grade_settings,lane)
 
 # A respin synthesizes the patched copy of the sources that its release holds.
-LANE_RTL = $(if $(RESPIN),$(ECO_PORT_FULL_RTL),$(RTL_FILES))
+LANE_RTL = $(if $(RESPIN),$(RESPIN_FULL_RTL),$(RTL_FILES))
 LANE_SYNTH_ENV = SYNTH_TOP=lsync_lane SYNTH_OUT_DIR=$(LANE_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
   SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \

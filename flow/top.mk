@@ -11,9 +11,9 @@ TOP_CONFIG := signoff/$(TOP_LEVEL).toml
 TOP_SCRIPTS := flow/common/stage.tcl flow/top/settings.tcl $(call grade_settings,top)
 
 # The top reads the lane as a block, so its RTL leaves out the lane's own modules. A grade builds the top of
-# release 1.1, whose SYSREF edge counter is patched into a copy of the sources, and a respin the top of
-# release 1.3, with the register port correction patched in as well.
-TOP_RTL_SOURCES = $(if $(RESPIN),$(ECO_PORT_FULL_RTL),$(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES)))
+# release 1.1, whose SYSREF edge counter is patched into a copy of the sources, and a respin the top of its
+# release's patched copy.
+TOP_RTL_SOURCES = $(if $(RESPIN),$(RESPIN_FULL_RTL),$(if $(GRADE),$(ECO_SYSREF_RTL),$(RTL_FILES)))
 TOP_RTL = $(foreach file,$(TOP_RTL_SOURCES),$(if $(filter lsync_lane.sv lane_%.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
 
 # Lane views

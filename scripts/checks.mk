@@ -8,21 +8,21 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-respin
 
-# Sign-off's function checks on the sources, both levels and release 2.0's top side by side
-# The 2.0 top's design is release 1.3's patched RTL and bench, which the superseded port ECO level shares.
+# Sign-off's function checks on the sources: release 2.1's lane and top, and the frozen sources' top, side by
+# side. Release 2.1's design is the patched RTL and bench that release 1.4 shares.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
-	@$(MAKE) --no-print-directory RESPIN=r2 eco-port-source
+	@$(MAKE) --no-print-directory RESPIN=r21 eco-run-source
 	@mkdir -p $(CI_DIR)
-	@$(SIGNOFF) run signoff/lsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_function \
-	  > $(CI_DIR)/lane_function.log 2>&1 & lane=$$!; \
+	@$(SIGNOFF) run signoff/lsync_lane_r21.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_r21_function \
+	  > $(CI_DIR)/lane_r21_function.log 2>&1 & lane=$$!; \
 	$(SIGNOFF) run signoff/lsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function \
 	  > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/lsync_top_r2.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_r2_function \
-	  > $(CI_DIR)/top_r2_function.log 2>&1 & port=$$!; \
-	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; wait $$port; port_status=$$?; \
-	cat $(CI_DIR)/lane_function.log $(CI_DIR)/top_function.log $(CI_DIR)/top_r2_function.log; \
-	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$port_status -eq 0
+	$(SIGNOFF) run signoff/lsync_top_r21.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_r21_function \
+	  > $(CI_DIR)/top_r21_function.log 2>&1 & respin=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; wait $$respin; respin_status=$$?; \
+	cat $(CI_DIR)/lane_r21_function.log $(CI_DIR)/top_function.log $(CI_DIR)/top_r21_function.log; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$respin_status -eq 0
 
 # Hold the placed lane to its floorplan and scan targets
 ci-floorplan: ci-lane
@@ -46,10 +46,10 @@ ci-early: ci-lane lane-views top-synth
 	$(SIGNOFF) run signoff/lsync_lane.toml --early $(BUILD)/lsync_lane/scan_stitch.def
 	$(SIGNOFF) run signoff/lsync_top.toml --early $(BUILD)/lsync_top/synth.v
 
-# Release 2.0's lane through placement, with its spares, and its constraints and taps before routing
+# Release 2.1's lane through placement, with its spares, and its constraints and taps before routing
 ci-respin:
-	$(MAKE) RESPIN=r2 ci-lane
-	$(SIGNOFF) run signoff/lsync_lane_r2.toml --early $(BUILD_ROOT)/r2/lsync_lane/scan_stitch.def
+	$(MAKE) RESPIN=r21 ci-lane
+	$(SIGNOFF) run signoff/lsync_lane_r21.toml --early $(BUILD_ROOT)/r21/lsync_lane/scan_stitch.def
 
 ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
   equivalence-lane ci-early ci-respin
@@ -82,9 +82,9 @@ picture:
 
 # Releases from the sources to GDS, then sign-off, the project's own checks and the hand-off views, which
 # are read back and compared with sign-off. make signoff builds and signs off the releases that ship,
-# release 2.0 at 180 MHz and release 1.3 in the 200 MHz grade, which share no build folder, so make -j2
-# signoff runs them side by side. The superseded releases keep their own targets: signoff-180 builds releases
-# 1.1 and 1.3 at 180 MHz, and signoff-200 releases 1.2 and 1.3 at 200 MHz.
+# release 2.1 at 180 MHz and release 1.4 in the 200 MHz grade, which share no build folder, so make -j2
+# signoff runs them side by side. The superseded releases keep their own targets: signoff-2.0 builds release
+# 2.0, signoff-180 releases 1.1 and 1.3 at 180 MHz, and signoff-200 releases 1.2 and 1.3 at 200 MHz.
 # Release 1.0.1 is the lane and the released top. Release 1.1 adds the SYSREF counter ECO on the released
 # top's routed database, and signs off, checks and hands over the ECO'd top in its place. Release 1.2 builds
 # the top with the counter from its patched sources and has no ECO stage.
@@ -95,8 +95,9 @@ RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP
   HANDOFF_TOP_CONFIG=$(ECO_CONFIG) FOURSTATE_BUILD=$(ECO_DIR)/checks/fourstate FOURSTATE_SOURCES="$(ECO_SYSREF_RTL)" \
   FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
-.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200 signoff-2.0
-signoff: signoff-2.0 signoff-1.3-200
+.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200 signoff-2.0 signoff-2.1 \
+  signoff-1.4
+signoff: signoff-2.1 signoff-1.4
 
 # Each grade's releases share its build folder, so they run in turn, and the two grades side by side. Every
 # release of a grade runs even after another has failed.
@@ -205,17 +206,27 @@ signoff-port:
 	if [ -n "$$failed" ]; then echo "signoff: release 1.3 at $(or $(GRADE),180) MHz FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release 1.3 at $(or $(GRADE),180) MHz, the ECO'd top, every own check, hand-off view and netlist check passed"
 
-# Release 2.0, the full-layer respin at 180 MHz with spare cells
-# Both levels are built from release 1.3's patched sources. The netlist checks need only the routed netlists,
-# so they run beside sign-off and the checks that read its files.
-RESPIN_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(ECO_PORT_FULL_RTL)" \
-  FOURSTATE_BENCH="$(ECO_PORT_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_PORT_BUILD)/tb
-RESPIN_NETLIST_VARS = GRADE_CHECKS_TOP_RTL="$(ECO_PORT_RTL)" SIM_BENCH_INCLUDE=$(ECO_PORT_BUILD)/tb
-RESPIN_CHECKS := top-signoff own-checks spare-checks census handoff handoff-check
+# Respins: release 2.0, the full-layer respin at 180 MHz with spare cells, release 2.1, the same layout with
+# the code error run correction, and release 1.4, the 200 MHz grade laid out again with it
+# Both levels are built from the release's patched sources. The netlist checks need only the routed netlists,
+# and the bench checks of the correction only the sources, so they run beside sign-off and the checks that
+# read its files.
+RESPIN_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(RESPIN_FULL_RTL)" \
+  FOURSTATE_BENCH="$(RESPIN_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(RESPIN_SOURCE_BUILD)/tb
+RESPIN_NETLIST_VARS = GRADE_CHECKS_TOP_RTL="$(RESPIN_RTL)" SIM_BENCH_INCLUDE=$(RESPIN_SOURCE_BUILD)/tb
+RESPIN_SPARES := $(filter r2 r21,$(RESPIN))
+RESPIN_CHECKS := top-signoff own-checks $(if $(RESPIN_SPARES),spare-checks) census handoff handoff-check
+RESPIN_BENCH_CHECKS := $(if $(filter ECO_RUN,$(RESPIN_SOURCES)),$(ECO_RUN_RELEASE_CHECKS))
 
 .PHONY: signoff-respin
 signoff-2.0:
 	$(MAKE) RESPIN=r2 signoff-respin
+
+signoff-2.1:
+	$(MAKE) RESPIN=r21 signoff-respin
+
+signoff-1.4:
+	$(MAKE) GRADE=200 RESPIN=r14 signoff-respin
 
 signoff-respin:
 	@test -n "$(RESPIN)" || { echo "signoff-respin: give RESPIN"; exit 1; }
@@ -225,11 +236,17 @@ signoff-respin:
 	@( $(MAKE) grade-checks $(RESPIN_NETLIST_VARS); good=$$?; $(MAKE) grade-checks-bad $(RESPIN_NETLIST_VARS); bad=$$?; \
 	  if [ $$good -ne 0 -o $$bad -ne 0 ]; then echo "netlist checks: FAIL (checks $$good, bad twins $$bad)"; exit 1; fi; \
 	  echo "netlist checks: the checks and their bad twins passed" ) > $(TOP_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	( failed=""; \
+	  for target in $(RESPIN_BENCH_CHECKS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	  if [ -n "$$failed" ]; then echo "bench checks: FAIL in$$failed"; exit 1; fi; \
+	  echo "bench checks: $(or $(RESPIN_BENCH_CHECKS),none) passed" ) > $(TOP_DIR)/logs/bench_checks.log 2>&1 & bench=$$!; \
 	failed=""; \
 	for target in $(RESPIN_CHECKS); do \
 	  $(MAKE) $$target $(RESPIN_VARS) || failed="$$failed $$target"; \
 	done; \
 	wait $$checks || failed="$$failed netlist-checks"; \
+	wait $$bench || failed="$$failed bench-checks"; \
 	tail -4 $(TOP_DIR)/logs/netlist_checks.log; \
-	if [ -n "$$failed" ]; then echo "signoff: release 2.0 FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: release 2.0, both levels, every own check, spare check, hand-off view and netlist check passed"
+	tail -1 $(TOP_DIR)/logs/bench_checks.log; \
+	if [ -n "$$failed" ]; then echo "signoff: release $(RESPIN_RELEASE) FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release $(RESPIN_RELEASE), both levels, every own check, $(if $(RESPIN_SPARES),spare check, )hand-off view and netlist check passed"

@@ -44,7 +44,8 @@ check-spares-bad: spare-settings
 # The kinds are the parts of each level's spare_cells and its flop, with the two inverters as one kind, and
 # the spacing is the level's own.
 SPARE_RESPIN_KINDS := inv,buf,nand2,nor2,aoi21,mux2,flop
-spare_setting = $(shell awk '$$1 == "set" && $$2 == "spare_spacing" { print $$3 }' flow/$(1)/respin_$(RESPIN).tcl)
+# Release 2.1 reads release 2.0's spare settings.
+spare_setting = $(shell awk '$$1 == "set" && $$2 == "spare_spacing" { print $$3 }' flow/$(1)/respin_$(if $(filter r21,$(RESPIN)),r2,$(RESPIN)).tcl)
 
 .PHONY: spare-checks
 spare-checks:

@@ -12,11 +12,11 @@ BRINGUP_SDF := $(BRINGUP_BUILD)/sdf
 
 # Sources of each configuration
 # A grade builds the top of release 1.1 with the SYSREF edge counter, so its bring-ups run the patched copy of
-# the RTL and of the bench, also under the lane netlist. A respin runs release 1.3's copy, with both patches.
+# the RTL and of the bench, also under the lane netlist. A respin runs its release's patched copy.
 ifneq ($(RESPIN),)
-BRINGUP_RTL = $(ECO_PORT_FULL_RTL)
+BRINGUP_RTL = $(RESPIN_FULL_RTL)
 BRINGUP_TOP_RTL = $(foreach file,$(BRINGUP_RTL),$(if $(filter lane_%.sv lsync_lane.sv sram_2p_256x32.sv,$(notdir $(file))),,$(file)))
-BRINGUP_BENCH = $(ECO_PORT_BENCH_SOURCES)
+BRINGUP_BENCH = $(RESPIN_BENCH_SOURCES)
 else ifeq ($(GRADE),)
 BRINGUP_RTL := $(shell cat rtl/rtl.f)
 BRINGUP_TOP_RTL := $(filter-out rtl/lane_% rtl/lsync_lane.sv rtl/sram_2p_256x32.sv,$(BRINGUP_RTL))
@@ -113,8 +113,8 @@ bringup-netlists:
 	@git rev-parse --short HEAD > $(BRINGUP_NETLISTS)/commit
 	@git status --porcelain rtl tb | grep -q . && echo "with uncommitted changes in rtl/ or tb/" \
 	  >> $(BRINGUP_NETLISTS)/commit || true
-	$(if $(GRADE)$(RESPIN),@git status --porcelain $(ECO_SYSREF)$(if $(RESPIN), $(ECO_PORT)) | grep -q . \
-	  && echo "with uncommitted changes in $(ECO_SYSREF)/$(if $(RESPIN), or $(ECO_PORT)/)" >> $(BRINGUP_NETLISTS)/commit || true)
+	$(if $(GRADE)$(RESPIN),@git status --porcelain $(BRINGUP_ECO_DIRS) | grep -q . \
+	  && echo "with uncommitted changes in $(BRINGUP_ECO_DIRS)" >> $(BRINGUP_NETLISTS)/commit || true)
 
 # $(1): level, $(2): corner
 define bringup_sdf_level
@@ -172,14 +172,20 @@ BRINGUP_TABLE_NOTE = The RTL and the bench are release 1.1's with the SYSREF edg
 endif
 ifneq ($(RESPIN),)
 $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed))): \
-  SIM_BENCH_INCLUDE = $(ECO_PORT_BUILD)/tb
+  SIM_BENCH_INCLUDE = $(RESPIN_SOURCE_BUILD)/tb
+ifeq ($(RESPIN),r2)
 BRINGUP_TABLE_NOTE = The RTL and the bench are release 1.3's, with the SYSREF edge counter and the register port \
   correction patched in, and clk_dev runs at a period of $(BENCH_PERIOD_NS) ns.
+else
+BRINGUP_TABLE_NOTE = The RTL and the bench are release $(RESPIN_RELEASE)'s, with the SYSREF edge counter, the register \
+  port correction and the code error run correction patched in, and clk_dev runs at a period of $(BENCH_PERIOD_NS) ns.
 endif
+endif
+BRINGUP_ECO_DIRS = $(ECO_SYSREF)$(if $(RESPIN), $(ECO_PORT))$(if $(filter ECO_RUN,$(RESPIN_SOURCES)), $(ECO_RUN))
 
 bringup-runs:
 	$(if $(GRADE),@$(MAKE) --no-print-directory eco-sysref-source)
-	$(if $(RESPIN),@$(MAKE) --no-print-directory eco-port-source)
+	$(if $(RESPIN),@$(MAKE) --no-print-directory $(RESPIN_SOURCE_TARGET))
 	@$(MAKE) --no-print-directory -k -j $(BRINGUP_JOBS) \
 	  $(foreach config,$(BRINGUP_CONFIGS),$(foreach seed,$(BRINGUP_SEEDS),bringup-$(config)-$(seed)))
 

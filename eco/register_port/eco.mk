@@ -142,7 +142,7 @@ eco-port-sweep-bad-grade: $(ECO_PORT_RELEASED_BINARY)
 	echo "$$caught runs caught the released port at $(BENCH_PERIOD_NS) ns, logs in $(ECO_PORT_RELEASED_LOGS)"; \
 	test $$caught -gt 0
 
-# A respin's levels are synthesized from the patched sources
-ifneq ($(RESPIN),)
+# Release 2.0's levels are synthesized from the patched sources
+ifeq ($(RESPIN),r2)
 $(LANE_DIR)/stamps/synth.hash $(TOP_DIR)/stamps/synth.hash: $(ECO_PORT_STAMP)
 endif
