@@ -1,6 +1,26 @@
 Ugento-LSYNC release notes
 ==========================
 
+Releases 2.1 and 1.4
+--------------------
+
+Releases 2.1 (180 MHz, with release 2.0's spare cells) and 1.4 (the 200 MHz
+grade, without spares) correct the code error run: four consecutive errored
+octets in WAIT, ILAS or DATA return the lane to CGS, also when the run spans
+the change to ILAS or to DATA, which releases 1.0.1 to 2.0 missed. The bench
+test ``errors_run`` and a model test cover it. The tops' hold repair may use the
+delay cells. Release 1.4 takes release 2.0's TopMetal1 tracks, pipeline depths
+and lane pin spacing.
+
+Status at run 028: both lanes signed off, both tops routed, the tops'
+sign-off, own checks, netlist checks and hand-off views not run to the end.
+Open items: release 2.1's top keeps two one-track global-route edges and
+release 1.4's three; the bench still accepts either outcome of a CABLE_DELAY
+write of the value held and of BLOCK_TIMEl with word 0 invalid, and does not
+judge a block whose LANE_ENABLE changes during its fill; ``errors_link``
+draws some link delays through an assignment pattern that the simulator
+evaluates wrongly, so they may be 0.
+
 Release 2.0
 -----------
 

@@ -54,6 +54,10 @@ Run   Commit   Level                   Stage reached          WNS     TNS    Hol
 026   94647a7  lsync_lane_200          sign-off PASS          +0.501  0.0    +0.058  0            0      295,918
 026   94647a7  lsync_top_200_eco_port  ECO, sign-off PASS     +0.326  0.0    +0.054  0            0      334,621
 027   ebf0707  lsync_top_r2_trial      four groups PASS       +0.815  0.0    +0.073  n/m          0      353,394
+028   c827f42  lsync_lane_r21          sign-off PASS          +0.729  0.0    +0.047  0            0      301,624
+028   c827f42  lsync_top_r21           routed                 +1.33   0.0    +0.08   2            0      343,620
+028   c827f42  lsync_lane_200_r14      sign-off PASS          +0.180  0.0    +0.046  0            0      294,513
+028   c827f42  lsync_top_200_r14       routed                 +0.35   0.0    +0.07   3            0      331,175
 ====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
 
 n/m: not measured in that run. For the register port ECO (runs 016 and 017) the overflow is that of the
@@ -105,3 +109,5 @@ Records
 - `026 <026_release_2_0.rst>`_: release 2.0 and release 1.3's 200 MHz grade built and signed off side by side
   from one clean clone, and run 017's layouts rebuilt byte-equal from a second one
 - `027 <027_trial_metal_only.rst>`_: the trial metal-only change on the 2.0 top's spares
+- `028 <028_releases_2_1_1_4.rst>`_: releases 2.1 and 1.4 laid out with the code error run correction
+  and the delay cells in the top's repairs, both lanes signed off, the tops not yet

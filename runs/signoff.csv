@@ -29,6 +29,21 @@ lsync_lane_200,setup_slack_ns,0.500899
 lsync_lane_200,synth_cells,14285
 lsync_lane_200,timed_endpoints,9963
 lsync_lane_200,wire_length_um,759356
+lsync_lane_200_r14,bench_latency_cycles,72
+lsync_lane_200_r14,bench_latency_spread_cycles,0
+lsync_lane_200_r14,bench_samples_per_lane_cycle,2
+lsync_lane_200_r14,cell_area_um2,294513
+lsync_lane_200_r14,core_area_um2,688672
+lsync_lane_200_r14,die_area_um2,714763
+lsync_lane_200_r14,excepted_endpoints,0
+lsync_lane_200_r14,exceptions,2
+lsync_lane_200_r14,hold_slack_ns,0.046407
+lsync_lane_200_r14,period_ns,5
+lsync_lane_200_r14,power_mw,39.8324
+lsync_lane_200_r14,setup_slack_ns,0.180322
+lsync_lane_200_r14,synth_cells,14179
+lsync_lane_200_r14,timed_endpoints,9961
+lsync_lane_200_r14,wire_length_um,767049
 lsync_lane_r2,bench_latency_cycles,72
 lsync_lane_r2,bench_latency_spread_cycles,0
 lsync_lane_r2,bench_samples_per_lane_cycle,2
@@ -44,6 +59,21 @@ lsync_lane_r2,setup_slack_ns,0.631655
 lsync_lane_r2,synth_cells,14192
 lsync_lane_r2,timed_endpoints,10039
 lsync_lane_r2,wire_length_um,760033
+lsync_lane_r21,bench_latency_cycles,72
+lsync_lane_r21,bench_latency_spread_cycles,0
+lsync_lane_r21,bench_samples_per_lane_cycle,2
+lsync_lane_r21,cell_area_um2,301624
+lsync_lane_r21,core_area_um2,692212
+lsync_lane_r21,die_area_um2,718375
+lsync_lane_r21,excepted_endpoints,0
+lsync_lane_r21,exceptions,2
+lsync_lane_r21,hold_slack_ns,0.046975
+lsync_lane_r21,period_ns,5.555
+lsync_lane_r21,power_mw,36.179
+lsync_lane_r21,setup_slack_ns,0.729246
+lsync_lane_r21,synth_cells,14219
+lsync_lane_r21,timed_endpoints,10039
+lsync_lane_r21,wire_length_um,758561
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
 lsync_top,bench_samples_per_lane_cycle,2
