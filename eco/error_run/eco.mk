@@ -24,6 +24,10 @@ $(ECO_RUN_STAMP): $(ECO_PORT_STAMP) $(ECO_RUN_PATCHES)
 	$(call eco_apply_patches,$(ECO_RUN_BUILD),$(ECO_RUN_PATCHES),eco-run-source,the port correction's patched sources)
 	@touch $@
 
+# The checks of the correction that sign-off of releases 2.1 and 1.4 runs beside the layout: the patched bench
+# and model pass, and both fail without the RTL correction
+ECO_RUN_RELEASE_CHECKS := eco-run-bench eco-run-bench-bad eco-run-model eco-run-model-bad
+
 # The levels of releases 2.1 and 1.4 are synthesized from the patched sources
 ifneq ($(filter r21 r14,$(RESPIN)),)
 $(LANE_DIR)/stamps/synth.hash $(TOP_DIR)/stamps/synth.hash: $(ECO_RUN_STAMP)
