@@ -28,6 +28,17 @@ define eco_apply_patches
 	done
 endef
 
+# Copy folders of an earlier patched copy and patch them, in a rule whose target is the copy's stamp
+# $(1): the copy, $(2): the folder copied from, $(3): its subfolders, $(4): patches, $(5): the target that reports
+# a failure, $(6): what the patches apply to
+define eco_patch_copy
+	@rm -rf $(addprefix $(1)/,$(3)) $@
+	@mkdir -p $(1)
+	@cp -r $(addprefix $(2)/,$(3)) $(1)/
+	$(call eco_apply_patches,$(1),$(4),$(5),$(6))
+	@touch $@
+endef
+
 define eco_procedure
 $(1)_LANE_LEF = $$($(1)_LANE_DIR)/lsync_lane.lef
 $(1)_LANE_SLOW_LIB = $$($(1)_LANE_DIR)/lsync_lane_slow_1p08V_125C.lib

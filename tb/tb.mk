@@ -59,16 +59,17 @@ endef
 # Run every entry from the project root, and pass only when every log ends in
 # BENCH PASS with no failure line. $(1) binary, $(2) log folder, $(3) extra
 # plusargs, $(4) runs other than the sign-off runs
+# One run of the loop variable run, timed: sets args, log, seconds and the last line of the log (last)
+# $(1): bench binary, $(2): log folder, $(3): more plusargs
+bench_run_timed = args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') $(3) +period_ns=$(BENCH_PERIOD_NS)"; \
+  log=$(2)/$$run.log; start=$$(date +%s.%N); $(1) $$args > $$log 2>&1; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); last=$$(grep -v '^- ' $$log | tail -1)
+
 define bench_runs
 	@mkdir -p $(2)
 	@failed=0; \
 	for run in $(or $(4),$(BENCH_RUNS)); do \
-	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') $(3) +period_ns=$(BENCH_PERIOD_NS)"; \
-	  log=$(2)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(1) $$args > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  $(call bench_run_timed,$(1),$(2),$(3)); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
 	    verdict=pass; \
 	  else \

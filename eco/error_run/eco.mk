@@ -18,11 +18,7 @@ eco-run-source: $(ECO_RUN_STAMP)
 # Copy the port correction's patched sources and patch the copy. No fuzz is allowed, so a hunk whose context has
 # moved fails instead of landing somewhere else.
 $(ECO_RUN_STAMP): $(ECO_PORT_STAMP) $(ECO_RUN_PATCHES)
-	@rm -rf $(ECO_RUN_BUILD)/rtl $(ECO_RUN_BUILD)/model $(ECO_RUN_BUILD)/tb $(ECO_RUN_BUILD)/tests $@
-	@mkdir -p $(ECO_RUN_BUILD)
-	@cp -r $(addprefix $(ECO_PORT_BUILD)/,rtl model tb tests) $(ECO_RUN_BUILD)/
-	$(call eco_apply_patches,$(ECO_RUN_BUILD),$(ECO_RUN_PATCHES),eco-run-source,the port correction's patched sources)
-	@touch $@
+	$(call eco_patch_copy,$(ECO_RUN_BUILD),$(ECO_PORT_BUILD),rtl model tb tests,$(ECO_RUN_PATCHES),eco-run-source,the port correction's patched sources)
 
 # The checks of the correction that sign-off of releases 2.1 and 1.4 runs beside the layout: the patched bench
 # and model pass, and both fail without the RTL correction
@@ -92,11 +88,7 @@ ECO_RUN_MISS := error run: [^:]+: sync_n did not fall within
 .PHONY: eco-run-bench-bad
 
 $(ECO_RUN_RELEASED_STAMP): $(ECO_PORT_STAMP) $(ECO_RUN)/model.patch $(ECO_RUN)/tb.patch
-	@rm -rf $(addprefix $(ECO_RUN_RELEASED)/,rtl model tb tests) $@
-	@mkdir -p $(ECO_RUN_RELEASED)
-	@cp -r $(addprefix $(ECO_PORT_BUILD)/,rtl model tb tests) $(ECO_RUN_RELEASED)/
-	$(call eco_apply_patches,$(ECO_RUN_RELEASED),$(ECO_RUN)/model.patch $(ECO_RUN)/tb.patch,eco-run-bench-bad,the port correction's patched sources)
-	@touch $@
+	$(call eco_patch_copy,$(ECO_RUN_RELEASED),$(ECO_PORT_BUILD),rtl model tb tests,$(ECO_RUN)/model.patch $(ECO_RUN)/tb.patch,eco-run-bench-bad,the port correction's patched sources)
 
 $(ECO_RUN_RELEASED_BINARY): $(ECO_RUN_RELEASED_STAMP)
 	$(call eco_bench_build,$(ECO_RUN_RELEASED)/bench/obj,$(addprefix $(ECO_RUN_RELEASED)/,$(shell cat rtl/rtl.f)),$(addprefix $(ECO_RUN_RELEASED)/,$(BENCH_SOURCES)),$(ECO_RUN_RELEASED)/tb)
@@ -107,12 +99,7 @@ eco-run-bench-bad: $(ECO_RUN_RELEASED_BINARY)
 	@mkdir -p $(ECO_RUN_RELEASED_LOGS)
 	@caught=0; \
 	for run in $(ECO_RUN_RUNS); do \
-	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
-	  log=$(ECO_RUN_RELEASED_LOGS)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(ECO_RUN_RELEASED_BINARY) $$args > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  $(call bench_run_timed,$(ECO_RUN_RELEASED_BINARY),$(ECO_RUN_RELEASED_LOGS),); \
 	  misses=$$(grep -c -E "^BENCH FAIL: edge [0-9]+: $(ECO_RUN_MISS)" $$log); \
 	  others=$$(grep -E '^BENCH FAIL: edge ' $$log | grep -v -c -E "$(ECO_RUN_MISS)"); \
 	  if [ "$$last" = "BENCH PASS" ]; then \

@@ -23,11 +23,7 @@ eco-port-source: $(ECO_PORT_STAMP)
 # Copy the SYSREF counter's patched sources and patch the copy. No fuzz is allowed, so a hunk whose context has
 # moved fails instead of landing somewhere else.
 $(ECO_PORT_STAMP): $(ECO_SYSREF_STAMP) $(ECO_PORT_PATCHES)
-	@rm -rf $(ECO_PORT_BUILD)/rtl $(ECO_PORT_BUILD)/model $(ECO_PORT_BUILD)/tb $(ECO_PORT_BUILD)/tests $@
-	@mkdir -p $(ECO_PORT_BUILD)
-	@cp -r $(addprefix $(ECO_SYSREF_BUILD)/,rtl model tb tests) $(ECO_PORT_BUILD)/
-	$(call eco_apply_patches,$(ECO_PORT_BUILD),$(ECO_PORT_PATCHES),eco-port-source,the SYSREF counter's patched sources)
-	@touch $@
+	$(call eco_patch_copy,$(ECO_PORT_BUILD),$(ECO_SYSREF_BUILD),rtl model tb tests,$(ECO_PORT_PATCHES),eco-port-source,the SYSREF counter's patched sources)
 
 # The bench on the patched RTL and bench, at the grade's clk_dev period
 $(ECO_PORT_BINARY): $(ECO_PORT_STAMP)
@@ -122,12 +118,7 @@ eco-port-sweep-bad-grade: $(ECO_PORT_RELEASED_BINARY)
 	@mkdir -p $(ECO_PORT_RELEASED_LOGS)
 	@caught=0; \
 	for run in $(ECO_PORT_SWEEP_RUNS); do \
-	  args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
-	  log=$(ECO_PORT_RELEASED_LOGS)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(ECO_PORT_RELEASED_BINARY) $$args > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  $(call bench_run_timed,$(ECO_PORT_RELEASED_BINARY),$(ECO_PORT_RELEASED_LOGS),); \
 	  misses=$$(grep -c -E "^BENCH FAIL: .*reset sweep: ($(ECO_PORT_MISSES))" $$log); \
 	  if [ "$$last" = "BENCH PASS" ]; then \
 	    verdict="passed on the released port"; \

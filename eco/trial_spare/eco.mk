@@ -26,11 +26,7 @@ eco-trial-source: $(TRIAL_STAMP)
 
 # Patch a copy of release 1.3's sources
 $(TRIAL_STAMP): $(ECO_PORT_STAMP) $(TRIAL)/rtl.patch
-	@rm -rf $(TRIAL_BUILD)/rtl $@
-	@mkdir -p $(TRIAL_BUILD)
-	@cp -r $(ECO_PORT_BUILD)/rtl $(TRIAL_BUILD)/
-	$(call eco_apply_patches,$(TRIAL_BUILD),$(TRIAL)/rtl.patch,eco-trial-source,release 1.3's patched sources)
-	@touch $@
+	$(call eco_patch_copy,$(TRIAL_BUILD),$(ECO_PORT_BUILD),rtl,$(TRIAL)/rtl.patch,eco-trial-source,release 1.3's patched sources)
 
 # Synthesize the patched top
 $(TRIAL_DIR)/stamps/synth.hash: $(TRIAL_STAMP) FORCE
