@@ -51,7 +51,7 @@ ci-respin:
 	$(MAKE) RESPIN=r21 ci-lane
 	$(SIGNOFF) run signoff/lsync_lane_r21.toml --early $(BUILD_ROOT)/r21/lsync_lane/scan_stitch.def
 
-ci: ci-function model-test fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
+ci: ci-function model-test eco-run-model eco-run-model-bad fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
   equivalence-lane ci-early ci-respin
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
