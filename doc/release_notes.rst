@@ -535,11 +535,15 @@ figures of each column come from these runs:
   release is tag ``v1.2`` at 25b5803.
 - Release 1.3 at 180 MHz and at 200 MHz is run 017, whose layouts, sign-off,
   own checks, hand-off views and netlist checks ran at e2e7cb8 in one clean
-  clone. The release is tag ``v1.3`` at e2e7cb8.
+  clone. The release is tag ``v1.3`` at e2e7cb8. Run 026 built its 200 MHz
+  layouts again byte for byte and signed them off with the same figures.
+- Release 2.0 at 180 MHz is run 026, which built and signed off both of its
+  levels, with every own check, spare check, netlist check and hand-off view,
+  in one clean clone at 94647a7 (tag ``v2.0``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 17 17 17 17
+   :widths: 14 14 14 14 14 15 15
 
    * - Target
      - Specification
@@ -547,62 +551,74 @@ figures of each column come from these runs:
      - 1.2, 200 MHz
      - 1.3, 180 MHz
      - 1.3, 200 MHz
+     - 2.0, 180 MHz
    * - setup, slow corner with 5% OCV, both modes
      - slack >= 0
      - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
      - lane +0.501 ns, top +0.326 ns, flat +0.325 ns
      - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
      - lane +0.501 ns, top +0.326 ns, flat +0.325 ns
+     - lane +0.632 ns, top +0.815 ns, flat +0.631 ns
    * - hold, slow and fast, both modes
      - slack >= 0
      - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
      - lane +0.058 ns, top +0.054 ns, flat +0.024 ns (fast)
      - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
      - lane +0.058 ns, top +0.054 ns, flat +0.024 ns (fast)
+     - lane +0.078 ns, top +0.073 ns, flat +0.073 ns (fast)
    * - uncertainty
      - 3% setup, 50 ps hold
      - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
      - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
      - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
      - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
+     - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
    * - insertion to every functional sink
      - <= 5.1 ns
      - 2.967 ns slow, 1.258 ns fast, flat
      - 3.036 ns slow, 1.313 ns fast, flat
      - 2.967 ns slow, 1.259 ns fast, flat
      - 3.036 ns slow, 1.313 ns fast, flat
+     - 3.015 ns slow, 1.319 ns fast, flat
    * - skew within each domain
      - <= 0.6 ns
      - 0.163 ns slow (clk_dev)
      - 0.297 ns slow (clk_dev)
      - 0.163 ns slow (clk_dev)
      - 0.297 ns slow (clk_dev)
+     - 0.250 ns slow (clk_dev)
    * - skew on clk_dev and divided-clock crossings
      - <= 0.6 ns, both corners
      - 0.196 ns slow, 0.065 ns fast
      - 0.246 ns slow, 0.089 ns fast
      - 0.196 ns slow, 0.065 ns fast
      - 0.246 ns slow, 0.089 ns fast
+     - 0.149 ns slow, 0.121 ns fast
    * - lane clock pins
      - within 0.1 ns
      - 0.030 ns slow, 0.009 ns fast
      - 0.034 ns slow, 0.015 ns fast
      - 0.030 ns slow, 0.009 ns fast
      - 0.034 ns slow, 0.015 ns fast
+     - 0.037 ns slow, 0.020 ns fast
    * - lane boundaries, stand-alone against flat
      - within 10 ps
      - 19.8 ps (5 shift-mode misses, listed)
      - 8.2 ps
      - 19.8 ps (5 shift-mode misses, listed)
      - 8.2 ps
+     - 8.9 ps (scan inputs buffered at their pins)
    * - partition utilization and outline
      - 52%, 2:3
      - 51.8% at the floorplan, 56.4% routed, 693.60 x 1,035.72 um
      - 51.8% at the floorplan, 56.7% routed, the same outline
      - the lane of release 1.1, unchanged
      - the lane of release 1.2, unchanged
+     - 51.8% at the floorplan, 57.3% routed with spares, 693.60 x
+       1,035.72 um
    * - top channels between partitions
      - <= 30 um
+     - 20.16 um
      - 20.16 um
      - 20.16 um
      - 20.16 um
@@ -614,6 +630,7 @@ figures of each column come from these runs:
      - both levels routed without violations
      - the ECO routed without violations
      - the ECO routed without violations
+     - both levels routed without violations
    * - global route of the top before detailed routing
      - no overflow
      - 26 one-track edges (open)
@@ -622,12 +639,14 @@ figures of each column come from these runs:
        its 26
      - no edge over capacity in the ECO's incremental routes; the start keeps
        its 8
+     - lane none; top 2 one-track edges (1 before repair), listed miss
    * - static IR drop per rail
      - <= 3% (1.5% per level)
      - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
      - VDD 0.260%, VSS 0.232% summed (lane 0.139%, top 0.121%)
      - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
      - VDD 0.260%, VSS 0.232% summed (lane 0.139%, top 0.121%)
+     - VDD 0.246%, VSS 0.305% summed (lane 0.099% and 0.097%, top 0.147% and 0.208%)
    * - latency at zero cable delay
      - <= 80 cycles, the same on every bring-up
      - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
@@ -636,8 +655,11 @@ figures of each column come from these runs:
      - 72 cycles, spread 0 over 16 bring-ups at RTL and on the ECO'd netlist
        with and without layout delays
      - 72 cycles, spread 0 over 16 bring-ups in the same 4 configurations
+     - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
+       netlists with and without layout delays
    * - throughput
      - 2 samples per lane per clk_dev cycle
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -652,12 +674,28 @@ figures of each column come from these runs:
        removed by the ECO, 12 SRAMs
      - lane as 1.2, top 6,947 synthesized, 99 logic cells added and 91 removed
        by the ECO, 12 SRAMs
+     - lane 18,100 placed (14,192 synthesized), top 20,723 placed
+       (6,940 synthesized), 12 SRAMs; without spares and their ties
+       lane 17,720 and top 20,143, against release 1.3's 19,286
+       at the top (listed miss)
+   * - spare cells
+     - about 3% of the cell area, every logic cell within the specification's
+       spacing of a spare of each kind
+     - none
+     - none
+     - none
+     - none
+     - lane 38 groups, 5,930 um2, within 144.3 um of 150; top 58 groups,
+       9,050 um2, within 268.1 um of 300
    * - power, typical corner, workload run
      - from sign-off
      - lane 35.7 mW, top with its lanes 173.9 mW
      - lane 39.6 mW, top with its lanes 193.0 mW
      - lane 35.7 mW, top with its lanes 173.9 mW
      - lane 39.6 mW, top with its lanes 193.0 mW
+     - lane 36.3 mW, top with its lanes 178.5 mW, of which the spares
+       1.7 mW, over release 1.3's 173.9 mW plus the spares' power, 175.6 mW
+       (listed miss)
    * - DRC and LVS
      - clean
      - both levels clean by sign-off's decks with the kit's extra rules, no
@@ -668,6 +706,7 @@ figures of each column come from these runs:
        antenna marker in either GDS under the strict deck
      - both levels clean by sign-off's decks with the kit's extra rules, no
        antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no antenna marker in either GDS under the strict deck
    * - register port reset behaviour
      - every row of the reset outcome table in *Ugento-LSYNC
        specification*, section Register port correction (release 1.3)
@@ -677,3 +716,5 @@ figures of each column come from these runs:
        ack_reset run pass, and the sweep fails on the released port
      - corrected: pulses of 2 ns and more; the reset sweep and the locked
        ack_reset run pass, and the sweep fails on the released port
+     - corrected: pulses of 2 ns and more; the reset sweep and the locked
+       ack_reset run pass in sign-off's bench

@@ -1966,3 +1966,58 @@ listed miss at either 2.0 level:
   routed netlist with the patched RTL with a bad twin, and the reset sweep on
   the routed netlists in sign-off's bench;
 - hand-off views of both levels read back against sign-off.
+
+Code error run correction (releases 2.1 and 1.4)
+------------------------------------------------
+
+Releases 1.0.1 to 2.0 clear the run of errored octets in ``lane_rx`` at every
+change of lane state, so four errored octets that span the change from WAIT to
+ILAS (the /R/) or from ILAS to DATA leave the link up. *Ugento-LSYNC
+interface*, section Code-group sync, ILAS and the data phase, counts the run
+over WAIT, ILAS and DATA alike. The correction (``eco/error_run/rtl.patch``)
+clears the run only in the hold-off after a SYSREF edge, in CGS and on the
+change into CGS, so that a fourth consecutive errored octet in any of WAIT,
+ILAS and DATA returns the lane to CGS. No other count or run of the interface
+is kept across states: the run of /K/ belongs to CGS alone, and the ILAS checks
+are made once per multiframe. ``eco/error_run/model.patch`` gives the reference
+model the same rule, and ``eco/error_run/tb.patch`` adds the bench test
+``errors_run`` (*Ugento-LSYNC verification*, section Checks of releases 2.1
+and 1.4).
+
+The patches apply to a copy of release 2.0's patched sources, so both new
+releases hold the SYSREF counter, the register port correction and this
+correction, and their ports, registers, clocks, modes and latency are those of
+release 2.0. Each release is a new layout of both levels:
+
+========  =========  ======================================  ========================================
+Release   Grade      Levels                                  Layout
+========  =========  ======================================  ========================================
+2.1       180 MHz    ``lsync_lane_r21``, ``lsync_top_r21``   ``make RESPIN=r21``, in ``build/r21/``:
+                                                             release 2.0's settings and spare cells
+1.4       200 MHz    ``lsync_lane_200_r14``,                 ``make GRADE=200 RESPIN=r14``, in
+                     ``lsync_top_200_r14``                   ``build/grade_200/r14/``: the grade's
+                                                             settings with release 2.0's TopMetal1
+                                                             tracks, pipeline depths and lane pin
+                                                             spacing, without spares
+========  =========  ======================================  ========================================
+
+In both releases the top's repairs keep only the latches out
+(``sg13g2_dlh*`` and ``sg13g2_dll*``), as the lane's do, so hold repair may use
+the delay cells ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``. The
+settings are in ``flow/lane/respin_r21.tcl``, ``flow/top/respin_r21.tcl``,
+``flow/lane/respin_r14.tcl`` and ``flow/top/respin_r14.tcl``; the settings of
+earlier releases do not change, so their layouts rebuild as recorded. The
+design files are ``designs/*_r21.json`` and ``designs/*_200_r14.json``, and the
+sign-off configurations ``signoff/*_r21.toml`` and ``signoff/*_200_r14.toml``,
+which include the locked limits of their grade. Their bench runs ``errors_run``
+inside the ``errors_link`` run, since sign-off takes at most 12 runs.
+
+Release 2.1's targets are those of the respin (section Targets of the respin),
+with its cell and power figures measured against the same bounds. Release
+1.4's are those of the grade (section Targets of the grade), with release
+2.0's other targets where the grade has them: latency of 72 cycles on the 16
+bring-ups at RTL and on both routed netlists, equivalence of each routed
+netlist with the patched RTL with a bad twin, hand-off views read back against
+sign-off, and a global route with no gcell edge over capacity. Both releases
+also need ``errors_run`` and the model's test to pass on the patched sources
+and to fail on the sources without ``rtl.patch``.

@@ -112,6 +112,25 @@ outcome that it allows:
 - Configuration bits outside the listed fields are neither checked nor summed
   into FCHK, and must read back as sent.
 
+Weaknesses of the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is locked, so these stay until it may change:
+
+- The interface settles that a CABLE_DELAY write of the value held has no
+  effect and what BLOCK_TIMEn holds when word 0 of a block is invalid, but the
+  bench still accepts either outcome of both.
+- A block whose lane's LANE_ENABLE changes while the block fills is not
+  judged.
+- ``errors_link`` passes the link delays of two restarts as assignment
+  patterns of random draws (``tb/lsync_tests.svh`` lines 1295 and 1302). A
+  probe of the same form compiled by Verilator 5.046 gave the first draw of a
+  pattern its value and every later draw 0, and the four-state simulator
+  drew each. In the Verilator runs (``make sim-bench`` and sign-off's bench)
+  lane 1 therefore restarts at link delay 0 when lanes 2 and 3 are late, and
+  lanes 2 and 3 restart at 0 in the restart after it. The run checks the link
+  at those delays, not at random ones.
+
 Divided-clock spacing
 ---------------------
 
@@ -431,6 +450,55 @@ carries the trial's patch, with a bad twin, and by sign-off's logic, timing,
 layout and decks groups (``eco-trial-signoff``). Its function group is not
 run, because the locked bench holds the released behaviour of the two
 registers that the trial changes.
+
+Checks of releases 2.1 and 1.4
+------------------------------
+
+The code error run correction (*Ugento-LSYNC specification*, section Code
+error run correction (releases 2.1 and 1.4)) is checked on its patched
+sources, which hold release 2.0's corrections as well, and on the routed
+netlists of both releases. The bench patch adds the ``errors_run`` test, and
+the sign-off configurations of the four new levels run it inside their
+``errors_link`` run, so that sign-off's bench, gate simulation and mutants see
+it. ``errors_run`` brings the link up, then restarts it 52 times, each time
+with four errored octets on another lane (lane 3 for lane 1, lane 2 for
+lane 0), and while the transmitters still
+send /K/ places a run of four errored octets on the lane under test: from two
+octets before the /R/ of ILAS multiframe n+1 to two after it, and from ILAS
+octet 29 of multiframe n+4 to data octet 4 of multiframe n+5. It does this on
+lane 1 at link delay 0 and at a random odd one, and on lane 0 at a random even
+and odd one. Each run must make ``sync_n`` fall within 12 clk_dev edges of the
+fourth errored octet (the interface's bound), the link must start again with
+valid data, and the lane's STATUS and CODE_ERRORS must read 7 and 4.
+``make signoff`` runs every target below for both releases:
+
+==================================  ======================================================  ==============================
+Target                              Checks                                                  Bad twin
+==================================  ======================================================  ==============================
+``eco-run-bench``                   the 12 sign-off runs and ``errors_run`` on the patched  ``eco-run-bench-bad``:
+                                    RTL and bench at the grade's period                     ``errors_run`` on the released
+                                                                                            lane must fail, and only with
+                                                                                            runs that keep the link
+``eco-run-model``                   the patched model's tests, among them                   ``eco-run-model-bad``: the
+                                    ``test_error_run_across_state_change``                  same tests on the model
+                                                                                            without the correction, where
+                                                                                            only the new test may fail
+                                                                                            and each failure keeps the link
+``grade-equivalence-lane``,         the routed levels against the patched RTL, as for       one NAND turned into a NOR
+``grade-equivalence-top``           release 2.0
+``grade-bringups``                  the 16 bring-ups at RTL and on both routed netlists     results of another latency
+                                    with and without layout delays, at 72 cycles
+``spare-checks``                    release 2.1 only, as for release 2.0                    as for release 2.0
+==================================  ======================================================  ==============================
+
+In run 029, on the released lane at 5.555 ns, 28 of the 52 runs took the
+link down 6 edges after the fourth errored octet and 24 kept it, six in each
+round: at the even link delays the runs from the octet before the /R/ to the
+octet after it and from data octet 1 to 3, at the odd ones the runs from two
+octets before the /R/ to the /R/ and from data octet 2 to 4. On the model
+without the correction, 18 of the new test's cases fail, each with the lane
+left in ILAS or DATA, and its 185 other tests pass. CI runs both model
+targets.
 
 Bring-ups at RTL and gate level
 -------------------------------
