@@ -83,7 +83,7 @@ ECO_RUN_RELEASED := $(ECO_RUN_BUILD)/released
 ECO_RUN_RELEASED_STAMP := $(ECO_RUN_RELEASED)/patched
 ECO_RUN_RELEASED_BINARY := $(ECO_RUN_RELEASED)/bench/obj/Vlsync_tb
 ECO_RUN_RELEASED_LOGS := $(ECO_RUN_RELEASED)/runs
-ECO_RUN_MISS := error run: [^:]+: sync_n did not fall within
+ECO_RUN_MISS := error run: [^:]+: sync_n (did not fall within|rose after boundary)
 
 .PHONY: eco-run-bench-bad
 

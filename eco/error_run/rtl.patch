@@ -1,12 +1,13 @@
 --- a/rtl/lane_rx.sv
 +++ b/rtl/lane_rx.sv
-@@ -206,7 +206,8 @@
+@@ -206,7 +206,9 @@
        end else begin
          k_run <= '0;
        end
 -      if (ignore || state_next != state) begin
-+      // A run of errored octets spans WAIT, ILAS and DATA, so only CGS and the hold-off clear it.
-+      if (ignore || state == LINK_CGS || state_next == LINK_CGS) begin
++      // A run of errored octets spans WAIT, ILAS and DATA and starts with the first octet after CGS, also when that
++      // octet shares a cycle with the fourth clean /K/. Only CGS clears it, and the hold-off lies in CGS.
++      if (state_next == LINK_CGS) begin
          error_run <= '0;
        end else begin
          error_run <= error_after_slot1;

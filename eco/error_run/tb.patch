@@ -10,7 +10,7 @@
        "fourstate": test_fourstate();
 --- a/tb/lsync_tests.svh
 +++ b/tb/lsync_tests.svh
-@@ -1632,6 +1632,146 @@
+@@ -1632,6 +1632,216 @@
      expect_reg(lane_address(3, LANE_ERRORS), 32'h00, 32'h1F, "lane 3 ERRORS after old characters");
    endtask
  
@@ -109,6 +109,74 @@
 +    write_reg(lane_address(target, LANE_CODE_ERRORS), 32'h0);
 +  endtask
 +
++  // A run of four errored octets from the first octet of WAIT. The lane takes
++  // two octets a cycle, so the first WAIT octet may share a cycle with the
++  // fourth clean /K/ of CGS (first_in_pair 0) or start the next cycle
++  // (first_in_pair 1). Errored /K/ keep the lane in CGS after the hold-off, four
++  // clean /K/ end CGS, four errored octets follow, and then octets that
++  // alternate between clean and errored /K/. The run must return the lane to
++  // CGS, and the alternation, which has no four clean /K/ in a row and no two
++  // errored octets in a row, keeps it there, so sync_n must be low when the
++  // last errored octet arrives. A lane that missed the run stays in WAIT and
++  // lets sync_n rise at a boundary before then.
++  localparam int WAIT_RUN_ALTERNATE = 48;
++
++  task automatic error_run_wait_case(int target, int cause, int delay, bit first_in_pair);
++    longint held_from;
++    longint start_edge;
++    longint first;
++    longint last;
++    longint last_edge;
++    int rises_before;
++    string label;
++
++    error_run_restart(cause, target, delay);
++    rises_before = rises;
++    // The lane has stopped taking octets by now. Its hold-off ends about 45
++    // edges after the fall, so CGS can end from edge start_edge on, placed at
++    // a receive boundary so that the short stay in WAIT is not seen by the
++    // boundary at which sync_n may rise.
++    held_from = 2 * (cycle + 2) - delay;
++    start_edge = last_fall + 64;
++    start_edge += (16 - (start_edge - sb.align_edge) % 16) % 16;
++    first = 2 * start_edge - delay;
++    if (((first + 4 + delay) % 2 == 0) != first_in_pair)
++      first++;
++    last = first + 8 + 2 * WAIT_RUN_ALTERNATE - 1;
++    last_edge = (last + delay) / 2;
++    label = $sformatf("lane %0d at link delay %0d, run from the first WAIT octet, %s", target, delay,
++                      first_in_pair ? "first of its cycle" : "in the cycle of the fourth /K/");
++
++    // CGS held by errored /K/, four clean /K/, the run, then the alternation
++    tx[target].inject_errors(held_from, int'(first - held_from));
++    tx[target].inject_errors(first + 4, 4);
++    for (int i = 0; i < WAIT_RUN_ALTERNATE; i++)
++      tx[target].inject_errors(first + 9 + 2 * i, 1);
++
++    while (cycle <= last_edge)
++      @(posedge clk_dev);
++    error_run_cases++;
++    if (sync_n === 1'b1) begin
++      bench_error($sformatf("error run: %s: sync_n rose after boundary %0d and is high at the last errored octet",
++                            label, link_n));
++      error_run_restart(cause, target, delay);
++      rises_before = rises;
++    end else begin
++      error_run_drops++;
++      progress($sformatf("%s: sync_n low until the last errored octet", label));
++      rises_before = rises;
++    end
++
++    // The link must start again once the lane has four clean /K/
++    wait_rises(rises_before + 1, 2000);
++    drop_allowed = 1'b0;
++    check_ilas_start();
++    wait_until(sb.align_edge + 16 * (link_n + 9));
++    expect_reg(lane_address(target, LANE_STATUS), 32'h7, 32'hF, $sformatf("error run: %s: STATUS after the restart",
++                                                                        label));
++    write_reg(lane_address(target, LANE_CODE_ERRORS), 32'h0);
++  endtask
++
 +  // Runs from two octets before the first /R/ to two after it, and from the
 +  // last three ILAS octets to data octet 4, on lanes 1 and 0 at an even and
 +  // an odd link delay
@@ -143,6 +211,8 @@
 +        error_run_case(target, cause, delays[round], 1'b0, offset);
 +      for (int offset = -3; offset <= 4; offset++)
 +        error_run_case(target, cause, delays[round], 1'b1, offset);
++      for (int pair = 0; pair < 2; pair++)
++        error_run_wait_case(target, cause, delays[round], pair[0]);
 +
 +      wait_valid_block(LANES);
 +      clear_lane_errors();
