@@ -31,8 +31,8 @@ equivalence-lane: ci-lane
 	EQUIV_CLOCKS=clk_dev EQUIV_CONSTANTS="scan_en: 0" EQUIV_REMOVE=scan_out \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh
 
-# Prove a routed lane netlist against the RTL, with scan held off
+# Prove a routed lane netlist against the RTL that its level was synthesized from, with scan held off
 # $(1): netlist, $(2): work folder, $(3): synthesis stages
 lane_equivalence = EQUIV_TOP=lsync_lane EQUIV_NETLIST=$(1) EQUIV_STAGES=$(3) EQUIV_WORK=$(2) \
-  EQUIV_RTL="$(RTL_FILES)" EQUIV_LIBS="$(FLOW_SLOW_LIBS)" EQUIV_CLOCKS=clk_dev EQUIV_CONSTANTS="scan_en: 0" \
+  EQUIV_RTL="$(LANE_RTL)" EQUIV_LIBS="$(FLOW_SLOW_LIBS)" EQUIV_CLOCKS=clk_dev EQUIV_CONSTANTS="scan_en: 0" \
   EQUIV_REMOVE=scan_out EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh
