@@ -66,7 +66,7 @@ endef
 
 # Lane equivalence with the RTL
 grade-equivalence-lane: $(GRADE_LANE_COPY)/copied
-	@echo "grade checks: proving $(GRADE_LANE_COPY)/final.v against rtl/, log in $(GRADE_CHECKS_BUILD)/equivalence_lane.log"
+	@echo "grade checks: proving $(GRADE_LANE_COPY)/final.v against the RTL that the lane was synthesized from, log in $(GRADE_CHECKS_BUILD)/equivalence_lane.log"
 	@$(call lane_equivalence,$(GRADE_LANE_COPY)/final.v,$(GRADE_CHECKS_BUILD)/equivalence_lane,$(GRADE_LANE_COPY)/stages) \
 	  > $(GRADE_CHECKS_BUILD)/equivalence_lane.log 2>&1; status=$$?; \
 	$(call eco_equivalence_verdict,$(GRADE_CHECKS_BUILD)/equivalence_lane.log); \
@@ -75,7 +75,7 @@ grade-equivalence-lane: $(GRADE_LANE_COPY)/copied
 grade-equivalence-lane-bad: $(GRADE_LANE_COPY)/copied
 	@mkdir -p $(GRADE_CHECKS_BUILD)/bad
 	$(call grade_change_gate,$(GRADE_LANE_COPY)/final.v,$(GRADE_CHECKS_BUILD)/bad/lsync_lane.v)
-	@echo "grade checks: proving the lane with one gate changed against rtl/, expected to fail"
+	@echo "grade checks: proving the lane with one gate changed against the RTL that the lane was synthesized from, expected to fail"
 	@if $(call lane_equivalence,$(GRADE_CHECKS_BUILD)/bad/lsync_lane.v,$(GRADE_CHECKS_BUILD)/equivalence_lane_bad,$(GRADE_LANE_COPY)/stages) \
 	  > $(GRADE_CHECKS_BUILD)/equivalence_lane_bad.log 2>&1; then \
 	  echo "grade checks: the changed lane passed"; exit 1; \
