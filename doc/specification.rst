@@ -1975,11 +1975,13 @@ change of lane state, so four errored octets that span the change from WAIT to
 ILAS (the /R/) or from ILAS to DATA leave the link up. *Ugento-LSYNC
 interface*, section Code-group sync, ILAS and the data phase, counts the run
 over WAIT, ILAS and DATA alike. The correction (``eco/error_run/rtl.patch``)
-clears the run only in the hold-off after a SYSREF edge, in CGS and on the
-change into CGS, so that a fourth consecutive errored octet in any of WAIT,
-ILAS and DATA returns the lane to CGS. No other count or run of the interface
-is kept across states: the run of /K/ belongs to CGS alone, and the ILAS checks
-are made once per multiframe. ``eco/error_run/model.patch`` gives the reference
+clears the run only when the lane's next state is CGS, which includes the
+hold-off after a fall of ``sync_n``, so that a fourth consecutive errored octet
+in any of WAIT, ILAS and DATA returns the lane to CGS. The lane takes two
+octets a cycle, and the run starts with the first octet of WAIT also when that
+octet shares its cycle with the fourth clean /K/ that ends CGS. No other count
+or run of the interface is kept across states: the run of /K/ belongs to CGS
+alone, and the ILAS checks are made once per multiframe. ``eco/error_run/model.patch`` gives the reference
 model the same rule, and ``eco/error_run/tb.patch`` adds the bench test
 ``errors_run`` (*Ugento-LSYNC verification*, section Checks of releases 2.1
 and 1.4).

@@ -454,22 +454,28 @@ registers that the trial changes.
 Checks of releases 2.1 and 1.4
 ------------------------------
 
-The code error run correction (*Ugento-LSYNC specification*, section Code
-error run correction (releases 2.1 and 1.4)) is checked on its patched
-sources, which hold release 2.0's corrections as well, and on the routed
-netlists of both releases. The bench patch adds the ``errors_run`` test, and
-the sign-off configurations of the four new levels run it inside their
-``errors_link`` run, so that sign-off's bench, gate simulation and mutants see
-it. ``errors_run`` brings the link up, then restarts it 52 times, each time
-with four errored octets on another lane (lane 3 for lane 1, lane 2 for
-lane 0), and while the transmitters still
-send /K/ places a run of four errored octets on the lane under test: from two
-octets before the /R/ of ILAS multiframe n+1 to two after it, and from ILAS
-octet 29 of multiframe n+4 to data octet 4 of multiframe n+5. It does this on
-lane 1 at link delay 0 and at a random odd one, and on lane 0 at a random even
-and odd one. Each run must make ``sync_n`` fall within 12 clk_dev edges of the
-fourth errored octet (the interface's bound), the link must start again with
-valid data, and the lane's STATUS and CODE_ERRORS must read 7 and 4.
+The code error run correction (*Ugento-LSYNC specification*, section Code error
+run correction (releases 2.1 and 1.4)) is checked on its patched sources, which
+hold release 2.0's corrections as well, and on the routed netlists of both
+releases. The bench patch adds the ``errors_run`` test, and the sign-off
+configurations of the four new levels run it inside their ``errors_link`` run,
+so that sign-off's bench, gate simulation and mutants see it. Before each of
+its runs, ``errors_run`` restarts the link with four errored octets on another
+lane (lane 3 for lane 1, lane 2 for lane 0). While the transmitters still send
+/K/, it places four errored octets on the lane under test, from two octets
+before the /R/ of ILAS multiframe n+1 to two after it, and from ILAS octet 29
+of multiframe n+4 to data octet 4 of multiframe n+5. Each of these runs must
+make ``sync_n`` fall within 12 clk_dev edges of the fourth errored octet (the
+interface's bound), the link must start again with valid data, and the lane's
+STATUS and CODE_ERRORS must read 7 and 4. Two more runs start at the first
+octet of WAIT, once in the cycle of the fourth clean /K/ that ends CGS and once
+at the start of the next cycle. Errored /K/ hold the lane in CGS after the
+hold-off until a receive boundary, four clean /K/ end CGS, the four errored
+octets follow, and then 96 octets alternate between clean and errored /K/,
+which keep a lane that is in CGS in CGS and a lane that is in WAIT in WAIT.
+``sync_n`` must be low when the last errored octet arrives, and the link must
+then start again. The test does all this on lane 1 at link delay 0 and at a
+random odd one, and on lane 0 at a random even and odd one, 60 runs in all.
 ``make signoff`` runs every target below for both releases:
 
 ==================================  ======================================================  ==============================
