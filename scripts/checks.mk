@@ -210,7 +210,8 @@ signoff-port:
 # the code error run correction, and release 1.4, the 200 MHz grade laid out again with it
 # Both levels are built from the release's patched sources. The netlist checks need only the routed netlists,
 # and the bench checks of the correction only the sources, so they run beside sign-off and the checks that
-# read its files.
+# read its files. RESPIN_LANE_SIGNED=1 takes the lane as signed off in its sign-off folder, for a run that
+# changes only the top.
 RESPIN_VARS = FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate FOURSTATE_SOURCES="$(RESPIN_FULL_RTL)" \
   FOURSTATE_BENCH="$(RESPIN_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(RESPIN_SOURCE_BUILD)/tb
 RESPIN_NETLIST_VARS = GRADE_CHECKS_TOP_RTL="$(RESPIN_RTL)" SIM_BENCH_INCLUDE=$(RESPIN_SOURCE_BUILD)/tb
@@ -230,7 +231,7 @@ signoff-1.4:
 
 signoff-respin:
 	@test -n "$(RESPIN)" || { echo "signoff-respin: give RESPIN"; exit 1; }
-	$(MAKE) lane-signoff
+	$(if $(RESPIN_LANE_SIGNED),@echo "signoff: the lane's sign-off in $(LANE_SIGNOFF_DIR) stands as it is",$(MAKE) lane-signoff)
 	$(MAKE) top-route
 	@mkdir -p $(TOP_DIR)/logs
 	@( $(MAKE) grade-checks $(RESPIN_NETLIST_VARS); good=$$?; $(MAKE) grade-checks-bad $(RESPIN_NETLIST_VARS); bad=$$?; \
