@@ -174,6 +174,18 @@ repair_rules
 buffer_bare_ports
 reroute $placed $before
 
+# A last hold repair, where the settings ask for it
+# The second round of design-rule repair buffers loads on the new wires and so speeds up paths that the first
+# hold repair had padded. In release 2.1's first build a corner-turn write bit into two SRAMs went from 0.05 ns
+# of fast hold before this stage to 0.01 ns after it, and to -9 ps in sign-off's extraction.
+if {[info exists eco_last_hold_margin]} {
+  extract_routed
+  lassign [snapshot] placed before
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_last_hold_margin
+  reroute $placed $before
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

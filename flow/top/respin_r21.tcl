@@ -15,3 +15,7 @@ set spare_spacing_target 285.0
 # the SRAM inputs need up to 1.38 ns, so only the latches are kept out, as in the lane.
 set place_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1
   sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# A last hold repair after the second round of design-rule repair on the routed wires (flow/top/eco.tcl), with
+# the margin of the first
+set eco_last_hold_margin 0.06
