@@ -4,9 +4,11 @@ Ugento-LSYNC integration notes
 Ugento-LSYNC is delivered as one hard block, ``lsync_top``, which takes four
 JESD204B lanes from the PHY and hands aligned, filtered and corner-turned
 samples to the beamformer. The digitizer ASIC contains four of these blocks.
-The block measures 3,370.08 x 1,693.44 um and contains its four lane
-partitions (``lsync_lane``, 693.6 x 1,035.72 um each), so the chip sees a
-single macro with one clock pin per domain and one supply.
+The block of release 2.1 (180 MHz) measures 3,370.08 x 1,693.44 um and
+contains its four lane partitions (``lsync_lane``, 694.08 x 1,035.72 um each);
+the block of release 1.4 (200 MHz) measures 3,370.08 x 1,689.66 um, with lanes
+of 693.12 x 1,031.94 um. The chip sees a single macro with one clock pin per
+domain and one supply.
 
 These notes cover what you need to place the block, time it, clock it, power
 it and bring it up. The ports and registers are specified in *Ugento-LSYNC
@@ -27,13 +29,18 @@ in order. For chip integration you need the ``lsync_top`` files alone. Release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
 HANDOFF_TOP_CONFIG=signoff/lsync_top_eco_sysref.toml``.
 
-Release 2.0 at 180 MHz and release 1.3 in the 200 MHz grade are the releases
-that ship. ``make RESPIN=r2 handoff`` (or ``make signoff-2.0``) writes release
-2.0's views into ``build/r2/handoff/``, with the same file names, ports, pins
-and outline as release 1.3. Its netlists and GDS hold the spare cells (cells
-named ``spare_<group>_<part>``), which are tied off and drive nothing, and its
-lane is a new layout, so its views replace release 1.3's at 180 MHz as a whole.
-Release 1.3 at 200 MHz writes its views into
+Release 2.1 at 180 MHz and release 1.4 in the 200 MHz grade are the releases
+that ship. ``make RESPIN=r21 handoff`` (or ``make signoff-2.1``) writes release
+2.1's views into ``build/r21/handoff/``, and ``make GRADE=200 RESPIN=r14
+handoff`` (or ``make signoff-1.4``) release 1.4's into
+``build/grade_200/r14/handoff/``, with the same file names and ports as every
+earlier release. Release 2.1 keeps release 2.0's outline. Release 1.4's block
+is 3.78 um lower than release 1.3's at 200 MHz, because its lanes are, so place
+it from its own LEF. Release 2.1's netlists and GDS hold the spare cells (cells
+named ``spare_<group>_<part>``), which are tied off and drive nothing. Both
+releases are new layouts of both levels, so their views replace those of
+releases 2.0 and 1.3 as a whole. Release 2.0 wrote its views into
+``build/r2/handoff/`` (``make signoff-2.0``) and release 1.3 at 200 MHz into
 ``build/grade_200/lsync_top_eco_port/handoff/`` (``make signoff-1.3-200``).
 
 The 200 MHz grade of release 1.2 has the same ports, pins, outline and set of

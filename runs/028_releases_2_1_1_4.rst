@@ -14,6 +14,9 @@ Sign-off's figures of the lanes: ``lsync_lane_r21`` setup +0.729 ns, hold
 39.83 mW. The bench in both ran the new ``errors_run`` test inside the
 ``errors_link`` run, and mutants passed.
 
+These layouts are not the releases: the correction's patch was changed after
+this run, and run 029 built and signed off releases 2.1 and 1.4 again.
+
 The tops were laid out to GDS, but neither top's sign-off, the own checks, the
 hand-off views nor the netlist checks of the routed tops ran to the end: the
 runs started at 14:15 UTC and were stopped with the session. The figures of the
