@@ -5,21 +5,74 @@ Releases 2.1 and 1.4
 --------------------
 
 Releases 2.1 (180 MHz, with release 2.0's spare cells) and 1.4 (the 200 MHz
-grade, without spares) correct the code error run: four consecutive errored
-octets in WAIT, ILAS or DATA return the lane to CGS, also when the run spans
-the change to ILAS or to DATA, which releases 1.0.1 to 2.0 missed. The bench
-test ``errors_run`` and a model test cover it. The tops' hold repair may use the
-delay cells. Release 1.4 takes release 2.0's TopMetal1 tracks, pipeline depths
-and lane pin spacing.
+grade, without spares) are the releases that ship, from run 029. They lay out
+releases 2.0 and 1.3 again with the code error run correction (*Ugento-LSYNC
+specification*, section Code error run correction (releases 2.1 and 1.4)):
+four consecutive errored octets in WAIT, ILAS or DATA return the lane to CGS,
+also when the run spans the change to ILAS or to DATA, or starts with the
+first octet of WAIT in the cycle of the fourth clean /K/, which releases 1.0.1
+to 2.0 missed. Their function, ports, registers, clocks and latency are
+otherwise release 2.0's.
 
-Status at run 028: both lanes signed off, both tops routed, the tops'
-sign-off, own checks, netlist checks and hand-off views not run to the end.
-Open items: release 2.1's top keeps two one-track global-route edges and
-release 1.4's three; the bench still accepts either outcome of a CABLE_DELAY
-write of the value held and of BLOCK_TIMEl with word 0 invalid, and does not
-judge a block whose LANE_ENABLE changes during its fill; ``errors_link``
-draws some link delays through an assignment pattern that the simulator
-evaluates wrongly, so they may be 0.
+- Both releases are built from release 2.0's patched sources with
+  ``eco/error_run`` applied to a copy. The bench test ``errors_run`` (60 runs)
+  and a model test cover the correction, and both fail on the sources without
+  it: the released lane keeps the link in 28 runs, and the model without the
+  correction in 18 cases.
+- The tops' hold repair may use the delay cells, as the lane's does. Release
+  2.1's top has 1,397 hold repair cells against release 2.0's 3,043, and
+  release 1.4's 1,040 against 2,274 in release 1.3 at 200 MHz.
+- Release 2.1's lane is 694.08 x 1,035.72 um and release 1.4's 693.12 x
+  1,031.94 um, each measured from its netlist at the floorplan, so release
+  1.4's top is 3.78 um lower than release 1.3's at 200 MHz.
+- Release 1.4 takes release 2.0's TopMetal1 tracks, pipeline depths and lane
+  pin spacing, and release 2.1 places its spare groups for a 285 um target.
+- ``make signoff`` builds and signs off these two releases, and CI checks
+  release 2.1's configurations.
+
+==============================  ===========================================
+Level                           Whole sign-off (run 029)
+==============================  ===========================================
+``lsync_lane_r21``              ``SIGNOFF PASS``, 29 passed
+``lsync_top_r21``               ``SIGNOFF PASS``, 30 passed
+``lsync_lane_200_r14``          ``SIGNOFF PASS``, 29 passed
+``lsync_top_200_r14``           ``SIGNOFF PASS``, 30 passed
+==============================  ===========================================
+
+Open items
+~~~~~~~~~~
+
+- Release 2.1's top reaches detailed routing with 5 gcell edges over the
+  global router's adjusted capacity by one track each (8 in the route before
+  repair), where the specification asks for none; release 2.0 had 2. The
+  detailed route ends with no violation.
+- Release 2.1's top with its lanes draws 178.5 mW at the typical corner in
+  sign-off's workload run, against release 1.3's 173.9 mW and the spares' own
+  power, 175.6 mW. Its top holds 18,958 placed cells without spares and
+  ties, within release 1.3's 19,286, which release 2.0 missed with 20,143.
+- None of these misses stands in ``signoff/pending`` but release 1.4's
+  global route, which has a row of its own; sign-off takes a level's row only
+  where it names one of that level's checks.
+- Release 1.4's top reaches detailed routing with 5 gcell edges over the
+  global router's adjusted capacity, one by two tracks and four by one (3 in
+  the route before repair), where the specification asks for none; release
+  1.3 at 200 MHz had 8. The detailed route ends with no violation
+  (``grade-200-global-route`` in ``signoff/pending``).
+- Release 1.4's top meets hold by 7 ps at the fast corner, in sign-off and in
+  flat timing.
+- Top mutants 5, 8, 24, 28 and 109 survive at both tops and lane mutant 93 in
+  both lanes, each hidden by a rule of the interface (*Ugento-LSYNC
+  verification*, section Mutants). The tops' general draw is at its bar, 26 of
+  30.
+- The bench still accepts either outcome of a CABLE_DELAY write of the value
+  held and of BLOCK_TIMEn with word 0 invalid, and does not judge a block whose
+  LANE_ENABLE changes during its fill. ``errors_link`` passes some link delays
+  as assignment patterns that Verilator draws as 0 after the first draw
+  (*Ugento-LSYNC verification*, section Weaknesses of the bench).
+- The model without the correction misses other cases than the released RTL:
+  it clears the run on entering each state, while the RTL cleared it in the
+  cycle of each change of state, so its bad twin shows the rule and not the
+  released lane's exact misses.
 
 Release 2.0
 -----------

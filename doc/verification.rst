@@ -497,14 +497,25 @@ Target                              Checks                                      
 ``spare-checks``                    release 2.1 only, as for release 2.0                    as for release 2.0
 ==================================  ======================================================  ==============================
 
-In run 029, on the released lane at 5.555 ns, 28 of the 52 runs took the
-link down 6 edges after the fourth errored octet and 24 kept it, six in each
-round: at the even link delays the runs from the octet before the /R/ to the
-octet after it and from data octet 1 to 3, at the odd ones the runs from two
-octets before the /R/ to the /R/ and from data octet 2 to 4. On the model
-without the correction, 18 of the new test's cases fail, each with the lane
-left in ILAS or DATA, and its 185 other tests pass. CI runs both model
-targets.
+In run 029 the patched RTL passed all 60 runs at both periods, and ``sync_n``
+fell 6 edges after the fourth errored octet in each of the first 52. On the
+released lane 32 runs took the link down and 28 kept it, at 5.555 ns and at 5.0
+ns alike: in each round, at the even link delays the runs from the octet before
+the /R/ to the octet after it and from data octet 1 to 3, at the odd ones the
+runs from two octets before the /R/ to the /R/ and from data octet 2 to 4, and
+in every round the run from the first WAIT octet in the cycle of the fourth
+clean /K/. The correction's first patch, which cleared the run in the cycle
+that leaves CGS, failed those last four runs alone. On the model without the
+correction, 18 of the new model test's cases fail, each with the lane left in
+ILAS or DATA, and its 185 other tests pass. CI runs both model targets.
+
+The bring-up tables of the two releases are the generated files
+``doc/bringup_results_r21.rst`` and ``doc/bringup_results_200_r14.rst``, from
+run 029:
+
+.. include:: bringup_results_r21.rst
+
+.. include:: bringup_results_200_r14.rst
 
 Bring-ups at RTL and gate level
 -------------------------------
@@ -664,15 +675,17 @@ Mutants
 Sign-off draws mutants at both levels and runs all 12 runs on each. With the
 tests above the bench catches these:
 
-=============  =====================  =====================
-Level          General draw           Control logic draw
-=============  =====================  =====================
-top            27 of 30 (bar 26)      19 of 20 (bar 14)
-ECO'd top      27 of 30 (bar 26)      19 of 20 (bar 14)
-port ECO top   26 of 30 (bar 26)      19 of 20 (bar 14)
-2.0 top        26 of 30 (bar 26)      19 of 20 (bar 14)
-lane           30 of 30 (bar 26)      19 of 20 (bar 14)
-=============  =====================  =====================
+================  =====================  =====================
+Level             General draw           Control logic draw
+================  =====================  =====================
+top               27 of 30 (bar 26)      19 of 20 (bar 14)
+ECO'd top         27 of 30 (bar 26)      19 of 20 (bar 14)
+port ECO top      26 of 30 (bar 26)      19 of 20 (bar 14)
+2.0 top           26 of 30 (bar 26)      19 of 20 (bar 14)
+2.1, 1.4 tops     26 of 30 (bar 26)      19 of 20 (bar 14)
+lane              30 of 30 (bar 26)      19 of 20 (bar 14)
+2.1, 1.4 lanes    30 of 30 (bar 26)      19 of 20 (bar 14)
+================  =====================  =====================
 
 The top's figures are from ``signoff run signoff/lsync_top.toml --only
 bench,mutants`` at commit ec8479a, the ECO'd top's from its whole sign-off in
@@ -687,7 +700,18 @@ the patched sources, so its numbers differ: its survivors 5, 8 and 24 are the
 top's 6, 8 and 24, its 109 is the top's 109, and 28 is new. It is at the bar of
 the general draw, so one more survivor there fails its sign-off. The 2.0 top
 draws from the same patched sources and keeps the same five survivors
-(its sign-off in run 026).
+(its sign-off in run 026), and so do the tops of releases 2.1 and 1.4 (run
+029). The lanes of releases 2.1 and 1.4 draw from the sources with the code
+error run correction, and keep lane mutant 93 alone. Two mutants of the
+lanes' general draw, one of their control draw and one of each draw at the
+tops are proved equivalent and not counted. In the
+first build of those lanes, with the correction's first patch, lane mutant 30
+(the clearing condition of the run of errored octets with the test of CGS and
+of the hold-off stuck at 0) survived. It behaved as the interface asks where
+the patch did not: an errored octet that shares its cycle with the fourth
+clean /K/ is the first octet of WAIT and starts a run. The patch was corrected
+and ``errors_run`` gained the two runs from the first WAIT octet, which the
+first patch fails.
 
 Mutants that a proof shows to change no output are replaced and not counted.
 Each survivor below was run through the bench again with the tests written for

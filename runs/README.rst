@@ -58,6 +58,10 @@ Run   Commit   Level                   Stage reached          WNS     TNS    Hol
 028   c827f42  lsync_top_r21           routed                 +1.33   0.0    +0.08   2            0      343,620
 028   c827f42  lsync_lane_200_r14      sign-off PASS          +0.180  0.0    +0.046  0            0      294,513
 028   c827f42  lsync_top_200_r14       routed                 +0.35   0.0    +0.07   3            0      331,175
+029   0ec8f64  lsync_lane_r21          sign-off PASS          +0.698  0.0    +0.034  0            0      300,811
+029   1d2f17b  lsync_top_r21           sign-off PASS          +0.624  0.0    +0.088  5            0      350,272
+029   0ec8f64  lsync_lane_200_r14      sign-off PASS          +0.364  0.0    +0.042  0            0      294,301
+029   0ec8f64  lsync_top_200_r14       sign-off PASS          +0.362  0.0    +0.007  5            0      329,867
 ====  =======  ======================  =====================  ======  =====  ======  ===========  =====  =======
 
 n/m: not measured in that run. For the register port ECO (runs 016 and 017) the overflow is that of the
@@ -111,3 +115,7 @@ Records
 - `027 <027_trial_metal_only.rst>`_: the trial metal-only change on the 2.0 top's spares
 - `028 <028_releases_2_1_1_4.rst>`_: releases 2.1 and 1.4 laid out with the code error run correction
   and the delay cells in the top's repairs, both lanes signed off, the tops not yet
+- `029 <029_releases_2_1_1_4.rst>`_: releases 2.1 and 1.4 built and signed off from one clean clone, the
+  correction's patch completed from a surviving lane mutant, every own, spare, netlist and correction check
+  passed (crossing-skew reports: `029_clock_report.txt <029_clock_report.txt>`_ and
+  `029_200_clock_report.txt <029_200_clock_report.txt>`_)

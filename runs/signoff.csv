@@ -32,18 +32,18 @@ lsync_lane_200,wire_length_um,759356
 lsync_lane_200_r14,bench_latency_cycles,72
 lsync_lane_200_r14,bench_latency_spread_cycles,0
 lsync_lane_200_r14,bench_samples_per_lane_cycle,2
-lsync_lane_200_r14,cell_area_um2,294513
-lsync_lane_200_r14,core_area_um2,688672
-lsync_lane_200_r14,die_area_um2,714763
+lsync_lane_200_r14,cell_area_um2,294301
+lsync_lane_200_r14,core_area_um2,689160
+lsync_lane_200_r14,die_area_um2,715258
 lsync_lane_200_r14,excepted_endpoints,0
 lsync_lane_200_r14,exceptions,2
-lsync_lane_200_r14,hold_slack_ns,0.046407
+lsync_lane_200_r14,hold_slack_ns,0.041756
 lsync_lane_200_r14,period_ns,5
-lsync_lane_200_r14,power_mw,39.8324
-lsync_lane_200_r14,setup_slack_ns,0.180322
-lsync_lane_200_r14,synth_cells,14179
+lsync_lane_200_r14,power_mw,39.4189
+lsync_lane_200_r14,setup_slack_ns,0.363772
+lsync_lane_200_r14,synth_cells,14229
 lsync_lane_200_r14,timed_endpoints,9961
-lsync_lane_200_r14,wire_length_um,767049
+lsync_lane_200_r14,wire_length_um,760182
 lsync_lane_r2,bench_latency_cycles,72
 lsync_lane_r2,bench_latency_spread_cycles,0
 lsync_lane_r2,bench_samples_per_lane_cycle,2
@@ -62,18 +62,18 @@ lsync_lane_r2,wire_length_um,760033
 lsync_lane_r21,bench_latency_cycles,72
 lsync_lane_r21,bench_latency_spread_cycles,0
 lsync_lane_r21,bench_samples_per_lane_cycle,2
-lsync_lane_r21,cell_area_um2,301624
-lsync_lane_r21,core_area_um2,692212
-lsync_lane_r21,die_area_um2,718375
+lsync_lane_r21,cell_area_um2,300811
+lsync_lane_r21,core_area_um2,692702
+lsync_lane_r21,die_area_um2,718873
 lsync_lane_r21,excepted_endpoints,0
 lsync_lane_r21,exceptions,2
-lsync_lane_r21,hold_slack_ns,0.046975
+lsync_lane_r21,hold_slack_ns,0.033872
 lsync_lane_r21,period_ns,5.555
-lsync_lane_r21,power_mw,36.179
-lsync_lane_r21,setup_slack_ns,0.729246
-lsync_lane_r21,synth_cells,14219
+lsync_lane_r21,power_mw,36.2345
+lsync_lane_r21,setup_slack_ns,0.698464
+lsync_lane_r21,synth_cells,14266
 lsync_lane_r21,timed_endpoints,10039
-lsync_lane_r21,wire_length_um,758561
+lsync_lane_r21,wire_length_um,761907
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
 lsync_top,bench_samples_per_lane_cycle,2
@@ -125,6 +125,21 @@ lsync_top_200_eco_port,setup_slack_ns,0.326074
 lsync_top_200_eco_port,synth_cells,6947
 lsync_top_200_eco_port,timed_endpoints,14977
 lsync_top_200_eco_port,wire_length_um,2.96447e+06
+lsync_top_200_r14,bench_latency_cycles,72
+lsync_top_200_r14,bench_latency_spread_cycles,0
+lsync_top_200_r14,bench_samples_per_lane_cycle,2
+lsync_top_200_r14,cell_area_um2,329867
+lsync_top_200_r14,core_area_um2,5.58425e+06
+lsync_top_200_r14,die_area_um2,5.69429e+06
+lsync_top_200_r14,excepted_endpoints,176
+lsync_top_200_r14,exceptions,9
+lsync_top_200_r14,hold_slack_ns,0.007482
+lsync_top_200_r14,max_delays_ns,5
+lsync_top_200_r14,period_ns,5
+lsync_top_200_r14,power_mw,192.042
+lsync_top_200_r14,setup_slack_ns,0.36226
+lsync_top_200_r14,synth_cells,6940
+lsync_top_200_r14,wire_length_um,2.90883e+06
 lsync_top_eco_port,bench_latency_cycles,72
 lsync_top_eco_port,bench_latency_spread_cycles,0
 lsync_top_eco_port,bench_samples_per_lane_cycle,2
@@ -176,3 +191,20 @@ lsync_top_r2,setup_slack_ns,0.815493
 lsync_top_r2,synth_cells,6940
 lsync_top_r2,timed_endpoints,15093
 lsync_top_r2,wire_length_um,2.94448e+06
+lsync_top_r21,bench_latency_cycles,72
+lsync_top_r21,bench_latency_spread_cycles,0
+lsync_top_r21,bench_samples_per_lane_cycle,2
+lsync_top_r21,cell_area_um2,350272
+lsync_top_r21,core_area_um2,5.59691e+06
+lsync_top_r21,die_area_um2,5.70703e+06
+lsync_top_r21,excepted_endpoints,176
+lsync_top_r21,exceptions,9
+lsync_top_r21,hold_slack_ns,0.087697
+lsync_top_r21,latency_spread_across_runs_cycles,0
+lsync_top_r21,max_delays_ns,10.555
+lsync_top_r21,period_ns,5.555
+lsync_top_r21,power_mw,178.487
+lsync_top_r21,setup_slack_ns,0.624249
+lsync_top_r21,synth_cells,6953
+lsync_top_r21,timed_endpoints,15099
+lsync_top_r21,wire_length_um,3.00742e+06
