@@ -24,7 +24,7 @@ passed, and the chain ended at 20:24 UTC with::
 
   signoff: release 2.1, both levels, every own check, spare checkhand-off view and netlist check passed
 
-(the run of words in that line comes from the make include, whose list joins "spare check," and "hand-off").
+(the missing space in that line came from the make include, corrected after the run).
 
 Sign-off
 --------

@@ -250,4 +250,4 @@ signoff-respin:
 	tail -4 $(TOP_DIR)/logs/netlist_checks.log; \
 	tail -1 $(TOP_DIR)/logs/bench_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: release $(RESPIN_RELEASE) FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: release $(RESPIN_RELEASE), both levels, every own check, $(if $(RESPIN_SPARES),spare check, )hand-off view and netlist check passed"
+	echo "signoff: release $(RESPIN_RELEASE), both levels, every own check, $(if $(RESPIN_SPARES),spare check$(bench_comma) )hand-off view and netlist check passed"
