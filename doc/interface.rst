@@ -95,7 +95,8 @@ Link start
    cycles. Each lane ignores its input for 40 cycles after it sees the fall, so
    that characters sent before the transmitter saw the fall are never counted.
    A lane stops taking octets 5 cycles after ``sync_n`` falls at the port. A /K/
-   that reaches a lane in DATA before then sets UNEXPECTED_K.
+   that reaches a lane in DATA before then sets UNEXPECTED_K. In a lane whose
+   /R/ arrived in slot 1, a /K/ in slot 1 of the last cycle does not.
 
 Code-group sync, ILAS and the data phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
