@@ -13,6 +13,9 @@
 ECO_SCRIPTS := flow/eco/common.tcl flow/common/routed.tcl flow/eco/settings.tcl flow/common/stage.tcl flow/top/settings.tcl \
   flow/top/corners.tcl flow/common/corners.tcl flow/common/scan.tcl tools/top_hooks.tcl $(call grade_settings,top)
 ECO_START_FILES := final.odb final.def final.v synth.v
+TRIAL_HOOKS := tools/trial_hooks.tcl
+SPARE_SCRIPTS := flow/eco/spares.tcl flow/eco/common.tcl flow/common/routed.tcl flow/common/stage.tcl flow/top/settings.tcl \
+  flow/top/corners.tcl flow/common/corners.tcl tools/top_hooks.tcl $(TRIAL_HOOKS) $(call grade_settings,top)
 
 -include tools/eco.mk
 
@@ -39,12 +42,18 @@ define eco_patch_copy
 	@touch $@
 endef
 
-define eco_procedure
+# Views, start and synthesis of an ECO on a routed top
+define eco_start
 $(1)_LANE_LEF = $$($(1)_LANE_DIR)/lsync_lane.lef
 $(1)_LANE_SLOW_LIB = $$($(1)_LANE_DIR)/lsync_lane_slow_1p08V_125C.lib
 $(1)_LANE_FAST_LIB = $$($(1)_LANE_DIR)/lsync_lane_fast_1p32V_m40C.lib
 $(1)_VIEWS = $$($(1)_LANE_LEF) $$($(1)_LANE_SLOW_LIB) $$($(1)_LANE_FAST_LIB) $$(TOP_SDC) $$(TOP_SHIFT_SDC) \
   constraints/lsync_common.sdc $$($(1)_SETTINGS)
+$(1)_BASE_ENV = FLOW_TOP=lsync_top FLOW_DIR=$$($(1)_DIR) FLOW_SDC=$$(TOP_SDC) SHIFT_SDC=$$(TOP_SHIFT_SDC) \
+  PLATFORM_DIR=$$(FLOW_PLATFORM) TECH_LEF=$$(FLOW_TECH_LEF) CELL_LEF=$$(FLOW_CELL_LEF) \
+  MACRO_LEFS="$$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF)" SLOW_LIBS="$$(TOP_SLOW_LIBS) $$($(1)_LANE_SLOW_LIB)" \
+  FAST_LIBS="$$(TOP_FAST_LIBS) $$($(1)_LANE_FAST_LIB)"
+$(1)_ENV = $$($(1)_BASE_ENV)$$(if $$(GRADE)$$(RESPIN), $$(call grade_settings_env,top))
 
 # Copy the start
 # The start is copied once, so that a rebuild of the release leaves this ECO's start as it was until the
@@ -61,45 +70,14 @@ $$($(1)_DIR)/start.odb: $$($(1)_DIR)/stamps/start.hash
 	@cp -f $$($(1)_START_DIR)/final.odb $$@.part && mv -f $$@.part $$@
 
 # Synthesize the patched top
-$$($(1)_DIR)/stamps/synth.hash: $$($(1)_SOURCE) FORCE
+$$($(1)_DIR)/stamps/synth.hash: $$($(1)_SOURCE) $$($(1)_LANE_SLOW_LIB) FORCE
 	$$(call flow_stamp,$$($(1)_RTL) $$(TOP_SDC) constraints/lsync_common.sdc $$($(1)_LANE_SLOW_LIB) $$(SYNTH_SCRIPT),$$(call eco_synth_env,$(1)) $$(SYNTH_VERSION))
 
 $$(eval $$(call eco_synthesis,$(1)))
+endef
 
-# Find the changed logic
-$(1)_CONES_INPUTS = $$($(1)_DIR)/synth.v $$($(1)_DIR)/start_synth.v $$($(1)_DIR)/start.v flow/eco/cones.py \
-  $$(FLOW_CELL_LEF) $$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF) $$(call flow_cell_lib,slow_1p08V_125C)
-
-$$($(1)_DIR)/stamps/cones.hash: $$($(1)_DIR)/synth.v $$($(1)_DIR)/start.odb FORCE
-	$$(call flow_stamp,$$($(1)_CONES_INPUTS),$$($(1)_PREFIX) $$(ECO_SOLVER))
-
-$$($(1)_DIR)/patch.tcl: $$($(1)_DIR)/stamps/cones.hash
-	@echo "flow: ECO changed logic"
-	@start=$$$$(date +%s); \
-	if python3 flow/eco/cones.py --old $$($(1)_DIR)/start_synth.v --new $$($(1)_DIR)/synth.v --routed $$($(1)_DIR)/start.v \
-	  --lef $$(FLOW_CELL_LEF) $$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF) --liberty $$(call flow_cell_lib,slow_1p08V_125C) \
-	  --prefix $$($(1)_PREFIX) --solver "$$(ECO_SOLVER)" --patch $$@.part --report $$($(1)_DIR)/reports/eco_cones.rpt \
-	  > $$($(1)_DIR)/logs/cones.log 2>&1; then \
-	  mv -f $$@.part $$@; echo $$$$(( $$$$(date +%s) - start )) > $$($(1)_DIR)/logs/cones.seconds; \
-	  grep '^eco:' $$($(1)_DIR)/logs/cones.log; \
-	  echo "flow: ECO changed logic took $$$$(cat $$($(1)_DIR)/logs/cones.seconds) s"; \
-	else \
-	  tail -30 $$($(1)_DIR)/logs/cones.log; rm -f $$@.part; exit 1; \
-	fi
-
-# Stages on the routed database
-$(1)_ENV = FLOW_TOP=lsync_top FLOW_DIR=$$($(1)_DIR) FLOW_SDC=$$(TOP_SDC) SHIFT_SDC=$$(TOP_SHIFT_SDC) \
-  PLATFORM_DIR=$$(FLOW_PLATFORM) TECH_LEF=$$(FLOW_TECH_LEF) CELL_LEF=$$(FLOW_CELL_LEF) \
-  MACRO_LEFS="$$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF)" SLOW_LIBS="$$(TOP_SLOW_LIBS) $$($(1)_LANE_SLOW_LIB)" \
-  FAST_LIBS="$$(TOP_FAST_LIBS) $$($(1)_LANE_FAST_LIB)" ECO_PATCH=$$($(1)_DIR)/patch.tcl \
-  ECO_START_CELLS=$$($(1)_DIR)/start_cells.txt ECO_START_FILL=$$($(1)_DIR)/start_fill.txt$$(if $$(GRADE), $$(call grade_settings_env,top))$$(if \
-  $$($(1)_SETTINGS), ECO_SETTINGS=$$($(1)_SETTINGS))
-
-$$(eval $$(call eco_stage,$(1),insert,$$($(1)_DIR)/start.odb,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/patch.tcl))
-$$(eval $$(call eco_stage,$(1),route,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/route.odb))
-$$(eval $$(call eco_stage,$(1),repair,$$($(1)_DIR)/route.odb,$$($(1)_DIR)/repair.odb))
-$$(eval $$(call eco_stage,$(1),final,$$($(1)_DIR)/repair.odb,$$($(1)_DIR)/final.odb))
-
+# GDS, change list, sign-off and picture of an ECO on a routed top
+define eco_finish
 # GDS merge
 $(1)_CELL_GDS = $$(filter-out $$(LANE_DIR)/final.gds,$$(TOP_CELL_GDS)) $$($(1)_LANE_DIR)/final.gds
 
@@ -119,25 +97,6 @@ $$($(1)_DIR)/reports/eco_changes.rpt: $$($(1)_DIR)/final.odb $$($(1)_DIR)/start.
 	@echo "flow: ECO change list"
 	@python3 flow/eco/changes.py --start $$($(1)_DIR)/start.def --final $$($(1)_DIR)/final.def \
 	  --reports $$($(1)_DIR)/reports --report $$@
-
-# Frozen list and goals
-# The except list and the goals of the sign-off configuration follow from the changed logic report, so a new
-# start needs make $(2)-frozen and a commit of the result. The check fails on a stale configuration, and its
-# bad twin must fail on a copy that lacks one removed cell.
-.PHONY: $(2)-frozen $(2)-frozen-check $(2)-frozen-check-bad
-$(2)-frozen: $$($(1)_DIR)/patch.tcl
-	$$(call eco_frozen,$$($(1)_DIR),$$($(1)_CONFIG))
-
-$(2)-frozen-check: $$($(1)_DIR)/patch.tcl
-	$$(call eco_frozen,$$($(1)_DIR),$$($(1)_CONFIG)) --check
-
-$(2)-frozen-check-bad: $$($(1)_DIR)/patch.tcl
-	@awk '/^  "_/ && !done { done = 1; next } { print }' $$($(1)_CONFIG) > $$($(1)_DIR)/frozen_bad.toml
-	@echo "frozen: checking a configuration without one removed cell, expected to fail"
-	@if $$(call eco_frozen,$$($(1)_DIR),$$($(1)_DIR)/frozen_bad.toml) --check; then \
-	  echo "frozen: a stale except list passed"; exit 1; \
-	fi
-	@echo "frozen: the stale list is found, as it must be"
 
 # Sign-off of the ECO
 # Own checks and hand-off views of the ECO'd top read sign-off's files from the ECO's signoff folder.
@@ -161,23 +120,107 @@ $(2)-picture:
 	  --out $$(or $$(ECO_PICTURE),$$($(1)_DIR)/reports/eco_region.png)
 endef
 
+define eco_procedure
+$$(eval $$(call eco_start,$(1)))
+
+# Find the changed logic
+$(1)_CONES_INPUTS = $$($(1)_DIR)/synth.v $$($(1)_DIR)/start_synth.v $$($(1)_DIR)/start.v flow/eco/cones.py \
+  $$(FLOW_CELL_LEF) $$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF) $$(call flow_cell_lib,slow_1p08V_125C)
+
+$$($(1)_DIR)/stamps/cones.hash: $$($(1)_DIR)/synth.v $$($(1)_DIR)/start.odb FORCE
+	$$(call flow_stamp,$$($(1)_CONES_INPUTS),$$($(1)_PREFIX) $$(ECO_SOLVER))
+
+$$($(1)_DIR)/patch.tcl: $$($(1)_DIR)/stamps/cones.hash
+	@echo "flow: ECO changed logic"
+	@start=$$$$(date +%s); \
+	if python3 flow/eco/cones.py --old $$($(1)_DIR)/start_synth.v --new $$($(1)_DIR)/synth.v --routed $$($(1)_DIR)/start.v \
+	  --lef $$(FLOW_CELL_LEF) $$(FLOW_MACRO_LEFS) $$($(1)_LANE_LEF) --liberty $$(call flow_cell_lib,slow_1p08V_125C) \
+	  --prefix $$($(1)_PREFIX) --solver "$$(ECO_SOLVER)" --patch $$@.part --report $$($(1)_DIR)/reports/eco_cones.rpt \
+	  > $$($(1)_DIR)/logs/cones.log 2>&1; then \
+	  mv -f $$@.part $$@; echo $$$$(( $$$$(date +%s) - start )) > $$($(1)_DIR)/logs/cones.seconds; \
+	  grep '^eco:' $$($(1)_DIR)/logs/cones.log; \
+	  echo "flow: ECO changed logic took $$$$(cat $$($(1)_DIR)/logs/cones.seconds) s"; \
+	else \
+	  tail -30 $$($(1)_DIR)/logs/cones.log; rm -f $$@.part; exit 1; \
+	fi
+
+# Stages on the routed database
+$(1)_STAGE_ENV = $$($(1)_BASE_ENV) ECO_PATCH=$$($(1)_DIR)/patch.tcl ECO_START_CELLS=$$($(1)_DIR)/start_cells.txt \
+  ECO_START_FILL=$$($(1)_DIR)/start_fill.txt$$(if $$(GRADE), $$(call grade_settings_env,top))$$(if \
+  $$($(1)_SETTINGS), ECO_SETTINGS=$$($(1)_SETTINGS))
+
+$$(eval $$(call eco_stage,$(1),insert,$$($(1)_DIR)/start.odb,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/patch.tcl))
+$$(eval $$(call eco_stage,$(1),route,$$($(1)_DIR)/insert.odb,$$($(1)_DIR)/route.odb))
+$$(eval $$(call eco_stage,$(1),repair,$$($(1)_DIR)/route.odb,$$($(1)_DIR)/repair.odb))
+$$(eval $$(call eco_stage,$(1),final,$$($(1)_DIR)/repair.odb,$$($(1)_DIR)/final.odb))
+
+# Frozen list and goals
+# The except list and the goals of the sign-off configuration follow from the changed logic report, so a new
+# start needs make $(2)-frozen and a commit of the result. The check fails on a stale configuration, and its
+# bad twin must fail on a copy that lacks one removed cell.
+.PHONY: $(2)-frozen $(2)-frozen-check $(2)-frozen-check-bad
+$(2)-frozen: $$($(1)_DIR)/patch.tcl
+	$$(call eco_frozen,$$($(1)_DIR),$$($(1)_CONFIG))
+
+$(2)-frozen-check: $$($(1)_DIR)/patch.tcl
+	$$(call eco_frozen,$$($(1)_DIR),$$($(1)_CONFIG)) --check
+
+$(2)-frozen-check-bad: $$($(1)_DIR)/patch.tcl
+	@awk '/^  "_/ && !done { done = 1; next } { print }' $$($(1)_CONFIG) > $$($(1)_DIR)/frozen_bad.toml
+	@echo "frozen: checking a configuration without one removed cell, expected to fail"
+	@if $$(call eco_frozen,$$($(1)_DIR),$$($(1)_DIR)/frozen_bad.toml) --check; then \
+	  echo "frozen: a stale except list passed"; exit 1; \
+	fi
+	@echo "frozen: the stale list is found, as it must be"
+
+$$(eval $$(call eco_finish,$(1),$(2)))
+endef
+
 # One stage on the routed database
 # $(1): key, $(2): stage, $(3): its input, $(4): its result, $(5): other files that it reads
 define eco_stage
 $$($(1)_DIR)/stamps/$(2).hash: $(3) $(5) FORCE
-	$$(call flow_stamp,$(3) $(5) flow/eco/$(2).tcl $$(ECO_SCRIPTS) $$($(1)_VIEWS),$$($(1)_ENV) $$(PNR_VERSION))
+	$$(call flow_stamp,$(3) $(5) flow/eco/$(2).tcl $$(ECO_SCRIPTS) $$($(1)_VIEWS),$$($(1)_STAGE_ENV) $$(PNR_VERSION))
 
 $(4): $$($(1)_DIR)/stamps/$(2).hash
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
 	@echo "flow: ECO $(2)"
 	@start=$$$$(date +%s); \
-	if $$($(1)_ENV) FLOW_STAGE=$(2) FLOW_INPUT=$(3) $$(TOP_PNR_RUN) flow/eco/$(2).tcl > $$($(1)_DIR)/logs/$(2).log 2>&1; then \
+	if $$($(1)_STAGE_ENV) FLOW_STAGE=$(2) FLOW_INPUT=$(3) $$(TOP_PNR_RUN) flow/eco/$(2).tcl > $$($(1)_DIR)/logs/$(2).log 2>&1; then \
 	  echo $$$$(( $$$$(date +%s) - start )) > $$($(1)_DIR)/logs/$(2).seconds; \
 	  grep '^flow:' $$($(1)_DIR)/logs/$(2).log; \
 	  echo "flow: ECO $(2) took $$$$(cat $$($(1)_DIR)/logs/$(2).seconds) s"; \
 	else \
 	  tail -30 $$($(1)_DIR)/logs/$(2).log; rm -f $$@; exit 1; \
 	fi
+endef
+
+# A metal-only ECO on a routed top
+# The stage claims spare cells, changes wiring alone and routes the changed nets. Its script and settings are
+# the key's SCRIPT and SETTINGS.
+define spare_procedure
+$$(eval $$(call eco_start,$(1)))
+
+$$($(1)_DIR)/stamps/spares.hash: $$($(1)_DIR)/start.odb FORCE
+	$$(call flow_stamp,$$($(1)_DIR)/start.odb $$($(1)_SCRIPT) $$(SPARE_SCRIPTS) $$($(1)_VIEWS),$$($(1)_ENV) $$(PNR_VERSION))
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/spares.hash
+	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	@echo "flow: ECO spare change"
+	@start=$$$$(date +%s); \
+	if $$($(1)_ENV) FLOW_STAGE=final FLOW_INPUT=$$($(1)_DIR)/start.odb TRIAL_HOOKS=$$(TRIAL_HOOKS) \
+	  $$(TOP_PNR_RUN) $$($(1)_SCRIPT) > $$($(1)_DIR)/logs/spares.log 2>&1; then \
+	  echo $$$$(( $$$$(date +%s) - start )) > $$($(1)_DIR)/logs/spares.seconds; \
+	  grep '^flow:' $$($(1)_DIR)/logs/spares.log; \
+	  echo "flow: ECO spare change took $$$$(cat $$($(1)_DIR)/logs/spares.seconds) s"; \
+	else \
+	  tail -30 $$($(1)_DIR)/logs/spares.log; rm -f $$@; exit 1; \
+	fi
+
+# Sign-off and the netlist checks read the patched RTL's netlist
+$(2)-count: $$($(1)_DIR)/synth.v
+
+$$(eval $$(call eco_finish,$(1),$(2)))
 endef
 
 # $(1): ECO folder, $(2): configuration
