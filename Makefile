@@ -81,6 +81,7 @@ all: signoff
 -include eco/sysref_count/verify.mk
 -include eco/register_port/eco.mk
 -include eco/error_run/eco.mk
+-include eco/aligning_edge/eco.mk
 -include eco/trial_spare/eco.mk
 -include tests/clock_spacing/clock_spacing.mk
 -include tb/grade_checks.mk
