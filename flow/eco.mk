@@ -223,6 +223,33 @@ $(2)-count: $$($(1)_DIR)/synth.v
 $$(eval $$(call eco_finish,$(1),$(2)))
 endef
 
+# Netlist checks of an ECO'd top
+# Equivalence with the patched RTL and its bad twin, and the 16 bring-ups on the patched RTL and on the ECO'd
+# netlist at zero delay and with the slow and fast layout delays, run by the grade's checks on this top. The
+# key's TABLE is the bring-up table, and its TABLE_NOTE, when set, the table's note.
+# $(1): key, $(2): target stem, $(3): name in the log lines
+define eco_netlist_checks
+$(1)_CHECK_VARS = GRADE_CHECKS_TOP_DIR=$$($(1)_DIR) GRADE_CHECKS_BUILD=$$($(1)_DIR)/netlist_checks \
+  GRADE_CHECKS_TOP_RTL="$$($(1)_RTL)" GRADE_CHECKS_SOURCE_STAMP=$$($(1)_STAMP) \
+  BRINGUP_BUILD=$$($(1)_DIR)/bringups BRINGUP_TOP_DIR=$$($(1)_DIR) BRINGUP_CONFIGS="rtl top top_slow top_fast" \
+  BRINGUP_RTL="$$($(1)_FULL_RTL)" BRINGUP_BENCH="$$($(1)_BENCH_SOURCES)" SIM_BENCH_INCLUDE=$$($(1)_BUILD)/tb \
+  BRINGUP_TABLE=$$($(1)_TABLE) BRINGUP_CROSSINGS_lsync_top=$$($(1)_CONFIG)$$(if $$($(1)_TABLE_NOTE), \
+  BRINGUP_TABLE_NOTE="$$($(1)_TABLE_NOTE)")
+
+.PHONY: $(2)-checks $(2)-checks-bad $(2)-checks-run $(2)-checks-bad-run
+$(2)-checks: $$($(1)_STAMP)
+	@$$(MAKE) --no-print-directory $(2)-checks-run $$($(1)_CHECK_VARS)
+
+$(2)-checks-bad: $$($(1)_STAMP)
+	@$$(MAKE) --no-print-directory $(2)-checks-bad-run $$($(1)_CHECK_VARS)
+
+$(2)-checks-run:
+	$$(call run_checks,$(3),grade-equivalence-top grade-bringups)
+
+$(2)-checks-bad-run:
+	$$(call run_checks,$(3),grade-equivalence-top-bad)
+endef
+
 # $(1): ECO folder, $(2): configuration
 eco_frozen = python3 flow/eco/frozen_config.py --report $(1)/reports/eco_cones.rpt --config $(2)
 ECO_SIGNOFF_ONLY ?=

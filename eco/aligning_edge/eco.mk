@@ -77,27 +77,9 @@ eco-edge-spares: $(ECO_EDGE_FREE_DEF)
 endif
 
 # Netlist checks of the corrected top
-# Equivalence with the patched RTL and its bad twin, and the 16 bring-ups on the patched RTL and on the
-# corrected netlist at zero delay and with the slow and fast layout delays, run by the grade's checks on this
-# top. The lanes are the release's own.
-ECO_EDGE_CHECK_VARS = GRADE_CHECKS_TOP_DIR=$(ECO_EDGE_DIR) GRADE_CHECKS_BUILD=$(ECO_EDGE_DIR)/netlist_checks \
-  GRADE_CHECKS_TOP_RTL="$(ECO_EDGE_RTL)" GRADE_CHECKS_SOURCE_STAMP=$(ECO_EDGE_STAMP) \
-  BRINGUP_BUILD=$(ECO_EDGE_DIR)/bringups BRINGUP_TOP_DIR=$(ECO_EDGE_DIR) BRINGUP_CONFIGS="rtl top top_slow top_fast" \
-  BRINGUP_RTL="$(ECO_EDGE_FULL_RTL)" BRINGUP_BENCH="$(ECO_EDGE_BENCH_SOURCES)" SIM_BENCH_INCLUDE=$(ECO_EDGE_BUILD)/tb \
-  BRINGUP_TABLE=doc/bringup_results_$(subst lsync_top_,,$(ECO_EDGE_LEVEL)).rst BRINGUP_CROSSINGS_lsync_top=$(ECO_EDGE_CONFIG) \
-  BRINGUP_TABLE_NOTE="The RTL and the bench are release $(ECO_EDGE_RELEASE)'s, with the SYSREF edge counter, the register port \
-  correction, the code error run correction and the boundary correction patched in, and clk_dev runs at a period of \
-  $(BENCH_PERIOD_NS) ns."
-
-.PHONY: eco-edge-checks eco-edge-checks-bad eco-edge-checks-run eco-edge-checks-bad-run
-eco-edge-checks: $(ECO_EDGE_STAMP)
-	@$(MAKE) --no-print-directory eco-edge-checks-run $(ECO_EDGE_CHECK_VARS)
-
-eco-edge-checks-bad: $(ECO_EDGE_STAMP)
-	@$(MAKE) --no-print-directory eco-edge-checks-bad-run $(ECO_EDGE_CHECK_VARS)
-
-eco-edge-checks-run:
-	$(call run_checks,boundary correction checks,grade-equivalence-top grade-bringups)
-
-eco-edge-checks-bad-run:
-	$(call run_checks,boundary correction checks,grade-equivalence-top-bad)
+# The lanes are the release's own.
+ECO_EDGE_TABLE = doc/bringup_results_$(subst lsync_top_,,$(ECO_EDGE_LEVEL)).rst
+ECO_EDGE_TABLE_NOTE = The RTL and the bench are release $(ECO_EDGE_RELEASE)'s, with the SYSREF edge counter, the register \
+  port correction, the code error run correction and the boundary correction patched in, and clk_dev runs at a \
+  period of $(BENCH_PERIOD_NS) ns.
+$(eval $(call eco_netlist_checks,ECO_EDGE,eco-edge,boundary correction checks))

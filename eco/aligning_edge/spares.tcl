@@ -1,22 +1,10 @@
 # Boundary correction by spare cells
 
 set here [file dirname [info script]]
-source [file join $here .. .. flow common stage.tcl]
-source [file join $here .. .. flow top settings.tcl]
-source [file join $here .. .. flow top corners.tcl]
 source [file join $here .. .. flow eco spares.tcl]
-source [file join $here settings.tcl]
-foreach hooks {PNR_HOOKS TRIAL_HOOKS} {
-  if {[info exists ::env($hooks)]} {
-    source $::env($hooks)
-  }
-}
 
 # Time the start
-open_modes
-set block [ord::get_db_block]
-extract_routed
-report_scenes "start" edge_start_slack.rpt
+set block [spare::start [file join $here settings.tcl]]
 
 # Find the changed pins
 # The boundary strobe's functional loads move to a spare NOR of the strobe's inverse, from the flop's own
@@ -76,14 +64,10 @@ proc edge_change {} {
 lassign [spare::settle edge_change] spares moved
 set gate [$block findInst [dict get $spares gate]]
 set strobe [$block findInst $strobe_name]
-set edge_register [spare::register $edge_align_register]
 spare::check $cells_before
 spare::save
 
 # Time the changed paths
 spare::add_path "strobe, final" -from [get_cells [$strobe getName]] -through [spare::sta_pin [$gate findITerm A]]
 spare::add_path "edge, final" -through [spare::sta_pin [$gate findITerm B]]
-report_scenes "final" edge_final_slack.rpt
-report_corner_slack [report_path final_slack.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path final_electrical.rpt]
-spare::report $moved
+spare::finish $moved

@@ -57,26 +57,8 @@ ECO_PORT_SETTINGS := eco/register_port/settings.tcl
 $(eval $(call eco_procedure,ECO_PORT,eco-port))
 
 # Netlist checks of the ECO'd top
-# Equivalence with the patched RTL and its bad twin, and the 16 bring-ups on the patched RTL and on the ECO'd
-# netlist at zero delay and with the slow and fast layout delays, run by the grade's checks on this top.
-ECO_PORT_CHECK_VARS = GRADE_CHECKS_TOP_DIR=$(ECO_PORT_DIR) GRADE_CHECKS_BUILD=$(ECO_PORT_DIR)/netlist_checks \
-  GRADE_CHECKS_TOP_RTL="$(ECO_PORT_RTL)" GRADE_CHECKS_SOURCE_STAMP=$(ECO_PORT_STAMP) \
-  BRINGUP_BUILD=$(ECO_PORT_DIR)/bringups BRINGUP_TOP_DIR=$(ECO_PORT_DIR) BRINGUP_CONFIGS="rtl top top_slow top_fast" \
-  BRINGUP_RTL="$(ECO_PORT_FULL_RTL)" BRINGUP_BENCH="$(ECO_PORT_BENCH_SOURCES)" SIM_BENCH_INCLUDE=$(ECO_PORT_BUILD)/tb \
-  BRINGUP_TABLE=doc/bringup_results_port$(GRADE_SUFFIX).rst BRINGUP_CROSSINGS_lsync_top=$(ECO_PORT_CONFIG)
-
-.PHONY: eco-port-checks eco-port-checks-bad eco-port-checks-run eco-port-checks-bad-run
-eco-port-checks: $(ECO_PORT_STAMP)
-	@$(MAKE) --no-print-directory eco-port-checks-run $(ECO_PORT_CHECK_VARS)
-
-eco-port-checks-bad: $(ECO_PORT_STAMP)
-	@$(MAKE) --no-print-directory eco-port-checks-bad-run $(ECO_PORT_CHECK_VARS)
-
-eco-port-checks-run:
-	$(call run_checks,eco port checks,grade-equivalence-top grade-bringups)
-
-eco-port-checks-bad-run:
-	$(call run_checks,eco port checks,grade-equivalence-top-bad)
+ECO_PORT_TABLE = doc/bringup_results_port$(GRADE_SUFFIX).rst
+$(eval $(call eco_netlist_checks,ECO_PORT,eco-port,eco port checks))
 
 # The reset sweep of the patched bench, two seeds at each clk_dev period
 .PHONY: eco-port-sweep-grade

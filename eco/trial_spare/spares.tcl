@@ -1,22 +1,10 @@
 # Trial change by spare cells
 
 set here [file dirname [info script]]
-source [file join $here .. .. flow common stage.tcl]
-source [file join $here .. .. flow top settings.tcl]
-source [file join $here .. .. flow top corners.tcl]
 source [file join $here .. .. flow eco spares.tcl]
-source [file join $here settings.tcl]
-foreach hooks {PNR_HOOKS TRIAL_HOOKS} {
-  if {[info exists ::env($hooks)]} {
-    source $::env($hooks)
-  }
-}
 
 # Time the start
-open_modes
-set block [ord::get_db_block]
-extract_routed
-report_scenes "start" trial_start_slack.rpt
+set block [spare::start [file join $here settings.tcl]]
 
 # Find the changed pins
 set read_register [spare::register $trial_read_register]
@@ -124,7 +112,4 @@ spare::save
 spare::add_path "status read, final" -through [spare::sta_pin [$status_spare findITerm Y]] -to [spare::sta_pin $read_data]
 spare::add_path "reset D, final" -to [spare::sta_pin $flop_d]
 spare::add_path "reset Q, final" -from [get_cells [$flop getName]] -through [spare::sta_pin [$q_spare findITerm Y]]
-report_scenes "final" trial_final_slack.rpt
-report_corner_slack [report_path final_slack.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path final_electrical.rpt]
-spare::report $moved
+spare::finish $moved

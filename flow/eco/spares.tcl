@@ -1,6 +1,10 @@
 # Metal-only changes by spare cells
 
-source [file join [file dirname [info script]] common.tcl]
+set spare_flow [file join [file dirname [info script]] ..]
+source [file join $spare_flow common stage.tcl]
+source [file join $spare_flow top settings.tcl]
+source [file join $spare_flow top corners.tcl]
+source [file join $spare_flow eco common.tcl]
 
 namespace eval spare {
   variable touched {}
@@ -22,6 +26,21 @@ set spare_detour_limit 100.0
 
 # A forward cone that passes more cells than this is taken to reach beyond the register that it is traced to.
 set spare_cone_limit 4000
+
+# Open the routed start
+# The change's own settings come first, then the layout tool's hooks. The start is timed with its wires.
+proc spare::start {settings} {
+  uplevel #0 [list source $settings]
+  foreach hooks {PNR_HOOKS TRIAL_HOOKS} {
+    if {[info exists ::env($hooks)]} {
+      uplevel #0 [list source $::env($hooks)]
+    }
+  }
+  open_modes
+  extract_routed
+  report_scenes "start" ${::spare_reports}_start_slack.rpt
+  return [ord::get_db_block]
+}
 
 # Find a register by its RTL name
 # Synthesis appends the kind of flop after a dollar sign, and the database keeps the escapes of the name.
@@ -460,6 +479,14 @@ proc spare::save {} {
   set_mode func
   write_sdc [file join [flow::env FLOW_DIR] final.sdc]
   extract_routed
+}
+
+# Time the result and write the reports
+proc spare::finish {moved} {
+  report_scenes "final" ${::spare_reports}_final_slack.rpt
+  report_corner_slack [report_path final_slack.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path final_electrical.rpt]
+  spare::report $moved
 }
 
 # Write the report
