@@ -83,7 +83,7 @@
       "+test=delays +seed=1 +period_ns=5.0",
       "+test=coefficients +seed=1 +period_ns=5.0",
       "+test=errors_link +seed=1 +also=errors_run +period_ns=5.0",
-      "+test=errors_align +seed=1 +period_ns=5.0"
+      "+test=errors_align +seed=1 +also=align_boundary +period_ns=5.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,7 @@
       "+test=delays +seed=1",
       "+test=coefficients +seed=1",
       "+test=errors_link +seed=1 +also=errors_run",
-      "+test=errors_align +seed=1"
+      "+test=errors_align +seed=1 +also=align_boundary"
     ]
   },
   "spec": "doc/specification.rst",
