@@ -245,8 +245,9 @@ top-place: $(TOP_DIR)/reports/timing.rpt $(TOP_DIR)/place.png $(LANE_LIBS)
 
 # Placed cells by kind
 .PHONY: census
-census: $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb
-	@for level in lsync_lane lsync_top; do \
-	  CENSUS_ODB=$(BUILD)/$$level/final.odb CENSUS_REPORT=$(BUILD)/$$level/reports/census.rpt $(TOP_PNR_RUN) scripts/cell_census.tcl \
-	    | grep '^census:' && cat $(BUILD)/$$level/reports/census.rpt || exit 1; \
+CENSUS_TOP_DIR ?= $(TOP_DIR)
+census: $(CENSUS_TOP_DIR)/final.odb $(LANE_DIR)/final.odb
+	@for level in $(LANE_DIR) $(CENSUS_TOP_DIR); do \
+	  CENSUS_ODB=$$level/final.odb CENSUS_REPORT=$$level/reports/census.rpt $(TOP_PNR_RUN) scripts/cell_census.tcl \
+	    | grep '^census:' && cat $$level/reports/census.rpt || exit 1; \
 	done

@@ -8,20 +8,21 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-floorplan ci-floorplan-bad ci-early ci-respin
 
-# Sign-off's function checks on the sources: release 2.1's lane and top, and the frozen sources' top, side by
-# side. Release 2.1's design is the patched RTL and bench that release 1.4 shares.
+# Sign-off's function checks on the sources: release 2.1's lane, which release 2.2 keeps, release 2.2's top,
+# and the frozen sources' top, side by side. Release 2.2's design is the patched RTL and bench that release 1.5
+# shares.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
-	@$(MAKE) --no-print-directory RESPIN=r21 eco-run-source
+	@$(MAKE) --no-print-directory RESPIN=r21 eco-edge-source
 	@mkdir -p $(CI_DIR)
 	@$(SIGNOFF) run signoff/lsync_lane_r21.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane_r21_function \
 	  > $(CI_DIR)/lane_r21_function.log 2>&1 & lane=$$!; \
 	$(SIGNOFF) run signoff/lsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function \
 	  > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/lsync_top_r21.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_r21_function \
-	  > $(CI_DIR)/top_r21_function.log 2>&1 & respin=$$!; \
+	$(SIGNOFF) run signoff/lsync_top_r22.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_r22_function \
+	  > $(CI_DIR)/top_r22_function.log 2>&1 & respin=$$!; \
 	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; wait $$respin; respin_status=$$?; \
-	cat $(CI_DIR)/lane_r21_function.log $(CI_DIR)/top_function.log $(CI_DIR)/top_r21_function.log; \
+	cat $(CI_DIR)/lane_r21_function.log $(CI_DIR)/top_function.log $(CI_DIR)/top_r22_function.log; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0 -a $$respin_status -eq 0
 
 # Hold the placed lane to its floorplan and scan targets
@@ -51,7 +52,7 @@ ci-respin:
 	$(MAKE) RESPIN=r21 ci-lane
 	$(SIGNOFF) run signoff/lsync_lane_r21.toml --early $(BUILD_ROOT)/r21/lsync_lane/scan_stitch.def
 
-ci: ci-function model-test eco-run-model eco-run-model-bad fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
+ci: ci-function model-test eco-run-model eco-run-model-bad eco-edge-bench-bad fir-cases check-clock-spacing check-clock-spacing-strict ci-lane ci-floorplan ci-floorplan-bad \
   equivalence-lane ci-early ci-respin
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
@@ -96,8 +97,8 @@ RELEASE_ECO_VARS = CHECK_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_TOP
   FOURSTATE_BENCH="$(ECO_SYSREF_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_SYSREF_BUILD)/tb
 
 .PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 signoff-1.3 signoff-180 signoff-200 signoff-2.0 signoff-2.1 \
-  signoff-1.4
-signoff: signoff-2.1 signoff-1.4
+  signoff-1.4 signoff-2.2 signoff-1.5
+signoff: signoff-2.2 signoff-1.5
 
 # Each grade's releases share its build folder, so they run in turn, and the two grades side by side. Every
 # release of a grade runs even after another has failed.
@@ -251,3 +252,47 @@ signoff-respin:
 	tail -1 $(TOP_DIR)/logs/bench_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: release $(RESPIN_RELEASE) FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: release $(RESPIN_RELEASE), both levels, every own check, $(if $(RESPIN_SPARES),spare check$(bench_comma) )hand-off view and netlist check passed"
+
+# Releases 2.2 and 1.5 correct the boundary of an ended alignment by an ECO on the routed tops of releases 2.1
+# and 1.4, with release 2.1's spares alone and with new cells in release 1.4. The lanes are the releases' own.
+# The netlist checks need only the corrected netlist, and the bench and model checks only the sources, so they
+# run beside sign-off and the checks that read its files. The release's layout and sign-off of its lane come
+# first, as for release 2.1 or 1.4.
+.PHONY: signoff-edge
+signoff-2.2:
+	$(MAKE) RESPIN=r21 signoff-edge
+
+signoff-1.5:
+	$(MAKE) GRADE=200 RESPIN=r14 signoff-edge
+
+ECO_EDGE_RELEASE_VARS = CHECK_TOP=$(ECO_EDGE_DIR) CHECKS_DIR=$(ECO_EDGE_DIR)/checks HANDOFF_TOP_DIR=$(ECO_EDGE_DIR) \
+  HANDOFF_TOP_CONFIG=$(ECO_EDGE_CONFIG) HANDOFF_DIR=$(ECO_EDGE_DIR)/handoff FOURSTATE_BUILD=$(ECO_EDGE_DIR)/checks/fourstate \
+  FOURSTATE_SOURCES="$(ECO_EDGE_FULL_RTL)" FOURSTATE_BENCH="$(ECO_EDGE_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_EDGE_BUILD)/tb \
+  CENSUS_TOP_DIR=$(ECO_EDGE_DIR)
+ECO_EDGE_CHECKS := $(if $(filter r14,$(RESPIN)),eco-edge-frozen-check eco-edge-frozen-check-bad) eco-edge-signoff own-checks \
+  $(if $(filter r21,$(RESPIN)),spare-checks eco-edge-spares) census handoff-lsync_top handoff-check-lsync_top
+
+signoff-edge:
+	@test -n "$(ECO_EDGE_RELEASE)" || { echo "signoff-edge: give RESPIN=r21 or GRADE=200 RESPIN=r14"; exit 1; }
+	$(if $(RESPIN_LANE_SIGNED),@echo "signoff: the lane's sign-off in $(LANE_SIGNOFF_DIR) stands as it is",$(MAKE) lane-signoff)
+	$(MAKE) top-route
+	$(MAKE) eco-edge-count
+	@mkdir -p $(ECO_EDGE_DIR)/logs
+	@( $(MAKE) eco-edge-checks; good=$$?; $(MAKE) eco-edge-checks-bad; bad=$$?; \
+	  if [ $$good -ne 0 -o $$bad -ne 0 ]; then echo "netlist checks: FAIL (checks $$good, bad twin $$bad)"; exit 1; fi; \
+	  echo "netlist checks: the checks and the bad twin of the equivalence passed" ) \
+	  > $(ECO_EDGE_DIR)/logs/netlist_checks.log 2>&1 & checks=$$!; \
+	( failed=""; \
+	  for target in $(ECO_RUN_RELEASE_CHECKS) $(ECO_EDGE_RELEASE_CHECKS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	  if [ -n "$$failed" ]; then echo "bench checks: FAIL in$$failed"; exit 1; fi; \
+	  echo "bench checks: $(ECO_RUN_RELEASE_CHECKS) $(ECO_EDGE_RELEASE_CHECKS) passed" ) > $(ECO_EDGE_DIR)/logs/bench_checks.log 2>&1 & bench=$$!; \
+	failed=""; \
+	for target in $(ECO_EDGE_CHECKS); do \
+	  $(MAKE) $$target $(ECO_EDGE_RELEASE_VARS) || failed="$$failed $$target"; \
+	done; \
+	wait $$checks || failed="$$failed netlist-checks"; \
+	wait $$bench || failed="$$failed bench-checks"; \
+	tail -4 $(ECO_EDGE_DIR)/logs/netlist_checks.log; \
+	tail -1 $(ECO_EDGE_DIR)/logs/bench_checks.log; \
+	if [ -n "$$failed" ]; then echo "signoff: release $(ECO_EDGE_RELEASE) FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: release $(ECO_EDGE_RELEASE), the corrected top, every own check, $(if $(filter r21,$(RESPIN)),spare check$(bench_comma) )hand-off view and netlist check passed"
