@@ -119,6 +119,7 @@ OTHER_ENTRY = {"cells resized": re.compile(r"  \S+ \S+ to \S+: .+$"),
                "cells moved": re.compile(r"  \S+ .+$"),
                "nets rerouted": re.compile(r"  \S+( \((new|removed)\))?$")}
 changes = {"added": {}, "removed": {}}
+rerouted = []
 declared = {}
 kind = None
 with open(args.changes) as report:
@@ -147,6 +148,8 @@ with open(args.changes) as report:
             name, master, x, y, orient = match.groups()
             changes[kind][name] = (master, int(x), int(y), orient)
         elif kind in OTHER_ENTRY and OTHER_ENTRY[kind].match(line):
+            if kind == "nets rerouted" and not line.endswith(" (removed)"):
+                rerouted.append(line.split()[0].replace(" (new)", ""))
             continue
         else:
             fail(f"{where}: line not parsed: {line}")
@@ -171,9 +174,84 @@ for name, cell in added.items():
 for name, cell in removed.items():
     if start[name] != cell:
         fail(f"{name} is at {start[name]} in the start DEF, the change list says {cell}")
-if not added and not removed:
-    fail("the ECO changed no logic cell")
-print(f"eco_picture: {len(added)} logic cells added and {len(removed)} removed")
+metal_only = not added and not removed
+if metal_only and not rerouted:
+    fail("the ECO changed no logic cell and rerouted no net")
+print(f"eco_picture: {len(added)} logic cells added and {len(removed)} removed, {len(rerouted)} nets rerouted")
+
+
+# Read the wires and pins of the rerouted nets
+# A metal-only change is drawn by its nets: their wires, the claimed spares and the other cells that they join.
+# A spare group's tie net joins the group's free spares too, so its cells count as neither.
+def read_nets(path, names):
+    wanted = {name.replace("\\", "") for name in names}
+    nets = {}
+    section = False
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            text = line.strip()
+            if not section:
+                section = re.match(r"NETS \d+ ;$", text) is not None
+                continue
+            if text == "END NETS":
+                break
+            statement = f"{statement} {text}".strip()
+            if not statement.endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            if words[1].replace("\\", "") not in wanted:
+                continue
+            nets[words[1].replace("\\", "")] = words
+    missing = wanted - nets.keys()
+    if missing:
+        fail(f"{path} has no net {', '.join(sorted(missing))}")
+    return nets
+
+
+def net_shapes(words):
+    pins = []
+    segments = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        pins.append(words[index + 1])
+        index += 4
+    point = None
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+            point = None
+            index += 2
+        elif word == "(":
+            end = words.index(")", index)
+            values = words[index + 1:end]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            if point is not None and (x, y) != point:
+                segments.append((point, (x, y)))
+            point = (x, y)
+            index = end + 1
+        elif word == "RECT":
+            index = words.index(")", index) + 1
+        else:
+            index += 1
+    return pins, segments
+
+
+if metal_only:
+    nets = read_nets(args.final, rerouted)
+    wires = []
+    joined = set()
+    for name, words in nets.items():
+        pins, segments = net_shapes(words)
+        wires.extend(segments)
+        if not re.match(r"spare_\d+_(low|high)_net$", name):
+            joined.update(pin for pin in pins if pin != "PIN")
+    if not wires:
+        fail("the rerouted nets have no wires in the final DEF")
+    claimed = {name for name in joined if name.startswith("spare_")}
+    print(f"eco_picture: {len(wires)} wire segments, {len(joined)} cells on the rerouted nets")
 
 
 # Find the region
@@ -191,6 +269,10 @@ def box(cell):
 region = db.DBox()
 for cell in list(added.values()) + list(removed.values()):
     region += box(cell)
+if metal_only:
+    for start_point, end_point in wires:
+        region += db.DPoint(start_point[0] / units, start_point[1] / units)
+        region += db.DPoint(end_point[0] / units, end_point[1] / units)
 region = region.enlarged(args.margin, args.margin)
 print(f"eco_picture: region ({region.left:.2f} {region.bottom:.2f}) to ({region.right:.2f} {region.top:.2f}) um")
 
@@ -199,7 +281,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("eco_region")
 layers = {name: layout.layer(number, 0) for number, name in enumerate(
-    ["unchanged", "added", "removed", "macro", "title"], 1)}
+    ["unchanged", "added", "removed", "macro", "title", "wire"], 1)}
 counts = {"unchanged": 0, "macro": 0}
 for name, cell in final.items():
     master = cell[0]
@@ -208,7 +290,11 @@ for name, cell in final.items():
     shape = box(cell)
     if not shape.overlaps(region):
         continue
-    if master in cell_sizes:
+    if metal_only and name in claimed:
+        top.shapes(layers["added"]).insert(shape)
+    elif metal_only and name in joined:
+        top.shapes(layers["removed"]).insert(shape & region)
+    elif master in cell_sizes:
         top.shapes(layers["unchanged"]).insert(shape & region)
         counts["unchanged"] += 1
     elif master in macro_sizes:
@@ -217,6 +303,11 @@ for name, cell in final.items():
         counts["macro"] += 1
     else:
         fail(f"{name}: {master} is in no LEF")
+if metal_only:
+    for start_point, end_point in wires:
+        path = db.DPath([db.DPoint(start_point[0] / units, start_point[1] / units),
+                         db.DPoint(end_point[0] / units, end_point[1] / units)], 0.6)
+        top.shapes(layers["wire"]).insert(path)
 for cell in added.values():
     top.shapes(layers["added"]).insert(box(cell))
 for cell in removed.values():
@@ -224,10 +315,16 @@ for cell in removed.values():
 
 # Write the title lines
 title_height = region.width() * 0.08
-titles = [f"ECO region ({region.left:.1f} {region.bottom:.1f}) to ({region.right:.1f} {region.top:.1f}) um, "
-          f"{args.margin:g} um around the changed cells",
-          f"{len(added)} added (red), {len(removed)} removed (blue), {counts['unchanged']} unchanged (grey), "
-          f"{counts['macro']} macros, fill omitted"]
+if metal_only:
+    titles = [f"ECO region ({region.left:.1f} {region.bottom:.1f}) to ({region.right:.1f} {region.top:.1f}) um, "
+              f"{args.margin:g} um around the rerouted nets",
+              f"{len(rerouted)} nets (green), {len(claimed)} claimed spare{'s' if len(claimed) != 1 else ''} (red), "
+              f"{len(joined - claimed)} cells joined (blue)"]
+else:
+    titles = [f"ECO region ({region.left:.1f} {region.bottom:.1f}) to ({region.right:.1f} {region.top:.1f}) um, "
+              f"{args.margin:g} um around the changed cells",
+              f"{len(added)} added (red), {len(removed)} removed (blue), {counts['unchanged']} unchanged (grey), "
+              f"{counts['macro']} macros, fill omitted"]
 for line, title in enumerate(titles):
     top.shapes(layers["title"]).insert(
         db.DText(title, db.DTrans(db.DVector(region.left + 2, region.top + title_height * (0.65 - 0.35 * line)))))
@@ -244,7 +341,8 @@ index = view.show_layout(layout, False)
 view.active_cellview_index = index
 view.clear_layers()
 styles = {"unchanged": (0xc8c8c8, 0xb0b0b0, 0), "added": (0xe00000, 0xa00000, 0),
-          "removed": (0x2040ff, 0x2040ff, 1), "macro": (0x303030, 0x303030, 1), "title": (0x000000, 0x000000, 1)}
+          "removed": (0x2040ff, 0x2040ff, 1), "macro": (0x303030, 0x303030, 1), "title": (0x000000, 0x000000, 1),
+          "wire": (0x00a000, 0x00a000, 0)}
 for name, (fill_color, frame_color, pattern) in styles.items():
     node = lay.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
