@@ -268,7 +268,7 @@ signoff-1.5:
 ECO_EDGE_RELEASE_VARS = CHECK_TOP=$(ECO_EDGE_DIR) CHECKS_DIR=$(ECO_EDGE_DIR)/checks HANDOFF_TOP_DIR=$(ECO_EDGE_DIR) \
   HANDOFF_TOP_CONFIG=$(ECO_EDGE_CONFIG) HANDOFF_DIR=$(ECO_EDGE_DIR)/handoff FOURSTATE_BUILD=$(ECO_EDGE_DIR)/checks/fourstate \
   FOURSTATE_SOURCES="$(ECO_EDGE_FULL_RTL)" FOURSTATE_BENCH="$(ECO_EDGE_BENCH_SOURCES)" FOURSTATE_INCLUDE=$(ECO_EDGE_BUILD)/tb \
-  CENSUS_TOP_DIR=$(ECO_EDGE_DIR)
+  CENSUS_TOP_DIR=$(ECO_EDGE_DIR) CHECK_TOP_LEVEL=$(ECO_EDGE_LEVEL)
 ECO_EDGE_CHECKS := $(if $(filter r14,$(RESPIN)),eco-edge-frozen-check eco-edge-frozen-check-bad) eco-edge-signoff own-checks \
   $(if $(filter r21,$(RESPIN)),spare-checks eco-edge-spares) census handoff-lsync_top handoff-check-lsync_top
 
