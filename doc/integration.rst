@@ -4,9 +4,9 @@ Ugento-LSYNC integration notes
 Ugento-LSYNC is delivered as one hard block, ``lsync_top``, which takes four
 JESD204B lanes from the PHY and hands aligned, filtered and corner-turned
 samples to the beamformer. The digitizer ASIC contains four of these blocks.
-The block of release 2.1 (180 MHz) measures 3,370.08 x 1,693.44 um and
+The block of release 2.2 (180 MHz) measures 3,370.08 x 1,693.44 um and
 contains its four lane partitions (``lsync_lane``, 694.08 x 1,035.72 um each);
-the block of release 1.4 (200 MHz) measures 3,370.08 x 1,689.66 um, with lanes
+the block of release 1.5 (200 MHz) measures 3,370.08 x 1,689.66 um, with lanes
 of 693.12 x 1,031.94 um. The chip sees a single macro with one clock pin per
 domain and one supply.
 
@@ -29,18 +29,23 @@ in order. For chip integration you need the ``lsync_top`` files alone. Release
 1.0.1 unless you give it ``HANDOFF_TOP_DIR=build/lsync_top_eco
 HANDOFF_TOP_CONFIG=signoff/lsync_top_eco_sysref.toml``.
 
-Release 2.1 at 180 MHz and release 1.4 in the 200 MHz grade are the releases
-that ship. ``make RESPIN=r21 handoff`` (or ``make signoff-2.1``) writes release
-2.1's views into ``build/r21/handoff/``, and ``make GRADE=200 RESPIN=r14
-handoff`` (or ``make signoff-1.4``) release 1.4's into
-``build/grade_200/r14/handoff/``, with the same file names and ports as every
-earlier release. Release 2.1 keeps release 2.0's outline. Release 1.4's block
-is 3.78 um lower than release 1.3's at 200 MHz, because its lanes are, so place
-it from its own LEF. Release 2.1's netlists and GDS hold the spare cells (cells
-named ``spare_<group>_<part>``), which are tied off and drive nothing. Both
-releases are new layouts of both levels, so their views replace those of
-releases 2.0 and 1.3 as a whole. Release 2.0 wrote its views into
-``build/r2/handoff/`` (``make signoff-2.0``) and release 1.3 at 200 MHz into
+Release 2.2 at 180 MHz and release 1.5 in the 200 MHz grade are the releases
+that ship. ``make signoff-2.2`` writes release 2.2's top views into
+``build/r21/lsync_top_r22/handoff/``, and ``make signoff-1.5`` release 1.5's
+into ``build/grade_200/r14/lsync_top_200_r15/handoff/``, with the same file
+names and ports as every earlier release. Each keeps the lanes, outline and
+pins of the release that it corrects, release 2.1 or 1.4, so only the top's
+netlist, GDS, Liberty and parasitics change. Release 2.2 changes metal alone:
+its base layers are release 2.1's, and one of its spare cells,
+``spare_48_nor2``, is now in use. Release 1.5 adds 3 cells to release 1.4's top
+and removes 2. Release 2.1's netlists and GDS, and so release 2.2's, hold the
+spare cells (cells named ``spare_<group>_<part>``), which are tied off and drive
+nothing unless a change has claimed them. Release 1.4's block is 3.78 um lower
+than release 1.3's at 200 MHz, because its lanes are, so place releases 1.4 and
+1.5 from their own LEF. Releases 2.1 and 1.4 wrote their views into
+``build/r21/handoff/`` and ``build/grade_200/r14/handoff/`` (``make
+signoff-2.1``, ``make signoff-1.4``), release 2.0 into ``build/r2/handoff/``
+(``make signoff-2.0``) and release 1.3 at 200 MHz into
 ``build/grade_200/lsync_top_eco_port/handoff/`` (``make signoff-1.3-200``).
 
 The 200 MHz grade of release 1.2 has the same ports, pins, outline and set of

@@ -1,11 +1,87 @@
 Ugento-LSYNC release notes
 ==========================
 
+Releases 2.2 and 1.5
+--------------------
+
+Releases 2.2 (180 MHz) and 1.5 (the 200 MHz grade) are the releases that ship,
+from run 030. They correct the boundary of an ended alignment (*Ugento-LSYNC
+specification*, section Boundary correction (releases 2.2 and 1.5)): when an
+aligning SYSREF edge comes one edge before the boundary at which the link
+would rise, ``sync_n`` now stays low, where releases 1.0.1 to 2.1 and 1.4
+raised it for one cycle at an edge that is no boundary of the new alignment.
+Their function, ports, registers, clocks and latency are otherwise those of
+releases 2.1 and 1.4.
+
+- ``sync_out`` takes the boundary strobe only in a cycle without an aligning
+  edge, which ``sysref_capture`` now brings out (``eco/aligning_edge``). The
+  patch applies to a copy of the sources of releases 2.1 and 1.4.
+- Release 2.2 changes release 2.1's routed top in metal alone. One spare
+  NOR2, ``spare_48_nor2``, takes ``mf_last``'s inverted output and the
+  aligning edge, and drives the strobe's functional load. No cell is added,
+  removed, moved or resized, 5 nets are routed again and no other wire moves.
+- Release 1.5 changes release 1.4's routed top with new cells: 3 added and
+  2 removed, all in the cone of ``u_sync_out.sync_n``.
+- Both keep their lanes, outline and pins, and their layouts, timing, power
+  and IR drop are those of releases 2.1 and 1.4 within 1 ps and 0.1 mW.
+- The bench test ``align_boundary`` covers the correction. It fails on the
+  sources without it in exactly its two cases one edge before the link's
+  rise. The reference model takes one alignment as given and has no test of
+  this rule.
+- The trial's spare-cell stage is now a procedure that every metal-only change
+  shares (``flow/eco/spares.tcl``), and the ECO picture draws such a change by
+  its nets.
+- ``make signoff`` builds and signs off these two releases, and CI checks
+  release 2.2's top.
+
+==============================  ===========================================
+Level                           Whole sign-off (run 030)
+==============================  ===========================================
+``lsync_lane_r21``              ``SIGNOFF PASS``, 29 passed
+``lsync_top_r22``               ``SIGNOFF PASS``, 31 passed
+``lsync_lane_200_r14``          ``SIGNOFF PASS``, 29 passed
+``lsync_top_200_r15``           ``SIGNOFF PASS``, 31 passed
+==============================  ===========================================
+
+Open items
+~~~~~~~~~~
+
+- Both tops reach detailed routing with the 5 gcell edges over the global
+  router's adjusted capacity of the routes that they change: one track each
+  at 180 MHz (8 before repair), one by two tracks and four by one at 200 MHz
+  (3 before repair, ``grade-200-global-route`` in ``signoff/pending``), where
+  the specification asks for none. The changes' routes add none, and the
+  detailed routes end with no violation.
+- Release 2.2's top with its lanes draws 178.5 mW at the typical corner in
+  sign-off's workload run, against release 1.3's 173.9 mW and the spares' own
+  power, 175.6 mW.
+- Release 1.5's top meets hold by 7 ps at the fast corner, in sign-off and in flat
+  timing, as release 1.4's does.
+- After release 2.2's change, 36 logic cells lie beyond 300 um of a free
+  NOR2 spare, up to 338.6 um (``make RESPIN=r21 eco-edge-spares``). The
+  placement rule of the spares is met by the base layers.
+- Top mutants 5, 8, 24, 28 and 109 survive at both tops and lane mutant 93 in
+  both lanes, each hidden by a rule of the interface (*Ugento-LSYNC
+  verification*, section Mutants). The tops' general draw is at its bar, 26 of
+  30.
+- *Ugento-LSYNC interface*, section Link start, does not say from which edge
+  an aligning edge holds ``sync_n`` low (the design drops it after E_s + 2),
+  and the register table does not give the outcome of a SYSREF_ARM write that
+  meets an aligning edge. ``align_boundary`` cannot place a second edge one
+  edge before B_1 of the first alignment, since arming again takes 24 to 30
+  edges (*Ugento-LSYNC verification*, section Checks of releases 2.2 and 1.5).
+- The bench still accepts either outcome of a CABLE_DELAY write of the value
+  held and of BLOCK_TIMEn with word 0 invalid, and does not judge a block whose
+  LANE_ENABLE changes during its fill. ``errors_link`` passes some link delays
+  as assignment patterns that Verilator draws as 0 after the first draw
+  (*Ugento-LSYNC verification*, section Weaknesses of the bench).
+
 Releases 2.1 and 1.4
 --------------------
 
 Releases 2.1 (180 MHz, with release 2.0's spare cells) and 1.4 (the 200 MHz
-grade, without spares) are the releases that ship, from run 029. They lay out
+grade, without spares) are superseded by releases 2.2 and 1.5, which change
+their tops. Their figures are run 029's. They lay out
 releases 2.0 and 1.3 again with the code error run correction (*Ugento-LSYNC
 specification*, section Code error run correction (releases 2.1 and 1.4)):
 four consecutive errored octets in WAIT, ILAS or DATA return the lane to CGS,
@@ -27,8 +103,8 @@ otherwise release 2.0's.
   1.4's top is 3.78 um lower than release 1.3's at 200 MHz.
 - Release 1.4 takes release 2.0's TopMetal1 tracks, pipeline depths and lane
   pin spacing, and release 2.1 places its spare groups for a 285 um target.
-- ``make signoff`` builds and signs off these two releases, and CI checks
-  release 2.1's configurations.
+- ``make signoff-2.1`` and ``make signoff-1.4`` build and sign off these
+  two releases.
 
 ==============================  ===========================================
 Level                           Whole sign-off (run 029)
@@ -593,10 +669,14 @@ figures of each column come from these runs:
 - Release 2.0 at 180 MHz is run 026, which built and signed off both of its
   levels, with every own check, spare check, netlist check and hand-off view,
   in one clean clone at 94647a7 (tag ``v2.0``).
+- Releases 2.1 at 180 MHz and 1.4 at 200 MHz are run 029, which built and
+  signed off their four levels in one clean clone, at 1d2f17b for release
+  2.1's top and at 1c6ac83 for the other levels (its record gives each step).
+  Run 030 rebuilt both lanes and both tops byte for byte at bfe8845.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 14 14 15 15
+   :widths: 12 11 11 11 11 11 11 11 11
 
    * - Target
      - Specification
@@ -605,6 +685,8 @@ figures of each column come from these runs:
      - 1.3, 180 MHz
      - 1.3, 200 MHz
      - 2.0, 180 MHz
+     - 2.1, 180 MHz
+     - 1.4, 200 MHz
    * - setup, slow corner with 5% OCV, both modes
      - slack >= 0
      - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
@@ -612,6 +694,8 @@ figures of each column come from these runs:
      - lane +0.489 ns, top +0.413 ns, flat +0.413 ns
      - lane +0.501 ns, top +0.326 ns, flat +0.325 ns
      - lane +0.632 ns, top +0.815 ns, flat +0.631 ns
+     - lane +0.698 ns, top +0.624 ns, flat +0.623 ns
+     - lane +0.364 ns, top +0.362 ns, flat +0.364 ns
    * - hold, slow and fast, both modes
      - slack >= 0
      - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
@@ -619,6 +703,8 @@ figures of each column come from these runs:
      - lane +0.062 ns, top +0.060 ns, flat +0.039 ns (fast)
      - lane +0.058 ns, top +0.054 ns, flat +0.024 ns (fast)
      - lane +0.078 ns, top +0.073 ns, flat +0.073 ns (fast)
+     - lane +0.034 ns, top +0.088 ns, flat +0.035 ns (fast)
+     - lane +0.042 ns, top +0.007 ns, flat +0.007 ns (fast)
    * - uncertainty
      - 3% setup, 50 ps hold
      - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
@@ -626,6 +712,8 @@ figures of each column come from these runs:
      - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
      - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
      - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
+     - 0.167, 0.334 and 0.667 ns setup, sign-off's sdc check passes
+     - 0.15, 0.30 and 0.60 ns setup, sign-off's sdc check passes
    * - insertion to every functional sink
      - <= 5.1 ns
      - 2.967 ns slow, 1.258 ns fast, flat
@@ -633,6 +721,8 @@ figures of each column come from these runs:
      - 2.967 ns slow, 1.259 ns fast, flat
      - 3.036 ns slow, 1.313 ns fast, flat
      - 3.015 ns slow, 1.319 ns fast, flat
+     - 3.102 ns slow, 1.375 ns fast, flat
+     - 2.941 ns slow, 1.276 ns fast, flat
    * - skew within each domain
      - <= 0.6 ns
      - 0.163 ns slow (clk_dev)
@@ -640,6 +730,8 @@ figures of each column come from these runs:
      - 0.163 ns slow (clk_dev)
      - 0.297 ns slow (clk_dev)
      - 0.250 ns slow (clk_dev)
+     - 0.355 ns slow (clk_dev)
+     - 0.254 ns slow (clk_dev)
    * - skew on clk_dev and divided-clock crossings
      - <= 0.6 ns, both corners
      - 0.196 ns slow, 0.065 ns fast
@@ -647,6 +739,8 @@ figures of each column come from these runs:
      - 0.196 ns slow, 0.065 ns fast
      - 0.246 ns slow, 0.089 ns fast
      - 0.149 ns slow, 0.121 ns fast
+     - 0.207 ns slow, 0.138 ns fast
+     - 0.182 ns slow, 0.083 ns fast
    * - lane clock pins
      - within 0.1 ns
      - 0.030 ns slow, 0.009 ns fast
@@ -654,6 +748,8 @@ figures of each column come from these runs:
      - 0.030 ns slow, 0.009 ns fast
      - 0.034 ns slow, 0.015 ns fast
      - 0.037 ns slow, 0.020 ns fast
+     - 0.048 ns slow, 0.027 ns fast
+     - 0.047 ns slow, 0.025 ns fast
    * - lane boundaries, stand-alone against flat
      - within 10 ps
      - 19.8 ps (5 shift-mode misses, listed)
@@ -661,6 +757,8 @@ figures of each column come from these runs:
      - 19.8 ps (5 shift-mode misses, listed)
      - 8.2 ps
      - 8.9 ps (scan inputs buffered at their pins)
+     - 6.3 ps (scan inputs buffered at their pins)
+     - 7.4 ps
    * - partition utilization and outline
      - 52%, 2:3
      - 51.8% at the floorplan, 56.4% routed, 693.60 x 1,035.72 um
@@ -669,8 +767,13 @@ figures of each column come from these runs:
      - the lane of release 1.2, unchanged
      - 51.8% at the floorplan, 57.3% routed with spares, 693.60 x
        1,035.72 um
+     - 51.8% at the floorplan, 57.3% routed with spares, 694.08 x
+       1,035.72 um
+     - 52.0% at the floorplan, 56.7% routed, 693.12 x 1,031.94 um
    * - top channels between partitions
      - <= 30 um
+     - 20.16 um
+     - 20.16 um
      - 20.16 um
      - 20.16 um
      - 20.16 um
@@ -684,6 +787,8 @@ figures of each column come from these runs:
      - the ECO routed without violations
      - the ECO routed without violations
      - both levels routed without violations
+     - both levels routed without violations
+     - both levels routed without violations
    * - global route of the top before detailed routing
      - no overflow
      - 26 one-track edges (open)
@@ -693,6 +798,9 @@ figures of each column come from these runs:
      - no edge over capacity in the ECO's incremental routes; the start keeps
        its 8
      - lane none; top 2 one-track edges (1 before repair), listed miss
+     - lane none; top 5 one-track gcell edges (8 before repair), listed miss
+     - lane none; top 5 gcell edges, one by two tracks and
+       four by one (3 before repair), listed miss
    * - static IR drop per rail
      - <= 3% (1.5% per level)
      - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
@@ -700,6 +808,8 @@ figures of each column come from these runs:
      - VDD 0.206%, VSS 0.199% summed (lane 0.098%, top 0.108%)
      - VDD 0.260%, VSS 0.232% summed (lane 0.139%, top 0.121%)
      - VDD 0.246%, VSS 0.305% summed (lane 0.099% and 0.097%, top 0.147% and 0.208%)
+     - VDD 0.227%, VSS 0.238% summed (lane 0.097% and 0.102%, top 0.131% and 0.136%)
+     - VDD 0.225%, VSS 0.219% summed (lane 0.108% and 0.101%, top 0.117% and 0.118%)
    * - latency at zero cable delay
      - <= 80 cycles, the same on every bring-up
      - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
@@ -710,8 +820,14 @@ figures of each column come from these runs:
      - 72 cycles, spread 0 over 16 bring-ups in the same 4 configurations
      - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
        netlists with and without layout delays
+     - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
+       netlists with and without layout delays
+     - 72 cycles, spread 0 over 16 bring-ups at RTL and on both routed
+       netlists with and without layout delays
    * - throughput
      - 2 samples per lane per clk_dev cycle
+     - 2.000
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -731,6 +847,11 @@ figures of each column come from these runs:
        (6,940 synthesized), 12 SRAMs; without spares and their ties
        lane 17,720 and top 20,143, against release 1.3's 19,286
        at the top (listed miss)
+     - lane 18,211 placed (14,266 synthesized), top 19,568 placed
+       (6,953 synthesized), 12 SRAMs; without spares and their ties
+       lane 17,831 and top 18,958, within release 1.3's 19,286 at the top
+     - lane 17,818 placed (14,229 synthesized), top 18,195 placed
+       (6,940 synthesized), 12 SRAMs
    * - spare cells
      - about 3% of the cell area, every logic cell within the specification's
        spacing of a spare of each kind
@@ -740,6 +861,9 @@ figures of each column come from these runs:
      - none
      - lane 38 groups, 5,930 um2, within 144.3 um of 150; top 58 groups,
        9,050 um2, within 268.1 um of 300
+     - lane 38 groups, 5,929 um2, within 138.1 um of 150; top 61 groups,
+       9,518 um2, within 279.4 um of 300
+     - none
    * - power, typical corner, workload run
      - from sign-off
      - lane 35.7 mW, top with its lanes 173.9 mW
@@ -749,6 +873,9 @@ figures of each column come from these runs:
      - lane 36.3 mW, top with its lanes 178.5 mW, of which the spares
        1.7 mW, over release 1.3's 173.9 mW plus the spares' power, 175.6 mW
        (listed miss)
+     - lane 36.2 mW, top with its lanes 178.5 mW, over release 1.3's
+       173.9 mW plus the spares' power, 175.6 mW (listed miss)
+     - lane 39.4 mW, top with its lanes 192.0 mW
    * - DRC and LVS
      - clean
      - both levels clean by sign-off's decks with the kit's extra rules, no
@@ -760,6 +887,10 @@ figures of each column come from these runs:
      - both levels clean by sign-off's decks with the kit's extra rules, no
        antenna marker in either GDS under the strict deck
      - both levels clean by sign-off's decks with the kit's extra rules, no antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
+     - both levels clean by sign-off's decks with the kit's extra rules, no
+       antenna marker in either GDS under the strict deck
    * - register port reset behaviour
      - every row of the reset outcome table in *Ugento-LSYNC
        specification*, section Register port correction (release 1.3)
@@ -771,3 +902,32 @@ figures of each column come from these runs:
        ack_reset run pass, and the sweep fails on the released port
      - corrected: pulses of 2 ns and more; the reset sweep and the locked
        ack_reset run pass in sign-off's bench
+     - corrected: pulses of 2 ns and more; the reset sweep and the locked
+       ack_reset run pass in sign-off's bench
+     - corrected: pulses of 2 ns and more; the reset sweep and the locked
+       ack_reset run pass in sign-off's bench
+   * - code error runs
+     - four consecutive errored octets from WAIT to DATA return the lane
+       to CGS (*Ugento-LSYNC interface*, section Code-group sync, ILAS
+       and the data phase)
+     - not corrected
+     - not corrected
+     - not corrected
+     - not corrected
+     - not corrected
+     - corrected: ``errors_run`` passes in sign-off's bench, and fails on
+       the released lane at 5.555 ns with 28 kept links
+     - corrected: ``errors_run`` passes in sign-off's bench, and fails on
+       the released lane at 5.0 ns with 28 kept links
+   * - SYNC~ after an aligning edge one edge before a rising boundary
+     - no rise off a boundary of the alignment in force (*Ugento-LSYNC
+       interface*, section Link start)
+     - not corrected, the same logic as release 2.1 (not simulated)
+     - not corrected, the same logic as release 2.1 (not simulated)
+     - not corrected, the same logic as release 2.1 (not simulated)
+     - not corrected, the same logic as release 2.1 (not simulated)
+     - not corrected, the same logic as release 2.1 (not simulated)
+     - not corrected: ``align_boundary`` fails on its sources at 5.555 ns
+       with a one-cycle rise
+     - not corrected: ``align_boundary`` fails on its sources at 5.0 ns
+       with a one-cycle rise

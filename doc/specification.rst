@@ -2023,3 +2023,94 @@ netlist with the patched RTL with a bad twin, hand-off views read back against
 sign-off, and a global route with no gcell edge over capacity. Both releases
 also need ``errors_run`` and the model's test to pass on the patched sources
 and to fail on the sources without ``rtl.patch``.
+
+Boundary correction (releases 2.2 and 1.5)
+------------------------------------------
+
+``sysref_capture`` registers the boundary strobe ``mf_last`` from its
+multiframe count, in the cycle before each boundary B_n, and recognizes an
+aligning SYSREF edge one cycle after the input register captured it. In that
+cycle ``aligned`` is still high, as the interface gives it (STATUS.ALIGNED is
+0 from E_s + 1), and ``mf_last`` still counts the alignment that the edge
+ends. In releases 1.0.1 to 2.1, when the input register captures the edge at
+E_s = B_n - 1 of the alignment in force and the link would rise after that
+B_n, ``sync_out`` raises ``sync_n`` at E_s + 1 and drops it again at E_s + 2.
+*Ugento-LSYNC interface*, section Link start, rules 1 and 2, keep ``sync_n``
+low while an alignment is in progress and let it rise only after a boundary
+of the alignment in force.
+
+The correction (``eco/aligning_edge/rtl.patch``) brings the aligning edge out
+of ``sysref_capture`` as ``aligning_edge``, and ``sync_out`` takes a boundary
+only in a cycle without one. The other outputs that ``sysref_capture`` derives
+from its count, ``ct_start`` and ``phase_error``, already give way to the
+aligning edge. ``aligned`` keeps the timing of STATUS.ALIGNED, and ``sync_n``
+still falls after E_s + 2 where the link was up. The patch applies to a copy
+of the sources of releases 2.1 and 1.4, so both new releases hold every
+earlier correction. Their ports, registers, clocks, modes and latency are
+those of releases 2.1 and 1.4. The bench patch ``eco/aligning_edge/tb.patch``
+adds the test ``align_boundary`` (*Ugento-LSYNC verification*, section Checks
+of releases 2.2 and 1.5), which the sign-off configurations of both tops run
+inside their ``errors_align`` run. The reference model takes one alignment as
+given and is told the boundary at which ``sync_n`` rises, so it holds no part
+of this rule and needs no patch.
+
+Each release changes the routed top of the release that it follows, and
+keeps its lane:
+
+========  =========  ======================================  ========================================
+Release   Grade      Levels                                  Layout
+========  =========  ======================================  ========================================
+2.2       180 MHz    ``lsync_lane_r21``, ``lsync_top_r22``   ``make RESPIN=r21 eco-edge-count``, in
+                                                             ``build/r21/lsync_top_r22/``: release
+                                                             2.1's top, changed in metal with one
+                                                             spare cell
+1.5       200 MHz    ``lsync_lane_200_r14``,                 ``make GRADE=200 RESPIN=r14
+                     ``lsync_top_200_r15``                   eco-edge-count``, in
+                                                             ``build/grade_200/r14/lsync_top_200_r15/``:
+                                                             release 1.4's top, changed with new cells
+========  =========  ======================================  ========================================
+
+Metal-only change of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The boundary term of ``sync_n`` needs ``mf_last`` AND NOT the aligning edge.
+The flop of ``mf_last`` has a free inverted output, Q_N, so one spare NOR2 of
+``mf_last``'s inverse and the aligning edge gives the term. The aligning edge
+is the D input of ``u_sysref.align``, which loads it. The stage
+(``eco/aligning_edge/spares.tcl``, with the shared procedure in
+``flow/eco/spares.tcl``) claims the free ``sg13g2_nor2_2`` with the least
+distance to the pins that it joins, moves the strobe's functional loads to its
+output and leaves the scan chain on the flop's own Q. It holds every other
+net's wires while the changed nets are routed, and takes a route back and
+passes over the spare when the router moves another net beside it.
+
+The sign-off configuration ``signoff/lsync_top_r22.toml`` keeps the base
+layers, pins and outline of release 2.1's top (``[frozen]``), and its goals
+allow no cell added, removed, resized or moved and 5 rerouted nets: the NOR's
+A input and output, the group's low tie, the aligning edge and ``mf_last``.
+
+The spares' placement rule (section Full-layer respin (release 2.0), Spare
+cells) holds for the base layers, which release 2.2 keeps, and ``make
+RESPIN=r21 spare-checks`` judges it there. ``make RESPIN=r21
+eco-edge-spares`` reports what is left for a later metal-only change, with
+the claimed spare counted as logic.
+
+Change of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's top holds no spares, so the change is a functional ECO on its
+routed database by the procedure of every such ECO (section Register port
+correction (release 1.3), Physical change and targets). The changed logic is
+the D input of ``u_sync_out.sync_n``. ``signoff/lsync_top_200_r15.toml`` keeps
+the ports, placement, pins, pin order, outline and clock tree of the start,
+and ``make GRADE=200 RESPIN=r14 eco-edge-frozen`` writes its except list and
+goals from the changed logic step.
+
+Targets
+~~~~~~~
+
+The targets of releases 2.2 and 1.5 are those of releases 2.1 and 1.4 (section
+Code error run correction (releases 2.1 and 1.4)), for the changed top with
+the release's lane. Both releases also need ``align_boundary`` to pass on the
+patched sources and to fail on the sources without ``rtl.patch``, in exactly
+its cases that place the aligning edge one edge before the link's rise.

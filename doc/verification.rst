@@ -517,6 +517,85 @@ run 029:
 
 .. include:: bringup_results_200_r14.rst
 
+Checks of releases 2.2 and 1.5
+------------------------------
+
+The boundary correction (*Ugento-LSYNC specification*, section Boundary
+correction (releases 2.2 and 1.5)) is checked on its patched sources, which
+hold every earlier correction, and on the corrected routed tops. The bench
+patch adds the ``align_boundary`` test, and the sign-off configurations of
+both tops run it inside their ``errors_align`` run.
+
+After a bring-up, ``align_boundary`` arms one SYSREF edge at E and measures
+the boundary B_n after which the link rises again. Then it arms an edge at E,
+arms again as soon as SYSREF_ARM reads 0, and gives a second edge at E_s = E
++ 16 n - 1, one edge before that rise, and in further cases at E + 16 n - 2,
+E + 16 n, E + 16 n + 1 and one edge before the boundaries n - 1, n - 2 and n +
+1. Last, four errored octets on lane 0 take the link down twice: the first
+time to measure the boundary after which it rises, the second with an armed
+edge one edge before that boundary. ``sync_n`` is recorded after every edge
+and judged against the latest aligning edge. A rise from E_s + 1 on must come
+after a boundary of the new alignment, ``sync_n`` must be low after E_s + 2 to
+E_s + 11, and each case must bring the link up again with ILAS on time, a
+valid block and SYSREF_ARM at 0. The known miss of releases 1.0.1 to 2.1 reads
+``align boundary: CASE: sync_n rose after edge N (E_s + 1), at no boundary of
+the alignment at E_s, and fell after edge N (E_s + 2)``, and the bench's own
+link monitor reports the same rise. ``make signoff`` runs every target below
+for both releases:
+
+==================================  ======================================================  ==============================
+Target                              Checks                                                  Bad twin
+==================================  ======================================================  ==============================
+``eco-edge-bench``                  the 12 sign-off runs, ``errors_run`` and                ``eco-edge-bench-bad``: on the
+                                    ``align_boundary`` on the patched RTL and bench at      released top, every
+                                    the grade's period                                      ``align_boundary`` run must
+                                                                                            fail in exactly the cases one
+                                                                                            edge before the rise, with
+                                                                                            the known miss alone
+``eco-run-bench``,                  the code error run correction, as for releases 2.1      as for releases 2.1 and 1.4
+``eco-run-model``                   and 1.4
+``grade-equivalence-top``           the corrected routed top against the patched RTL        one NAND turned into a NOR
+``grade-bringups``                  the 16 bring-ups at RTL and on the corrected routed     results of another latency
+                                    top with and without layout delays, at 72 cycles
+``eco-edge-frozen-check``           release 1.5: the except list and goals of the           a list without one removed
+                                    sign-off configuration against the changed logic        cell
+``spare-checks``                    release 2.2: the spares of the base layers, as for      as for release 2.0
+                                    release 2.0
+==================================  ======================================================  ==============================
+
+In run 030 the patched RTL passed ``align_boundary`` and the 13 other runs at
+both periods. With one armed edge the link rose after B_4, and with the second
+edge at E + 63 it rose after B_1 of the new alignment. On the sources of
+releases 2.1 and 1.4 the run failed at 5.555 ns and at 5.0 ns in its two cases
+one edge before the rise, the second edge at E + 63 and the aligning edge one
+edge before the rise after code errors, each with one ``align boundary``
+failure and one report of the bench's link monitor (4 errors), and passed
+every other case.
+
+The bring-up tables of the two releases are the generated files
+``doc/bringup_results_r22.rst`` and ``doc/bringup_results_200_r15.rst``, from
+run 030:
+
+.. include:: bringup_results_r22.rst
+
+.. include:: bringup_results_200_r15.rst
+
+The test has these limits:
+
+- The register port needs 24 to 30 clk_dev edges to arm again after an
+  aligning edge, so no second edge can come one edge before B_1 of the first
+  alignment (E + 15). The case before B_2 (E + 31) fits with 1 to 4 edges to
+  spare, and the run stops with a failure if it does not fit.
+- *Ugento-LSYNC interface*, section Link start, does not say from which edge
+  an aligning edge holds ``sync_n`` low. The design drops it after E_s + 2.
+  With the second edge on the old boundary itself (E_s = E + 16 n), ``sync_n``
+  is high after E_s and E_s + 1, since the output register changes at the edge
+  that captures SYSREF, and the test takes that as a rise after B_0 of the new
+  alignment.
+- A write of SYSREF_ARM that meets an aligning edge keeps the arm set for the
+  next edge in the RTL. The register table does not give this outcome, and the
+  test does not exercise it.
+
 Bring-ups at RTL and gate level
 -------------------------------
 
@@ -683,6 +762,7 @@ ECO'd top         27 of 30 (bar 26)      19 of 20 (bar 14)
 port ECO top      26 of 30 (bar 26)      19 of 20 (bar 14)
 2.0 top           26 of 30 (bar 26)      19 of 20 (bar 14)
 2.1, 1.4 tops     26 of 30 (bar 26)      19 of 20 (bar 14)
+2.2, 1.5 tops     26 of 30 (bar 26)      19 of 20 (bar 14)
 lane              30 of 30 (bar 26)      19 of 20 (bar 14)
 2.1, 1.4 lanes    30 of 30 (bar 26)      19 of 20 (bar 14)
 ================  =====================  =====================
@@ -701,7 +781,8 @@ top's 6, 8 and 24, its 109 is the top's 109, and 28 is new. It is at the bar of
 the general draw, so one more survivor there fails its sign-off. The 2.0 top
 draws from the same patched sources and keeps the same five survivors
 (its sign-off in run 026), and so do the tops of releases 2.1 and 1.4 (run
-029). The lanes of releases 2.1 and 1.4 draw from the sources with the code
+029) and those of releases 2.2 and 1.5, whose draws come from the sources with
+the boundary correction (run 030). The lanes of releases 2.1 and 1.4 draw from the sources with the code
 error run correction, and keep lane mutant 93 alone. Two mutants of the
 lanes' general draw, one of their control draw and one of each draw at the
 tops are proved equivalent and not counted. In the
