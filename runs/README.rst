@@ -119,3 +119,7 @@ Records
   correction's patch completed from a surviving lane mutant, every own, spare, netlist and correction check
   passed (crossing-skew reports: `029_clock_report.txt <029_clock_report.txt>`_ and
   `029_200_clock_report.txt <029_200_clock_report.txt>`_)
+- `030 <030_releases_2_2_1_5.rst>`_: releases 2.2 and 1.5, the boundary correction made in metal on release
+  2.1's spares and with new cells on release 1.4's top, built and signed off in turn from one clean clone with
+  every own, spare, netlist and correction check (crossing-skew reports: `030_clock_report.txt
+  <030_clock_report.txt>`_ and `030_200_clock_report.txt <030_200_clock_report.txt>`_)

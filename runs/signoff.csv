@@ -72,7 +72,7 @@ lsync_lane_r21,period_ns,5.555
 lsync_lane_r21,power_mw,36.2345
 lsync_lane_r21,setup_slack_ns,0.698464
 lsync_lane_r21,synth_cells,14266
-lsync_lane_r21,timed_endpoints,10039
+lsync_lane_r21,timed_endpoints,10037
 lsync_lane_r21,wire_length_um,761907
 lsync_top,bench_latency_cycles,72
 lsync_top,bench_latency_spread_cycles,0
@@ -140,6 +140,23 @@ lsync_top_200_r14,power_mw,192.042
 lsync_top_200_r14,setup_slack_ns,0.36226
 lsync_top_200_r14,synth_cells,6940
 lsync_top_200_r14,wire_length_um,2.90883e+06
+lsync_top_200_r15,bench_latency_cycles,72
+lsync_top_200_r15,bench_latency_spread_cycles,0
+lsync_top_200_r15,bench_samples_per_lane_cycle,2
+lsync_top_200_r15,cell_area_um2,329871
+lsync_top_200_r15,core_area_um2,5.58425e+06
+lsync_top_200_r15,die_area_um2,5.69429e+06
+lsync_top_200_r15,excepted_endpoints,176
+lsync_top_200_r15,exceptions,9
+lsync_top_200_r15,hold_slack_ns,0.007482
+lsync_top_200_r15,latency_spread_across_runs_cycles,0
+lsync_top_200_r15,max_delays_ns,5
+lsync_top_200_r15,period_ns,5
+lsync_top_200_r15,power_mw,192.041
+lsync_top_200_r15,setup_slack_ns,0.362596
+lsync_top_200_r15,synth_cells,6924
+lsync_top_200_r15,timed_endpoints,14977
+lsync_top_200_r15,wire_length_um,2.90901e+06
 lsync_top_eco_port,bench_latency_cycles,72
 lsync_top_eco_port,bench_latency_spread_cycles,0
 lsync_top_eco_port,bench_samples_per_lane_cycle,2
@@ -208,3 +225,20 @@ lsync_top_r21,setup_slack_ns,0.624249
 lsync_top_r21,synth_cells,6953
 lsync_top_r21,timed_endpoints,15099
 lsync_top_r21,wire_length_um,3.00742e+06
+lsync_top_r22,bench_latency_cycles,72
+lsync_top_r22,bench_latency_spread_cycles,0
+lsync_top_r22,bench_samples_per_lane_cycle,2
+lsync_top_r22,cell_area_um2,350272
+lsync_top_r22,core_area_um2,5.59691e+06
+lsync_top_r22,die_area_um2,5.70703e+06
+lsync_top_r22,excepted_endpoints,176
+lsync_top_r22,exceptions,9
+lsync_top_r22,hold_slack_ns,0.087697
+lsync_top_r22,latency_spread_across_runs_cycles,0
+lsync_top_r22,max_delays_ns,10.555
+lsync_top_r22,period_ns,5.555
+lsync_top_r22,power_mw,178.488
+lsync_top_r22,setup_slack_ns,0.624215
+lsync_top_r22,synth_cells,6947
+lsync_top_r22,timed_endpoints,15099
+lsync_top_r22,wire_length_um,3.00765e+06
