@@ -22,8 +22,10 @@ releases 2.1 and 1.4.
   removed, moved or resized, 5 nets are routed again and no other wire moves.
 - Release 1.5 changes release 1.4's routed top with new cells: 3 added and
   2 removed, all in the cone of ``u_sync_out.sync_n``.
-- Both keep their lanes, outline and pins, and their layouts, timing, power
-  and IR drop are those of releases 2.1 and 1.4 within 1 ps and 0.1 mW.
+- Both keep their lanes, outline and pins, and their slack, power and IR
+  drop are those of releases 2.1 and 1.4 within 1 ps and 0.1 mW. Release
+  1.5's clock insertion reads 5 ps lower than release 1.4's in every domain,
+  a difference that was not traced.
 - The bench test ``align_boundary`` covers the correction. It fails on the
   sources without it in exactly its two cases one edge before the link's
   rise. The reference model takes one alignment as given and has no test of
